@@ -1,0 +1,670 @@
+Matlock-NCE specification
+=========================
+
+Matlock-NCE estimates the noise covariance of a four-antenna, four-layer
+receiver from decision-directed residuals. For every resource element it
+rebuilds the received vector from the channel estimate and the soft symbols of
+the first-pass detector, subtracts it from the samples, and sums the weighted
+outer products of the residuals over a bundle of up to 128 elements. The block
+is one flat hard macro on ASAP7 with six SRAMs, closed at 904 ps
+(1,105.92 MHz) at SS, 0.63 V, 100 C.
+
+The ports, protocols, register map and result format are in the interface
+specification. This document fixes the arithmetic, the pipeline, clocking,
+resets, test and the floorplan. Where the two overlap, the interface
+specification is the reference for what is seen at the ports.
+
+Names and sizes
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Top module, level
+     - ``matlock_nce``
+   * - Core clock
+     - ``clk``, 904 ps (nine times the 122.88 Msps sample rate)
+   * - Fabric clock
+     - ``hclk``, 2.5 ns, asynchronous to ``clk``
+   * - Resets
+     - ``rst_n`` (core), ``hresetn`` (fabric), both active low
+   * - Modes
+     - ``func``, ``shift`` (both clocks at 100 MHz from the tester)
+   * - Lanes
+     - parameter ``LANES``, 2 or 3 (2 planned)
+   * - Bundle
+     - 1 to 128 resource elements
+   * - Frame
+     - 8 core cycles
+
+Throughput follows from the frame. Each lane takes one element per frame, so
+two lanes carry 2/8 x 1,105.92 = 276.5 M elements/s and three carry 414.7 M
+elements/s. Three aggregated 100 MHz carriers at 30 kHz need 275.2 M
+elements/s, so two lanes leave 0.5% and no bubble per bundle is allowed.
+
+Arithmetic
+----------
+
+All values are two's complement unless marked unsigned. ``floor(x / 2^k)`` is
+an arithmetic right shift. ``rha(x / 2^k)`` rounds half away from zero:
+``floor((x + 2^(k-1)) / 2^k)`` for ``x >= 0`` and
+``-floor((-x + 2^(k-1)) / 2^k)`` for ``x < 0``.
+
+Input formats
+~~~~~~~~~~~~~
+
+* Sample of antenna ``a`` (0 to 3): ``smp_data[24a+11:24a]`` is I and
+  ``smp_data[24a+23:24a+12]`` is Q, 12 bits each. One LSB is one sample unit.
+* Channel entry ``H[a][l]`` for antenna ``a`` and layer ``l``: entry index
+  ``k = 4a + l``, I in ``chn_data[24k+11:24k]`` and Q in
+  ``chn_data[24k+23:24k+12]``, 12 bits each, in sample units.
+* LLR ``b`` (0 to 7) of layer ``l`` (0 to 3): ``llr_data[48l+6b+5:48l+6b]``,
+  6 bits, LSB 0.5, positive for bit value 0. Bits beyond the modulation order
+  are ignored.
+* Modulation of layer ``l``: ``llr_mod[2l+1:2l]``; 0 QPSK, 1 16-QAM,
+  2 64-QAM, 3 256-QAM.
+
+Soft bits
+~~~~~~~~~
+
+Each LLR ``L`` maps through a 64-entry table to a soft bit ``t``, the mean of
+``1 - 2b`` in units of 1/128:
+
+``T(L) = sign(L) x min(127, rha(128 x tanh(|L| / 4)))``
+
+.. list-table:: Table magnitudes, ``T(L)`` for ``|L|`` = 0 to 12 (127 from 11 up)
+   :header-rows: 1
+
+   * - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+   * - 0
+     - 31
+     - 59
+     - 81
+     - 97
+     - 109
+     - 116
+     - 120
+     - 123
+     - 125
+     - 126
+     - 127
+     - 127
+
+``L = -32`` gives -127.
+
+Soft symbols
+~~~~~~~~~~~~
+
+The 38.211 Gray mappings (section 5.1) give each axis a sign bit and nested
+amplitude bits. The I axis of a layer takes the even bits ``b0, b2, b4, b6``
+and the Q axis the odd bits ``b1, b3, b5, b7``. With soft bits
+``t0, t2, ...`` of one axis, we form its first moment ``m`` and second moment
+``M``, both scaled by 128, from the innermost amplitude bit outwards.
+
+Start with ``m = 128`` and ``M = 128``. Then for each step ``(c, t)`` in order:
+
+``m' = 128c - floor(t x m / 2^7)``
+
+``M' = 128c^2 - floor(2c x t x m / 2^7) + M``
+
+where both use the old ``m``. The steps are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Modulation
+     - Steps, in order
+     - N
+   * - QPSK
+     - none
+     - 2
+   * - 16-QAM
+     - (2, t2)
+     - 10
+   * - 64-QAM
+     - (2, t4), (4, t2)
+     - 42
+   * - 256-QAM
+     - (2, t6), (4, t4), (8, t2)
+     - 170
+
+The axis mean amplitude is ``A = floor(t0 x m / 2^7)`` and the axis variance
+``V = max(0, M - floor(A^2 / 2^7))``, both scaled by 128 and not yet
+normalized. The stored values are:
+
+* mean I and mean Q: ``floor((A x Km + 2^11) / 2^12)``, 12 bits, 1.0 = 1024,
+  with ``Km`` = 23170, 10362, 5056, 2513 for N = 2, 10, 42, 170;
+* layer variance: ``min(255, floor(((VI + VQ) x Kv + 2^15) / 2^16))``,
+  8 bits unsigned, 1.0 = 128, with ``Kv`` = 32768, 6554, 1560, 386.
+
+With no information (every LLR 0) the mean is 0 and the variance 128 for
+every modulation. With all soft bits at 127 on 256-QAM the mean I is 1163.
+
+The soft-symbol word of an element is 128 bits, 32 per layer:
+layer ``l`` holds mean I in ``[32l+11:32l]``, mean Q in ``[32l+23:32l+12]``
+and variance in ``[32l+31:32l+24]``.
+
+Residuals
+~~~~~~~~~
+
+For antenna ``a``, with ``s_l`` the complex mean of layer ``l``:
+
+``D = y_a x 2^10 - sum over l of H[a][l] x s_l``
+
+computed exactly per component (complex products, 28 bits are enough). The
+residual is ``r_a = sat14(rha(D / 2^9))`` per component, where ``sat14``
+clamps to -8192 and 8191. One residual LSB is half a sample unit.
+
+Weight
+~~~~~~
+
+The variance sum ``S`` is the sum of the four layers' variances (10 bits,
+unsigned). The weight index is ``q = min(31, floor(S / 16))``. The weight
+``w`` is entry ``q`` of the 32-entry weight table, 8 bits unsigned, 1.0 = 128.
+After reset entry ``i`` holds ``128 - 4i``.
+
+Terms
+~~~~~
+
+The element contributes 18 values to its bundle, the slots below. For
+``i < j``, with ``r = x + jy``:
+
+* diagonal ``P_ii = x_i^2 + y_i^2``;
+* real part ``Re P_ij = x_i x_j + y_i y_j``;
+* imaginary part ``Im P_ij = y_i x_j - x_i y_j`` (``P_ij = r_i conj(r_j)``).
+
+Each of the 16 products is weighted and rounded to 30 bits:
+``rha(P x w / 2^7)``. Slot 16 takes ``w`` itself and slot 17 takes 1.
+
+.. list-table:: Slots
+   :header-rows: 1
+
+   * - Slot
+     - Term
+   * - 0 to 3
+     - ``P_00``, ``P_11``, ``P_22``, ``P_33``
+   * - 4, 5
+     - ``Re P_01``, ``Im P_01``
+   * - 6, 7
+     - ``Re P_02``, ``Im P_02``
+   * - 8, 9
+     - ``Re P_03``, ``Im P_03``
+   * - 10, 11
+     - ``Re P_12``, ``Im P_12``
+   * - 12, 13
+     - ``Re P_13``, ``Im P_13``
+   * - 14, 15
+     - ``Re P_23``, ``Im P_23``
+   * - 16
+     - weight sum
+   * - 17
+     - element count
+
+The result of a bundle is, for each slot, the sum of its elements' values in
+40-bit two's complement. A bundle of 128 elements stays below 2^35 in every
+slot, so the sums never wrap.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - ingress
+     - ``ingress``
+     - skid buffers, bundle tracking and ``_last`` checks, slot ownership,
+       completion pacing, SRAM write requests
+   * - soft-symbol mapper
+     - ``soft_mapper``
+     - tanh table and soft symbols, one LLR beat per cycle, fixed latency
+   * - bundle buffer
+     - ``bundle_buffer``
+     - six SRAM wrappers, two bundle slots, port arbitration, lane load
+   * - issue
+     - ``issue_ctrl``
+     - frame counter, element issue, result-buffer credits, idle status
+   * - regeneration lane
+     - ``regen_lane`` x LANES
+     - capture registers, 16 complex products per frame, residuals
+   * - term stage
+     - ``term_stage`` x LANES
+     - weight lookup, 16 products per frame, weighting, lane alignment
+   * - weight table
+     - ``weight_table``
+     - 32 entries in the core domain
+   * - accumulator
+     - ``cov_accum``
+     - 18 sums, close and restart at bundle boundaries
+   * - result
+     - ``result_out``
+     - two result buffers, 6 beats of 128 bits per bundle
+   * - registers
+     - ``ahb_regs``
+     - AHB-Lite slave on hclk, handshake to the core
+   * - wrappers
+     - ``sram_256x128``, ``sram_256x64``, ``sram_256x32``, ``clock_gate``,
+       ``sync_2ff``, ``reset_sync``
+     - every macro, clock gate and synchronizer
+
+Bundle buffer
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Macro
+     - Count
+     - Word
+   * - channel
+     - fakeram_256x128
+     - 3
+     - ``chn_data[128j+127:128j]`` in macro ``j``
+   * - soft symbols
+     - fakeram_256x128
+     - 1
+     - the soft-symbol word
+   * - samples
+     - fakeram_256x64, fakeram7_256x32
+     - 1 each
+     - ``smp_data[63:0]``, ``smp_data[95:64]``
+
+The address is ``{slot, element}``: one bit of slot and seven of element
+index. Each SRAM operation is held in registers during one cycle (the
+operation's cycle) and is executed by the macro at the edge that ends it. Read
+data appears 218 ps after that edge and is captured in the lane's registers at
+the next edge. The kit's typical views are derated by 10%.
+
+The frame counter runs freely from reset. In frame phase ``i`` for ``i <
+LANES`` every SRAM is reserved for the read of lane ``i``, whether or not an
+element is issued to it. The other phases (``LANES`` to 7) are write phases. A
+stream writes only in a write phase, so reads never wait and the lanes never
+stall. Each stream owns its own SRAMs, so the three streams never compete.
+With two lanes, six write cycles per frame serve an average of two writes.
+
+We write our own simulation model of each macro (same module name and ports),
+because the kit's model ORs each write into the stored word. Ours overwrites
+the word, drives X on ``rd_out`` after a cycle with ``ce_in`` low, and
+corrupts the whole array on an X address or write enable while ``ce_in`` is
+high. Addresses, write enables and chip enables come from reset registers,
+and ``ce_in`` is low in idle cycles.
+
+Ingress
+~~~~~~~
+
+Each input stream enters a two-entry skid buffer whose ready output comes
+straight from a register. A beat leaves the skid buffer (is taken) when the
+rules below allow it:
+
+* Bundle position. Each stream counts its bundle (``b``) and the element
+  index inside it (``k``). ``_last`` or the 128th beat ends the stream's
+  bundle. Beats after the 128th, up to and including the stream's own
+  ``_last``, are taken and dropped.
+* Slot ownership. Bundle ``b`` uses slot ``b mod 2``. A stream takes the first
+  beat of bundle ``b`` only while ``b <= i + 1``, where ``i`` is the oldest
+  bundle not yet fully issued. Its ready therefore stays low once its skid
+  buffer fills.
+* Closed bundle. A beat of a bundle that issue has already closed is taken
+  and dropped.
+* Write phase. A sample or channel beat is taken only when its write will
+  fall in a write phase. An LLR beat is taken only when the mapper's output
+  write will fall in a write phase, since the mapper has a fixed latency and
+  no stall.
+* Pacing. A beat completes element ``k`` of bundle ``b`` when the other two
+  streams have already taken beat ``k`` of bundle ``b``. Such a beat is taken
+  only while fewer than ``2 x LANES`` elements are complete but not issued,
+  counting elements whose words are still on their way to the SRAMs (in the
+  mapper or a write register).
+
+An element is complete when its words are written in all six SRAMs, not when
+its last beat is taken. Each stream keeps, per slot, the count of elements
+written and whether its bundle ended there (and at which count, and whether
+it ran past 128).
+
+Issue
+~~~~~
+
+Issue takes elements of the oldest unissued bundle in order. In frame phase
+``i - 1`` (mod 8) it decides whether lane ``i`` reads an element in phase
+``i``. Element ``k`` is ready when each stream has written more than ``k``
+elements of that bundle. It is the bundle's last when a stream ended the
+bundle with exactly ``k + 1`` elements. These rules hold:
+
+* At most one element with the last flag is issued per frame. A bundle shorter
+  than LANES elements therefore leaves a lane idle.
+* The last element issues only when a result buffer is free (a credit is
+  held). There are two credits. A credit returns when the sixth beat of its
+  buffer has left.
+* The bundle's length ``L`` is its last element's index plus one. The bundle
+  carries the error flag when any stream did not end it with exactly ``L``
+  elements: it ended with more, has not ended yet, or ran past 128 beats.
+  The error flag travels with the last element.
+
+Every element carries a last flag and an error flag through the lane and term
+stage as tags.
+
+Regeneration lane
+~~~~~~~~~~~~~~~~~
+
+Lane ``i`` reads in phase ``i`` of a frame and captures the element in its
+own registers. Over the next frame it forms the 16 complex products
+``H[a][l] x s_l`` with two complex multipliers, antenna by antenna, two
+layers per cycle. The H and ``s`` operands are selected into registers ahead
+of the multipliers, so every stage holds at most one multiplier. Residual
+``r_a`` is complete two cycles after ``r_(a-1)``.
+
+Term stage
+~~~~~~~~~~
+
+The term stage starts with the element's first residual. Two term units each
+form one real term per cycle (two products and an add), then weight and round
+it. Terms are scheduled as soon as their residuals exist, and the schedule
+repeats every 8 cycles, so a lane's consecutive elements never compete for a
+unit. With ``t0`` the cycle in which ``r_0`` is available:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Unit 0
+     - Unit 1
+   * - t0 + 2
+     - slot 0
+     - slot 1
+   * - t0 + 3
+     - slot 4
+     - slot 5
+   * - t0 + 4
+     - slot 2
+     - slot 6
+   * - t0 + 5
+     - slot 7
+     - slot 10
+   * - t0 + 6
+     - slot 11
+     - slot 3
+   * - t0 + 7
+     - slot 8
+     - slot 9
+   * - t0 + 8
+     - slot 12
+     - slot 13
+   * - t0 + 9
+     - slot 14
+     - slot 15
+
+A third output carries slot 16 and then slot 17. Term stage ``i`` delays its
+outputs by ``LANES - 1 - i`` cycles, so every lane's value for a slot reaches
+the accumulator in the same cycle.
+
+Accumulator
+~~~~~~~~~~~
+
+Each slot's accumulator sees one value from every lane in the same cycle once
+a frame. Lanes hold elements in issue order, lane 0 first. When one of the
+values carries the last flag (lane ``m``), the accumulator closes the bundle
+and restarts the next in the same cycle:
+
+* result = sum + the values of lanes 0 to ``m``, into the result buffer;
+* sum = the values of lanes after ``m``.
+
+Otherwise sum = sum + every lane's value. Idle lanes add zero. The loop is a
+(LANES + 1)-input 40-bit add and a restart mux, timed as a single-cycle path
+with no exception.
+
+Result
+~~~~~~
+
+A result buffer is full when all 18 slots of its bundle have closed. Beats
+leave in order, one per cycle while ``res_ready`` is high. The beat format is
+in the interface specification.
+
+Latency
+~~~~~~~
+
+The budget from the last input of a bundle accepted to its first result beat
+is 40 cycles without backpressure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - skid buffer, mapper and soft-symbol write
+     - 7
+   * - wait for the lane's read phase
+     - up to 8
+   * - SRAM read and capture
+     - 2
+   * - regeneration to the first residual
+     - 5
+   * - term schedule, weighting and alignment
+     - 14
+   * - close, result buffer, first beat
+     - 2
+   * - total
+     - 38
+
+The pacing bound keeps the wait for earlier elements of the same bundle short.
+The testbench measures latency over every bundle of the workload run.
+
+Clocks, resets and crossings
+----------------------------
+
+clk drives everything except the AHB slave, which runs on hclk. About 7,000
+flops are on clk and under 200 on hclk.
+
+Resets
+~~~~~~
+
+* ``rst_n`` is asserted asynchronously. It enters the core through a
+  ``reset_sync`` (two flops with asynchronous clear) followed by two flops with
+  no reset, so both assertion and release reach the control registers as a
+  timed synchronous reset. The core enters reset at the second clk edge after
+  ``rst_n`` falls and leaves it at the fourth clk edge after ``rst_n`` rises.
+  clk must run during reset.
+* ``hresetn`` is released synchronously to hclk by the system, as AMBA
+  specifies. The AHB slave takes it directly as a synchronous reset, so an
+  access in the first hclk cycle after its release is served.
+* Each domain receives the other domain's reset through a ``reset_sync`` and
+  two more flops. That copy clears the handshake flops on its side, so the
+  request and acknowledge toggles are equal after a reset of either domain.
+* Control registers take the synchronous reset, so they can be scan flops.
+  Datapath registers have no reset and are qualified by valid tags.
+* In ``test_mode`` the reset synchronizers are bypassed and the port reset
+  drives the chain directly.
+
+A reset of the core alone (``rst_n``) clears every stream, bundle, lane,
+accumulator and result buffer, the status registers and the weight table,
+which returns to its reset contents. Beats that were taken are lost, and the
+senders must restart at the first beat of one bundle on all three streams.
+The AHB slave answers any access to core registers with ERROR until the core
+is out of reset as seen from hclk. A core access in flight when the core
+enters reset ends with ERROR.
+
+A reset of the fabric alone (``hresetn``) clears the AHB slave and the core
+side of the handshake. The core keeps streaming. A weight write that was in
+flight either takes effect whole or not at all.
+
+Clock gates must stay open while any reset used behind them is asserted,
+including the other domain's copy, because a flop behind a closed gate never
+sees its synchronous reset.
+
+Crossings
+~~~~~~~~~
+
+Register accesses cross from hclk to clk as held data with a toggle request
+through a ``sync_2ff``, and the response crosses back the same way with a
+toggle acknowledge. The held data is stable from before the request toggles
+until the acknowledge returns. Each crossing is bounded in the SDC by
+``set_max_delay -ignore_clock_latency`` of one core period, with a hold false
+path.
+
+The core decides a weight write when the request arrives. It writes the entry
+only if no stream, skid buffer, slot, lane, term stage or accumulator holds
+part of a bundle, and answers ERROR otherwise. The decision and the write
+happen in the same cycle, so no bundle can use both old and new weights.
+
+Clock gating
+~~~~~~~~~~~~
+
+One ``clock_gate`` per unit is placed near the clock entry: ingress, bundle
+buffer interface, mapper, each lane, each term stage, accumulator, result,
+weight table and AHB slave. Finer gates come from the register enables below
+them. Every gate enable includes the reset of its domain and the other
+domain's reset copy where the unit uses it. The AHB slave's gate opens on
+``hsel`` with ``htrans[1]`` and stays open until its data phase and handshake
+finish. The gates take ``scan_en`` on their test enable. At least 92% of
+flops are gated, counted from the first synthesis.
+
+Idle means the clock running, no bundle queued and AHB quiet. The SRAMs hold
+``ce_in`` low when idle.
+
+Test
+----
+
+Flops are swapped to SDFH scan flops after the floorplan and stitched by
+location after the first global placement, into 16 chains balanced to within
+one flop. The hclk flops head one chain, with a lockup latch (DLLx1) where the
+chain passes to clk flops. In shift mode both clock pins carry the tester
+clock, ``test_mode`` is 1 and ``scan_en`` is 1. Reset and CDC synchronizers
+are the only flops with an asynchronous reset, and they are not scanned. No
+chain ends on a synchronizer's first stage. The scan ports are declared in
+the RTL with ``scan_out`` tied low.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.25 times taller than wide, sized at the first
+synthesis for 53% utilization of cells and macros. The SRAM area is
+4 x 1,404 + 702 + 351 = 6,669 um2 (16.72 x 84, 16.72 x 42 and 8.36 x 42 um in the kit's LEF); with
+about 7,000 um2 of cells the core is about 144 x 180 um. The die area joins
+the limits at RTL freeze.
+
+* Inputs on the west edge, results on the east, AHB, clocks and test on the
+  north. Pins on M6 on the west and east edges and on M5 on the north.
+* SRAMs in three columns in the west half. Column A, flush with the west core
+  edge and mirrored so that its pins face east, holds two channel SRAMs.
+  Column B faces A across a channel of about 20 um and holds the third channel
+  SRAM and both sample SRAMs. Column C stands back to back with B, pins east,
+  and holds the soft-symbol SRAM.
+* Ingress and SRAM interface registers go in channel A-B. The mapper sits east
+  of column C by the soft-symbol SRAM. Halos are about 2 um, set by script.
+* Lanes east of the SRAMs in horizontal bands, each with its capture
+  registers on its west side. The accumulator and result buffers along the
+  east edge, the AHB slave and weight table near the north edge.
+* Input wires cross the SRAMs on M5 to M7, which the macros leave free.
+* Power: M1 and M2 follow-pins, M5 and M6 straps, M8 and M9 top mesh with the
+  supply pins on M9. Signals on M1 to M7.
+
+Timing budget
+-------------
+
+At the slow corner a 904 ps cycle leaves about 730 ps of logic per stage:
+904 less 27 ps of uncertainty, 73 ps of scan-flop clock-to-output and 25 ps of
+setup, with the 5% late derate on the data path and the unshared clock path.
+Stages with a long wire get 700 ps.
+
+* Every lane stage holds at most one multiplier. The H select is registered
+  apart from the multiplier.
+* The SRAM read path is 240 ps after derate, plus the wire to the lane's
+  capture registers, up to about 170 um from the far channel SRAM.
+* The accumulator loop is about 350 ps in LVT.
+* LVT is the base, RVT recovers leakage where slack allows, and SLVT stays at
+  or under 25% of cells, first on the multiplier stages.
+* Hold is met at FF with 8 ps uncertainty. SRAM inputs need about 50 ps of
+  hold.
+
+Unit interfaces
+---------------
+
+The units meet at these ports. ``rst`` is the core's synchronous reset,
+active high, and every unit's ``clk`` is its gated clock. Widths are in
+brackets.
+
+Mapper
+~~~~~~
+
+``soft_mapper`` has a fixed latency of 4 cycles and no stall. A beat given
+with ``in_valid`` in cycle ``c`` appears with ``out_valid`` in cycle ``c + 4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``in_valid``, ``in_llr[191:0]``, ``in_mod[7:0]``
+     - in
+     - one LLR beat
+   * - ``in_tag[TAG_WIDTH-1:0]``
+     - in
+     - ingress's own tag (slot, index), carried unchanged
+   * - ``out_valid``, ``out_soft[127:0]``, ``out_tag``
+     - out
+     - the soft-symbol word and its tag
+
+Lane load
+~~~~~~~~~
+
+``bundle_buffer`` raises ``load[i]`` in the cycle after lane ``i``'s read, while
+the SRAM outputs hold the element, with the element's tags
+``load_last[i]`` and ``load_err[i]``. The read data buses ``rd_smp[95:0]``,
+``rd_chn[383:0]`` and ``rd_soft[127:0]`` are shared by the lanes.
+
+Regeneration to term stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``regen_lane`` gives each residual with ``res_valid``, ``res_antenna[1:0]``,
+``res_re[13:0]`` and ``res_im[13:0]``, antenna 0 first and each two cycles
+after the previous. With antenna 0 it also gives ``res_last``, ``res_err`` and
+``res_var_sum[9:0]``. ``busy`` is high while an element is inside.
+
+Term stage to accumulator
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``term_stage`` reads the whole weight table as ``weights[255:0]`` (entry
+``i`` in ``[8i+7:8i]``) and has three output channels ``c`` = 0 to 2, each
+with ``term_valid[c]``, ``term_slot[c][4:0]``, ``term_value[c][29:0]``,
+``term_last[c]`` and ``term_err[c]``, already aligned for its lane. Channels
+0 and 1 are the term units, and channel 2 carries slots 16 and 17. A slot
+always uses the same channel. ``busy`` is high while an element is inside.
+
+Accumulator to result
+~~~~~~~~~~~~~~~~~~~~~
+
+``cov_accum`` takes every lane's channels. When slot ``k`` closes it raises
+``close_valid[k]`` with the result on ``close_value[k][39:0]`` and the
+bundle's ``close_err``. The 18 slots of a bundle close within 8 cycles, and
+the next bundle's first close comes at least 8 cycles after the previous
+bundle's first. ``open`` is high while a sum holds part of a bundle.
+
+Result and credits
+~~~~~~~~~~~~~~~~~~
+
+``result_out`` counts 18 closes to fill a buffer, then sends its six beats.
+It pulses ``credit_return`` when a buffer's sixth beat leaves, and
+``issue_ctrl`` adds the credit back.
+
+Weight table
+~~~~~~~~~~~~
+
+``weight_table`` takes ``wr_en``, ``wr_index[4:0]`` and ``wr_data[7:0]`` from
+the register block's core side and drives ``weights[255:0]``.
