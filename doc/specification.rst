@@ -448,7 +448,7 @@ is 40 cycles without backpressure.
    * - Step
      - Cycles
    * - skid buffer, mapper and soft-symbol write
-     - 7
+     - 9
    * - wait for the lane's read phase
      - up to 8
    * - SRAM read and capture
@@ -460,7 +460,7 @@ is 40 cycles without backpressure.
    * - close, result buffer, first beat
      - 2
    * - total
-     - 38
+     - 40
 
 The pacing bound keeps the wait for earlier elements of the same bundle short.
 The testbench measures latency over every bundle of the workload run.
@@ -602,8 +602,9 @@ brackets.
 Mapper
 ~~~~~~
 
-``soft_mapper`` has a fixed latency of 4 cycles and no stall. A beat given
-with ``in_valid`` in cycle ``c`` appears with ``out_valid`` in cycle ``c + 4``.
+``soft_mapper`` has a fixed latency of 6 cycles and no stall. A beat given
+with ``in_valid`` in cycle ``c`` appears with ``out_valid`` in cycle ``c + 6``.
+The chain of five dependent multiplies needs the six stages at 730 ps each.
 
 .. list-table::
    :header-rows: 1
