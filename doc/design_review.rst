@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who saw only the
+statement of work and the plan. Each finding below came with a failing case.
+A second reading of the plan and the requirements added cases S1 to S5. The
+runs named are those of the top-level testbench (``+test=NAME``) and of the
+flow.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The kit's SRAM models OR each write into the stored word, so a refilled
+       slot reads old OR new data and a first fill reads X.
+     - high
+     - Own model of each macro: overwrite, X after ``ce_in`` low, array
+       corrupted on an X address or write enable. Addresses and enables
+       come from reset registers.
+     - ``workload``, which refills every slot at least twice, on RTL and
+       on netlists
+   * - R2
+     - With bundles of 1 or 2 elements and ``res_ready`` low, a third bundle
+       closes into a full result buffer.
+     - high
+     - Result-buffer credits. A last element issues only with a buffer
+       reserved, and the credit returns after the sixth beat.
+     - ``backpressure``
+   * - R3
+     - Lockstep lanes overwrite each other's capture registers when they
+       share single-port reads.
+     - high
+     - Lane ``i`` reads in frame phase ``i`` into its own capture registers.
+       Term stage ``i`` delays by ``LANES - 1 - i`` cycles to align the sums.
+     - ``workload`` at full rate
+   * - R4
+     - An element counted complete when its LLR beat is accepted is read
+       before its soft-symbol word is written.
+     - high
+     - An element is complete when written in all six SRAMs. Pacing counts
+       elements still in the mapper.
+     - ``llr_trail``
+   * - R5
+     - With the LLR stream stalled, samples and channels overwrite an unread
+       bundle.
+     - high
+     - A stream starts a slot only after the slot's previous bundle is fully
+       issued, so it runs at most one bundle ahead.
+     - ``llr_stall``
+   * - R6
+     - Mismatched ``_last`` flags hang the block, and a 129-element bundle
+       wraps the element index.
+     - high
+     - Length is the smallest ``_last`` count, capped at 128. Extra beats
+       are dropped, the header carries an error bit and a sticky bit is set.
+     - ``last_mismatch``
+   * - R7
+     - A reset of one domain leaves the handshake toggles unequal, so a
+       stale write is performed.
+     - high
+     - Each domain gets the other's reset through a synchronizer, which
+       clears the handshake flops on both sides.
+     - ``core_reset``, ``fabric_reset``
+   * - R8
+     - An AHB access in the first cycle after ``hresetn`` is lost with OKAY
+       behind a two-flop synchronizer.
+     - high
+     - ``hresetn`` is released on ``hclk`` by the system and taken directly.
+       The integration notes state it.
+     - ``fabric_reset``, ``core_reset``
+   * - R9
+     - The planned clock gates cover about 86% of flops.
+     - high
+     - Gates on the bundle-buffer registers and the AHB slave. The gated
+       share is counted on every synthesis.
+     - gated-share script, idle power run
+   * - R10
+     - The stage budget left out the derate: 730 ps of logic, not 780.
+     - high
+     - Stages sized to 730 ps (700 with long wires), H select registered
+       apart from the multiplier, SLVT on the multiplier stages first.
+     - placed timing at SS, runs/
+   * - S1
+     - With pacing at LANES elements, LLRs that arrive last (the modem's
+       normal order) sustain only 3 elements per 16 cycles at LANES 2,
+       207 M elements/s against 275.2.
+     - high
+     - Pacing limit raised to ``2 x LANES``. The latency budget is redone with
+       the mapper's six stages.
+     - ``llr_last``
+   * - S2
+     - A closed clock gate keeps a flop from its synchronous reset, so a
+       core reset alone leaves the AHB request toggle set and an old write
+       is replayed.
+     - high
+     - Every gate is open while a reset used behind it is asserted, the
+       other domain's copy included. The AHB gate stays open until the data
+       phase and handshake end.
+     - ``core_reset``, four-state reset simulation
+   * - S3
+     - After a core reset alone, streams that stood in different bundles
+       restart one bundle apart with no error.
+     - medium
+     - The interface and integration notes require all three senders to
+       restart at the first beat of one bundle after ``rst_n``.
+     - ``core_reset``, with streams in different bundles before the reset
+   * - S4
+     - An idle test on buffered elements alone lets a paused bundle mix old
+       and new weights, and the slave's idle status is stale.
+     - high
+     - The core decides a weight write when it arrives, against every open
+       bundle, and answers OKAY or ERROR through the handshake.
+     - ``weights``
+   * - S5
+     - The reset synchronizer's asynchronous assertion reaches synchronous
+       reset inputs on an untimed path.
+     - medium
+     - Two flops without asynchronous clear follow each ``reset_sync``, so
+       assertion and release are both timed.
+     - timing of the reset tree in sign-off, ``core_reset``
+
+Lesser points
+-------------
+
+* Weight writes in mid-bundle had no defined outcome. They now answer ERROR.
+* No ASAP7 scan flop has a reset pin. Control registers use synchronous
+  reset, and only synchronizers have an asynchronous one.
+* The platform's 10 um macro halo would close the 20 um channel between
+  SRAM columns. Halos are set by script to about 2 um.
+* The flop estimate rose to 6,000 to 8,000, and the outline follows the first
+  synthesis.
+* The far channel SRAM is up to about 170 um from a lane's capture registers,
+  so that stage is budgeted at 700 ps.

@@ -1,0 +1,80 @@
+kind = "block"
+kit = "asap7"
+cells = 100000                       # twice the 50,000-cell estimate
+
+[limits]
+ir_drop_pct = 3                      # per rail, 5 mW per 256x128 SRAM, 3 mW per smaller one
+
+[routing]
+top_layer = "M7"                     # signals on M1 to M7
+top_supply_layer = "M9"              # M8 and M9 for power
+
+[power.macro_mw]
+fakeram_256x128 = 5.0
+fakeram_256x64 = 3.0
+fakeram7_256x32 = 3.0
+
+# CLOCKS
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.904                    # 1,105.92 MHz at SS 0.63 V 100 C
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["func"]
+period_ns = 2.5                      # 400 MHz fabric clock
+uncertainty_ns = [0.008, 0.075]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0                     # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.075]
+
+# PORT BUDGETS
+[[timing.port]]
+name = ["smp_*", "chn_*"]
+modes = ["func"]
+input_ns = [0.0, 0.320]              # the channel estimator abuts
+output_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = ["llr_*", "res_*"]
+modes = ["func"]
+input_ns = [0.0, 0.450]              # the detector is across the modem
+output_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = ["hresetn", "hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready", "hreadyout", "hrdata", "hresp"]
+modes = ["func"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 40.0]              # test ports, and every port in shift mode
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# GOALS
+[[goal]]
+figure = "bench_elements_per_us"     # steady-state throughput of the workload run
+min = 276.0
+
+[[goal]]
+figure = "bench_latency_cycles"      # last input of a bundle to its first result beat
+max = 40
