@@ -152,7 +152,9 @@ normalized. The stored values are:
   8 bits unsigned, 1.0 = 128, with ``Kv`` = 32768, 6554, 1560, 386.
 
 With no information (every LLR 0) the mean is 0 and the variance 128 for
-every modulation. With all soft bits at 127 on 256-QAM the mean I is 1163.
+every modulation. On 256-QAM with every soft bit at 127 (the point 5 + 5j)
+the mean I is 391, and with ``t0`` at 127 and ``t2``, ``t4``, ``t6`` at -127
+(the outer point 15) it is 1163.
 
 The soft-symbol word of an element is 128 bits, 32 per layer:
 layer ``l`` holds mean I in ``[32l+11:32l]``, mean Q in ``[32l+23:32l+12]``
