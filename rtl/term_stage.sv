@@ -3,29 +3,336 @@ module term_stage #(
   parameter int LANE = 0,
   parameter int LANES = 2
 ) (
-  input  logic            clk,
-  input  logic            rst,
-  input  logic            res_valid,
-  input  logic [1:0]      res_antenna,
-  input  logic [13:0]     res_re,
-  input  logic [13:0]     res_im,
-  input  logic            res_last,
-  input  logic            res_err,
-  input  logic [9:0]      res_var_sum,
-  input  logic [255:0]    weights,
-  output logic [2:0]      term_valid,
-  output logic [2:0][4:0] term_slot,
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             res_valid,
+  input  logic [1:0]       res_antenna,
+  input  logic [13:0]      res_re,
+  input  logic [13:0]      res_im,
+  input  logic             res_last,
+  input  logic             res_err,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [9:0]       res_var_sum,   // low four bits fall below the weight step
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [255:0]     weights,
+  output logic [2:0]       term_valid,
+  output logic [2:0][4:0]  term_slot,
   output logic [2:0][29:0] term_value,
-  output logic [2:0]      term_last,
-  output logic [2:0]      term_err,
-  output logic            busy
+  output logic [2:0]       term_last,
+  output logic [2:0]       term_err,
+  output logic             busy
 );
 
-  assign term_valid = '0;
-  assign term_slot = '0;
-  assign term_value = '0;
-  assign term_last = '0;
-  assign term_err = '0;
-  assign busy = 1'b0;
+  localparam int DELAY = LANES - 1 - LANE;
+
+  // SCHEDULE
+  // phase[k] is high k cycles after residual 0 left the lane.
+  logic       first;
+  logic [9:1] phase;
+
+  assign first = res_valid & (res_antenna == 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= '0;
+    end else begin
+      phase <= {phase[8:1], first};
+    end
+  end
+
+  // ELEMENT TAGS AND WEIGHT
+  logic       entry_last;
+  logic       entry_err;
+  logic [4:0] index;
+  logic       element_last;   // stable over the element's products
+  logic       element_err;
+  logic [7:0] weight;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_last <= 1'b0;
+      entry_err <= 1'b0;
+      element_last <= 1'b0;
+      element_err <= 1'b0;
+    end else begin
+      if (first) begin
+        entry_last <= res_last;
+        entry_err <= res_err;
+      end
+      if (phase[1]) begin
+        element_last <= entry_last;
+        element_err <= entry_err;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first) begin
+      index <= res_var_sum[9] ? 5'd31 : res_var_sum[8:4];
+    end
+    if (phase[2]) begin
+      weight <= weights[8 * index +: 8];
+    end
+  end
+
+  // RESIDUALS
+  // A residual is used in the cycle it arrives, so each antenna has a bypass
+  // around its hold register.
+  logic [3:0][13:0] hold_re;
+  logic [3:0][13:0] hold_im;
+  logic [3:0][13:0] x;
+  logic [3:0][13:0] y;
+
+  always_ff @(posedge clk) begin
+    if (res_valid) begin
+      hold_re[res_antenna] <= res_re;
+      hold_im[res_antenna] <= res_im;
+    end
+  end
+
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      if (res_valid && res_antenna == 2'(a)) begin
+        x[a] = res_re;
+        y[a] = res_im;
+      end else begin
+        x[a] = hold_re[a];
+        y[a] = hold_im[a];
+      end
+    end
+  end
+
+  // OPERAND SELECT
+  // Each unit forms Re = xi*xj + yi*yj (diagonal with i = j) or
+  // Im = yi*xj - xi*yj from the residual pair of its slot.
+  logic [1:0][1:0] row;
+  logic [1:0][1:0] column;
+  logic [1:0]      imaginary;
+  logic [1:0][4:0] slot;
+  logic            active;
+
+  assign active = |phase[9:2];
+
+  always_comb begin
+    row = '0;
+    column = '0;
+    imaginary = '0;
+    slot = '0;
+    case (1'b1)
+      phase[2]: begin
+        slot[0] = 5'd0;
+        slot[1] = 5'd1;
+        column[1] = 2'd1;
+        row[1] = 2'd1;
+      end
+      phase[3]: begin
+        slot[0] = 5'd4;
+        slot[1] = 5'd5;
+        column = {2'd1, 2'd1};
+        imaginary[1] = 1'b1;
+      end
+      phase[4]: begin
+        slot[0] = 5'd2;
+        slot[1] = 5'd6;
+        row[0] = 2'd2;
+        column = {2'd2, 2'd2};
+      end
+      phase[5]: begin
+        slot[0] = 5'd7;
+        slot[1] = 5'd10;
+        column = {2'd2, 2'd2};
+        row[1] = 2'd1;
+        imaginary[0] = 1'b1;
+      end
+      phase[6]: begin
+        slot[0] = 5'd11;
+        slot[1] = 5'd3;
+        row = {2'd3, 2'd1};
+        column = {2'd3, 2'd2};
+        imaginary[0] = 1'b1;
+      end
+      phase[7]: begin
+        slot[0] = 5'd8;
+        slot[1] = 5'd9;
+        column = {2'd3, 2'd3};
+        imaginary[1] = 1'b1;
+      end
+      phase[8]: begin
+        slot[0] = 5'd12;
+        slot[1] = 5'd13;
+        row = {2'd1, 2'd1};
+        column = {2'd3, 2'd3};
+        imaginary[1] = 1'b1;
+      end
+      phase[9]: begin
+        slot[0] = 5'd14;
+        slot[1] = 5'd15;
+        row = {2'd2, 2'd2};
+        column = {2'd3, 2'd3};
+        imaginary[1] = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // TERM UNITS
+  logic [1:0]       product_valid;
+  logic [1:0][4:0]  product_slot;
+  logic [1:0]       product_last;
+  logic [1:0]       product_err;
+  logic [1:0][28:0] product;
+  logic [1:0]       unit_valid;
+  logic [1:0][4:0]  unit_slot;
+  logic [1:0]       unit_last;
+  logic [1:0]       unit_err;
+  logic [1:0][29:0] unit_value;
+
+  for (genvar u = 0; u < 2; u++) begin : g_unit
+    logic signed [13:0] left_a;
+    logic signed [13:0] left_b;
+    logic signed [13:0] right_a;
+    logic signed [13:0] right_b;
+    logic signed [27:0] first_product;
+    logic signed [27:0] second_product;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [37:0] weighted;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // products
+    assign left_a = imaginary[u] ? y[row[u]] : x[row[u]];
+    assign right_a = x[column[u]];
+    assign left_b = imaginary[u] ? x[row[u]] : y[row[u]];
+    assign right_b = y[column[u]];
+    assign first_product = left_a * right_a;
+    assign second_product = left_b * right_b;
+
+    always_ff @(posedge clk) begin
+      if (imaginary[u]) begin
+        product[u] <= 29'(first_product) - 29'(second_product);
+      end else begin
+        product[u] <= 29'(first_product) + 29'(second_product);
+      end
+    end
+
+    // weighting, rounded half away from zero
+    assign weighted = $signed(product[u]) * $signed({1'b0, weight}) + 38'(product[u][28] ? 63 : 64);
+
+    always_ff @(posedge clk) begin
+      unit_value[u] <= weighted[36:7];
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        product_valid[u] <= 1'b0;
+        product_slot[u] <= '0;
+        product_last[u] <= 1'b0;
+        product_err[u] <= 1'b0;
+        unit_valid[u] <= 1'b0;
+        unit_slot[u] <= '0;
+        unit_last[u] <= 1'b0;
+        unit_err[u] <= 1'b0;
+      end else begin
+        product_valid[u] <= active;
+        product_slot[u] <= slot[u];
+        product_last[u] <= element_last;
+        product_err[u] <= element_err;
+        unit_valid[u] <= product_valid[u];
+        unit_slot[u] <= product_slot[u];
+        unit_last[u] <= product_last[u];
+        unit_err[u] <= product_err[u];
+      end
+    end
+  end
+
+  // WEIGHT AND COUNT CHANNEL
+  logic        count_valid;
+  logic [4:0]  count_slot;
+  logic        count_last;
+  logic        count_err;
+  logic [29:0] count_value;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_valid <= 1'b0;
+      count_slot <= '0;
+      count_last <= 1'b0;
+      count_err <= 1'b0;
+    end else begin
+      count_valid <= phase[3] | phase[4];
+      count_slot <= phase[3] ? 5'd16 : 5'd17;
+      count_last <= element_last;
+      count_err <= element_err;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    count_value <= phase[3] ? 30'(weight) : 30'd1;
+  end
+
+  // LANE ALIGNMENT
+  logic [2:0]       stage_valid;
+  logic [2:0][4:0]  stage_slot;
+  logic [2:0][29:0] stage_value;
+  logic [2:0]       stage_last;
+  logic [2:0]       stage_err;
+  logic             align_busy;
+
+  assign stage_valid = {count_valid, unit_valid};
+  assign stage_slot = {count_slot, unit_slot};
+  assign stage_value = {count_value, unit_value};
+  assign stage_last = {count_last, unit_last};
+  assign stage_err = {count_err, unit_err};
+
+  if (DELAY == 0) begin : g_direct
+    assign term_valid = stage_valid;
+    assign term_slot = stage_slot;
+    assign term_value = stage_value;
+    assign term_last = stage_last;
+    assign term_err = stage_err;
+    assign align_busy = 1'b0;
+  end else begin : g_delay
+    logic [DELAY-1:0][2:0]       delay_valid;
+    logic [DELAY-1:0][2:0][4:0]  delay_slot;
+    logic [DELAY-1:0][2:0][29:0] delay_value;
+    logic [DELAY-1:0][2:0]       delay_last;
+    logic [DELAY-1:0][2:0]       delay_err;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        delay_valid <= '0;
+        delay_slot <= '0;
+        delay_last <= '0;
+        delay_err <= '0;
+      end else begin
+        delay_valid[0] <= stage_valid;
+        delay_slot[0] <= stage_slot;
+        delay_last[0] <= stage_last;
+        delay_err[0] <= stage_err;
+        for (int d = 1; d < DELAY; d++) begin
+          delay_valid[d] <= delay_valid[d-1];
+          delay_slot[d] <= delay_slot[d-1];
+          delay_last[d] <= delay_last[d-1];
+          delay_err[d] <= delay_err[d-1];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      delay_value[0] <= stage_value;
+      for (int d = 1; d < DELAY; d++) begin
+        delay_value[d] <= delay_value[d-1];
+      end
+    end
+
+    assign term_valid = delay_valid[DELAY-1];
+    assign term_slot = delay_slot[DELAY-1];
+    assign term_value = delay_value[DELAY-1];
+    assign term_last = delay_last[DELAY-1];
+    assign term_err = delay_err[DELAY-1];
+    assign align_busy = |delay_valid;
+  end
+
+  assign busy = |phase | (|product_valid) | (|stage_valid) | align_busy;
 
 endmodule
