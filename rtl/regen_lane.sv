@@ -74,10 +74,12 @@ module regen_lane (
   logic [2:0]       op_step;
 
   always_ff @(posedge clk) begin
-    op_channel <= channel[48 * step +: 48];
-    op_symbol[0] <= step[0] ? symbol[87:64] : symbol[23:0];
-    op_symbol[1] <= step[0] ? symbol[119:96] : symbol[55:32];
-    op_sample <= sample[24 * step[2:1] +: 24];
+    if (selecting) begin
+      op_channel <= channel[48 * step +: 48];
+      op_symbol[0] <= step[0] ? symbol[87:64] : symbol[23:0];
+      op_symbol[1] <= step[0] ? symbol[119:96] : symbol[55:32];
+      op_sample <= sample[24 * step[2:1] +: 24];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -91,8 +93,12 @@ module regen_lane (
   end
 
   // COMPLEX PRODUCTS
-  logic [1:0][24:0] product_re;
-  logic [1:0][24:0] product_im;
+  // The four real products are registered apart, and their sums join the
+  // antenna sum in the next stage, so the multiplier stage holds no adder.
+  logic [1:0][23:0] product_rr;
+  logic [1:0][23:0] product_ii;
+  logic [1:0][23:0] product_ri;
+  logic [1:0][23:0] product_ir;
   logic [23:0]      product_sample;
   logic             product_valid;
   logic [2:0]       product_step;
@@ -102,29 +108,26 @@ module regen_lane (
     logic signed [11:0] h_im;
     logic signed [11:0] s_re;
     logic signed [11:0] s_im;
-    logic signed [23:0] re_re;
-    logic signed [23:0] im_im;
-    logic signed [23:0] re_im;
-    logic signed [23:0] im_re;
 
     assign h_re = op_channel[m][11:0];
     assign h_im = op_channel[m][23:12];
     assign s_re = op_symbol[m][11:0];
     assign s_im = op_symbol[m][23:12];
 
-    assign re_re = h_re * s_re;
-    assign im_im = h_im * s_im;
-    assign re_im = h_re * s_im;
-    assign im_re = h_im * s_re;
-
     always_ff @(posedge clk) begin
-      product_re[m] <= 25'(re_re) - 25'(im_im);
-      product_im[m] <= 25'(re_im) + 25'(im_re);
+      if (op_valid) begin
+        product_rr[m] <= h_re * s_re;
+        product_ii[m] <= h_im * s_im;
+        product_ri[m] <= h_re * s_im;
+        product_ir[m] <= h_im * s_re;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    product_sample <= op_sample;
+    if (op_valid) begin
+      product_sample <= op_sample;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -139,10 +142,14 @@ module regen_lane (
 
   // ANTENNA SUMS
   // D = y * 2^10 minus the four layer products, in two halves.
-  logic signed [27:0] pair_re;
-  logic signed [27:0] pair_im;
+  function automatic logic signed [27:0] widen(logic [23:0] value);
+    widen = 28'(signed'(value));
+  endfunction
+
   logic signed [27:0] head_re;
   logic signed [27:0] head_im;
+  logic signed [27:0] next_re;
+  logic signed [27:0] next_im;
   logic signed [27:0] partial_re;
   logic signed [27:0] partial_im;
   logic signed [27:0] difference_re;
@@ -150,19 +157,19 @@ module regen_lane (
   logic               difference_valid;
   logic [1:0]         difference_antenna;
 
-  assign pair_re = 28'(signed'(product_re[0])) + 28'(signed'(product_re[1]));
-  assign pair_im = 28'(signed'(product_im[0])) + 28'(signed'(product_im[1]));
   assign head_re = product_step[0] ? partial_re : {{6{product_sample[11]}}, product_sample[11:0], 10'd0};
   assign head_im = product_step[0] ? partial_im : {{6{product_sample[23]}}, product_sample[23:12], 10'd0};
+  assign next_re = head_re - widen(product_rr[0]) + widen(product_ii[0]) - widen(product_rr[1]) + widen(product_ii[1]);
+  assign next_im = head_im - widen(product_ri[0]) - widen(product_ir[0]) - widen(product_ri[1]) - widen(product_ir[1]);
 
   always_ff @(posedge clk) begin
-    if (!product_step[0]) begin
-      partial_re <= head_re - pair_re;
-      partial_im <= head_im - pair_im;
+    if (product_valid && !product_step[0]) begin
+      partial_re <= next_re;
+      partial_im <= next_im;
     end
-    if (product_step[0]) begin
-      difference_re <= head_re - pair_re;
-      difference_im <= head_im - pair_im;
+    if (product_valid && product_step[0]) begin
+      difference_re <= next_re;
+      difference_im <= next_im;
     end
   end
 
