@@ -28,7 +28,7 @@ module term_stage #(
   // SCHEDULE
   // phase[k] is high k cycles after residual 0 left the lane.
   logic       first;
-  logic [9:1] phase;
+  logic [8:1] phase;
 
   assign first = res_valid & (res_antenna == 2'd0);
 
@@ -36,7 +36,7 @@ module term_stage #(
     if (rst) begin
       phase <= '0;
     end else begin
-      phase <= {phase[8:1], first};
+      phase <= {phase[7:1], first};
     end
   end
 
@@ -76,12 +76,8 @@ module term_stage #(
   end
 
   // RESIDUALS
-  // A residual is used in the cycle it arrives, so each antenna has a bypass
-  // around its hold register.
   logic [3:0][13:0] hold_re;
   logic [3:0][13:0] hold_im;
-  logic [3:0][13:0] x;
-  logic [3:0][13:0] y;
 
   always_ff @(posedge clk) begin
     if (res_valid) begin
@@ -90,91 +86,100 @@ module term_stage #(
     end
   end
 
-  always_comb begin
-    for (int a = 0; a < 4; a++) begin
-      if (res_valid && res_antenna == 2'(a)) begin
-        x[a] = res_re;
-        y[a] = res_im;
-      end else begin
-        x[a] = hold_re[a];
-        y[a] = hold_im[a];
-      end
-    end
-  end
-
   // OPERAND SELECT
   // Each unit forms Re = xi*xj + yi*yj (diagonal with i = j) or
-  // Im = yi*xj - xi*yj from the residual pair of its slot.
-  logic [1:0][1:0] row;
-  logic [1:0][1:0] column;
+  // Im = yi*xj - xi*yj. The selects are decoded a cycle ahead into one-hot
+  // registers, so no tag from the lane reaches the multipliers. Source 4 is
+  // the residual arriving from the lane in the same cycle.
+  logic [1:0][4:0] row_next;
+  logic [1:0][4:0] column_next;
+  logic [1:0]      imaginary_next;
+  logic [1:0][4:0] slot_next;
+  logic [1:0][4:0] row;
+  logic [1:0][4:0] column;
   logic [1:0]      imaginary;
   logic [1:0][4:0] slot;
   logic            active;
 
-  assign active = |phase[9:2];
-
   always_comb begin
-    row = '0;
-    column = '0;
-    imaginary = '0;
-    slot = '0;
+    row_next = '0;
+    column_next = '0;
+    imaginary_next = '0;
+    slot_next = '0;
     case (1'b1)
+      phase[1]: begin
+        slot_next = {5'd1, 5'd0};
+        row_next = {5'b10000, 5'b00001};
+        column_next = {5'b10000, 5'b00001};
+      end
       phase[2]: begin
-        slot[0] = 5'd0;
-        slot[1] = 5'd1;
-        column[1] = 2'd1;
-        row[1] = 2'd1;
+        slot_next = {5'd5, 5'd4};
+        row_next = {5'b00001, 5'b00001};
+        column_next = {5'b00010, 5'b00010};
+        imaginary_next = 2'b10;
       end
       phase[3]: begin
-        slot[0] = 5'd4;
-        slot[1] = 5'd5;
-        column = {2'd1, 2'd1};
-        imaginary[1] = 1'b1;
+        slot_next = {5'd6, 5'd2};
+        row_next = {5'b00001, 5'b10000};
+        column_next = {5'b10000, 5'b10000};
       end
       phase[4]: begin
-        slot[0] = 5'd2;
-        slot[1] = 5'd6;
-        row[0] = 2'd2;
-        column = {2'd2, 2'd2};
+        slot_next = {5'd10, 5'd7};
+        row_next = {5'b00010, 5'b00001};
+        column_next = {5'b00100, 5'b00100};
+        imaginary_next = 2'b01;
       end
       phase[5]: begin
-        slot[0] = 5'd7;
-        slot[1] = 5'd10;
-        column = {2'd2, 2'd2};
-        row[1] = 2'd1;
-        imaginary[0] = 1'b1;
+        slot_next = {5'd3, 5'd11};
+        row_next = {5'b10000, 5'b00010};
+        column_next = {5'b10000, 5'b00100};
+        imaginary_next = 2'b01;
       end
       phase[6]: begin
-        slot[0] = 5'd11;
-        slot[1] = 5'd3;
-        row = {2'd3, 2'd1};
-        column = {2'd3, 2'd2};
-        imaginary[0] = 1'b1;
+        slot_next = {5'd9, 5'd8};
+        row_next = {5'b00001, 5'b00001};
+        column_next = {5'b01000, 5'b01000};
+        imaginary_next = 2'b10;
       end
       phase[7]: begin
-        slot[0] = 5'd8;
-        slot[1] = 5'd9;
-        column = {2'd3, 2'd3};
-        imaginary[1] = 1'b1;
+        slot_next = {5'd13, 5'd12};
+        row_next = {5'b00010, 5'b00010};
+        column_next = {5'b01000, 5'b01000};
+        imaginary_next = 2'b10;
       end
       phase[8]: begin
-        slot[0] = 5'd12;
-        slot[1] = 5'd13;
-        row = {2'd1, 2'd1};
-        column = {2'd3, 2'd3};
-        imaginary[1] = 1'b1;
-      end
-      phase[9]: begin
-        slot[0] = 5'd14;
-        slot[1] = 5'd15;
-        row = {2'd2, 2'd2};
-        column = {2'd3, 2'd3};
-        imaginary[1] = 1'b1;
+        slot_next = {5'd15, 5'd14};
+        row_next = {5'b00100, 5'b00100};
+        column_next = {5'b01000, 5'b01000};
+        imaginary_next = 2'b10;
       end
       default: begin
       end
     endcase
   end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row <= '0;
+      column <= '0;
+      imaginary <= '0;
+      slot <= '0;
+      active <= 1'b0;
+    end else begin
+      row <= row_next;
+      column <= column_next;
+      imaginary <= imaginary_next;
+      slot <= slot_next;
+      active <= |phase[8:1];
+    end
+  end
+
+  function automatic logic [13:0] pick(logic [4:0] select, logic [3:0][13:0] hold, logic [13:0] arriving);
+    pick = select[4] ? arriving : '0;
+    for (int a = 0; a < 4; a++) begin
+      pick = pick | (select[a] ? hold[a] : '0);
+    end
+  endfunction
 
   // TERM UNITS
   logic [1:0]       product_valid;
@@ -189,10 +194,13 @@ module term_stage #(
   logic [1:0][29:0] unit_value;
 
   for (genvar u = 0; u < 2; u++) begin : g_unit
+    logic signed [13:0] row_x;
+    logic signed [13:0] row_y;
     logic signed [13:0] left_a;
     logic signed [13:0] left_b;
     logic signed [13:0] right_a;
     logic signed [13:0] right_b;
+    logic signed [13:0] correction;
     logic signed [27:0] first_product;
     logic signed [27:0] second_product;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -200,18 +208,21 @@ module term_stage #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     // products
-    assign left_a = imaginary[u] ? y[row[u]] : x[row[u]];
-    assign right_a = x[column[u]];
-    assign left_b = imaginary[u] ? x[row[u]] : y[row[u]];
-    assign right_b = y[column[u]];
+    // For Im the second product is negated as ~xi * yj + yj, which keeps both
+    // products and the correction in one adder tree.
+    assign row_x = pick(row[u], hold_re, res_re);
+    assign row_y = pick(row[u], hold_im, res_im);
+    assign right_a = pick(column[u], hold_re, res_re);
+    assign right_b = pick(column[u], hold_im, res_im);
+    assign left_a = imaginary[u] ? row_y : row_x;
+    assign left_b = imaginary[u] ? ~row_x : row_y;
+    assign correction = imaginary[u] ? right_b : '0;
     assign first_product = left_a * right_a;
     assign second_product = left_b * right_b;
 
     always_ff @(posedge clk) begin
-      if (imaginary[u]) begin
-        product[u] <= 29'(first_product) - 29'(second_product);
-      end else begin
-        product[u] <= 29'(first_product) + 29'(second_product);
+      if (active) begin
+        product[u] <= 29'(first_product) + 29'(second_product) + 29'(correction);
       end
     end
 
@@ -219,7 +230,9 @@ module term_stage #(
     assign weighted = $signed(product[u]) * $signed({1'b0, weight}) + 38'(product[u][28] ? 63 : 64);
 
     always_ff @(posedge clk) begin
-      unit_value[u] <= weighted[36:7];
+      if (product_valid[u]) begin
+        unit_value[u] <= weighted[36:7];
+      end
     end
 
     always_ff @(posedge clk) begin
@@ -267,7 +280,9 @@ module term_stage #(
   end
 
   always_ff @(posedge clk) begin
-    count_value <= phase[3] ? 30'(weight) : 30'd1;
+    if (phase[3] || phase[4]) begin
+      count_value <= phase[3] ? 30'(weight) : 30'd1;
+    end
   end
 
   // LANE ALIGNMENT
@@ -333,6 +348,6 @@ module term_stage #(
     assign align_busy = |delay_valid;
   end
 
-  assign busy = |phase | (|product_valid) | (|stage_valid) | align_busy;
+  assign busy = |phase | active | (|product_valid) | (|stage_valid) | align_busy;
 
 endmodule
