@@ -72,7 +72,8 @@ module soft_mapper #(
 
     // The I axis takes bits 0, 2, 4, 6 and the Q axis bits 1, 3, 5, 7.
     for (genvar x = 0; x < 2; x++) begin : g_axis
-      logic signed [3:0][7:0] t;
+      logic signed [2:0][7:0] t;
+      logic [5:0]             inner_llr;
       logic signed [7:0]      inner;
 
       // STAGE 1: soft bits and the innermost step (c = 2, m = 128)
@@ -82,17 +83,21 @@ module soft_mapper #(
       logic [8:0]         m_1;
       logic [10:0]        big_m_1;
 
-      for (genvar j = 0; j < 4; j++) begin : g_bit
+      for (genvar j = 0; j < 3; j++) begin : g_bit
         assign t[j] = soft_bit(in_llr[48*l + 6*(2*j + x) +: 6]);
       end
 
+      // The innermost bit is chosen before its table, which keeps the first
+      // step to one table and one short adder.
       always_comb begin
         case (in_mod[2*l +: 2])
-          2'd1: inner = t[1];
-          2'd2: inner = t[2];
-          default: inner = t[3];
+          2'd1: inner_llr = in_llr[48*l + 6*(2 + x) +: 6];
+          2'd2: inner_llr = in_llr[48*l + 6*(4 + x) +: 6];
+          default: inner_llr = in_llr[48*l + 6*(6 + x) +: 6];
         endcase
       end
+
+      assign inner = soft_bit(inner_llr);
 
       always_ff @(posedge clk) begin
         if (in_valid) begin
