@@ -1,0 +1,41 @@
+export DESIGN_NAME = matlock_nce
+export PLATFORM = asap7
+
+export FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+include $(FLOW_DIR)cells.mk
+
+# SYNTHESIS
+export SYNTH_NETLIST_FILES = $(RESULTS_DIR)/1_synth.v
+export FLOW_SDC = constraints/matlock_nce.sdc
+export SDC_FILE = $(FLOW_SDC)
+export CORNER = WC
+export ASAP7_USE_VT = $(FLOW_VT)
+# The platform sets its own list after this file is read, so only override keeps ours.
+override export DONT_USE_CELLS = $(FLOW_DONT_USE)
+export ADDITIONAL_LEFS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SKIP_REPORT_METRICS = 1
+
+# FLOORPLAN
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 1.25
+export CORE_MARGIN = 1
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)pre_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_DIR)pdn.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)layer_rc.tcl
+
+# PINS
+export IO_PLACER_H = M6
+export IO_PLACER_V = M5
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+include $(FLOW_DIR)place.mk

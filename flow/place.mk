@@ -1,0 +1,6 @@
+# PLACEMENT
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)post_detail_place.tcl
