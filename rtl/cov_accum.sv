@@ -47,6 +47,22 @@ module cov_accum #(
     end
   end
 
+  // lanes agree on the slot, and one bundle ends at a time
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int c = 0; c < 3; c++) begin
+        for (int l = 1; l < LANES; l++) begin
+          for (int j = 0; j < l; j++) begin
+            if (term_valid[l][c] && term_valid[j][c]) begin
+              assert (term_slot[l][c] == term_slot[j][c]);
+              assert (!(term_last[l][c] && term_last[j][c]));
+            end
+          end
+        end
+      end
+    end
+  end
+
   // CHANNEL OPERANDS
   logic [2:0][LANES-1:0][39:0] current_value;
   logic [2:0][39:0]            restart_value;

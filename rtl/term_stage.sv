@@ -40,6 +40,13 @@ module term_stage #(
     end
   end
 
+  // residual 0 comes at most once a frame
+  always_ff @(posedge clk) begin
+    if (!rst && first) begin
+      assert (phase[7:1] == '0);
+    end
+  end
+
   // ELEMENT TAGS AND WEIGHT
   logic       entry_last;
   logic       entry_err;
