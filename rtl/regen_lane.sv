@@ -184,6 +184,7 @@ module regen_lane (
   end
 
   // ROUND AND SATURATE
+  // half away from zero, then clamp to 14 bits
   function automatic logic [13:0] residual(logic signed [27:0] value);
     logic signed [18:0] scaled;
     scaled = 19'((value + 28'(value[27] ? 255 : 256)) >>> 9);
