@@ -87,8 +87,8 @@ set reset_budget [expr {$test_share * $core_period}]
 set_input_delay {*}$core -max $reset_budget [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
-# rst_n is asserted without a clock and released through a reset synchronizer in each domain. Into the fabric domain it is bounded like a crossing, one core period past its budget.
-set_max_delay [expr {$reset_budget + 904}] -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks hclk]
+# rst_n is asserted without a clock and released through a reset synchronizer in each domain, so in both it is bounded like a crossing, one core period past its budget.
+set_max_delay [expr {$reset_budget + 904}] -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizers take rst_n at any time, so no hold check applies to it in either domain.
 set_false_path -hold -from [get_ports rst_n]
 # hresetn reaches the core domain through a reset synchronizer, so there it is bounded like a crossing, one core period past its AHB budget.
