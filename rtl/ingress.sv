@@ -1,0 +1,291 @@
+// Ingress: input streams, bundle tracking, slot ownership and completion pacing.
+module ingress #(
+  parameter int LANES = 2
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+
+  // STREAMS
+  input  logic                 smp_valid,
+  input  logic                 smp_last,
+  input  logic [95:0]          smp_data,
+  output logic                 smp_ready,
+  input  logic                 chn_valid,
+  input  logic                 chn_last,
+  input  logic [383:0]         chn_data,
+  output logic                 chn_ready,
+  input  logic                 llr_valid,
+  input  logic                 llr_last,
+  input  logic [191:0]         llr_data,
+  input  logic [7:0]           llr_mod,
+  output logic                 llr_ready,
+
+  // FRAME AND ISSUE
+  input  logic [2:0]           phase,
+  input  logic [1:0]           issue_bundle,    // oldest bundle not fully issued
+  input  logic                 issue_valid,
+  input  logic                 close_valid,     // issue_bundle's last element issued
+
+  // SLOT STATE, INDEXED [SLOT][STREAM]
+  output logic [1:0][7:0]      complete,        // elements taken on every stream
+  output logic [1:0][7:0]      soft_written,
+  output logic [1:0][2:0][7:0] taken,
+  output logic [1:0][2:0]      ended,
+  output logic [1:0][2:0]      overrun,
+
+  // SRAM WRITES
+  output logic                 smp_write,
+  output logic [7:0]           smp_address,
+  output logic [95:0]          smp_write_data,
+  output logic                 chn_write,
+  output logic [7:0]           chn_address,
+  output logic [383:0]         chn_write_data,
+  output logic                 soft_write,
+  output logic [7:0]           soft_address,
+
+  // MAPPER
+  output logic                 map_valid,
+  output logic [191:0]         map_llr,
+  output logic [7:0]           map_mod,
+  output logic [8:0]           map_tag,         // bundle, element index
+  input  logic                 mapped_valid,
+  input  logic [8:0]           mapped_tag,
+  output logic                 mapper_active,
+
+  output logic                 active,
+  output logic                 busy
+);
+
+  localparam int SMP = 0;
+  localparam int CHN = 1;
+  localparam int LLR = 2;
+  localparam int LIMIT = 2 * LANES;
+  localparam int MAPPER_LATENCY = 6;
+
+  // SKID BUFFERS
+  logic [2:0]   head_valid;
+  logic [2:0]   head_last;
+  logic [2:0]   ready;
+  logic [2:0]   take;
+  logic [96:0]  smp_head;
+  logic [384:0] chn_head;
+  logic [200:0] llr_head;
+
+  skid_buffer #(
+    .WIDTH(97)
+  ) u_smp_skid (
+    .clk(clk),
+    .rst(rst),
+    .in_valid(smp_valid),
+    .in_data({smp_last, smp_data}),
+    .in_ready(ready[SMP]),
+    .head_valid(head_valid[SMP]),
+    .head_data(smp_head),
+    .take(take[SMP])
+  );
+
+  skid_buffer #(
+    .WIDTH(385)
+  ) u_chn_skid (
+    .clk(clk),
+    .rst(rst),
+    .in_valid(chn_valid),
+    .in_data({chn_last, chn_data}),
+    .in_ready(ready[CHN]),
+    .head_valid(head_valid[CHN]),
+    .head_data(chn_head),
+    .take(take[CHN])
+  );
+
+  skid_buffer #(
+    .WIDTH(201)
+  ) u_llr_skid (
+    .clk(clk),
+    .rst(rst),
+    .in_valid(llr_valid),
+    .in_data({llr_last, llr_mod, llr_data}),
+    .in_ready(ready[LLR]),
+    .head_valid(head_valid[LLR]),
+    .head_data(llr_head),
+    .take(take[LLR])
+  );
+
+  assign smp_ready = ready[SMP];
+  assign chn_ready = ready[CHN];
+  assign llr_ready = ready[LLR];
+  assign head_last = {llr_head[200], chn_head[384], smp_head[96]};
+
+  // WRITE PHASES
+  // A sample or channel beat taken in phase p is written in p + 1. An LLR beat
+  // taken in phase p leaves the mapper in p + 6 and is written in p + 7.
+  logic [2:0] in_phase;
+  logic       pacing_full;
+  logic [$clog2(LIMIT+1)-1:0] pending;   // complete elements not yet issued
+
+  assign in_phase[SMP] = phase >= 3'(LANES - 1) && phase <= 3'd6;
+  assign in_phase[CHN] = in_phase[SMP];
+  assign in_phase[LLR] = phase >= 3'(LANES + 1) || phase == 3'd0;
+  assign pacing_full = pending >= ($bits(pending))'(LIMIT);
+
+  // TAKE RULES
+  logic [2:0][1:0] bundle;      // each stream's bundle, modulo 4
+  logic [2:0]      started;     // stream is inside a bundle
+  logic [2:0][1:0] distance;
+  logic [2:0]      slot;
+  logic [2:0][7:0] index;
+  logic [2:0]      waiting;
+  logic [2:0]      drop;
+  logic [2:0]      paced;
+  logic [2:0]      write;
+
+  always_comb begin
+    for (int x = 0; x < 3; x++) begin
+      distance[x] = bundle[x] - issue_bundle;
+      slot[x] = bundle[x][0];
+      index[x] = taken[slot[x]][x];
+      waiting[x] = distance[x] == 2'd2;
+      drop[x] = distance[x] == 2'd3 || ended[slot[x]][x];
+      paced[x] = pacing_full && index[x] == complete[slot[x]];
+      take[x] = head_valid[x] && !waiting[x] && (drop[x] || (in_phase[x] && !paced[x]));
+      write[x] = take[x] && !drop[x];
+    end
+  end
+
+  // COMPLETION
+  // complete[s] is the smallest taken count of the slot, so it advances when
+  // every stream has gone past it or takes that element now.
+  logic [1:0] advance;
+  logic [1:0] clear;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      advance[s] = 1'b1;
+      for (int x = 0; x < 3; x++) begin
+        if (taken[s][x] == complete[s] && !(write[x] && slot[x] == 1'(s))) begin
+          advance[s] = 1'b0;
+        end
+      end
+      clear[s] = close_valid && issue_bundle[0] == 1'(s);
+    end
+  end
+
+  // SOFT-SYMBOL WRITES
+  // A soft-symbol word whose bundle closed while it was in the mapper is
+  // dropped, so that it cannot land in the slot's next bundle.
+  logic [1:0] mapped_distance;
+  logic       mapped_slot;
+
+  assign mapped_distance = mapped_tag[8:7] - issue_bundle;
+  assign mapped_slot = mapped_tag[7];
+  assign soft_write = mapped_valid && mapped_distance != 2'd3;
+  assign soft_address = mapped_tag[7:0];
+
+  // BUNDLE STATE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bundle <= '0;
+      started <= '0;
+    end else begin
+      for (int x = 0; x < 3; x++) begin
+        if (take[x]) begin
+          started[x] <= !head_last[x];
+          if (head_last[x]) begin
+            bundle[x] <= bundle[x] + 2'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // SLOT STATE
+  // A slot is cleared when issue closes its bundle. Writes of that bundle in
+  // the same cycle are dropped with it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken <= '0;
+      ended <= '0;
+      overrun <= '0;
+      complete <= '0;
+      soft_written <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (clear[s]) begin
+          taken[s] <= '0;
+          ended[s] <= '0;
+          overrun[s] <= '0;
+          complete[s] <= '0;
+          soft_written[s] <= '0;
+        end else begin
+          for (int x = 0; x < 3; x++) begin
+            if (write[x] && slot[x] == 1'(s)) begin
+              taken[s][x] <= index[x] + 8'd1;
+              if (head_last[x] || index[x] == 8'd127) begin
+                ended[s][x] <= 1'b1;
+              end
+              if (!head_last[x] && index[x] == 8'd127) begin
+                overrun[s][x] <= 1'b1;
+              end
+            end
+          end
+          if (advance[s]) begin
+            complete[s] <= complete[s] + 8'd1;
+          end
+          if (soft_write && mapped_slot == 1'(s)) begin
+            soft_written[s] <= soft_written[s] + 8'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // PACING
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= '0;
+    end else begin
+      pending <= pending + ($bits(pending))'(|advance) - ($bits(pending))'(issue_valid);
+    end
+  end
+
+  // SRAM AND MAPPER REQUESTS
+  assign smp_write = write[SMP];
+  assign smp_address = {slot[SMP], index[SMP][6:0]};
+  assign smp_write_data = smp_head[95:0];
+  assign chn_write = write[CHN];
+  assign chn_address = {slot[CHN], index[CHN][6:0]};
+  assign chn_write_data = chn_head[383:0];
+  assign map_valid = write[LLR];
+  assign map_llr = llr_head[191:0];
+  assign map_mod = llr_head[199:192];
+  assign map_tag = {bundle[LLR], index[LLR][6:0]};
+
+  // MAPPER OCCUPANCY
+  // A copy of the mapper's valid pipeline keeps its clock gate open until the
+  // last word has left.
+  logic [MAPPER_LATENCY-1:0] in_mapper;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_mapper <= '0;
+    end else begin
+      in_mapper <= {in_mapper[MAPPER_LATENCY-2:0], map_valid};
+    end
+  end
+
+  assign mapper_active = map_valid | (|in_mapper);
+
+  // ACTIVITY
+  assign active = smp_valid | chn_valid | llr_valid | (|head_valid) | !(&ready) | issue_valid
+                | close_valid | (|in_mapper);
+  assign busy = (|head_valid) | (|started) | (|taken) | (|in_mapper);
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (mapped_valid == in_mapper[MAPPER_LATENCY-1]);
+      assert (!(advance[0] && advance[1]));
+      assert (pending != 0 || !issue_valid);
+    end
+  end
+
+endmodule
