@@ -10,7 +10,7 @@ source $::env(FLOW_DIR)checks.tcl
 
 # TIMING
 set reports $::env(REPORTS_DIR)
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew capacitance fanout} \
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew capacitance fanout} \
     -digits 1 > $reports/3_place_setup.rpt
 report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $reports/3_place_setup_ends.rpt
 report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $reports/3_place_hold_ends.rpt
