@@ -462,7 +462,7 @@ module matlock_nce_tb;
         if (taken > latest)
           latest = taken;
       end
-    return edge_count + 1 >= latest + beat_at(LLR, n).delay;
+    return edge_count + 1 >= latest + longint'(beat_at(LLR, n).delay);
   endfunction
 
   function automatic bit may_offer(input int s);
@@ -569,7 +569,8 @@ module matlock_nce_tb;
     if (reset_fall_edge >= 0 && edge_count >= reset_fall_edge + 2 &&
         (reset_rise_edge < 0 || edge_count <= reset_rise_edge + 4))
       if ({smp_ready, chn_ready, llr_ready, res_valid} !== 4'b0000)
-        fail($sformatf("core in reset: ready %b%b%b res_valid %b", smp_ready, chn_ready, llr_ready, res_valid));
+        fail($sformatf("core in reset, edge %0d after rst_n fell: ready %b%b%b res_valid %b", edge_count - reset_fall_edge,
+                       smp_ready, chn_ready, llr_ready, res_valid));
     if (reset_rise_edge >= 0 && edge_count == reset_rise_edge + 5) begin
       if ({smp_ready, chn_ready, llr_ready} !== 3'b111)
         fail($sformatf("ready %b%b%b one cycle after the core left reset", smp_ready, chn_ready, llr_ready));
@@ -642,6 +643,7 @@ module matlock_nce_tb;
   ahb_result_t ahb_results [$];
 
   int fabric_reset_request = 0;
+  int fabric_reset_on_start = 0;   // hresetn cycles to apply as the next data phase starts
   int fabric_reset_left = 4;
   bit address_on_bus = 1'b0;
   ahb_request_t address_request;
@@ -694,7 +696,7 @@ module matlock_nce_tb;
           if (data_error_first)
             fail($sformatf("AHB %h: ERROR first cycle repeated", data_request.addr));
           data_error_first = 1'b1;
-          withdraw_on_error = $urandom_range(1, 0);
+          withdraw_on_error = 1'($urandom_range(1, 0));
         end else begin
           if (data_error_first)
             fail($sformatf("AHB %h: wait state after an ERROR first cycle", data_request.addr));
@@ -712,6 +714,10 @@ module matlock_nce_tb;
       data_waits = 0;
       other_wait_left = address_request.other_waits;
       ahb_results[address_request.id].started = 1'b1;
+      if (fabric_reset_on_start > 0) begin
+        fabric_reset_request = fabric_reset_on_start;
+        fabric_reset_on_start = 0;
+      end
       address_on_bus = 1'b0;
       void'(ahb_queue.pop_front());
     end
@@ -953,7 +959,7 @@ module matlock_nce_tb;
   endfunction
 
   function automatic void check_progress(input string what);
-    if (edge_count - last_progress > STALL_CYCLES) begin
+    if (edge_count - last_progress > longint'(STALL_CYCLES)) begin
       fail($sformatf("%s: nothing moved for %0d cycles, streams at %0d %0d %0d of %0d %0d %0d, bundle %0d due",
                      what, STALL_CYCLES, next_beat[SMP], next_beat[CHN], next_beat[LLR], stop_at[SMP],
                      stop_at[CHN], stop_at[LLR], result_bundle));
@@ -1024,7 +1030,7 @@ module matlock_nce_tb;
     int worst;
     worst = -1;
     foreach (bundles[b])
-      if (bundles[b].done && bundles[b].first_result - bundles[b].last_taken > worst)
+      if (bundles[b].done && bundles[b].first_result - bundles[b].last_taken > longint'(worst))
         worst = int'(bundles[b].first_result - bundles[b].last_taken);
     return worst;
   endfunction
@@ -1051,7 +1057,7 @@ module matlock_nce_tb;
     if (error || data[31:4] !== '0 || (data[3:0] != 4'd2 && data[3:0] != 4'd3))
       fail($sformatf("CONFIG reads %h (error %b)", data, error));
     else
-      lanes = data[3:0];
+      lanes = int'(data[3:0]);
     wait_core_registers();
   endtask
 
@@ -1119,7 +1125,7 @@ module matlock_nce_tb;
     rate = measure_rate(64, cycles, elements);
     $display("llr_last: window of %0d elements over %0d cycles", elements, cycles);
     $display("FIGURE elements_per_us %0.2f", rate);
-    if (cycles > longint'(elements * 8 / lanes + 4))
+    if (cycles > longint'(elements) * 8 / longint'(lanes) + 4)
       fail($sformatf("LLRs last: %0d elements took %0d cycles, full rate is %0d", elements, cycles,
                      elements * 8 / lanes));
     check_registers("llr_last");
@@ -1188,7 +1194,6 @@ module matlock_nce_tb;
   endtask
 
   task automatic run_last_mismatch();
-    logic [31:0] data;
     bit error;
     add_clean_bundles('{6});
     release_all();
@@ -1326,36 +1331,42 @@ module matlock_nce_tb;
     wait_drained();
     check_weights("after hresetn in traffic");
 
-    // hresetn with a write in flight to the idle core
-    check_read(ADDR_STATUS, {31'h0, sticky_error}, "STATUS idle");
-    index = $urandom_range(31, 0);
-    old = weight_mirror[index];
-    ahb_post(1'b1, ADDR_WEIGHT + 12'(4 * index), SIZE_WORD, {24'h0, ~old}, id);
-    wait_started(id);
-    repeat ($urandom_range(4, 0))
-      @(posedge hclk);
-    fabric_reset_request = 2;
-    other_index = (index + 1 + int'($urandom_range(30, 0))) % 32;
-    value = 8'($urandom);
-    ahb_post(1'b1, ADDR_WEIGHT + 12'(4 * other_index), SIZE_WORD, {24'h0, value}, first_id);
-    ahb_wait(id);
-    ahb_wait(first_id);
-    if (ahb_results[first_id].error || ahb_results[first_id].abandoned)
-      fail("weight write in the first cycle after hresetn was not served");
-    else
-      weight_mirror[other_index] = value;
-    reg_read(ADDR_WEIGHT + 12'(4 * index), data, error);
-    if (error)
-      fail("weight read after hresetn answered ERROR");
-    else if (data !== {24'h0, old} && data !== {24'h0, ~old})
-      fail($sformatf("WEIGHT[%0d] reads %h after hresetn, neither %h nor %h", index, data, old, ~old));
-    else
-      weight_mirror[index] = data[7:0];
-    if (data[7:0] == old)
-      $display("fabric_reset: idle write %s, old value kept", outcome(id));
-    else
-      $display("fabric_reset: idle write %s, new value taken", outcome(id));
-    check_weights("after hresetn while idle");
+    // hresetn with a write in flight to the idle core, first in its first data-phase cycle, then later
+    for (int pass = 0; pass < 2; pass++) begin
+      check_read(ADDR_STATUS, {31'h0, sticky_error}, "STATUS idle");
+      index = $urandom_range(31, 0);
+      old = weight_mirror[index];
+      if (pass == 0)
+        fabric_reset_on_start = 2;
+      ahb_post(1'b1, ADDR_WEIGHT + 12'(4 * index), SIZE_WORD, {24'h0, ~old}, id);
+      wait_started(id);
+      if (pass == 1) begin
+        repeat ($urandom_range(4, 0))
+          @(posedge hclk);
+        fabric_reset_request = 2;
+      end
+      other_index = (index + 1 + int'($urandom_range(30, 0))) % 32;
+      value = 8'($urandom);
+      ahb_post(1'b1, ADDR_WEIGHT + 12'(4 * other_index), SIZE_WORD, {24'h0, value}, first_id);
+      ahb_wait(id);
+      ahb_wait(first_id);
+      if (ahb_results[first_id].error || ahb_results[first_id].abandoned)
+        fail("weight write in the first cycle after hresetn was not served");
+      else
+        weight_mirror[other_index] = value;
+      reg_read(ADDR_WEIGHT + 12'(4 * index), data, error);
+      if (error)
+        fail("weight read after hresetn answered ERROR");
+      else if (data !== {24'h0, old} && data !== {24'h0, ~old})
+        fail($sformatf("WEIGHT[%0d] reads %h after hresetn, neither %h nor %h", index, data, old, ~old));
+      else
+        weight_mirror[index] = data[7:0];
+      if (data[7:0] == old)
+        $display("fabric_reset: idle write %s, old value kept", outcome(id));
+      else
+        $display("fabric_reset: idle write %s, new value taken", outcome(id));
+      check_weights("after hresetn while idle");
+    end
 
     add_clean_bundles('{25, 7, 64, 2});
     release_all();
@@ -1369,7 +1380,6 @@ module matlock_nce_tb;
     int first;
     int index;
     logic [7:0] value;
-    logic [31:0] data;
     bit error;
     unmapped = '{12'h010, 12'h014, 12'h0FC, 12'h180, 12'h400, 12'hFFC};
 
@@ -1525,7 +1535,7 @@ module matlock_nce_tb;
 
   task automatic randomize_policy();
     set_valid_percent($urandom_range(100, 50), $urandom_range(100, 50), $urandom_range(100, 50));
-    llr_follow = $urandom_range(1, 0);
+    llr_follow = 1'($urandom_range(1, 0));
     llr_delay_min = 0;
     llr_delay_max = $urandom_range(12, 0);
     res_ready_percent = $urandom_range(100, 40);
