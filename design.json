@@ -34,17 +34,21 @@
     "files": ["model/nce_model_pkg.sv", "tb/matlock_nce_tb.sv"],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=llr_last",
-      "+test=backpressure",
-      "+test=llr_trail",
-      "+test=llr_stall",
-      "+test=last_mismatch",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=weights"
+      "+test=workload +seed=1",
+      "+test=llr_last +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=llr_trail +seed=4",
+      "+test=llr_stall +seed=5",
+      "+test=last_mismatch +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=fabric_reset +seed=8",
+      "+test=weights +seed=9",
+      "+test=mixed +seed=10",
+      "+test=mixed +seed=11",
+      "+test=mixed +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
