@@ -129,21 +129,6 @@ module ahb_regs #(
       hresp <= 1'b0;
     end else begin
       case (state)
-        IDLE, ERROR_SECOND: begin
-          if (select && refused) begin
-            state <= ERROR_FIRST;
-            hreadyout <= 1'b0;
-            hresp <= 1'b1;
-          end else if (select && is_core) begin
-            state <= LAUNCH;
-            hreadyout <= 1'b0;
-            hresp <= 1'b0;
-          end else begin
-            state <= IDLE;
-            hreadyout <= 1'b1;
-            hresp <= 1'b0;
-          end
-        end
         ERROR_FIRST: begin
           state <= ERROR_SECOND;
           hreadyout <= 1'b1;
@@ -165,10 +150,20 @@ module ahb_regs #(
             hreadyout <= 1'b1;
           end
         end
-        default: begin
-          state <= IDLE;
-          hreadyout <= 1'b1;
-          hresp <= 1'b0;
+        default: begin   // IDLE, ERROR_SECOND
+          if (select && refused) begin
+            state <= ERROR_FIRST;
+            hreadyout <= 1'b0;
+            hresp <= 1'b1;
+          end else if (select && is_core) begin
+            state <= LAUNCH;
+            hreadyout <= 1'b0;
+            hresp <= 1'b0;
+          end else begin
+            state <= IDLE;
+            hreadyout <= 1'b1;
+            hresp <= 1'b0;
+          end
         end
       endcase
     end

@@ -38,13 +38,15 @@ module skid_buffer #(
   end
 
   // ENTRIES
+  // An entry that may receive the next beat loads the input whether or not
+  // a beat arrives, which keeps the late input valid off the load enables.
   always_ff @(posedge clk) begin
     if (take && spare_valid) begin
       head_data <= spare_data;
-    end else if (accept && (!head_valid || take)) begin
+    end else if (!head_valid || take) begin
       head_data <= in_data;
     end
-    if (accept && head_valid && !take) begin
+    if (head_valid && !take && !spare_valid) begin
       spare_data <= in_data;
     end
   end
