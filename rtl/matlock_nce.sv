@@ -93,9 +93,15 @@ module matlock_nce #(
     .sync_rst_n(core_sync_h_n)
   );
 
+  // The stream and result outputs must drop at the edge that enters reset,
+  // one edge before the control registers see rst, so a copy of rst with few
+  // loads gates them.
+  logic port_reset;
+
   always_ff @(posedge clk) begin
     core_reset_stage <= !core_sync_n;
     rst <= core_reset_stage;
+    port_reset <= core_reset_stage;
     fabric_reset_stage <= !fabric_sync_n;
     fabric_reset <= fabric_reset_stage;
   end
@@ -172,6 +178,9 @@ module matlock_nce #(
   );
 
   // INGRESS
+  logic                 smp_ready_q;
+  logic                 chn_ready_q;
+  logic                 llr_ready_q;
   logic [2:0]           phase;
   logic [1:0]           issue_bundle;
   logic                 issue_valid;
@@ -206,16 +215,16 @@ module matlock_nce #(
     .smp_valid(smp_valid),
     .smp_last(smp_last),
     .smp_data(smp_data),
-    .smp_ready(smp_ready),
+    .smp_ready(smp_ready_q),
     .chn_valid(chn_valid),
     .chn_last(chn_last),
     .chn_data(chn_data),
-    .chn_ready(chn_ready),
+    .chn_ready(chn_ready_q),
     .llr_valid(llr_valid),
     .llr_last(llr_last),
     .llr_data(llr_data),
     .llr_mod(llr_mod),
-    .llr_ready(llr_ready),
+    .llr_ready(llr_ready_q),
     .phase(phase),
     .issue_bundle(issue_bundle),
     .issue_valid(issue_valid),
@@ -424,6 +433,7 @@ module matlock_nce #(
   );
 
   // RESULT
+  logic        res_valid_q;
   logic [15:0] bundles;
   logic        error_set;
 
@@ -433,7 +443,7 @@ module matlock_nce #(
     .close_valid(accum_close_valid),
     .close_value(accum_close_value),
     .close_err(accum_close_err),
-    .res_valid(res_valid),
+    .res_valid(res_valid_q),
     .res_data(res_data),
     .res_last(res_last),
     .res_ready(res_ready),
@@ -442,6 +452,12 @@ module matlock_nce #(
     .error_set(error_set),
     .active(result_active)
   );
+
+  // GATED OUTPUTS
+  assign smp_ready = smp_ready_q & !port_reset;
+  assign chn_ready = chn_ready_q & !port_reset;
+  assign llr_ready = llr_ready_q & !port_reset;
+  assign res_valid = res_valid_q & !port_reset;
 
   // WEIGHTS
   logic [4:0] weight_index;
