@@ -19,7 +19,9 @@ module matlock_nce_tb;
   localparam logic [11:0] ADDR_BUNDLES = 12'h00C;
   localparam logic [11:0] ADDR_WEIGHT = 12'h100;
   localparam logic [1:0] TRANS_IDLE = 2'b00;
+  localparam logic [1:0] TRANS_BUSY = 2'b01;
   localparam logic [1:0] TRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] TRANS_SEQ = 2'b11;
   localparam logic [2:0] SIZE_BYTE = 3'd0;
   localparam logic [2:0] SIZE_HALF = 3'd1;
   localparam logic [2:0] SIZE_WORD = 3'd2;
@@ -623,6 +625,7 @@ module matlock_nce_tb;
   typedef struct {
     bit write;
     bit other;             // a transfer to another slave, which inserts other_waits wait states
+    logic [1:0] trans;
     logic [11:0] addr;
     logic [2:0] size;
     logic [31:0] wdata;
@@ -706,7 +709,14 @@ module matlock_nce_tb;
         fail($sformatf("AHB %h: unknown hreadyout", data_request.addr));
       end
     end
-    if (address_on_bus && seen_hready === 1'b1) begin
+    if (address_on_bus && seen_hready === 1'b1 && !address_request.trans[1]) begin
+      ahb_results[address_request.id].started = 1'b1;
+      ahb_results[address_request.id].done = 1'b1;
+      address_on_bus = 1'b0;
+      void'(ahb_queue.pop_front());
+      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+        fail($sformatf("AHB %h: response to an IDLE or BUSY transfer", address_request.addr));
+    end else if (address_on_bus && seen_hready === 1'b1) begin
       data_active = 1'b1;
       data_request = address_request;
       data_error_first = 1'b0;
@@ -745,7 +755,7 @@ module matlock_nce_tb;
 
     if (address_on_bus) begin
       hsel = !address_request.other;
-      htrans = TRANS_NONSEQ;
+      htrans = address_request.trans;
       haddr = address_request.addr;
       hwrite = address_request.write;
       hsize = address_request.size;
@@ -782,7 +792,8 @@ module matlock_nce_tb;
 
   // AHB SEQUENCES
   task automatic ahb_post(input bit write, input logic [11:0] addr, input logic [2:0] size, input logic [31:0] wdata,
-                          output int id, input bit other = 1'b0, input int other_waits = 0);
+                          output int id, input bit other = 1'b0, input int other_waits = 0,
+                          input logic [1:0] trans = TRANS_NONSEQ);
     ahb_request_t request;
     ahb_result_t result;
     request.write = write;
@@ -791,6 +802,7 @@ module matlock_nce_tb;
     request.size = size;
     request.wdata = wdata;
     request.other_waits = other_waits;
+    request.trans = trans;
     request.id = ahb_results.size();
     result.started = 1'b0;
     result.done = 1'b0;
@@ -1331,17 +1343,20 @@ module matlock_nce_tb;
     wait_drained();
     check_weights("after hresetn in traffic");
 
-    // hresetn with a write in flight to the idle core, first in its first data-phase cycle, then later
-    for (int pass = 0; pass < 2; pass++) begin
+    // hresetn with a write in flight to the idle core, from its first data-phase cycle to a few cycles later.
+    // Every other pass adds one core access, so the handshake toggles stand at both values when hresetn falls.
+    for (int pass = 0; pass < 12; pass++) begin
       check_read(ADDR_STATUS, {31'h0, sticky_error}, "STATUS idle");
+      if (pass % 2 == 1)
+        check_read(ADDR_BUNDLES, {16'h0, 16'(bundles_closed)}, "BUNDLES idle");
       index = $urandom_range(31, 0);
       old = weight_mirror[index];
-      if (pass == 0)
+      if (pass < 2)
         fabric_reset_on_start = 2;
       ahb_post(1'b1, ADDR_WEIGHT + 12'(4 * index), SIZE_WORD, {24'h0, ~old}, id);
       wait_started(id);
-      if (pass == 1) begin
-        repeat ($urandom_range(4, 0))
+      if (pass >= 2) begin
+        repeat (pass / 2 - 1)
           @(posedge hclk);
         fabric_reset_request = 2;
       end
@@ -1365,8 +1380,24 @@ module matlock_nce_tb;
         $display("fabric_reset: idle write %s, old value kept", outcome(id));
       else
         $display("fabric_reset: idle write %s, new value taken", outcome(id));
-      check_weights("after hresetn while idle");
     end
+    check_weights("after hresetn while idle");
+
+    // hresetn with the AHB quiet, after a W1C to STATUS and a bundle error. A handshake left unequal by the
+    // reset would replay the W1C and lose the error. The extra read on the second pass flips the toggles.
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1)
+        check_read(ADDR_BUNDLES, {16'h0, 16'(bundles_closed)}, "BUNDLES before W1C");
+      clear_sticky();
+      add_bundle(3, 4, 4);
+      release_all();
+      wait_drained();
+      fabric_reset_request = 2;
+      repeat (4)
+        @(posedge hclk);
+      check_read(ADDR_STATUS, 32'h1, "STATUS after hresetn with a bundle error pending");
+    end
+    clear_sticky();
 
     add_clean_bundles('{25, 7, 64, 2});
     release_all();
@@ -1502,6 +1533,24 @@ module matlock_nce_tb;
     if (ahb_results[ids[3]].error || ahb_results[ids[3]].rdata !== {24'h0, value})
       fail($sformatf("WEIGHT[5] reads %h after another slave's transfer, expected %h", ahb_results[ids[3]].rdata,
                      value));
+
+    // IDLE and BUSY transfers with hsel high are ignored, SEQ is taken like NONSEQ
+    value = ~weight_mirror[6];
+    ahb_post(1'b1, ADDR_WEIGHT + 12'h18, SIZE_WORD, {24'h0, value}, ids[0], 1'b0, 0, TRANS_IDLE);
+    ahb_post(1'b1, ADDR_WEIGHT + 12'h18, SIZE_WORD, {24'h0, value}, ids[1], 1'b0, 0, TRANS_BUSY);
+    ahb_post(1'b0, ADDR_WEIGHT + 12'h18, SIZE_WORD, 32'h0, ids[2], 1'b0, 0, TRANS_SEQ);
+    for (int i = 0; i < 3; i++)
+      ahb_wait(ids[i]);
+    if (ahb_results[ids[2]].error || ahb_results[ids[2]].rdata !== {24'h0, weight_mirror[6]})
+      fail($sformatf("WEIGHT[6] reads %h after IDLE and BUSY writes, expected %h", ahb_results[ids[2]].rdata,
+                     weight_mirror[6]));
+    ahb_post(1'b1, ADDR_WEIGHT + 12'h18, SIZE_WORD, {24'h0, value}, ids[0], 1'b0, 0, TRANS_SEQ);
+    ahb_wait(ids[0]);
+    if (ahb_results[ids[0]].error)
+      fail("SEQ write of WEIGHT[6] answered ERROR");
+    else
+      weight_mirror[6] = value;
+    check_read(ADDR_WEIGHT + 12'h18, {24'h0, weight_mirror[6]}, "WEIGHT[6] after a SEQ write");
 
     // ERROR responses between good transfers
     ahb_post(1'b0, 12'h010, SIZE_WORD, 32'h0, ids[0]);
