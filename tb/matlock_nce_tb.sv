@@ -1246,6 +1246,7 @@ module matlock_nce_tb;
 
   task automatic run_core_reset();
     int id;
+    int index;
     int id_read;
     int id_after;
     int first;
@@ -1307,6 +1308,29 @@ module matlock_nce_tb;
         fail($sformatf("stream %0d: first beat after reset taken at edge %0d, expected %0d", s,
                        beat_at(s, bundles[first].first[s]).taken - reset_rise_edge, 6));
     check_registers("core_reset");
+
+    // weight writes meeting rst_n from a few cycles before their address phase to a few after it
+    restart_bundle = bundles.size();
+    for (int offset = -6; offset <= 5; offset++) begin
+      index = $urandom_range(31, 0);
+      if (offset < 0) begin
+        core_reset_request = 24;
+        wait_clk(-offset);
+        ahb_post(1'b1, ADDR_WEIGHT + 12'(4 * index), SIZE_WORD, {24'h0, ~weight_mirror[index]}, id);
+      end else begin
+        ahb_post(1'b1, ADDR_WEIGHT + 12'(4 * index), SIZE_WORD, {24'h0, ~weight_mirror[index]}, id);
+        wait_started(id);
+        wait_clk(offset);
+        core_reset_request = 24;
+      end
+      ahb_wait(id);
+      while (!core_running)
+        wait_clk(1);
+      wait_core_registers();
+      check_read(ADDR_WEIGHT + 12'(4 * index), {24'h0, weight_mirror[index]},
+                 $sformatf("WEIGHT[%0d] after a write met rst_n at offset %0d", index, offset));
+    end
+    check_registers("core_reset sweep");
   endtask
 
   task automatic run_fabric_reset();
