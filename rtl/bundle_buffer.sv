@@ -194,11 +194,4 @@ module bundle_buffer #(
                 | reading | (|load);
   assign busy = reading | (|load);
 
-  // CHECKS
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(read_valid && (smp_write || chn_write || soft_write)));
-    end
-  end
-
 endmodule

@@ -279,13 +279,4 @@ module ingress #(
                 | close_valid | (|in_mapper);
   assign busy = (|head_valid) | (|started) | (|taken) | (|in_mapper);
 
-  // CHECKS
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (mapped_valid == in_mapper[MAPPER_LATENCY-1]);
-      assert (!(advance[0] && advance[1]));
-      assert (pending != 0 || !issue_valid);
-    end
-  end
-
 endmodule

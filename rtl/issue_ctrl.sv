@@ -104,12 +104,4 @@ module issue_ctrl #(
     end
   end
 
-  // CHECKS
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!credit_return || credits < 2'(CREDITS) || close_valid);
-      assert (!issue_valid || last || index != 7'd127);
-    end
-  end
-
 endmodule

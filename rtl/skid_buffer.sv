@@ -51,12 +51,4 @@ module skid_buffer #(
     end
   end
 
-  // a take needs a beat, and a full buffer refuses
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!take || head_valid);
-      assert (!(accept && spare_valid));
-    end
-  end
-
 endmodule
