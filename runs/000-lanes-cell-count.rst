@@ -15,9 +15,9 @@ RTL reader in a scratch copy of the script and went no further.
      - Registers
      - Cell area (um2, with SRAMs)
    * - 2
-     - 63,392
-     - 9,533
-     - 15,057
+     - 62,252
+     - 9,534
+     - 14,930
    * - 3
      - 74,828
      - 11,233
@@ -30,3 +30,6 @@ all four layers of one LLR beat per cycle, and most datapath register enables
 are built as multiplexers because the synthesis infers no clock gates from
 them. Both are candidates for a smaller netlist, and neither is tried here.
 The locked cell limit is 100,000, and the size check allows 1.5 times that.
+
+The same LANES 2 netlist has 99.4% of its 9,534 flops behind a clock gate
+and 16.8% SLVT cells, by the project's share script.
