@@ -34,4 +34,9 @@ model = ["model/sram/fakeram7_256x32.sv"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped after the floorplan and stitched after the first global placement"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch on hclk where scan chain 0 passes from the hclk flops to the clk flops"
