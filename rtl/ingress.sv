@@ -128,6 +128,9 @@ module ingress #(
   assign pacing_full = pending >= ($bits(pending))'(LIMIT);
 
   // TAKE RULES
+  // A stream's bundle is at most one ahead of issue's. Two ahead, it waits for
+  // its slot to be issued; one behind, its bundle has closed and its beats are
+  // dropped up to its own last. Past 128 beats they are dropped as well.
   logic [2:0][1:0] bundle;      // each stream's bundle, modulo 4
   logic [2:0]      started;     // stream is inside a bundle
   logic [2:0][1:0] distance;
