@@ -1,10 +1,12 @@
 # EQUIVALENCE
-# The flow's netlist through global placement against the RTL of design.json.
+# The last netlist of the CI flow against the RTL of design.json.
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 EQUIV_DESIGN ?= design.json
 EQUIV_RESULTS ?= build/flow/results
-EQUIV_ODB ?= $(EQUIV_RESULTS)/3_3_place_gp.odb
+# The scan chains are stitched as placement repair starts, so the global placement (3_3_place_gp.odb) still has
+# open scan inputs, which the checker refuses. The detailed placement is the last database of the CI flow.
+EQUIV_ODB ?= $(EQUIV_RESULTS)/3_place.odb
 EQUIV_FLOW_NETLIST ?= $(EQUIV_RESULTS)/1_synth.v
 EQUIV_SDC ?= constraints/matlock_nce.sdc
 EQUIV_THREADS ?= 4
@@ -42,7 +44,7 @@ EQUIV_DIR = $(shell mkdir -p build/equiv && cd build/equiv && pwd -P)
 # The stages come from a second run of the flow's own synthesis script, which must give the flow's netlist again.
 equiv-inputs:
 	@test -f $(EQUIV_DESIGN) || { echo "equivalence: $(EQUIV_DESIGN) is missing"; exit 1; }
-	@test -f $(EQUIV_ODB) || { echo "equivalence: $(EQUIV_ODB) is missing, run the flow through global placement"; exit 1; }
+	@test -f $(EQUIV_ODB) || { echo "equivalence: $(EQUIV_ODB) is missing, run the flow through placement"; exit 1; }
 	@test -f $(EQUIV_FLOW_NETLIST) || { echo "equivalence: $(EQUIV_FLOW_NETLIST) is missing"; exit 1; }
 	rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/synth $(EQUIV_DIR)/mutant
 	mkdir -p $(EQUIV_DIR)/in $(EQUIV_DIR)/synth $(EQUIV_DIR)/mutant/in
