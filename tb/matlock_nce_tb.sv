@@ -1123,7 +1123,7 @@ module matlock_nce_tb;
     check_registers("workload");
   endtask
 
-  // The interface promises one element every 8 / LANES cycles in any arrival order of the streams.
+  // Full rate is one element every 8 / LANES cycles, whatever the order in which the streams arrive.
   task automatic run_llr_last();
     longint cycles;
     int elements;
@@ -1465,7 +1465,7 @@ module matlock_nce_tb;
     check_error(1'b1, ADDR_WEIGHT + 12'hC, SIZE_HALF, "halfword write");
     check_error(1'b1, ADDR_STATUS, SIZE_BYTE, "byte write");
 
-    // Writes to read-only registers must change nothing. The interface leaves their response open.
+    // Writes to read-only registers must change nothing, and either response is accepted.
     reg_write(ADDR_ID, $urandom, error);
     $display("weights: write to ID answered %s", response_name(error));
     reg_write(ADDR_CONFIG, $urandom, error);
