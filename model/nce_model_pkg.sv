@@ -146,7 +146,7 @@ package nce_model_pkg;
     // weight lookup
     index = floor_shift(var_sum, 4);
     if (index > 31) index = 31;
-    weight = longint'(weights[5'(index)]);
+    weight = longint'(weights[int'(index)]);
 
     // diagonal, then pairs in slot order
     for (int i = 0; i < 4; i++) begin
