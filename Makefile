@@ -76,11 +76,14 @@ $(RESULTS)/3_place.odb: $(STAMPS)/detail_place $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	@cat $(REPORTS)/3_place_summary.rpt
 
+include verify.mk
+
 # CI
 # Through placement, with the flow's own checks, the floorplan and scan targets and the early sign-off run on the
 # placed DEF.
-ci: place
-	signoff run signoff/matlock_nce.toml --early $(RESULTS)/3_place.def
+ci: function place
+	signoff run signoff/matlock_nce.toml --early $(RESULTS)/3_place.def --out build/signoff/early
+	$(MAKE) --no-print-directory verify
 
 # PICTURE
 picture: $(RESULTS)/3_place.odb
