@@ -1,5 +1,6 @@
 # EQUIVALENCE
 # The last netlist of the CI flow against the RTL of design.json.
+equiv_default_goal := $(.DEFAULT_GOAL)
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 EQUIV_DESIGN ?= design.json
@@ -90,3 +91,6 @@ equiv-mutant: equiv-inputs
 	grep -v 'search is at work' run.log | tail -8; \
 	echo "equivalence mutant: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	test $$status -eq 1
+
+# The including Makefile keeps its own default goal.
+.DEFAULT_GOAL := $(equiv_default_goal)

@@ -1,6 +1,7 @@
 # RESET CHECK
 # Four-state simulation of tests/reset on the RTL of design.json and on the synthesized netlist. Registers start
 # unknown, and no control output may be unknown once the resets have reached the flops.
+reset_default_goal := $(.DEFAULT_GOAL)
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 RESET_DESIGN ?= design.json
@@ -92,3 +93,6 @@ $(RESET_MUTANTS): reset-mutant-%:
 	if [ $$status -ne 0 ] && grep -q '^0 passed, 1 failed' $(RESET_DIR)/mutant_$*.log; then \
 	    echo "reset check mutant $*: caught"; \
 	else echo "reset check mutant $*: NOT CAUGHT (exit $$status, log $(RESET_DIR)/mutant_$*.log)"; exit 1; fi
+
+# The including Makefile keeps its own default goal.
+.DEFAULT_GOAL := $(reset_default_goal)
