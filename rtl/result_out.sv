@@ -134,6 +134,8 @@ module result_out (
   assign credit_return = res_valid && res_ready && res_last;
 
   // ACTIVITY
-  assign active = any_close | (|closed) | res_valid | error_set;
+  // The filled buffer keeps its closed slots until its last beat leaves, which
+  // also covers the cycle of the error_set pulse.
+  assign active = any_close | (|closed) | res_valid;
 
 endmodule
