@@ -11,7 +11,7 @@ from check_floorplan import read_def, read_lef
 
 CHAINS = 16
 SCAN_FLOP = "SDFH"
-LOCKUP = "DLLx1"
+LOCKUP = "DLLx"   # any drive, since placement repair may size the latch
 SYNCHRONIZER = "DFFASRHQN"
 REPEATERS = ("BUF", "INV", "CKINV", "HB")
 CLOCK_GATE = "ICG"
