@@ -280,8 +280,6 @@ module ingress #(
   // ACTIVITY
   assign active = smp_valid | chn_valid | llr_valid | (|head_valid) | !(&ready) | issue_valid
                 | close_valid | (|in_mapper);
-  // An LLR in the mapper belongs to a bundle that holds a taken count, or to a
-  // closed one whose words are dropped, so the mapper adds nothing to busy.
-  assign busy = (|head_valid) | (|started) | (|taken);
+  assign busy = (|head_valid) | (|started) | (|taken) | (|in_mapper);
 
 endmodule

@@ -134,8 +134,6 @@ module result_out (
   assign credit_return = res_valid && res_ready && res_last;
 
   // ACTIVITY
-  // The filled buffer keeps its closed slots until its last beat leaves, which
-  // also covers the cycle of the error_set pulse.
-  assign active = any_close | (|closed) | res_valid;
+  assign active = any_close | (|closed) | res_valid | error_set;
 
 endmodule
