@@ -31,7 +31,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place ci picture clean FORCE
+.PHONY: all synth floorplan place cts route finish views ci signoff picture clean FORCE
 all: place
 
 # SYNTHESIS
@@ -76,6 +76,56 @@ $(RESULTS)/3_place.odb: $(STAMPS)/detail_place $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	@cat $(REPORTS)/3_place_summary.rpt
 
+# CLOCK TREE
+cts: $(RESULTS)/4_cts.odb
+
+$(STAMPS)/cts: $(STAMPS)/detail_place FORCE
+	$(call stamp,$(STAMPS)/detail_place flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/report.tcl)
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
+	$(ORFS) do-4_1_cts do-4_cts
+	@cat $(REPORTS)/4_cts_summary.rpt
+
+# ROUTING
+route: $(RESULTS)/5_route.odb
+
+$(STAMPS)/global_route: $(STAMPS)/cts FORCE
+	$(call stamp,$(STAMPS)/cts flow/route.mk flow/post_global_route.tcl)
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route $(RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+	@cat $(REPORTS)/5_1_grt_summary.rpt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINISH
+finish: $(RESULTS)/6_final.gds
+
+$(STAMPS)/finish: $(STAMPS)/global_route FORCE
+	$(call stamp,$(STAMPS)/global_route flow/final_report.tcl)
+
+$(RESULTS)/6_final.gds: $(STAMPS)/finish $(RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	@cat $(REPORTS)/6_final_summary.rpt
+
+# HAND-OFF VIEWS
+# GDS, netlist and parasitics of the final layout, the functional constraints, an abstract LEF, and a timing model
+# at SS and at FF.
+VIEWS = $(BUILD)/views
+views: $(VIEWS)/matlock_nce_ff.lib
+
+$(VIEWS)/matlock_nce_ff.lib: $(RESULTS)/6_final.gds flow/views.tcl
+	@mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/matlock_nce.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/matlock_nce.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/matlock_nce.spef
+	VIEW_STEP=constraints VIEWS_DIR=$(VIEWS) $(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views CORNERS=slow
+	grep -v '^set_driving_cell' $(VIEWS)/matlock_nce.sdc > $(BUILD)/objects/views_undriven.sdc
+	VIEW_STEP=model VIEWS_DIR=$(VIEWS) $(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_ss CORNERS=slow
+	VIEW_STEP=model VIEWS_DIR=$(VIEWS) $(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_ff CORNERS=fast
+	@ls $(VIEWS)
+
 include verify.mk
 
 # CI
@@ -85,9 +135,17 @@ ci: function place
 	signoff run signoff/matlock_nce.toml --early $(RESULTS)/3_place.def --out build/signoff/early
 	$(MAKE) --no-print-directory verify
 
+# SIGN-OFF
+# The project's own checks and the whole sign-off run on the routed layout, after a rebuild of every stage whose
+# inputs changed.
+signoff: finish
+	$(MAKE) --no-print-directory verify
+	signoff run $(SIGNOFF_CONFIG)
+
 # PICTURE
-picture: $(RESULTS)/3_place.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/3_place.def PICTURE=$(BUILD)/place.png openroad -exit -no_init flow/picture.tcl
+# doc/layout.png is drawn from the final DEF.
+picture: $(RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/6_final.def PICTURE=doc/layout.png openroad -exit -no_init flow/picture.tcl
 
 clean:
 	rm -rf $(BUILD)

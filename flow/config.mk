@@ -16,6 +16,12 @@ export ADDITIONAL_LEFS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7
 export ADDITIONAL_LIBS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export SKIP_REPORT_METRICS = 1
 
+# CORNERS
+# Setup and hold are timed and repaired at SS and FF. The SRAMs have a typical view only, which both corners read.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # FLOORPLAN
 export CORE_UTILIZATION = 53
 export CORE_ASPECT_RATIO = 1.25
@@ -30,6 +36,13 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_DIR)pdn.tcl
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)layer_rc.tcl
 
+# REPAIR
+# Pins are not swapped and no logic is rebuilt, which keeps the netlist's form for the equivalence check. Hold at
+# FF lost about 5 ps from the repair after the tree to the extracted final layout, so it is repaired to 15 ps past
+# the SDC's uncertainty.
+export SKIP_PIN_SWAP = 1
+export HOLD_SLACK_MARGIN = 15
+
 # PINS
 export IO_PLACER_H = M6
 export IO_PLACER_V = M5
@@ -39,3 +52,5 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 include $(FLOW_DIR)place.mk
+include $(FLOW_DIR)cts.mk
+include $(FLOW_DIR)route.mk

@@ -38,11 +38,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The three columns are 168 um tall and are centred on the core height.
+# The columns are 168.6 um tall at most and are centred on the core height.
 set wide [expr {double([[[dict get $found chn_ram0] getMaster] getWidth]) / $micron}]
 set tall [expr {double([[[dict get $found chn_ram0] getMaster] getHeight]) / $micron}]
 set short [expr {double([[[dict get $found smp_ram_lo] getMaster] getHeight]) / $micron}]
-set column_height [expr {2 * $tall}]
+# Each SRAM has its lowest pin 48 nm above its edge, and the M4 obstruction of an SRAM below would then break the
+# 72 nm spacing to wide metal. Stacked SRAMs stand six M4 tracks apart.
+set stack_gap 0.288
+set column_height [expr {2 * $tall + 2 * $stack_gap}]
 if {$column_height + 2 * $halo > $core_height} {
     error "macros: the core is $core_height um tall and the SRAM columns need [expr {$column_height + 2 * $halo}] um"
 }
@@ -53,12 +56,12 @@ set column_b [expr {$column_a + $wide + $channel}]
 set column_c [expr {$column_b + $wide}]
 
 set places [list \
-    chn_ram0   $column_a $bottom                           MY \
-    chn_ram1   $column_a [expr {$bottom + $tall}]          MY \
-    smp_ram_hi $column_b $bottom                           R0 \
-    smp_ram_lo $column_b [expr {$bottom + $short}]         R0 \
-    chn_ram2   $column_b [expr {$bottom + 2 * $short}]     R0 \
-    soft_ram   $column_c [expr {$bottom + 2 * $short}]     MY]
+    chn_ram0   $column_a $bottom                                          MY \
+    chn_ram1   $column_a [expr {$bottom + $tall + $stack_gap}]            MY \
+    smp_ram_hi $column_b $bottom                                          R0 \
+    smp_ram_lo $column_b [expr {$bottom + $short + $stack_gap}]           R0 \
+    chn_ram2   $column_b [expr {$bottom + 2 * ($short + $stack_gap)}]     R0 \
+    soft_ram   $column_c [expr {$bottom + 2 * ($short + $stack_gap)}]     MY]
 
 foreach {memory x y orientation} $places {
     set inst [dict get $found $memory]

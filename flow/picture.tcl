@@ -8,9 +8,12 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros only, so the placement shows through the grid.
+# Cells, macros and signal wires. The supply grid and the M1 pins would cover the rest.
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer {M1 V1 M8 V7 M9 V8} {
     lappend options -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.25 {*}$options $::env(PICTURE)
+foreach supply {Power Ground} {
+    lappend options -display_option [list Nets/$supply false]
+}
+save_image -resolution 0.35 {*}$options $::env(PICTURE)
