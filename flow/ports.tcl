@@ -1,5 +1,6 @@
-# Signal ports whose net meets logic without a buffer between. Clock ports feed the tree, and ports held by a tie
-# cell never switch, so both are left out.
+# PORT BUFFERS
+# A signal port is unbuffered when its net meets logic without a buffer between. Clock ports feed the tree, and
+# ports held by a tie cell never switch, so both are left out.
 proc unbuffered_ports {} {
     set block [ord::get_db_block]
     set found {}

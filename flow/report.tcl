@@ -1,5 +1,4 @@
-# Timing of a stage at each corner: worst slack, total negative slack and failing ends for setup and hold, the
-# worst paths, clock latency and skew, and the SLVT share.
+# STAGE REPORT
 proc report_stage {stage} {
     set reports $::env(REPORTS_DIR)
     set summary [open $reports/${stage}_summary.rpt w]
@@ -29,11 +28,14 @@ proc report_stage {stage} {
     }
     close $summary
 
+    # CLOCKS
     file delete $reports/${stage}_clocks.rpt
     foreach corner $::env(CORNERS) {
         report_clock_latency -corner $corner -digits 1 >> $reports/${stage}_clocks.rpt
         report_clock_skew -corner $corner -digits 1 >> $reports/${stage}_clocks.rpt
     }
+
+    # SLVT SHARE
     set cells 0
     set fastest 0
     foreach inst [[ord::get_db_block] getInsts] {
