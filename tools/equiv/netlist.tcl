@@ -14,10 +14,12 @@ foreach library [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $::env(EQUIV_PLACED)
 
 # SCAN OUTPUTS
-# Only the functional mode is compared, so the chain ends leave the copy that the checker reads.
+# Only the functional mode is compared, so the chain ends leave the copy that the checker reads. The flow keeps
+# port nets untouched after placement, so that mark is taken off first.
 set removed 0
 foreach port [$block getBTerms] {
     if {[string match {scan_out*} [$port getName]]} {
+        unset_dont_touch [[$port getNet] getName]
         odb::dbBTerm_destroy $port
         incr removed
     }
