@@ -63,3 +63,8 @@ Next
 Not checked in this run: the idle against full-load power ratio (the
 project's own script is not in yet), and the scan shift simulation on the
 routed netlist (it ran on the placed netlist in CI).
+
+A second whole run on the same layout with ``--record`` (configuration of
+commit 0666553, with ``signoff/pending``) ended SIGNOFF OPEN: 26 checks
+passed, ``drc`` is open on the pending list, and its 16 figures were written
+to ``runs/signoff.csv``, which the sign-off command writes.
