@@ -1,0 +1,241 @@
+#!/usr/bin/env python3
+
+import argparse
+import re
+import sys
+
+POWER_GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
+ANNOTATED_SOURCES = ("vcd", "saif")
+NUMBER = r"[-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?"
+POWER_ROW = re.compile(rf"^(\w+)\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+{NUMBER}%$")
+ACTIVITY_ROW = re.compile(r"^([a-z_]+)\s+(\d+)$")
+FIELD = re.compile(r"^([a-z][a-z ]*):\s*(.*)$")
+UNANNOTATED_DRIVERS = re.compile(r"^Found (\d+) unannotated drivers\.$")
+PARTIAL_DRIVERS = re.compile(r"^Found (\d+) partially unannotated drivers\.$")
+UNPRICED = re.compile(r"^cells without a Liberty view: (\d+)$")
+UNPRICED_MASTER = re.compile(r"^\s+\S+ \d+$")
+TABLE_RULE = re.compile(r"^-+$")
+TABLE_HEADING = re.compile(r"^(Group\s+Internal\s+Switching\s+Leakage\s+Total|Power\s+Power\s+Power\s+Power \(Watts\))$")
+TABLE_SHARES = re.compile(rf"^{NUMBER}%\s+{NUMBER}%\s+{NUMBER}%$")
+WINDOW = re.compile(r"^power window: (\w+), (\d+) clk cycles from (\d+) ps to (\d+) ps$")
+COUNTS = re.compile(r"^power counts: (\d+) elements taken, (\d+) result beats, (\d+) bundles closed in the window, "
+                    r"(\d+) beats in all$")
+
+
+class ParseError(Exception):
+    pass
+
+
+def parse_report(path, scenario):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise ParseError(f"{path}: {error.strerror}")
+
+    # SECTIONS IN ORDER
+    # Header fields, activity sources, parasitics, cells without Liberty, then the power table.
+    report = {"fields": {}, "clocks": {}, "activity": {}, "power": {}}
+    section = "fields"
+    for number, raw in enumerate(lines, 1):
+        line = raw.rstrip()
+        where = f"{path}:{number}"
+        if not line.strip():
+            continue
+        if section == "fields":
+            match = FIELD.match(line)
+            if match:
+                key, value = match.groups()
+                if key == "clock":
+                    parts = value.split()
+                    if len(parts) != 2 or not re.fullmatch(NUMBER, parts[1]):
+                        raise ParseError(f"{where}: clock line not understood: {line}")
+                    report["clocks"][parts[0]] = float(parts[1])
+                else:
+                    report["fields"].setdefault(key, []).append(value)
+                continue
+            section = "activity"
+        if section == "activity":
+            match = ACTIVITY_ROW.match(line)
+            if match:
+                report["activity"][match.group(1)] = int(match.group(2))
+                continue
+            section = "parasitics"
+        if section == "parasitics":
+            match = UNANNOTATED_DRIVERS.match(line)
+            if match:
+                report["unannotated_drivers"] = int(match.group(1))
+                continue
+            match = PARTIAL_DRIVERS.match(line)
+            if match:
+                report["partial_drivers"] = int(match.group(1))
+                continue
+            if line.startswith(" ") and "unannotated_drivers" in report:
+                continue
+            section = "liberty"
+        if section == "liberty":
+            match = UNPRICED.match(line)
+            if match:
+                report["unpriced"] = int(match.group(1))
+                continue
+            if UNPRICED_MASTER.match(line) and "unpriced" in report:
+                report.setdefault("unpriced_masters", []).append(line.strip())
+                continue
+            section = "power"
+        if section == "power":
+            stripped = line.strip()
+            if TABLE_HEADING.match(stripped) or TABLE_RULE.match(stripped) or TABLE_SHARES.match(stripped):
+                continue
+            match = POWER_ROW.match(stripped)
+            if not match or match.group(1) not in POWER_GROUPS:
+                raise ParseError(f"{where}: line not understood: {line}")
+            report["power"][match.group(1)] = [float(value) for value in match.groups()[1:]]
+
+    # COMPLETENESS
+    reported = report["fields"].get("scenario", [])
+    if reported != [scenario]:
+        raise ParseError(f"{path}: scenario {reported or 'missing'}, expected {scenario}")
+    drivers = report["fields"].get("driver pins", [])
+    if len(drivers) != 1 or not drivers[0].isdigit():
+        raise ParseError(f"{path}: driver pins line missing or not a count")
+    report["drivers"] = int(drivers[0])
+    if "unannotated" not in report["activity"]:
+        raise ParseError(f"{path}: activity annotation section missing")
+    if "unannotated_drivers" not in report or "partial_drivers" not in report:
+        raise ParseError(f"{path}: parasitic annotation section missing")
+    if "unpriced" not in report:
+        raise ParseError(f"{path}: count of cells without Liberty missing")
+    missing = [group for group in POWER_GROUPS if group not in report["power"]]
+    if missing:
+        raise ParseError(f"{path}: power table missing or cut short, no {', '.join(missing)} row")
+    return report
+
+
+def cell_power(report, path):
+    # Standard-cell power is the report's Total less its Macro and Pad rows. It must equal the sum of the
+    # Sequential, Combinational and Clock rows, within the rounding of the printed digits.
+    power = report["power"]
+    total = power["Total"][3] - power["Macro"][3] - power["Pad"][3]
+    groups = power["Sequential"][3] + power["Combinational"][3] + power["Clock"][3]
+    if abs(total - groups) > 1e-3 * max(abs(total), 1e-9):
+        raise ParseError(f"{path}: Total less Macro and Pad is {total:.4e} W, the cell groups add to {groups:.4e} W")
+    return total
+
+
+def activity_share(report):
+    activity = report["activity"]
+    pins = sum(activity.values())
+    annotated = sum(count for source, count in activity.items() if source in ANNOTATED_SOURCES)
+    return annotated, pins
+
+
+def parse_log(path, scenario):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise ParseError(f"{path}: {error.strerror}")
+    window = None
+    counts = None
+    passed = False
+    for line in lines:
+        line = line.strip()
+        match = WINDOW.match(line)
+        if match:
+            window = (match.group(1), int(match.group(2)), int(match.group(3)), int(match.group(4)))
+        match = COUNTS.match(line)
+        if match:
+            counts = tuple(int(value) for value in match.groups())
+        if line == f"power {scenario}: pass":
+            passed = True
+    if window is None or counts is None:
+        raise ParseError(f"{path}: no power window or counts line")
+    if window[0] != scenario:
+        raise ParseError(f"{path}: scenario {window[0]}, expected {scenario}")
+    if window[1] <= 0 or window[3] <= window[2]:
+        raise ParseError(f"{path}: empty window")
+    return {"cycles": window[1], "period_ps": (window[3] - window[2]) / window[1], "elements": counts[0],
+            "beats": counts[1], "bundles": counts[2], "passed": passed}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--full", required=True, help="power report of the full-load run")
+    parser.add_argument("--idle", required=True, help="power report of the idle run")
+    parser.add_argument("--full-log", required=True, help="simulation log of the full-load run")
+    parser.add_argument("--idle-log", required=True, help="simulation log of the idle run")
+    parser.add_argument("--clock", default="clk")
+    parser.add_argument("--max-idle-pct", type=float, default=15.0)
+    parser.add_argument("--min-annotated-pct", type=float, default=95.0)
+    parser.add_argument("--max-unannotated-drivers-pct", type=float, default=1.0)
+    args = parser.parse_args()
+
+    try:
+        reports = {"full": parse_report(args.full, "full"), "idle": parse_report(args.idle, "idle")}
+        logs = {"full": parse_log(args.full_log, "full"), "idle": parse_log(args.idle_log, "idle")}
+        cells = {"full": cell_power(reports["full"], args.full), "idle": cell_power(reports["idle"], args.idle)}
+    except ParseError as error:
+        print(f"FAIL check_power: {error}")
+        print("0 passed, 1 failed")
+        return 1
+
+    checks = []
+
+    def check(passed, message):
+        checks.append(passed)
+        if not passed:
+            print(f"FAIL {message}")
+
+    # EACH RUN
+    for scenario in ("full", "idle"):
+        report = reports[scenario]
+        log = logs[scenario]
+        annotated, pins = activity_share(report)
+        annotated_pct = 100.0 * annotated / pins if pins else 0.0
+        drivers = report["drivers"]
+        unannotated_drivers = report["unannotated_drivers"] + report["partial_drivers"]
+        drivers_pct = 100.0 * unannotated_drivers / drivers if drivers else 100.0
+        print(f"FIGURE {scenario}_cell_mw {1e3 * cells[scenario]:.4f}")
+        print(f"FIGURE {scenario}_macro_mw {1e3 * report['power']['Macro'][3]:.4f}")
+        print(f"FIGURE {scenario}_total_mw {1e3 * report['power']['Total'][3]:.4f}")
+        print(f"FIGURE {scenario}_annotated_pins {annotated} of {pins}")
+        print(f"FIGURE {scenario}_annotated_pct {annotated_pct:.2f}")
+        print(f"FIGURE {scenario}_drivers_without_parasitics {unannotated_drivers} of {drivers}")
+        print(f"FIGURE {scenario}_window_cycles {log['cycles']}")
+        print(f"FIGURE {scenario}_result_beats {log['beats']}")
+        check(log["passed"], f"{scenario}: the simulation log has no pass line")
+        check(annotated_pct >= args.min_annotated_pct,
+              f"{scenario}: {annotated_pct:.2f}% of pins annotated, below {args.min_annotated_pct}%")
+        check(drivers > 0 and drivers_pct <= args.max_unannotated_drivers_pct,
+              f"{scenario}: {unannotated_drivers} of {drivers} drivers without parasitics")
+        check(report["unpriced"] == 0,
+              f"{scenario}: {report['unpriced']} cells without a Liberty view "
+              f"({', '.join(report.get('unpriced_masters', [])[:5])})")
+        period = report["clocks"].get(args.clock)
+        check(period is not None and abs(log["period_ps"] - period) <= 0.01 * period,
+              f"{scenario}: simulated {args.clock} period {log['period_ps']:.1f} ps, constraints give {period}")
+
+    # FULL LOAD GAVE RESULTS
+    full = logs["full"]
+    check(full["beats"] > 0 and full["bundles"] > 0 and full["elements"] > 0,
+          f"full: {full['elements']} elements, {full['beats']} result beats and {full['bundles']} bundles in the window")
+    idle = logs["idle"]
+    check(idle["beats"] == 0 and idle["elements"] == 0,
+          f"idle: {idle['elements']} elements and {idle['beats']} result beats in the window")
+
+    # IDLE AGAINST FULL LOAD
+    if cells["full"] > 0:
+        idle_pct = 100.0 * cells["idle"] / cells["full"]
+        print(f"FIGURE idle_pct {idle_pct:.2f}")
+        check(idle_pct <= args.max_idle_pct, f"idle standard-cell power is {idle_pct:.2f}% of full load, "
+                                             f"above {args.max_idle_pct}%")
+    else:
+        check(False, "full-load standard-cell power is not positive")
+
+    failed = checks.count(False)
+    print(f"{len(checks) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
