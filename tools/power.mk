@@ -1,0 +1,83 @@
+# IDLE AND FULL-LOAD POWER
+# Poppy runs tests/power on the routed netlist, once at full load and once idle, and laypnr prices each dump at the
+# typical corner with the extracted parasitics. scripts/check_power.py then holds idle standard-cell power to 15%
+# of full load.
+power_default_goal := $(.DEFAULT_GOAL)
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+POWER_RESULTS ?= build/flow/results
+POWER_STAGE ?= 6_final
+POWER_DIR ?= build/power
+POWER_SDC ?= constraints/func.sdc
+POWER_SEED ?= 1
+POWER_THREADS ?= 4
+POWER_BENCH = tests/power/power_tb.sv
+POWER_SESSION = tests/power/power.tcl
+POWER_SCENARIOS = full idle
+POWER_CASES = tests/cases/check_power
+
+# TYPICAL LIBERTY
+# Every Vt of the cells at TT, 0.7 V, 25 C, then the SRAMs' own views, which are typical only.
+POWER_LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+POWER_CELL_GROUPS = AO_%_TT_nldm_211120.lib.gz INVBUF_%_TT_nldm_220122.lib.gz OA_%_TT_nldm_211120.lib.gz \
+    SEQ_%_TT_nldm_220123.lib SIMPLE_%_TT_nldm_211120.lib.gz
+POWER_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,$(POWER_CELL_GROUPS),\
+    $(POWER_LIBERTY_DIR)/asap7sc7p5t_$(subst %,$(vt),$(group)))) \
+    $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(POWER_LIBERTY_DIR)/$(macro).lib)
+
+# CELL MODELS
+# The kit's models are written for RVT only, and every Vt of a cell has the same function.
+POWER_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+POWER_CELL_LIBRARIES = $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 \
+    SIMPLE_RVT_TT_201020,-v $(POWER_CELL_MODELS)/asap7sc7p5t_$(group).v) -v $(POWER_CELL_MODELS)/empty.v
+POWER_SRAM_MODELS = model/sram/fakeram_256x128.sv model/sram/fakeram_256x64.sv model/sram/fakeram7_256x32.sv
+
+.PHONY: power power-cases
+.SECONDARY: $(foreach scenario,$(POWER_SCENARIOS),$(POWER_DIR)/$(scenario).vcd)
+
+power: $(foreach scenario,$(POWER_SCENARIOS),$(POWER_DIR)/$(scenario).rpt)
+	$(PYTHON) scripts/check_power.py --full $(POWER_DIR)/full.rpt --idle $(POWER_DIR)/idle.rpt \
+	    --full-log $(POWER_DIR)/full.log --idle-log $(POWER_DIR)/idle.log
+
+$(POWER_DIR)/netlist.v: $(POWER_RESULTS)/$(POWER_STAGE).odb
+	@mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog %s\n' $< $(@D)/layout.v > $(@D)/write_netlist.tcl
+	laypnr -exit $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || { cat $(@D)/write_netlist.log; exit 1; }
+	sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(@D)/layout.v > $@
+
+# The dump holds every cell pin (two levels below the bench), so each pin has its own activity. Flops start at
+# random values, as in silicon, because the datapath has no reset and idle leakage would otherwise be priced on
+# unknown states.
+$(POWER_DIR)/%.vcd: $(POWER_DIR)/netlist.v $(POWER_BENCH) $(POWER_SRAM_MODELS)
+	@echo "power simulation $*"
+	@status=0; poppy sim --threads $(POWER_THREADS) --build-threads $(POWER_THREADS) -nospecify \
+	    -initreg random:$(POWER_SEED) $(POWER_CELL_LIBRARIES) \
+	    $(POWER_SRAM_MODELS) $(POWER_DIR)/netlist.v $(POWER_BENCH) --top power_tb --seed $(POWER_SEED) \
+	    +scenario=$* +vcd=$@ +dump_depth=2 > $(POWER_DIR)/$*.log 2>&1 || status=$$?; \
+	grep -E '^power|Error|error' $(POWER_DIR)/$*.log | head -12; \
+	if [ $$status -eq 0 ] && grep -q '^power $*: pass' $(POWER_DIR)/$*.log; then echo "power simulation $*: pass"; \
+	else echo "power simulation $*: FAIL (exit $$status, log $(POWER_DIR)/$*.log)"; rm -f $@; exit 1; fi
+
+$(POWER_DIR)/%.rpt: $(POWER_DIR)/%.vcd $(POWER_SESSION) $(POWER_RESULTS)/$(POWER_STAGE).odb $(POWER_RESULTS)/$(POWER_STAGE).spef \
+    $(POWER_SDC)
+	@for file in $(POWER_LIBERTY); do test -f $$file || { echo "power: $$file is missing"; exit 1; }; done
+	@echo "power session $*: $(POWER_STAGE) at the typical corner, log $(POWER_DIR)/$*.session.log"
+	@POWER_SCENARIO=$* POWER_VCD=$< POWER_SCOPE=power_tb/dut POWER_REPORT=$@ POWER_THREADS=$(POWER_THREADS) \
+	POWER_ODB=$(POWER_RESULTS)/$(POWER_STAGE).odb POWER_SPEF=$(POWER_RESULTS)/$(POWER_STAGE).spef \
+	POWER_SDC=$(POWER_SDC) POWER_LIBERTY="$(POWER_LIBERTY)" \
+	laypnr -exit $(POWER_SESSION) > $(POWER_DIR)/$*.session.log 2>&1 || { tail -20 $(POWER_DIR)/$*.session.log; rm -f $@; exit 1; }
+
+# FAILURE CASES
+# Each line of cases.tsv names a report pair, their simulation logs, the exit the checker must give and a line
+# that its output must hold.
+power-cases:
+	@failures=0; while IFS="$$(printf '\t')" read -r name full idle full_log idle_log want expect; do \
+	    status=0; output=$$($(PYTHON) scripts/check_power.py --full $(POWER_CASES)/$$full --idle $(POWER_CASES)/$$idle \
+	        --full-log $(POWER_CASES)/$$full_log --idle-log $(POWER_CASES)/$$idle_log 2>&1) || status=$$?; \
+	    if [ $$status -eq $$want ] && echo "$$output" | grep -qF "$$expect"; then \
+	        echo "power case $$name: exit $$status as expected"; echo "$$output" | grep '^FAIL' | sed 's/^/    /'; \
+	    else echo "power case $$name: WRONG (exit $$status)"; echo "$$output"; failures=$$((failures + 1)); fi; \
+	done < $(POWER_CASES)/cases.tsv; [ $$failures -eq 0 ]
+
+# The including Makefile keeps its own default goal.
+.DEFAULT_GOAL := $(power_default_goal)
