@@ -37,7 +37,7 @@ Routed figures come from the whole sign-off run on the layout of commit
 | SLVT | at most 25% of cells | 16.8% synthesized, 15.5% routed | share script (CI), flow report (`runs/004`) |
 | Clock-gated flops | at least 92% | 99.4% of 9,534 | share script, CI |
 | Power | reported | 66.6 mW at TT on the workload, 38.5 mW of it SRAM | sign-off power, `runs/004` |
-| Idle power | at most 15% of full load | not measured | |
+| Idle power | at most 15% of full load | 1.52% (0.506 mW idle against 33.26 mW standard-cell power at full load, TT) | own power check (`make -f tools/power.mk power`) on the layout of 03d5713 |
 | Static IR drop | at most 3% per rail | 0.90% VDD, 0.87% VSS | sign-off ir, `runs/004` |
 | Routing | signals M1 to M7, no violations | M2 to M7 used, 0 router violations | sign-off routing, `runs/004` |
 | DRC | clean | 1,195 markers in two rules (M7.W.2, V6.S.1-2-3) | sign-off drc, `runs/004` |
@@ -67,7 +67,6 @@ Open:
 
 - two DRC rules in the power grid's M6-to-M9 via stacks (`runs/004`,
   `signoff/pending`);
-- the idle against full-load power check is not written yet;
 - four mutants survive (see the verification plan, section Weaknesses);
 - latency is exactly at its limit of 40 cycles, with no margin;
 - RTL freeze is not declared, because the DRC fix and the power check may
