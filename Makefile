@@ -140,6 +140,7 @@ ci: function place
 # inputs changed.
 signoff: finish
 	$(MAKE) --no-print-directory verify
+	$(MAKE) --no-print-directory -f tools/power.mk power
 	signoff run $(SIGNOFF_CONFIG)
 
 # PICTURE
