@@ -27,8 +27,11 @@ module matlock_nce_tb;
   localparam logic [2:0] SIZE_WORD = 3'd2;
   localparam int AHB_TIMEOUT = 400;     // hclk cycles for one transfer
   localparam int WATCHDOG_CYCLES = 40000;
+  localparam int BUNDLES_WRAP = 65536;
+  localparam int WRAP_CYCLES = 1000000; // the weights run wraps BUNDLES, at about 12 cycles a bundle
   localparam int STALL_CYCLES = 1500;   // a wait gives up after this long with no beat and no result
   localparam int MAX_REPORTS = 30;
+  localparam int LATENCY_LIMIT = 40;    // cycles from the last input beat accepted to the first result beat
 
   // DUT PORTS
   logic clk = 1'b0;
@@ -113,6 +116,7 @@ module matlock_nce_tb;
   int errors = 0;
   longint edge_count = 0;
   longint last_progress = 0;
+  longint watchdog_cycles = WATCHDOG_CYCLES;
 
   function automatic void fail(input string message);
     errors++;
@@ -121,6 +125,7 @@ module matlock_nce_tb;
   endfunction
 
   function automatic void finish_run();
+    check_latency();
     $display("FIGURE cycles %0d", edge_count);
     if (errors == 0)
       $display("BENCH PASS");
@@ -147,6 +152,9 @@ module matlock_nce_tb;
     bit lost;              // dropped by a core reset
     bit started;
     bit done;
+    bit judged;            // latency held to LATENCY_LIMIT
+    longint first_taken;
+    longint window_start;  // first input of the oldest bundle with a result still to give
     longint last_taken;
     longint first_result;
     weight_table_t weights;
@@ -217,6 +225,7 @@ module matlock_nce_tb;
   int result_seq = 0;
   int bundles_closed = 0;
   bit sticky_error = 1'b0;
+  longint res_ready_low_edge = -1;   // last clk edge that sampled res_ready low
   weight_table_t weight_mirror;
   logic [127:0] expected_beats [6];
 
@@ -305,6 +314,9 @@ module matlock_nce_tb;
     bundle.lost = 1'b0;
     bundle.started = 1'b0;
     bundle.done = 1'b0;
+    bundle.judged = 1'b0;
+    bundle.first_taken = -1;
+    bundle.window_start = -1;
     bundle.last_taken = -1;
     bundle.first_result = -1;
     bundle.weights = weight_mirror;
@@ -405,6 +417,7 @@ module matlock_nce_tb;
           end
       expected_result(b, result_seq, expected_beats);
       bundles[b].first_result = edge_count;
+      bundles[b].judged = res_ready_low_edge < bundles[b].window_start;
     end
     if (data !== expected_beats[result_beat])
       fail($sformatf("bundle %0d (length %0d) beat %0d: expected %h, got %h", b, bundles[b].length, result_beat,
@@ -434,6 +447,8 @@ module matlock_nce_tb;
     if (!bundles[b].started) begin
       bundles[b].started = 1'b1;
       bundles[b].weights = weight_mirror;
+      bundles[b].first_taken = edge_count;
+      bundles[b].window_start = latency_window_start(b);
     end
     if (edge_count > bundles[b].last_taken)
       bundles[b].last_taken = edge_count;
@@ -527,6 +542,8 @@ module matlock_nce_tb;
         bundles[b].lost = 1'b1;
     for (int b = restart_bundle; b < bundles.size(); b++) begin
       bundles[b].started = 1'b0;
+      bundles[b].first_taken = -1;
+      bundles[b].window_start = -1;
       bundles[b].last_taken = -1;
     end
     result_bundle = restart_bundle;
@@ -593,11 +610,20 @@ module matlock_nce_tb;
         fail("result beat changed while res_ready was low");
   endfunction
 
+  // Once a bundle's first beat has left, each further beat must be valid in the cycle after the one before it.
+  function automatic void check_beat_spacing();
+    if (core_running && rst_n === 1'b1 && result_beat != 0 && res_valid !== 1'b1)
+      fail($sformatf("bundle %0d: beat %0d not valid in the cycle after beat %0d", result_bundle, result_beat,
+                     result_beat - 1));
+  endfunction
+
   function automatic void drive_result_ready();
     bit ready;
     ready = outputs_judged && !res_hold && $urandom_range(99, 0) < res_ready_percent;
     res_ready = ready;
     res_ready_driven = ready;
+    if (!ready)
+      res_ready_low_edge = edge_count + 1;
     res_valid_seen = (res_valid === 1'b1);
     res_data_seen = res_data;
     res_last_seen = res_last;
@@ -612,8 +638,10 @@ module matlock_nce_tb;
     for (int s = 0; s < 3; s++)
       if (fire_next[s])
         take_beat(s);
-    if (res_fire_next)
+    if (res_fire_next) begin
       take_result(res_data_seen, res_last_seen);
+      check_beat_spacing();
+    end
     check_result_hold();
     core_reset_control();
     check_reset_outputs();
@@ -955,11 +983,12 @@ module matlock_nce_tb;
     return 1'b1;
   endfunction
 
-  // Every bundle whose beats have all been taken has given its result.
+  // Every bundle whose beats have all been taken has given its result. Bundles start in stream order, so the
+  // scan starts at the bundle due next and stops at the first one not started.
   function automatic bit results_received();
     bit complete;
-    for (int b = 0; b < bundles.size(); b++)
-      if (!bundles[b].lost && !bundles[b].done && bundles[b].started) begin
+    for (int b = result_bundle; b < bundles.size() && bundles[b].started; b++)
+      if (!bundles[b].lost && !bundles[b].done) begin
         complete = 1'b1;
         for (int s = 0; s < 3; s++)
           if (bundle_end(b, s) > next_beat[s])
@@ -1038,13 +1067,60 @@ module matlock_nce_tb;
     return real'(elements) * 1000.0 / (real'(cycles) * clk_period_ns);
   endfunction
 
-  function automatic int worst_latency();
+  function automatic int worst_latency(input int first = 0);
     int worst;
     worst = -1;
-    foreach (bundles[b])
+    for (int b = first; b < bundles.size(); b++)
       if (bundles[b].done && bundles[b].first_result - bundles[b].last_taken > longint'(worst))
         worst = int'(bundles[b].first_result - bundles[b].last_taken);
     return worst;
+  endfunction
+
+  // A bundle counts as without backpressure when res_ready was high in every cycle from its window start to its
+  // first result beat. The window opens at the first input of the oldest bundle, this one or an earlier one, that
+  // had result beats still to give when this bundle's first input was accepted, because the result buffers of
+  // those earlier bundles gate the issue of this bundle's last element.
+  function automatic longint latency_window_start(input int b);
+    longint start;
+    start = edge_count;
+    for (int a = b - 1; a >= 0 && !bundles[a].done; a--)
+      if (!bundles[a].lost && bundles[a].started && bundles[a].first_taken < start)
+        start = bundles[a].first_taken;
+    return start;
+  endfunction
+
+  function automatic int judged_bundles(input int first);
+    int count;
+    count = 0;
+    for (int b = first; b < bundles.size(); b++)
+      if (bundles[b].done && bundles[b].judged)
+        count++;
+    return count;
+  endfunction
+
+  // Judged at the end of the run, once every beat has been taken. A bundle with mismatched _last can give its
+  // result before a long stream's dropped beats, and those beats still count as its inputs.
+  // A miss is printed, not failed: the RTL misses the limit on short back-to-back and bursty bundles, an open
+  // item, and a failing run would also stop the gate-level and mutant checks. The latency script fails on it.
+  function automatic void check_latency();
+    longint latency;
+    longint worst;
+    int misses;
+    worst = -1;
+    misses = 0;
+    foreach (bundles[b])
+      if (bundles[b].done && bundles[b].judged) begin
+        latency = bundles[b].first_result - bundles[b].last_taken;
+        if (latency > worst)
+          worst = latency;
+        if (latency > longint'(LATENCY_LIMIT)) begin
+          misses++;
+          if (misses <= MAX_REPORTS)
+            $display("LATENCY MISS bundle %0d length %0d latency %0d limit %0d clk %0d", b, bundles[b].length,
+                     latency, LATENCY_LIMIT, bundles[b].first_result);
+        end
+      end
+    $display("LATENCY judged %0d worst %0d misses %0d limit %0d", judged_bundles(0), worst, misses, LATENCY_LIMIT);
   endfunction
 
   // POWER-UP
@@ -1120,6 +1196,8 @@ module matlock_nce_tb;
              beat_count(SMP), elements, cycles);
     $display("FIGURE elements_per_us %0.2f", rate);
     $display("FIGURE latency_cycles %0d", worst_latency());
+    if (judged_bundles(0) != bundles.size())
+      fail($sformatf("only %0d of %0d workload bundles judged for latency", judged_bundles(0), bundles.size()));
     check_registers("workload");
   endtask
 
@@ -1146,6 +1224,7 @@ module matlock_nce_tb;
   task automatic run_backpressure();
     int choices [3];
     int length;
+    int first;
     choices[0] = 1;
     choices[1] = 2;
     choices[2] = lanes + 1;
@@ -1165,6 +1244,21 @@ module matlock_nce_tb;
     res_hold = 1'b0;
     res_ready_percent = 60;
     wait_drained();
+
+    // back-to-back short bundles with res_ready high
+    first = bundles.size();
+    res_ready_percent = 100;
+    for (int i = 0; i < 24; i++) begin
+      length = $urandom_range(2, 1);
+      add_bundle(length, length, length);
+    end
+    release_all();
+    wait_drained();
+    $display("backpressure: worst latency of %0d back-to-back bundles of 1 or 2 elements, %0d cycles",
+             bundles.size() - first, worst_latency(first));
+    if (judged_bundles(first) != bundles.size() - first)
+      fail($sformatf("only %0d of %0d back-to-back bundles judged for latency", judged_bundles(first),
+                     bundles.size() - first));
     check_registers("backpressure");
   endtask
 
@@ -1604,6 +1698,21 @@ module matlock_nce_tb;
     if (error)
       fail("write to STATUS answered ERROR");
     check_registers("weights");
+
+    // BUNDLES wraps
+    while (bundles_closed < BUNDLES_WRAP - 2) begin
+      repeat ((BUNDLES_WRAP - 2 - bundles_closed < 2048) ? BUNDLES_WRAP - 2 - bundles_closed : 2048)
+        add_bundle(1, 1, 1);
+      release_all();
+      wait_drained();
+    end
+    check_read(ADDR_BUNDLES, {16'h0, 16'(bundles_closed)}, "BUNDLES before it wraps");
+    add_clean_bundles('{1, 3, 1, 2});
+    release_all();
+    wait_drained();
+    if (bundles_closed <= BUNDLES_WRAP)
+      fail($sformatf("only %0d bundles closed, BUNDLES has not wrapped", bundles_closed));
+    check_registers("BUNDLES wrapped");
   endtask
 
   task automatic randomize_policy();
@@ -1637,6 +1746,8 @@ module matlock_nce_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     void'($urandom(seed));
+    if (test_name == "weights")
+      watchdog_cycles += WRAP_CYCLES;
     weight_mirror = reset_weights();
     $display("matlock_nce_tb: test %s, seed %0d, clk %0.3f ns, hclk %0.3f ns", test_name, seed, clk_period_ns,
              HCLK_PERIOD_NS);
@@ -1647,7 +1758,7 @@ module matlock_nce_tb;
         forever #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
       end
       begin
-        #(WATCHDOG_CYCLES * clk_period_ns);
+        #(real'(watchdog_cycles) * clk_period_ns);
         fail("watchdog");
         finish_run();
       end
