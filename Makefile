@@ -134,6 +134,7 @@ include verify.mk
 ci: function place
 	signoff run signoff/matlock_nce.toml --early $(RESULTS)/3_place.def --out build/signoff/early
 	$(MAKE) --no-print-directory verify
+	$(MAKE) --no-print-directory latency-cases
 
 # SIGN-OFF
 # The project's own checks and the whole sign-off run on the routed layout, after a rebuild of every stage whose
@@ -142,6 +143,7 @@ signoff: finish
 	$(MAKE) --no-print-directory verify
 	$(MAKE) --no-print-directory -f tools/power.mk power
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory latency
 
 # PICTURE
 # doc/layout.png is drawn from the final DEF.

@@ -22,3 +22,22 @@ verify: scan-check shares
 	$(MAKE) --no-print-directory -f tools/equiv.mk equiv
 	$(MAKE) --no-print-directory -f tools/reset_check.mk reset-check
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift
+
+# Latency of every bench run without backpressure, from the run logs of the whole sign-off run, and the checker's
+# own cases.
+LATENCY_BENCH ?= build/signoff/matlock_nce/bench
+LATENCY_CASES = tests/cases/check_latency
+
+.PHONY: latency latency-cases
+
+latency:
+	$(PYTHON) scripts/check_latency.py $(LATENCY_BENCH)
+
+latency-cases:
+	@failures=0; while IFS="$$(printf '\t')" read -r name want expect; do \
+	    status=0; output=$$($(PYTHON) scripts/check_latency.py $(LATENCY_CASES)/$$name \
+	        --design $(LATENCY_CASES)/design.json --limits $(LATENCY_CASES)/limits.toml 2>&1) || status=$$?; \
+	    if [ $$status -eq $$want ] && echo "$$output" | grep -qF "$$expect"; then \
+	        echo "latency case $$name: exit $$status as expected"; \
+	    else echo "latency case $$name: WRONG (exit $$status)"; echo "$$output"; failures=$$((failures + 1)); fi; \
+	done < $(LATENCY_CASES)/cases.tsv; [ $$failures -eq 0 ]

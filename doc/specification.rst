@@ -465,7 +465,12 @@ is 40 cycles without backpressure.
      - 40
 
 The pacing bound keeps the wait for earlier elements of the same bundle short.
-The testbench measures latency over every bundle of the workload run.
+The budget holds no cycle for a wait between a beat's acceptance at the port
+and the issue of its element. Bundles that end back to back, or whose beats
+arrive faster than one element every ``8 / LANES`` cycles, wait in the skid
+buffers and miss the limit. The testbench measures latency for every bundle
+without backpressure in every run, and the verification plan lists these
+misses as open.
 
 Clocks, resets and crossings
 ----------------------------

@@ -1,0 +1,1 @@
+{"bench": {"plusargs": ["+test=workload +seed=1", "+test=backpressure +seed=3"]}}
