@@ -3,3 +3,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 002,7614203,detailed placement,0 (worst +17.1),0,25.6,0.0995,not routed,16219,65980,002-placement-repair-rebuilds-logic.rst
 003,d8d9efe,detailed placement,0 (worst +21.7),0,25.1,0.0989,not routed,16272,66791,003-placement-baseline.rst
 004,03d5713,signoff (routed),+5.7,0,+10.6 (FF),0,1195 DRC markers in 2 rules,10196 cells area,62246 synthesized,004-first-routed-signoff.rst
+005,e72fab6,signoff (routed),+1.3,0,+9.9 (FF),0,0,10112 cells area,62246 synthesized,005-power-grid-drc-and-signoff-pass.rst
