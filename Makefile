@@ -141,6 +141,7 @@ ci: function place
 # inputs changed.
 signoff: finish
 	$(MAKE) --no-print-directory verify
+	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift SCAN_STAGE=6_final
 	$(MAKE) --no-print-directory -f tools/power.mk power
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) --no-print-directory latency

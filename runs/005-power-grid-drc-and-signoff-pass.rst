@@ -76,8 +76,12 @@ Own checks on this layout
   Weaknesses, gives the diagnosis. The sign-off command's own latency goal
   reads only the workload run, which gives 40.
 
-Not checked in this run: the scan shift simulation ran on the placed netlist,
-not the routed one.
+After the run, the scan shift simulation also ran on the routed netlist and
+passed (16 chains, 77,244 checks). On the routed DEF, the scan check first
+failed on a scan_en net of 195 loads. That figure was wrong: the DEF reader
+took the routed wiring's points for connections. With the reader fixed, the
+widest scan_en net of the routed layout has 49 loads, and the placed DEF
+gives the same results as before (widest net 57 loads).
 
 RTL freeze
 ----------

@@ -118,7 +118,9 @@ def store(design, section, record):
             "use": use.group(1) if use else "SIGNAL",
         }
     elif section == "NETS":
-        design["nets"][name] = [(owner.replace("\\", ""), pin) for owner, pin in re.findall(r"\( (\S+) (\S+) \)", record)]
+        # Connections come before the first property. The wiring of a routed DEF holds points in parentheses too.
+        connections = record.split(" + ")[0]
+        design["nets"][name] = [(owner.replace("\\", ""), pin) for owner, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
 
 
 def read_settings(path):

@@ -69,7 +69,8 @@ Closed:
   at SS, TT and FF (`runs/005`);
 - equivalence, the four-state reset check, the scan check and shift
   simulation, the floorplan check and the gated and SLVT shares (all in CI),
-  and the idle against full-load power check (`make signoff`).
+  and the scan shift simulation on the routed netlist and the idle against
+  full-load power check (`make signoff`).
 
 Open:
 
@@ -81,8 +82,7 @@ Open:
 - three mutants survive, argued equivalent at the ports by reasoning only
   (verification plan, section Weaknesses);
 - setup at SS has 1.3 ps of margin, and the workload's latency sits exactly at
-  its limit;
-- the scan shift simulation runs on the placed netlist, not the routed one.
+  its limit.
 
 The design is one flat level, so no flat timing across a hierarchy is needed.
 
