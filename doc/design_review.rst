@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before any design work by reviewers who saw only the
 statement of work and the plan. Each finding below came with a failing case.
-A second reading of the plan and the requirements added cases S1 to S5. The
-runs named are those of the top-level testbench (``+test=NAME``) and of the
+A second reading of the plan and the requirements added cases S1 to S5.
+Case T1 was found later by the testbench's latency measurement. The runs
+named are those of the top-level testbench (``+test=NAME``) and of the
 flow.
 
 Findings
@@ -127,6 +128,19 @@ Findings
      - Two flops without asynchronous clear follow each ``reset_sync``, so
        assertion and release are both timed.
      - timing of the reset tree in sign-off, ``core_reset``
+   * - T1
+     - The latency budget uses all 40 cycles, and nothing keeps an accepted
+       beat from waiting before its element issues. Bundles of 1 or 2
+       elements sent back to back wait for one bundle end per frame and for
+       a result buffer (61 cycles in ``backpressure``), and a burst of 5 or
+       6 elements into an idle block waits for the pacing bound (43 cycles).
+     - high
+     - None yet. The fix is an architecture change: cycles taken out of the
+       pipeline, an end rate that matches the result port's six beats, and
+       a stream that holds the first beat of a bundle while the end ahead
+       would make it late. Holding only the last beat in the skid buffer
+       was tried and did not help.
+     - latency check over every run (``make latency``), open
 
 Lesser points
 -------------
