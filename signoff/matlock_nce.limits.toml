@@ -76,5 +76,17 @@ figure = "bench_elements_per_us"     # steady-state throughput of the workload r
 min = 276.0
 
 [[goal]]
+figure = "bench_min_elements_per_us" # every run that offers full rate, LLRs last included
+min = 276.0
+
+[[goal]]
 figure = "bench_latency_cycles"      # last input of a bundle to its first result beat
 max = 40
+
+[[goal]]
+figure = "bench_max_latency_cycles"  # worst bundle without backpressure, over every run that prints it
+max = 40
+
+[[goal]]
+figure = "die_area_um2"              # outline at 53% starting utilization, 152.80 x 190.50 um at RTL freeze
+max = 29400
