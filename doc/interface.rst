@@ -162,27 +162,32 @@ Bundle length and mismatches
 Flow control
 ~~~~~~~~~~~~
 
-A stream's ready goes low when its two-entry skid buffer is full. A stream
-waits when:
+Each ready comes from a register. The block holds a stream's ready low
+when:
 
-* it has reached a bundle whose slot still holds an unissued bundle (it may
-  run one bundle ahead of the oldest unissued bundle, no more);
-* its beat would complete an element while ``2 x LANES`` elements are
-  complete and not yet issued;
-* the SRAM write phase for its beat is not yet reached (at most one frame).
+* its two-entry skid buffer would be full;
+* it is not ahead (below), and ``2 x LANES`` of its beats are accepted and
+  their elements not yet issued;
+* it is between bundles and not ahead, and its accepted, unissued beats
+  together with its bundle ends that are not yet issued reach
+  ``2 x LANES``;
+* it is between bundles, and the next bundle would need a result buffer
+  while all three hold bundles whose results have not left.
 
-At full rate the block takes one element every 4 cycles on each stream
-(8 / LANES cycles with LANES lanes) in steady state, in any arrival order of
-the three streams.
+A stream is ahead when more of its beats wait for issue than those of some
+other stream. Such a stream completes no element, so samples and channel
+estimates can run ahead of the LLRs, by up to two bundles beyond the oldest
+unissued bundle. At full rate the block takes one element every 4 cycles on each
+stream (8 / LANES cycles with LANES lanes) in steady state, in any arrival
+order of the three streams, with no gap at bundle boundaries.
 
 Result stream
 -------------
 
 Each bundle gives six 128-bit beats in order, beat 5 with ``res_last``. A beat
 is held while ``res_valid`` is high and ``res_ready`` low. With ``res_ready``
-low, results wait in the two result buffers. Issue then stops at the last
-element of the next bundle, and input streams fill their slots and stop. No
-data is lost under backpressure.
+low, results wait in the three result buffers, and the input streams stop at
+the first beat of any further bundle. No data is lost under backpressure.
 
 .. list-table:: Beat format
    :header-rows: 1
@@ -300,8 +305,8 @@ Outcomes where requests meet
    * - Two streams on one SRAM
      - Cannot happen: each stream owns its SRAMs.
    * - Results under backpressure
-     - Up to two bundles wait in result buffers. Issue stops before the last
-       element of a third.
+     - Up to three bundles wait in result buffers. The first beat of a fourth
+       is not accepted.
 
 Resets seen at the ports
 ------------------------
@@ -316,7 +321,7 @@ Resets seen at the ports
        cleared, weight table at reset values.
    * - ``rst_n`` high
      - From the fourth clk edge the core runs. The ready outputs rise one
-       cycle later, and a beat offered in that first cycle is taken. The
+       cycle later, and a beat offered in that first cycle is accepted. The
        senders restart at the first beat of one bundle on all three streams.
    * - ``hresetn`` low
      - The AHB slave is reset and ``hreadyout`` is high. Streams are not

@@ -231,8 +231,8 @@ Pipeline
      - Job
    * - ingress
      - ``ingress``
-     - skid buffers, bundle tracking and ``_last`` checks, slot ownership,
-       completion pacing, SRAM write requests
+     - skid buffers, admission, result-buffer reservation, bundle tracking
+       and ``_last`` checks, SRAM write requests
    * - soft-symbol mapper
      - ``soft_mapper``
      - tanh table and soft symbols, one LLR beat per cycle, fixed latency
@@ -241,7 +241,7 @@ Pipeline
      - six SRAM wrappers, two bundle slots, port arbitration, lane load
    * - issue
      - ``issue_ctrl``
-     - frame counter, element issue, result-buffer credits, idle status
+     - frame counter, element issue, idle status
    * - regeneration lane
      - ``regen_lane`` x LANES
      - capture registers, 16 complex products per frame, residuals
@@ -256,7 +256,7 @@ Pipeline
      - 18 sums, close and restart at bundle boundaries
    * - result
      - ``result_out``
-     - two result buffers, 6 beats of 128 bits per bundle
+     - three result buffers, 6 beats of 128 bits per bundle
    * - registers
      - ``ahb_regs``
      - AHB-Lite slave on hclk, handshake to the core
@@ -312,33 +312,65 @@ Ingress
 ~~~~~~~
 
 Each input stream enters a two-entry skid buffer whose ready output comes
-straight from a register. A beat leaves the skid buffer (is taken) when the
-rules below allow it:
+straight from a register. The ingress admits a beat at the port only when its
+element can be issued without a wait that the latency budget does not hold.
+The rules are:
+
+* Elements in flight. Each stream counts the beats in its skid buffer and the
+  beats it has taken and written (or sent into the mapper) whose element has
+  not been issued. A dropped beat leaves the count when it is taken, and the
+  beats of a bundle beyond its length leave it when the bundle closes and its
+  slot is cleared. A stream whose count is above that of some other stream is
+  ahead, and its beats complete no element, so it runs freely within the
+  result-buffer rule below. That is how samples and channel estimates can
+  arrive well before the LLRs. A stream that is not ahead completes an
+  element with each beat and holds at most ``2 x LANES`` counted beats.
+* Bundle start. The first beat of a bundle on a stream that is not ahead
+  also counts that stream's bundle ends that issue has not yet closed, so a
+  stream with ``n`` such ends holds at most ``2 x LANES - n`` counted beats
+  before the first beat of its next bundle.
+* Result buffer. A bundle holds one of the three result buffers from the
+  acceptance of its first beat on any stream until its sixth result beat
+  leaves. A first beat that would start a bundle with no free buffer is not
+  accepted.
+* Registered ready. Each ready is set one cycle ahead from the state of the
+  current cycle, the beat accepted in it, and the issue decided in it. An
+  element that is ready in phase 6 is issued in phase 7, where no rule can
+  hold it back, so it counts as issued one cycle early. Without this, the
+  first beat of a bundle after an odd-length bundle comes one cycle late and
+  a lane stays idle for a frame.
+
+A beat leaves the skid buffer (is taken) when the rules below allow it:
 
 * Bundle position. Each stream counts its bundle (``b``) and the element
   index inside it (``k``). ``_last`` or the 128th beat ends the stream's
   bundle. Beats after the 128th, up to and including the stream's own
   ``_last``, are taken and dropped.
-* Slot ownership. Bundle ``b`` uses slot ``b mod 2``. A stream takes the first
-  beat of bundle ``b`` only while ``b <= i + 1``, where ``i`` is the oldest
-  bundle not yet fully issued. Its ready therefore stays low once its skid
-  buffer fills.
+* Slot ownership. Bundle ``b`` uses SRAM slot ``b mod 2``. A stream takes the
+  first beat of bundle ``b`` only while ``b <= i + 1``, where ``i`` is the
+  oldest bundle not yet fully issued. With three result buffers a stream that
+  is ahead can hold beats of bundle ``i + 2``, which wait in its skid buffer.
+  A stream that is not ahead never reaches bundle ``i + 2`` before bundle
+  ``i`` closes, because the bundle-start rule counts both ends.
 * Closed bundle. A beat of a bundle that issue has already closed is taken
   and dropped.
 * Write phase. A sample or channel beat is taken only when its write will
   fall in a write phase. An LLR beat is taken only when the mapper's output
   write will fall in a write phase, since the mapper has a fixed latency and
   no stall.
-* Pacing. A beat completes element ``k`` of bundle ``b`` when the other two
-  streams have already taken beat ``k`` of bundle ``b``. Such a beat is taken
-  only while fewer than ``2 x LANES`` elements are complete but not issued,
-  counting elements whose words are still on their way to the SRAMs (in the
-  mapper or a write register).
 
 An element is complete when its words are written in all six SRAMs, not when
 its last beat is taken. Each stream keeps, per slot, the count of elements
 written and whether its bundle ended there (and at which count, and whether
-it ran past 128).
+it ran past 128). A slot's state is cleared when issue closes its bundle. The
+mapper's tag carries the bundle number modulo 4, so a soft-symbol word of a
+bundle that closed while the word was in the mapper is dropped and cannot
+land in the slot's next bundle.
+
+The admission count bounds the complete elements that wait for issue, because
+the smallest count among the streams is the number of elements whose beats
+are all accepted and not yet issued. The ingress needs no separate pacing
+rule.
 
 Issue
 ~~~~~
@@ -349,11 +381,11 @@ Issue takes elements of the oldest unissued bundle in order. In frame phase
 elements of that bundle. It is the bundle's last when a stream ended the
 bundle with exactly ``k + 1`` elements. These rules hold:
 
-* At most one element with the last flag is issued per frame. A bundle shorter
-  than LANES elements therefore leaves a lane idle.
-* The last element issues only when a result buffer is free (a credit is
-  held). There are two credits. A credit returns when the sixth beat of its
-  buffer has left.
+* At most one element with the last flag is issued per frame, because the
+  accumulator closes one bundle per cycle. A bundle shorter than LANES
+  elements therefore leaves a lane idle.
+* The bundle already holds a result buffer, so its last element never waits
+  for one.
 * The bundle's length ``L`` is its last element's index plus one. The bundle
   carries the error flag when any stream did not end it with exactly ``L``
   elements: it ended with more, has not ended yet, or ran past 128 beats.
@@ -441,36 +473,85 @@ in the interface specification.
 Latency
 ~~~~~~~
 
-The budget from the last input of a bundle accepted to its first result beat
-is 40 cycles without backpressure.
+Latency runs from the acceptance of a bundle's last input beat (the latest of
+its three streams) to its first result beat, and is at most 40 cycles while
+``res_ready`` is high. The last element's path splits at the issue decision.
+From acceptance to the decision, with the LLR beat last and two lanes:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Cycles
-   * - skid buffer, mapper and soft-symbol write
-     - 9
-   * - wait for the lane's read phase
-     - up to 8
-   * - SRAM read and capture
-     - 2
-   * - regeneration to the first residual
-     - 5
-   * - term schedule, weighting and alignment
-     - 14
-   * - close, result buffer, first beat
-     - 2
-   * - total
-     - 40
+   * - skid buffer to the take
+     - 1
+   * - wait for a write phase (LLR beats are taken in phases 3 to 7 and 0)
+     - 0 to 2
+   * - mapper
+     - 6
+   * - soft-symbol write, seen by issue
+     - 1
+   * - wait for the lane's decision (phases 7 and 0)
+     - 0 to 6
+   * - total, since the two waits together never exceed 7
+     - 8 to 15
 
-The pacing bound keeps the wait for earlier elements of the same bundle short.
-The budget holds no cycle for a wait between a beat's acceptance at the port
-and the issue of its element. Bundles that end back to back, or whose beats
-arrive faster than one element every ``8 / LANES`` cycles, wait in the skid
-buffers and miss the limit. The testbench measures latency for every bundle
-without backpressure in every run, and the verification plan lists these
-misses as open.
+A sample or channel beat is written one cycle after its take, so its path is
+shorter. From the decision to the first result beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - SRAM read
+     - 1
+   * - SRAM output to the lane's capture registers
+     - 1
+   * - regeneration to residual 0
+     - 6
+   * - term schedule and weighting to the first close, with lane 0's
+       alignment cycle
+     - 5
+   * - first close to beat 0, which leaves when the later beats can follow
+       one per cycle
+     - 5
+   * - total, lane 0 (lane 1 has no alignment cycle, 17)
+     - 18
+
+A bundle alone in the block therefore takes at most 33 cycles. Admission
+limits what can stand in front of the last element: at most ``2 x LANES - 1``
+elements, no bundle end that the first beat of a bundle would queue behind
+while the count is full, and no wait for a result buffer. What remains is the
+rule of one bundle end per frame. The worst case is two one-element bundles
+sent back to back. The first is accepted in frame phase 0, waits 15 cycles
+for its decision in phase 7 and issues in lane 0. The second, accepted one
+cycle later, is ready for lane 1 in the same frame but must wait one frame
+for its end:
+
+``(15 + 8) + 18 - 1 = 40`` cycles.
+
+The bound has no margin. It holds for two lanes only: with three, lane 0
+has two alignment cycles and the same case takes 41 cycles, so LANES = 3
+would need a cycle taken out of the pipeline.
+
+We checked the rules with a cycle-level model of the skid buffers, take
+rules, issue and result port (``model/admission.py``). It runs bundles of 1,
+2, 3, 5, 6, 127 and 128 elements back to back and mixed, with the LLR stream
+up to 200 beats behind the others, in every frame phase, and 2,000 random
+patterns of bundle sizes, stream rates and offsets. Its worst latency is 40
+cycles. Bundles of 17 to 128 elements, of odd and even length, the workload's
+mix (which holds bundles of 3 and 5) and the LLR-last mix are issued at 2
+elements per frame, measured from element 64 to the last, with the LLRs on
+time or late. With ``2 x LANES + 1`` places the model shows 43 cycles for a
+burst of five elements, without the bundle-start rule 44 cycles for a
+three-element bundle followed by a one-element bundle, and with two result
+buffers the workload runs at 1.98 elements per frame.
+
+Short bundles cost throughput, because each holds a result buffer for about
+``4 L + 31`` cycles from its first beat (``L`` elements). Bundles of one or
+two elements run at about one bundle per 12 cycles. The testbench measures
+the latency of every bundle without backpressure in every run.
 
 Clocks, resets and crossings
 ----------------------------
@@ -669,7 +750,7 @@ Result and credits
 
 ``result_out`` counts 18 closes to fill a buffer, then sends its six beats.
 It pulses ``credit_return`` when a buffer's sixth beat leaves, and
-``issue_ctrl`` adds the credit back.
+``ingress`` frees the buffer for the next bundle start.
 
 Weight table
 ~~~~~~~~~~~~
