@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before any design work by reviewers who saw only the
 statement of work and the plan. Each finding below came with a failing case.
 A second reading of the plan and the requirements added cases S1 to S5.
-Case T1 was found later by the testbench's latency measurement. The runs
+Case T1 was found later by the testbench's latency measurement. Its fix, an
+admission rule at the input streams, was reviewed in the same way by a
+reviewer who saw only the statement of work and the changed specification,
+which added cases T2 to T7. The runs
 named are those of the top-level testbench (``+test=NAME``) and of the
 flow.
 
@@ -135,12 +138,79 @@ Findings
        a result buffer (61 cycles in ``backpressure``), and a burst of 5 or
        6 elements into an idle block waits for the pacing bound (43 cycles).
      - high
-     - None yet. The fix is an architecture change: cycles taken out of the
-       pipeline, an end rate that matches the result port's six beats, and
-       a stream that holds the first beat of a bundle while the end ahead
-       would make it late. Holding only the last beat in the skid buffer
-       was tried and did not help.
-     - latency check over every run (``make latency``), open
+     - Admission at the ports: a stream that is not ahead of the others
+       holds at most ``2 x LANES`` beats whose elements are not issued, the
+       first beat of a bundle also counts the stream's pending bundle ends,
+       and every bundle reserves a result buffer with its first beat. The
+       worst case is 40 cycles (two one-element bundles back to back), from
+       the cycle model ``model/admission.py`` and the specification's
+       latency table. Holding only the last beat in the skid buffer was
+       tried first and did not help.
+     - ``FIGURE latency_cycles`` of every run, judged by sign-off's
+       ``bench_max_latency_cycles``, and ``make latency``
+   * - T2
+     - The in-flight rule said the count with the new beat stays below
+       ``2 x LANES``, which allows three beats, while the latency table
+       counts four. With three, 128-element bundles run at 1.5 elements per
+       frame.
+     - high
+     - The rule now reads "holds at most ``2 x LANES`` counted beats", as
+       the RTL builds it.
+     - ``workload`` and ``llr_last`` throughput figures
+   * - T3
+     - After a bundle of odd length the first beat of the next bundle is
+       accepted in phase 0 and waits two cycles for an LLR take, so lane 1
+       is idle for a frame: 127-element bundles run at 1.984 elements per
+       frame, under the 275.2 M elements/s needed.
+     - high
+     - An element ready in phase 6 counts as issued for the next cycle's
+       ready (``issue_soon``), since the phase-7 decision cannot refuse it.
+       The model then gives 2 elements per frame for every length from 17
+       to 128.
+     - ``workload`` (bundles of 57, 3, 5 and 41), ``llr_last``, model
+   * - T4
+     - A dropped beat would stay in the count for ever, so a bundle with
+       mismatched ``_last`` flags or 130 beats leaves places lost and a
+       second one deadlocks the streams.
+     - high
+     - The count is formed each cycle from the skid buffer and the slot's
+       written count, so a dropped beat leaves it when taken and the beats
+       beyond a bundle's length leave it when the slot is cleared.
+     - ``last_mismatch``, ``mixed``
+   * - T5
+     - Reserving a result buffer at the first beat holds it for about
+       ``4 L + 31`` cycles. With two buffers a short bundle between two long
+       ones stalls the next first beat, and the workload runs at 1.98
+       elements per frame.
+     - medium
+     - A third result buffer (720 flops). Bundles of one or two elements
+       still run at about one bundle per 12 cycles, which the
+       specification states.
+     - ``workload``, ``weights`` (which wraps the 16-bit bundle count with
+       short bundles)
+   * - T6
+     - The specification did not say when a slot's state is cleared, so a
+       soft-symbol word of a closed bundle could seem to land in the slot's
+       next bundle.
+     - medium
+     - The specification now says that the slot is cleared at the close and
+       that the mapper's tag carries the bundle number modulo 4, so such a
+       word is dropped. The RTL already did this.
+     - ``last_mismatch``
+   * - T7
+     - With LANES = 3 lane 0 has two alignment cycles, and two one-element
+       bundles back to back take 41 cycles.
+     - medium
+     - The bound is stated for two lanes, which the design uses. LANES = 3
+       would need a cycle taken out of the pipeline.
+     - none, LANES = 3 is not built
+   * - T8
+     - Wording: the interface still said a third bundle's last element waits
+       and that a beat is taken in the first cycle after reset, and the
+       latency table allowed a 7-cycle decision wait where 6 is the most.
+     - low
+     - Corrected.
+     - none
 
 Lesser points
 -------------
