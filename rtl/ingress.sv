@@ -1,4 +1,4 @@
-// Ingress: input streams, bundle tracking, slot ownership and completion pacing.
+// Ingress: input streams, admission, bundle tracking and SRAM writes.
 module ingress #(
   parameter int LANES = 2
 ) (
@@ -23,8 +23,11 @@ module ingress #(
   // FRAME AND ISSUE
   input  logic [2:0]           phase,
   input  logic [1:0]           issue_bundle,    // oldest bundle not fully issued
+  input  logic [6:0]           issue_index,     // its elements already issued
   input  logic                 issue_valid,
+  input  logic                 issue_soon,      // an element issues in the next cycle
   input  logic                 close_valid,     // issue_bundle's last element issued
+  input  logic                 credit_return,   // a result buffer has been read out
 
   // SLOT STATE, INDEXED [SLOT][STREAM]
   output logic [1:0][7:0]      complete,        // elements taken on every stream
@@ -59,13 +62,16 @@ module ingress #(
   localparam int SMP = 0;
   localparam int CHN = 1;
   localparam int LLR = 2;
-  localparam int LIMIT = 2 * LANES;
+  localparam int PLACES = 2 * LANES;
+  localparam int BUFFERS = 3;
   localparam int MAPPER_LATENCY = 6;
 
   // SKID BUFFERS
   logic [2:0]   head_valid;
+  logic [2:0]   spare_valid;
   logic [2:0]   head_last;
   logic [2:0]   ready;
+  logic [2:0]   admit;
   logic [2:0]   take;
   logic [96:0]  smp_head;
   logic [384:0] chn_head;
@@ -79,7 +85,9 @@ module ingress #(
     .in_valid(smp_valid),
     .in_data({smp_last, smp_data}),
     .in_ready(ready[SMP]),
+    .admit(admit[SMP]),
     .head_valid(head_valid[SMP]),
+    .spare_valid(spare_valid[SMP]),
     .head_data(smp_head),
     .take(take[SMP])
   );
@@ -92,7 +100,9 @@ module ingress #(
     .in_valid(chn_valid),
     .in_data({chn_last, chn_data}),
     .in_ready(ready[CHN]),
+    .admit(admit[CHN]),
     .head_valid(head_valid[CHN]),
+    .spare_valid(spare_valid[CHN]),
     .head_data(chn_head),
     .take(take[CHN])
   );
@@ -105,7 +115,9 @@ module ingress #(
     .in_valid(llr_valid),
     .in_data({llr_last, llr_mod, llr_data}),
     .in_ready(ready[LLR]),
+    .admit(admit[LLR]),
     .head_valid(head_valid[LLR]),
+    .spare_valid(spare_valid[LLR]),
     .head_data(llr_head),
     .take(take[LLR])
   );
@@ -119,18 +131,16 @@ module ingress #(
   // A sample or channel beat taken in phase p is written in p + 1. An LLR beat
   // taken in phase p leaves the mapper in p + 6 and is written in p + 7.
   logic [2:0] in_phase;
-  logic       pacing_full;
-  logic [$clog2(LIMIT+1)-1:0] pending;   // complete elements not yet issued
 
   assign in_phase[SMP] = phase >= 3'(LANES - 1) && phase <= 3'd6;
   assign in_phase[CHN] = in_phase[SMP];
   assign in_phase[LLR] = phase >= 3'(LANES + 1) || phase == 3'd0;
-  assign pacing_full = pending >= ($bits(pending))'(LIMIT);
 
   // TAKE RULES
   // A stream's bundle is at most one ahead of issue's. Two ahead, it waits for
-  // its slot to be issued; one behind, its bundle has closed and its beats are
-  // dropped up to its own last. Past 128 beats they are dropped as well.
+  // its slot to be issued, which only a stream ahead of the others can meet;
+  // one behind, its bundle has closed and its beats are dropped up to its own
+  // last. Past 128 beats they are dropped as well.
   logic [2:0][1:0] bundle;      // each stream's bundle, modulo 4
   logic [2:0]      started;     // stream is inside a bundle
   logic [2:0][1:0] distance;
@@ -138,7 +148,6 @@ module ingress #(
   logic [2:0][7:0] index;
   logic [2:0]      waiting;
   logic [2:0]      drop;
-  logic [2:0]      paced;
   logic [2:0]      write;
 
   always_comb begin
@@ -148,8 +157,7 @@ module ingress #(
       index[x] = taken[slot[x]][x];
       waiting[x] = distance[x] == 2'd2;
       drop[x] = distance[x] == 2'd3 || ended[slot[x]][x];
-      paced[x] = pacing_full && index[x] == complete[slot[x]];
-      take[x] = head_valid[x] && !waiting[x] && (drop[x] || (in_phase[x] && !paced[x]));
+      take[x] = head_valid[x] && !waiting[x] && (drop[x] || in_phase[x]);
       write[x] = take[x] && !drop[x];
     end
   end
@@ -241,12 +249,87 @@ module ingress #(
     end
   end
 
-  // PACING
+  // ADMISSION
+  // A beat is accepted only when its element can issue within the latency
+  // budget. Each stream counts its beats in the skid buffer and its taken
+  // beats whose element has not issued. A stream whose count is not above
+  // every other stream's completes elements with its beats, so it takes no
+  // beat that would make its count reach PLACES, and the first beat of its
+  // bundle also counts its bundle ends not yet issued. A stream ahead of
+  // another completes nothing and only waits for a result buffer, which the
+  // first beat of every bundle reserves. An issue in this cycle, or one that
+  // is certain in the next, frees its place for the next cycle.
+  logic [2:0]      port_valid;
+  logic [2:0]      port_last;
+  logic [2:0]      accept;
+  logic [2:0]      port_open;       // port is inside a bundle
+  logic [2:0][1:0] port_bundle;     // bundles ended at the port, modulo 4
+  logic [1:0]      reserved;        // bundles that hold a result buffer, modulo 4
+  logic [1:0]      buffers;         // result buffers free
+  logic            reserve;
+  logic [1:0]      reserved_next;
+  logic [1:0]      buffers_next;
+  logic [2:0]      port_open_next;
+  logic [2:0][1:0] port_bundle_next;
+  logic [2:0][8:0] in_flight;
+  logic [2:0][8:0] count_next;
+  logic [2:0][1:0] ends_next;
+  logic [2:0]      leading;         // count above some other stream's
+
+  assign port_valid = {llr_valid, chn_valid, smp_valid};
+  assign port_last = {llr_last, chn_last, smp_last};
+  assign accept = port_valid & ready;
+
+  always_comb begin
+    reserve = 1'b0;
+    for (int x = 0; x < 3; x++) begin
+      reserve = reserve | (accept[x] && !port_open[x] && port_bundle[x] == reserved);
+    end
+    reserved_next = reserved + 2'(reserve);
+    buffers_next = buffers + 2'(credit_return) - 2'(reserve);
+  end
+
+  always_comb begin
+    for (int x = 0; x < 3; x++) begin
+      in_flight[x] = 9'(head_valid[x]) + 9'(spare_valid[x]) + 9'(taken[issue_bundle[0]][x])
+                   - 9'(issue_index) + 9'(taken[!issue_bundle[0]][x]);
+      count_next[x] = in_flight[x] + 9'(accept[x]) - 9'(issue_valid | issue_soon);
+    end
+    leading[SMP] = count_next[SMP] > count_next[CHN] || count_next[SMP] > count_next[LLR];
+    leading[CHN] = count_next[CHN] > count_next[SMP] || count_next[CHN] > count_next[LLR];
+    leading[LLR] = count_next[LLR] > count_next[SMP] || count_next[LLR] > count_next[CHN];
+    for (int x = 0; x < 3; x++) begin
+      port_open_next[x] = accept[x] ? !port_last[x] : port_open[x];
+      port_bundle_next[x] = port_bundle[x] + 2'(accept[x] && port_last[x]);
+      // a stream one bundle behind issue has no end pending
+      ends_next[x] = port_bundle_next[x] - issue_bundle;
+      if (ends_next[x] == 2'd3) begin
+        ends_next[x] = 2'd0;
+      end
+      admit[x] = 1'b1;
+      if (!leading[x] && count_next[x] >= 9'(PLACES)) begin
+        admit[x] = 1'b0;
+      end
+      if (!leading[x] && !port_open_next[x] && count_next[x] + 9'(ends_next[x]) >= 9'(PLACES)) begin
+        admit[x] = 1'b0;
+      end
+      if (!port_open_next[x] && port_bundle_next[x] == reserved_next && buffers_next == 2'd0) begin
+        admit[x] = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      pending <= '0;
+      port_open <= '0;
+      port_bundle <= '0;
+      reserved <= '0;
+      buffers <= 2'(BUFFERS);
     end else begin
-      pending <= pending + ($bits(pending))'(|advance) - ($bits(pending))'(issue_valid);
+      port_open <= port_open_next;
+      port_bundle <= port_bundle_next;
+      reserved <= reserved_next;
+      buffers <= buffers_next;
     end
   end
 
@@ -279,7 +362,7 @@ module ingress #(
 
   // ACTIVITY
   assign active = smp_valid | chn_valid | llr_valid | (|head_valid) | !(&ready) | issue_valid
-                | close_valid | (|in_mapper);
+                | close_valid | credit_return | (|in_mapper);
   assign busy = (|head_valid) | (|started) | (|taken) | (|in_mapper);
 
 endmodule

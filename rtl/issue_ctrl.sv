@@ -1,4 +1,4 @@
-// Issue: frame counter, element issue to the lanes and result-buffer credits.
+// Issue: frame counter and element issue to the lanes.
 module issue_ctrl #(
   parameter int LANES = 2
 ) (
@@ -12,11 +12,11 @@ module issue_ctrl #(
   input  logic [1:0][2:0]      ended,
   input  logic [1:0][2:0]      overrun,
 
-  input  logic                 credit_return,
-
   output logic [2:0]           phase,
   output logic [1:0]           issue_bundle,
+  output logic [6:0]           issue_index,     // elements of issue_bundle issued
   output logic                 issue_valid,
+  output logic                 issue_soon,      // issue_valid will be high in the next cycle
   output logic                 close_valid,
 
   // LANE READ
@@ -25,8 +25,6 @@ module issue_ctrl #(
   output logic                 read_last,
   output logic                 read_err
 );
-
-  localparam int CREDITS = 2;
 
   // FRAME
   // Lane i reads in phase i, so its read is decided in phase i - 1.
@@ -69,14 +67,19 @@ module issue_ctrl #(
   assign err = |(~ended[slot] | ~match | overrun[slot]);
 
   // DECISION
-  logic [1:0] credits;
-  logic       frame_last;   // a last element was issued in this frame
-  logic       allow_last;
+  // Every bundle holds a result buffer from admission, so only the end rate
+  // can hold back a last element.
+  logic frame_last;   // a last element was issued in this frame
+  logic allow_last;
 
-  assign allow_last = credits != 2'd0 && (next_phase == 3'd0 || !frame_last);
+  assign allow_last = next_phase == 3'd0 || !frame_last;
   assign issue_valid = deciding && ready && (!last || allow_last);
   assign close_valid = issue_valid && last;
 
+  // An element ready in phase 6 issues in phase 7, where no rule holds it
+  // back, so the ingress can count it as gone one cycle early.
+  assign issue_soon = phase == 3'd6 && ready;
+  assign issue_index = index;
   assign read_address = {slot, index};
   assign read_lane = next_phase[1:0];
   assign read_last = last;
@@ -86,7 +89,6 @@ module issue_ctrl #(
     if (rst) begin
       issue_bundle <= '0;
       index <= '0;
-      credits <= 2'(CREDITS);
       frame_last <= 1'b0;
     end else begin
       if (issue_valid) begin
@@ -95,7 +97,6 @@ module issue_ctrl #(
       if (close_valid) begin
         issue_bundle <= issue_bundle + 2'd1;
       end
-      credits <= credits + 2'(credit_return) - 2'(close_valid);
       if (next_phase == 3'd0) begin
         frame_last <= close_valid;
       end else if (close_valid) begin

@@ -183,7 +183,10 @@ module matlock_nce #(
   logic                 llr_ready_q;
   logic [2:0]           phase;
   logic [1:0]           issue_bundle;
+  logic [6:0]           issue_index;
   logic                 issue_valid;
+  logic                 issue_soon;
+  logic                 credit_return;
   logic                 close_valid;
   logic [1:0][7:0]      complete;
   logic [1:0][7:0]      soft_written;
@@ -227,8 +230,11 @@ module matlock_nce #(
     .llr_ready(llr_ready_q),
     .phase(phase),
     .issue_bundle(issue_bundle),
+    .issue_index(issue_index),
     .issue_valid(issue_valid),
+    .issue_soon(issue_soon),
     .close_valid(close_valid),
+    .credit_return(credit_return),
     .complete(complete),
     .soft_written(soft_written),
     .taken(taken),
@@ -273,7 +279,6 @@ module matlock_nce #(
   logic [1:0] read_lane;
   logic       read_last;
   logic       read_err;
-  logic       credit_return;
 
   issue_ctrl #(
     .LANES(LANES)
@@ -285,10 +290,11 @@ module matlock_nce #(
     .taken(taken),
     .ended(ended),
     .overrun(overrun),
-    .credit_return(credit_return),
     .phase(phase),
     .issue_bundle(issue_bundle),
+    .issue_index(issue_index),
     .issue_valid(issue_valid),
+    .issue_soon(issue_soon),
     .close_valid(close_valid),
     .read_address(read_address),
     .read_lane(read_lane),

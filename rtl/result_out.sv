@@ -1,4 +1,4 @@
-// Result: two result buffers and the six-beat result stream.
+// Result: three result buffers and the six-beat result stream.
 module result_out (
   input  logic              clk,
   input  logic              rst,
@@ -22,18 +22,24 @@ module result_out (
 
   localparam int BEATS = 6;
   localparam int START = 4;
+  localparam int BUFFERS = 3;
 
   // FILL
-  // The issue credits guarantee that the buffer being filled has been read
-  // out. Every close carries the bundle's error flag.
-  logic [1:0][17:0][39:0] value;
-  logic [1:0][17:0]       closed;
-  logic [1:0]             buffer_err;
-  logic                   fill_buffer;
-  logic [2:0]             fill_age;     // cycles since the bundle's first close
-  logic                   any_close;
-  logic                   filled;
-  logic                   bundle_err;
+  // A bundle reserves its buffer when its first beat is accepted, so the
+  // buffer being filled has been read out. Every close carries the bundle's
+  // error flag.
+  logic [BUFFERS-1:0][17:0][39:0] value;
+  logic [BUFFERS-1:0][17:0]       closed;
+  logic [BUFFERS-1:0]             buffer_err;
+  logic [1:0]                     fill_buffer;
+  logic [2:0]                     fill_age;     // cycles since the bundle's first close
+  logic                           any_close;
+  logic                           filled;
+  logic                           bundle_err;
+
+  function automatic logic [1:0] following(logic [1:0] buffer);
+    following = buffer == 2'(BUFFERS - 1) ? 2'd0 : buffer + 2'd1;
+  endfunction
 
   assign any_close = |close_valid;
   assign filled = any_close && (&(closed[fill_buffer] | close_valid));
@@ -52,7 +58,7 @@ module result_out (
   // order within eight cycles. Beat 0 leaves four cycles after the first
   // close, which lets the others follow one per cycle. A beat whose slots
   // are still open waits.
-  logic       read_buffer;
+  logic [1:0] read_buffer;
   logic [2:0] beat;
   logic [3:0] sequence_number;
   logic       out_free;
@@ -77,11 +83,11 @@ module result_out (
     if (rst) begin
       closed <= '0;
       buffer_err <= '0;
-      fill_buffer <= 1'b0;
+      fill_buffer <= '0;
       fill_age <= '0;
       bundles <= '0;
       error_set <= 1'b0;
-      read_buffer <= 1'b0;
+      read_buffer <= '0;
       beat <= '0;
       sequence_number <= '0;
       res_valid <= 1'b0;
@@ -90,7 +96,7 @@ module result_out (
       closed[fill_buffer] <= closed[fill_buffer] | close_valid;
       buffer_err[fill_buffer] <= bundle_err;
       if (filled) begin
-        fill_buffer <= !fill_buffer;
+        fill_buffer <= following(fill_buffer);
         bundles <= bundles + 16'd1;
       end
       if (filled || !(|closed[fill_buffer])) begin
@@ -102,7 +108,7 @@ module result_out (
       if (send && send_last) begin
         closed[read_buffer] <= '0;
         buffer_err[read_buffer] <= 1'b0;
-        read_buffer <= !read_buffer;
+        read_buffer <= following(read_buffer);
         beat <= '0;
         sequence_number <= sequence_number + 4'd1;
       end else if (send) begin

@@ -7,12 +7,13 @@ module skid_buffer #(
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic             in_ready,
+  input  logic             admit,        // ready may rise in the next cycle
   output logic             head_valid,
+  output logic             spare_valid,
   output logic [WIDTH-1:0] head_data,
   input  logic             take
 );
 
-  logic             spare_valid;
   logic [WIDTH-1:0] spare_data;
   logic             accept;
   logic             head_next;
@@ -23,8 +24,8 @@ module skid_buffer #(
   assign spare_next = (spare_valid & !take) | (accept & head_valid & !take);
 
   // OCCUPANCY
-  // Ready is low exactly when the spare entry will be full, so a beat is
-  // accepted only with room for it.
+  // Ready is low when the spare entry will be full, so a beat is accepted
+  // only with room for it, and when the owner refuses the next beat.
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
@@ -33,7 +34,7 @@ module skid_buffer #(
     end else begin
       head_valid <= head_next;
       spare_valid <= spare_next;
-      in_ready <= !spare_next;
+      in_ready <= !spare_next & admit;
     end
   end
 
