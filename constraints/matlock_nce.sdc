@@ -87,21 +87,34 @@ set reset_budget [expr {$test_share * $core_period}]
 set_input_delay {*}$core -max $reset_budget [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
-# rst_n is asserted without a clock and released through a reset synchronizer in each domain, so in both it is bounded like a crossing, one core period past its budget.
-set_max_delay [expr {$reset_budget + 904}] -ignore_clock_latency -from [get_ports rst_n]
-# The synchronizers take rst_n at any time, so no hold check applies to it in either domain.
-set_false_path -hold -from [get_ports rst_n]
-# hresetn reaches the core domain through a reset synchronizer, so there it is bounded like a crossing, one core period past its AHB budget.
-set_max_delay [expr {$ahb_budget + 904}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
-# The core synchronizer takes hresetn at any time, so no hold check applies to it against clk.
-set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
+# rst_n and hresetn are held by case analysis in shift, so their exceptions apply in func only.
+if {!$shift} {
+    # rst_n is asserted without a clock and released through a reset synchronizer in each domain, so in both it is bounded like a crossing, one core period past its budget.
+    set_max_delay [expr {$reset_budget + $core_period}] -ignore_clock_latency -from [get_ports rst_n]
+    # The synchronizers take rst_n at any time, so no hold check applies to it in either domain.
+    set_false_path -hold -from [get_ports rst_n]
+    # hresetn reaches the core domain through a reset synchronizer, so there it is bounded like a crossing, one core period past its AHB budget.
+    set_max_delay [expr {$ahb_budget + $core_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
+    # The core synchronizer takes hresetn at any time, so no hold check applies to it against clk.
+    set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
+}
 
 # CROSSINGS
-# Register and weight-table writes reach clk as held data behind a toggle that a two-flop synchronizer samples. One core period keeps the held data settled before the toggle is seen.
-set_max_delay 904 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-# The clocks are asynchronous, so the held data needs no hold check against clk.
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-# Status returns to hclk the same way, as held data behind a synchronized toggle.
-set_max_delay 904 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-# The clocks are asynchronous, so the held status needs no hold check against hclk.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+if {!$shift} {
+    # Register and weight-table writes reach clk as held data behind a toggle that a two-flop synchronizer samples. One core period keeps the held data settled before the toggle is seen.
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+    # The clocks are asynchronous, so the held data needs no hold check against clk.
+    set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+    # Status returns to hclk the same way, as held data behind a synchronized toggle.
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+    # The clocks are asynchronous, so the held status needs no hold check against hclk.
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+} else {
+    # In shift both clock pins carry the tester clock, so clk and hclk share one waveform and every path between them
+    # is timed for setup. The step of scan chain 0 from the lockup latch to the first clk flop also keeps its hold
+    # check, for which the latch gives half a period. The crossings themselves start on hclk flops and end on a
+    # synchronizer or on held data behind a synchronized toggle, so their hold is cut as in func.
+    set_false_path -hold -from [all_registers -clock hclk -edge_triggered] -to [get_clocks clk]
+    # Status crosses back the same way, and no chain passes from clk to hclk.
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+}
