@@ -110,20 +110,30 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish $(RESULTS)/5_route.odb
 	@cat $(REPORTS)/6_final_summary.rpt
 
 # HAND-OFF VIEWS
-# GDS, netlist and parasitics of the final layout, the functional constraints, an abstract LEF, and a timing model
+# GDS, netlist and parasitics of the final layout, the constraints of both modes, an abstract LEF, and a timing model
 # at SS and at FF.
 VIEWS = $(BUILD)/views
+VIEW_MODES = func shift
 views: $(VIEWS)/matlock_nce_ff.lib
 
-$(VIEWS)/matlock_nce_ff.lib: $(RESULTS)/6_final.gds flow/views.tcl
+$(VIEWS)/matlock_nce_ff.lib: $(RESULTS)/6_final.gds flow/views.tcl $(CONSTRAINTS)
+	rm -rf $(VIEWS)
 	@mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/matlock_nce.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/matlock_nce.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/matlock_nce.spef
-	VIEW_STEP=constraints VIEWS_DIR=$(VIEWS) $(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views CORNERS=slow
-	grep -v '^set_driving_cell' $(VIEWS)/matlock_nce.sdc > $(BUILD)/objects/views_undriven.sdc
-	VIEW_STEP=model VIEWS_DIR=$(VIEWS) $(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_ss CORNERS=slow
-	VIEW_STEP=model VIEWS_DIR=$(VIEWS) $(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_ff CORNERS=fast
+	for mode in $(VIEW_MODES); do \
+	    VIEW_STEP=constraints VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS) $(ORFS) run RUN_SCRIPT=flow/views.tcl \
+	        RUN_LOG_NAME_STEM=7_views_$$mode CORNERS=slow || exit 1; \
+	done
+
+# The models leave scan_en and test_mode free, so that both carry arcs. The chip holds them in each mode.
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis .*{\(scan_en\|test_mode\)}' $(VIEWS)/matlock_nce_func.sdc \
+	    > $(BUILD)/objects/views_model.sdc
+	VIEW_STEP=model VIEW_MODEL_SDC=$(BUILD)/objects/views_model.sdc VIEWS_DIR=$(VIEWS) $(ORFS) run \
+	    RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_ss CORNERS=slow
+	VIEW_STEP=model VIEW_MODEL_SDC=$(BUILD)/objects/views_model.sdc VIEWS_DIR=$(VIEWS) $(ORFS) run \
+	    RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_ff CORNERS=fast
 	@ls $(VIEWS)
 
 include verify.mk
