@@ -136,6 +136,73 @@ $(VIEWS)/matlock_nce_ff.lib: $(RESULTS)/6_final.gds flow/views.tcl $(CONSTRAINTS
 	    RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_ff CORNERS=fast
 	@ls $(VIEWS)
 
+# READ-BACK
+# Each view is read by the tool that chip integration would use: LEF, netlist, SPEF and constraints in a fresh layout
+# session, the timing models with the constraints in STA, and the GDS in KLayout. The checker then holds the models'
+# arcs to the port budgets of the limits.
+VIEWS_CHECK = $(BUILD)/views_check
+VIEW_CORNERS = ss ff
+VIEW_LIMITS = signoff/matlock_nce.limits.toml
+VIEW_KIT = $(FLOW_HOME)/platforms/asap7
+VIEW_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_256x32
+VIEW_LEFS = $(VIEW_KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(VIEW_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,$(VIEW_MACROS),$(VIEW_KIT)/lef/$(macro).lef)
+view_cells = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_%_$(1)_nldm_211120.lib.gz INVBUF_%_$(1)_nldm_220122.lib.gz \
+    OA_%_$(1)_nldm_211120.lib.gz SEQ_%_$(1)_nldm_220123.lib SIMPLE_%_$(1)_nldm_211120.lib.gz,\
+    $(VIEW_KIT)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt),$(group))))
+view_corner = $(word 1,$(subst _, ,$*))
+view_mode = $(word 2,$(subst _, ,$*))
+view_kit_corner = $(if $(filter ss,$(view_corner)),SS,FF)
+VIEW_REPORTS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/figures_$(corner).txt \
+    $(foreach mode,$(VIEW_MODES),$(VIEWS_CHECK)/layout_$(corner)_$(mode).txt $(VIEWS_CHECK)/apply_$(corner)_$(mode).txt))
+VIEW_CASES = tests/cases/check_views
+
+.PHONY: views-check views-cases
+
+views-check: $(VIEW_REPORTS)
+	$(PYTHON) scripts/check_views.py --views $(VIEWS) --reports $(VIEWS_CHECK) --limits $(VIEW_LIMITS) \
+	    --corners $(VIEW_CORNERS) --modes $(VIEW_MODES)
+
+$(VIEWS_CHECK)/layout_%.txt: $(VIEWS)/matlock_nce_ff.lib tests/views/layout.tcl
+	@mkdir -p $(@D)
+	@echo "views: layout session, $(view_corner) $(view_mode)"
+	@VIEWS_DIR=$(VIEWS) VIEW_REPORT=$@ VIEW_CORNER=$(view_corner) VIEW_MODE=$(view_mode) VIEW_LEFS="$(VIEW_LEFS)" \
+	VIEW_LIBERTY="$(call view_cells,$(view_kit_corner)) $(foreach macro,$(VIEW_MACROS),$(VIEW_KIT)/lib/NLDM/$(macro).lib)" \
+	VIEW_SDC_HELPER=/opt/signoff/sdc.tcl openroad -no_splash -no_init -threads $(THREADS) -exit tests/views/layout.tcl \
+	    > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); rm -f $@; exit 1; }
+
+$(VIEWS_CHECK)/figures_%.txt: $(VIEWS)/matlock_nce_ff.lib tests/views/model.tcl
+	@mkdir -p $(@D)
+	@echo "views: model figures, $*"
+	@VIEW_STEP=figures VIEW_CORNER=$* VIEW_MODE=func VIEW_REPORT=$@ VIEW_MODEL=$(VIEWS)/matlock_nce_$*.lib \
+	VIEW_DRIVER_LIBERTY=$(VIEW_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_$(if $(filter ss,$*),SS,FF)_nldm_220122.lib.gz \
+	VIEW_SDC=$(VIEWS)/matlock_nce_func.sdc VIEW_WRAPPER=$(@:.txt=.v) VIEW_BOUNDARY_SDC=$(@:.txt=.sdc) \
+	sta -no_init -exit tests/views/model.tcl > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); rm -f $@; exit 1; }
+
+# The layout session gives the mean clock arrival that the port budgets count from.
+$(VIEWS_CHECK)/apply_%.txt: $(VIEWS_CHECK)/layout_%.txt tests/views/model.tcl
+	@echo "views: model with constraints, $(view_corner) $(view_mode)"
+	@VIEW_STEP=apply VIEW_CORNER=$(view_corner) VIEW_MODE=$(view_mode) VIEW_REPORT=$@ \
+	VIEW_MODEL=$(VIEWS)/matlock_nce_$(view_corner).lib \
+	VIEW_DRIVER_LIBERTY=$(VIEW_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_$(view_kit_corner)_nldm_220122.lib.gz \
+	VIEW_SDC=$(VIEWS)/matlock_nce_$(view_mode).sdc VIEW_WRAPPER=$(@:.txt=.v) VIEW_BOUNDARY_SDC=$(@:.txt=.sdc) \
+	VIEW_ARRIVAL="$$(awk '/^clock: / {print $$2, $$4}' $<)" \
+	sta -no_init -exit tests/views/model.tcl > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); rm -f $@; exit 1; }
+
+# FAILURE CASES
+# Each line of cases.tsv names a folder of reports and views, the GDS to read (none, the kit's cell library or a
+# missing file), the exit the checker must give and a line that its output must hold.
+views-cases:
+	@failures=0; while IFS="$$(printf '\t')" read -r name gds want expect; do \
+	    case $$gds in kit) gds="--gds $(VIEW_KIT)/gds/asap7sc7p5t_28_R_220121a.gds";; \
+	        missing) gds="--gds $(VIEW_CASES)/$$name/matlock_nce.gds";; *) gds=--skip-gds;; esac; \
+	    status=0; output=$$($(PYTHON) scripts/check_views.py --views $(VIEW_CASES)/$$name --reports $(VIEW_CASES)/$$name \
+	        --limits $(VIEW_CASES)/limits.toml --corners ss --modes func $$gds 2>&1) || status=$$?; \
+	    if [ $$status -eq $$want ] && echo "$$output" | grep -qF "$$expect"; then \
+	        echo "views case $$name: exit $$status as expected"; echo "$$output" | grep '^FAIL' | sed 's/^/    /'; \
+	    else echo "views case $$name: WRONG (exit $$status)"; echo "$$output"; failures=$$((failures + 1)); fi; \
+	done < $(VIEW_CASES)/cases.tsv; [ $$failures -eq 0 ]
+
 include verify.mk
 
 # CI
