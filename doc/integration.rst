@@ -1,38 +1,169 @@
 Matlock-NCE integration notes
 =============================
 
-Matlock-NCE is delivered as one flat hard macro with its GDS, LEF, gate
-netlist, Liberty views at SS and FF, SPEF and SDC. These notes cover what the
-surrounding modem must provide and what it can rely on.
+Matlock-NCE is the noise covariance estimator of the modem. It takes the
+received samples, the channel estimate and the first-pass LLRs on three
+valid/ready streams, and gives a 4x4 Hermitian covariance per bundle of up to
+128 resource elements on a result stream to the second-pass detector. Software
+reaches its weight table and status over AHB-Lite. It is one flat hard macro
+on ASAP7 with six SRAMs, closed at 904 ps at SS.
+
+These notes are for the chip team. They say what the block delivers, what it
+needs from the chip around it, and what is still open. The figures come from
+the layout of run 005, built from the sources at commit e72fab6, unless a
+figure names another run. That layout will be replaced once the latency fix is
+released, so the pin positions, insertion delays and margins below must be
+read again from the released views.
+
+Deliverables
+------------
+
+``make views`` writes the views of the final layout to ``build/flow/views``,
+and ``make views-check`` reads each of them back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Read back with
+   * - Layout
+     - ``matlock_nce.gds``
+     - KLayout: one top cell, outline, pin labels
+   * - Abstract
+     - ``matlock_nce.lef``
+     - OpenROAD, with the kit's technology and cell LEFs
+   * - Gate netlist
+     - ``matlock_nce.v``
+     - OpenROAD, linked against the kit's cell LEFs and the SRAM LEFs
+   * - Parasitics
+     - ``matlock_nce.spef``
+     - OpenROAD, on the linked netlist
+   * - Constraints
+     - ``matlock_nce_func.sdc``, ``matlock_nce_shift.sdc``
+     - OpenROAD on the netlist, and STA on the timing models
+   * - Timing models
+     - ``matlock_nce_ss.lib``, ``matlock_nce_ff.lib``
+     - STA, as a cell in a wrapper netlist
+
+The netlist contains the filler, tap and decap cells, and the six SRAMs as
+instances of the kit's ``fakeram`` masters. The kit ships abstract views of
+these SRAMs only, so their cells are empty in the GDS.
+
+Outline and pins
+----------------
+
+The outline is 152.80 x 190.50 um (29,109 um2), taller than wide. Pins sit on
+three edges as ``flow/pins.tcl`` assigns them. The pin placer then orders them
+along each edge, so their order follows the placement and will move in the
+next layout. Take the positions from the LEF.
+
+.. list-table:: Pins of the layout of run 005
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span along the edge
+     - Ports
+   * - west
+     - M6
+     - 689
+     - y 18.3 to 189.4 um
+     - ``smp_*``, ``chn_*``, ``llr_*``
+   * - east
+     - M6
+     - 131
+     - y 1.0 to 98.3 um
+     - ``res_*``
+   * - north
+     - M5
+     - 124
+     - x 2.3 to 150.4 um
+     - ``clk``, ``hclk``, ``rst_n``, ``hresetn``, AHB, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+   * - south
+     -
+     - 0
+     -
+     -
+
+Signal pins are 0.069 x 0.032 um on M6 and 0.024 x 0.084 um on M5. The
+abstract blocks M1 to M9 over the whole outline, so no chip wire crosses the
+block.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, with pins on M9 only.
+Inside, M1 and M2 follow the rows, M5 and M6 straps run every 5.4 um, M7 lies
+under the M9 straps, and M8 and M9 carry a mesh at a 21.6 um pitch per net.
+
+.. list-table:: Supply pins
+   :header-rows: 1
+
+   * - Net
+     - Straps on M9
+     - Width
+     - Left edges (um)
+     - Length
+   * - ``VDD``
+     - 7, north to south
+     - 1.6 um
+     - 16.426 + 21.6 k, k = 0 to 6
+     - y 1.071 to 189.279 um
+   * - ``VSS``
+     - 7, north to south
+     - 1.6 um
+     - 5.626 + 21.6 k, k = 0 to 6
+     - y 1.071 to 189.279 um
+
+M9 is the top routing layer of the kit, so the chip feeds the block from the
+Pad layer through V9. The chip's grid must run across the outline and land on
+every one of the fourteen straps, at intervals short enough that its own drop
+along a strap stays within its share.
+
+The block's IR-drop share is 3% of the supply per rail, measured inside the
+block from its M9 pins. The sign-off run of run 005 held every strap at the
+supply along its whole length and found 1.52% on ``VDD`` (10.7 mV) and 1.30%
+on ``VSS``, at the sign-off power of 66.1 mW (TT, 0.7 V, workload activity,
+with 5 mW added for each 256x128 SRAM and 3 mW for each smaller one). The chip's drop from its bumps to these
+straps adds to the block's, and the cells see the sum. We have not analysed a
+feed from discrete points.
 
 Clocks
 ------
 
-* ``clk`` is the modem's 1,105.92 MHz core clock (904 ps), nine times the
-  122.88 Msps sample rate. It must keep running through DRX, because the
-  block's idle power target assumes a toggling clock with no traffic, and
-  because ``rst_n`` takes effect only on clock edges.
-* ``hclk`` is the 400 MHz fabric clock, asynchronous to ``clk``.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Mean arrival at the registers, SS / TT / FF
+   * - ``clk``
+     - 904 ps (1,105.92 MHz)
+     - 27 ps
+     - 8 ps
+     - 256.5 / 192.1 / 155.9 ps
+   * - ``hclk``
+     - 2.5 ns (400 MHz), asynchronous to ``clk``
+     - 75 ps
+     - 8 ps
+     - 144.3 / 105.3 / 83.0 ps
+
+The arrivals are those of the sign-off clocks check of run 005, measured from
+the clock pin. The spread over the registers that meet the ports is 10.8 ps on
+``clk`` and 2.4 ps on ``hclk`` at SS.
+
+* ``clk`` must keep running through DRX, since idle in the power budget means
+  a running clock, and the core's resets act only on clock edges.
 * In scan shift both clock pins carry the tester clock at 100 MHz.
-
-Resets
-------
-
-* ``rst_n`` may be asserted asynchronously at any time. The core enters reset
-  on the second ``clk`` edge after it falls and leaves it on the fourth edge
-  after it rises. Hold it low for at least four ``clk`` cycles.
-* ``hresetn`` must be released synchronously to ``hclk``, as AMBA specifies.
-  The AHB slave uses it directly as a synchronous reset, so the first
-  transfer after release is served. A system that releases ``hresetn``
-  asynchronously must synchronize it before the block.
-* After ``rst_n`` the channel estimator and the detector must restart all
-  three streams at the first beat of the same bundle. The block cannot tell a
-  bundle that one sender resumed in the middle from a new one.
-* Either reset can be applied alone. A core reset clears the weight table to
-  its reset contents, so software must write the table again afterwards. A
-  fabric reset leaves the core streaming and the table unchanged, except that
-  a weight write in flight may or may not have taken effect. Read it back.
-* The core answers ERROR to register accesses while it is in reset.
+* Every port budget counts from the mean arrival of its clock at the block's
+  registers. The chip must clock the registers that talk to the block that
+  much later than the block's clock pin, or take the difference out of the
+  budget.
 
 Port budgets
 ------------
@@ -52,32 +183,253 @@ Port budgets
      - clk
      - 450 ps
      - 410 ps (``res_*`` outputs)
-   * - AHB and ``hresetn``
+   * - AHB, ``hresetn``
      - hclk
      - 1.25 ns
      - 1.25 ns
-   * - test ports, and every port in shift mode
-     - clock of the port
+   * - ``rst_n``, test ports, and every port in shift mode
+     - clk (``scan_in[0]`` on hclk)
      - 40% of the period
      - 40% of the period
 
-Budgets count from the mean clock arrival at the block's registers. Every
-port is timed with a BUFx4_ASAP7_75t_L driver and a 5 fF load. Every output
-comes straight from a register.
+Every port is timed with a BUFx4_ASAP7_75t_L driver and a 5 fF load, and every
+minimum delay is 0. The views check of the run 005 layout held the timing
+models to these budgets. The tightest margins were:
 
-Software
---------
+.. list-table::
+   :header-rows: 1
 
-* The weight table can be written only while ``STATUS.busy`` is 0, which
-  means no bundle is open anywhere in the core. A write at another time is
-  answered ERROR and has no effect. Pause the streams at a bundle boundary,
-  wait for ``STATUS.busy`` to read 0, then write.
-* ``STATUS[0]`` records a bundle whose ``_last`` flags disagreed or that ran
-  past 128 elements. The result header of that bundle carries the same bit.
+   * - Check
+     - Corner
+     - Ports
+     - Margin
+   * - setup into the block
+     - SS
+     - ``llr_valid``
+     - 92.5 ps
+   * - clock to output
+     - SS
+     - ``llr_ready``
+     - 143.5 ps
+   * - hold into the block, zero minimum delay
+     - FF
+     - ``hwdata[7:0]``, ``haddr``, ``llr_data``
+     - 18.3, 19.7, 21.0 ps
 
-SRAM power
+Resets
+------
+
+* ``rst_n`` may be asserted at any time, without a clock. The core enters
+  reset at the second ``clk`` edge after it falls and leaves it at the fourth
+  edge after it rises. Keep it low for at least four ``clk`` cycles, with
+  ``clk`` running.
+* ``hresetn`` must be released synchronously to ``hclk``, as AMBA specifies.
+  The AHB slave takes it directly, so a transfer in the first ``hclk`` cycle
+  after release is served. A system that releases it asynchronously must
+  synchronize it first.
+* The two resets can come in any order, and either one can be applied alone.
+  Core registers answer ERROR until the core is out of reset as seen from
+  ``hclk``, while ``ID`` and ``CONFIG`` answer at any time.
+* While the core is in reset every stream ready is low. After ``rst_n`` the
+  readies rise one cycle after the core runs, and a beat offered in that cycle
+  is taken.
+* After ``rst_n`` the channel estimator, the detector and the sample source
+  must all restart at the first beat of one bundle. The block pairs the three
+  streams beat by beat and cannot tell a bundle resumed in the middle from a
+  new one.
+* A core reset returns the weight table to its reset contents, so software
+  writes it again. A fabric reset alone leaves the streams running and the
+  table unchanged, except that a weight write in flight takes effect whole or
+  not at all. Read it back.
+
+Streams
+-------
+
+The three input streams and the result stream are valid/ready streams, and a
+beat moves on a rising ``clk`` edge with both high. ``valid`` must not wait for
+``ready``, and data and ``_last`` hold while ``valid`` is high and ``ready``
+low. The input streams run independently and any of them may lead the others
+by up to one bundle.
+
+* Element k of a bundle is the k-th beat of the bundle on each input stream,
+  so the three senders must send the same bundles in the same order, with
+  ``_last`` on the same element.
+* A bundle holds 1 to 128 elements. Where the ``_last`` flags disagree, the
+  bundle ends at the shortest, later beats up to each stream's own ``_last``
+  are dropped, the result header carries the error bit and ``STATUS[0]`` is
+  set. A bundle shorter than two elements costs throughput.
+* Each bundle gives six 128-bit result beats, the last with ``res_last``. Two
+  result buffers hold finished bundles while ``res_ready`` is low. Issue then
+  stops at the last element of the next bundle and the inputs fill their
+  slots and stop. No data is lost.
+
+The beat format and the arithmetic are in the interface specification,
+sections Result stream and Ports, and the specification, section Arithmetic.
+
+A stream holds ``ready`` low:
+
+* while the core is in reset;
+* when its two-entry skid buffer is full;
+* when it has reached a bundle whose slot still holds an unissued bundle, since
+  a stream runs at most one bundle ahead of the oldest unissued one;
+* under the admission rule, which takes a beat that would complete an element
+  only while fewer than four elements (2 x LANES) are complete and not yet
+  issued;
+* for at most one frame, until the SRAM write phase for its beat comes round.
+
+The admission rule will change with the latency fix, and this list will be
+updated from the released specification.
+
+At full rate the block takes one element every four cycles on each stream,
+276.5 M elements/s with two lanes, which three aggregated 100 MHz carriers at
+30 kHz need with 0.5% to spare. The latency from the last input beat of a
+bundle to its first result beat is at most 40 cycles while ``res_ready`` is
+high.
+
+.. list-table:: Measured on the RTL of e72fab6
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Measured
+     - Source
+   * - Throughput, workload
+     - at least 276 M elements/s
+     - 276.55
+     - sign-off bench, run 005
+   * - Latency, workload
+     - at most 40 cycles
+     - 40
+     - sign-off bench, run 005
+   * - Latency, every bundle without backpressure
+     - at most 40 cycles
+     - 61, missed
+     - latency check, run 005
+
+Bundles sent back to back, or faster than one element every four cycles,
+wait in the skid buffers and miss the latency limit. The latency fix
+addresses this.
+
+Registers
+---------
+
+The slave follows AHB-Lite on ``hclk``, with 32-bit registers at word
+addresses. ``hburst`` and ``hprot`` are not ports. Reads of any size return
+the whole word, and writes must be word-sized (``hsize`` 2). Other sizes and
+unmapped addresses answer ERROR and change nothing. Fabric registers answer
+with no wait state. A core register access waits for the handshake with the
+core, about 4 ``clk`` and 3 ``hclk`` cycles, then ends OKAY or ERROR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Domain
+     - Access
+     - Contents
+   * - 0x000
+     - ``ID``
+     - fabric
+     - RO
+     - 0x4E43_4501
+   * - 0x004
+     - ``CONFIG``
+     - fabric
+     - RO
+     - ``[3:0]`` LANES
+   * - 0x008
+     - ``STATUS``
+     - core
+     - RW
+     - ``[0]`` sticky bundle error, write 1 to clear; ``[1]`` busy, read
+       only
+   * - 0x00C
+     - ``BUNDLES``
+     - core
+     - RO
+     - ``[15:0]`` bundles closed since the core's reset, wrapping
+   * - 0x100 + 4i
+     - ``WEIGHT[i]``
+     - core
+     - RW
+     - ``[7:0]`` weight table entry i (0 to 31), reset value 128 - 4i
+
+A weight write is taken only while ``STATUS.busy`` reads 0, that is while no
+bundle is open anywhere in the core, and answers ERROR otherwise. Software
+pauses the streams at a bundle boundary, waits for ``busy`` to fall and then
+writes. The outcome of requests that meet is in the interface specification,
+section Outcomes where requests meet.
+
+Scan
+----
+
+The flops are stitched into 16 chains of 595 or 596 scan flops. Chain 0
+starts with the 67 ``hclk`` flops and passes to ``clk`` flops through a
+lockup latch. In shift mode ``test_mode`` and ``scan_en`` are 1 and both clock
+pins carry the tester clock at 100 MHz. ``test_mode`` also bypasses the reset
+synchronizers, so ``rst_n`` drives the core reset directly. Reset and crossing
+synchronizers are not scanned. In functional mode ``test_mode`` and
+``scan_en`` must be held at 0.
+
+The chain order of a layout is in ``build/flow/results/scan_chains.txt`` of
+that build and changes with each layout.
+
+Timing models
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Cells
+     - Parasitics
+     - SRAMs
+   * - ``matlock_nce_ss.lib``
+     - SS, 0.63 V, 100 C
+     - the layout tool's extraction
+     - typical view, delays +10%
+   * - ``matlock_nce_ff.lib``
+     - FF, 0.77 V, 0 C
+     - the same extraction
+     - typical view, delays -10%
+
+Each model is written in a session of its own from the functional constraints
+without driving cells. ``scan_en`` and ``test_mode`` are left free there, so
+they carry arcs too, and the chip holds them by case analysis in each mode.
+Every input that the block reads has setup and hold arcs (``rst_n`` setup
+only), and every output has clock-to-output arcs. ``haddr[1:0]``,
+``htrans[0]`` and ``hwdata[31:8]`` are not read and have no arcs. The clock
+pins carry the insertion delay as clock tree path arcs.
+
+Points to know when the models are used:
+
+* The clock-to-output arcs carry no on-chip variation derate, and the chip's
+  own derate applies to them. On ``res_data[0]`` at SS the model gives
+  387 ps from the clock pin, the netlist 386 ps without derate and 405 ps
+  with the block's 5%.
+* The setup arcs already contain the block's derate. On ``smp_data[0]`` at SS
+  the model asks for -3 ps, the derated netlist for -4 ps and the netlist
+  without derate for -27 ps. The hold arcs were not compared this way.
+* The arcs of ``hresetn`` towards ``clk`` and of ``rst_n`` towards ``hclk``
+  enter reset synchronizers. The block's constraints bound them as crossings
+  and take no hold check on them, and the chip should do the same.
+* SRAM timing rests on typical-only views, so every figure on an SRAM path is
+  an estimate.
+
+Open items
 ----------
 
-The kit's SRAM views are abstract and typical only. For the static IR-drop
-analysis each 256x128 macro counts 5 mW and each smaller one 3 mW, which
-totals 26 mW for the six. Figures that rest on these views are estimates.
+* The block is not signed off. The latency of bundles sent back to back
+  misses the 40-cycle limit (61 cycles, run 005), and the fix changes the
+  ingress admission rule above.
+* The SS model gives ``clk`` a minimum period of 908.8 ps, above 904 ps. The
+  views carry the layout tool's extraction, with which the worst setup slack
+  at SS is -1.7 ps in OpenROAD (views check) and -4.7 ps in the layout tool's
+  final report, while the sign-off extraction gives +1.3 ps (run 005). Until
+  the released layout has margin under both, the chip will see this
+  violation with these views.
+* The GDS holds empty cells for the six SRAMs, because the kit has no layout
+  of them.
+* Pin positions, insertion delays and margins will change with the released
+  layout.

@@ -1,0 +1,81 @@
+Draft: hand-off views of the run 005 layout, read back
+=======================================================
+
+We wrote the hand-off views of the routed layout of run 005 (sources at commit
+e72fab6, layout unchanged since) with ``make views THREADS=4`` and read each
+one back with ``make views-check THREADS=4``. The views now hold the shift
+constraints beside the functional ones, and the timing models are written
+with ``scan_en`` and ``test_mode`` free. These figures describe that layout
+and will be taken again from the released one.
+
+What was read
+-------------
+
+- The GDS in KLayout: one top cell, ``matlock_nce``, 152.801 x 190.501 um as
+  the LEF gives, 251 cells, a label for each of the 946 pins. The only empty
+  cells are the three SRAM masters, whose kit has no layout.
+- The LEF and the netlist in a fresh OpenROAD session with the kit's
+  technology, cell and SRAM LEFs. The 944 signal pins equal the 944 netlist
+  ports by name and direction, and each lies on an edge on M5 or M6. ``VDD``
+  and ``VSS`` are on M9 only, seven straps each. 74,503 cells and six SRAMs
+  linked.
+- The SPEF on that netlist, at SS and FF. 45 drivers have no parasitics, all
+  of them unused carry and sum outputs of adder cells with no load.
+- Both modes' constraints on the netlist with the SPEF, at SS and FF, and the
+  mean clock arrival that the port budgets count from.
+- Both timing models in STA as a cell in a wrapper netlist, with the
+  boundary part of each mode's constraints, at their own corner. Each session
+  timed nine path groups and ``check_setup`` reported nothing.
+- The port figures of both models, held by ``scripts/check_views.py`` to the
+  budgets of the limits.
+
+.. code-block:: text
+
+   netlist with SPEF, ss func: worst setup slack -1.70 ps, worst hold slack 32.35 ps, mean clock arrival clk 253.9 ps, hclk 143.4 ps
+   netlist with SPEF, ff func: worst setup slack 222.16 ps, worst hold slack 8.72 ps, mean clock arrival clk 153.7 ps, hclk 82.4 ps
+   FAIL ss model: minimum period of clk is 908.75708 ps, the clock's period is 904.0 ps
+   unread inputs without arcs: haddr[1:0], htrans[0], hwdata[31:8]
+   model with the func constraints, ss: 9 path groups, worst slack 52.52 ps
+   llr_valid    inp  clk       1   450.0      80.6    173.1     92.5        80.2
+   llr_ready    out  clk       1   410.0     577.4    720.9    143.5       226.7
+   1166 passed, 1 failed
+
+Result
+------
+
+===============================  =====================  =====================
+Figure                           before                 after
+===============================  =====================  =====================
+constraints among the views      func                   func, shift
+ports without arcs in a model    29                     27, all unread
+views read back                  none                   all eight
+worst setup margin, SS model     not checked            92.5 ps, ``llr_valid``
+worst output margin, SS model    not checked            143.5 ps, ``llr_ready``
+worst hold margin, FF model      not checked            18.3 ps, ``hwdata``
+``clk`` minimum period, SS       908.76 ps              908.76 ps
+===============================  =====================  =====================
+
+With the test inputs free, the models gained arcs for ``scan_en`` and
+``test_mode``. Against the models written with them held at 0, the
+``hresetn`` hold arc towards ``clk`` grew by up to 15 ps, the ``rst_n`` setup
+arc by up to 3.5 ps and one ``llr_valid`` arc changed by 0.3 ps, through the
+reset synchronizers' test bypass. Every other arc stayed the same.
+
+The check fails on the SS model's minimum period for ``clk``, 908.76 ps
+against 904 ps. The views carry the layout tool's extraction, with which setup
+at SS reads -4.7 ps in its final report and -1.7 ps in OpenROAD, while the
+sign-off extraction of run 005 gives +1.3 ps. A chip that times the block with
+these views sees the violation. The fix belongs to the released layout, which
+needs margin under both extractions.
+
+Not checked
+-----------
+
+- DRC and LVS of the GDS. The view is a copy of ``6_final.gds``, which the
+  sign-off run of run 005 checked.
+- The LEF's geometry beyond the outline, pins and obstructed layers.
+- The hold arcs of the models against the netlist.
+- Port budgets in shift mode, beyond the slack of the model sessions.
+
+The checker was seen to fail on each of its 19 cases (``make views-cases``).
+``make views`` took 26 s and ``make views-check`` 3 min 26 s on 4 threads.
