@@ -5,6 +5,7 @@ import re
 import sys
 
 POWER_GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
+SCENARIOS = ("full", "idle", "drained")
 ANNOTATED_SOURCES = ("vcd", "saif")
 NUMBER = r"[-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?"
 POWER_ROW = re.compile(rf"^(\w+)\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+{NUMBER}%$")
@@ -26,7 +27,7 @@ class ParseError(Exception):
     pass
 
 
-def parse_report(path, scenario):
+def parse_report(path, scenario, seed):
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
@@ -95,6 +96,9 @@ def parse_report(path, scenario):
     reported = report["fields"].get("scenario", [])
     if reported != [scenario]:
         raise ParseError(f"{path}: scenario {reported or 'missing'}, expected {scenario}")
+    reported = report["fields"].get("seed", [])
+    if reported != [seed]:
+        raise ParseError(f"{path}: seed {reported or 'missing'}, expected {seed}")
     drivers = report["fields"].get("driver pins", [])
     if len(drivers) != 1 or not drivers[0].isdigit():
         raise ParseError(f"{path}: driver pins line missing or not a count")
@@ -109,6 +113,13 @@ def parse_report(path, scenario):
     if missing:
         raise ParseError(f"{path}: power table missing or cut short, no {', '.join(missing)} row")
     return report
+
+
+def cell_split(report):
+    # Internal, switching and leakage of the logic (Sequential and Combinational rows) and of the clock tree.
+    power = report["power"]
+    logic = [power["Sequential"][column] + power["Combinational"][column] for column in range(3)]
+    return logic, power["Clock"][:3]
 
 
 def cell_power(report, path):
@@ -154,26 +165,32 @@ def parse_log(path, scenario):
         raise ParseError(f"{path}: scenario {window[0]}, expected {scenario}")
     if window[1] <= 0 or window[3] <= window[2]:
         raise ParseError(f"{path}: empty window")
-    return {"cycles": window[1], "period_ps": (window[3] - window[2]) / window[1], "elements": counts[0],
-            "beats": counts[1], "bundles": counts[2], "passed": passed}
+    return {"cycles": window[1], "start_ps": window[2], "period_ps": (window[3] - window[2]) / window[1],
+            "elements": counts[0], "beats": counts[1], "bundles": counts[2], "total_beats": counts[3],
+            "passed": passed}
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--full", required=True, help="power report of the full-load run")
-    parser.add_argument("--idle", required=True, help="power report of the idle run")
-    parser.add_argument("--full-log", required=True, help="simulation log of the full-load run")
-    parser.add_argument("--idle-log", required=True, help="simulation log of the idle run")
+    parser.add_argument("--run", nargs=4, action="append", required=True, metavar=("SCENARIO", "SEED", "REPORT", "LOG"),
+                        help="one simulation and power session: full, idle (after reset) or drained (after traffic)")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--max-idle-pct", type=float, default=15.0)
     parser.add_argument("--min-annotated-pct", type=float, default=95.0)
     parser.add_argument("--max-unannotated-drivers-pct", type=float, default=1.0)
+    parser.add_argument("--min-seeds", type=int, default=2)
     args = parser.parse_args()
 
+    runs = {}
     try:
-        reports = {"full": parse_report(args.full, "full"), "idle": parse_report(args.idle, "idle")}
-        logs = {"full": parse_log(args.full_log, "full"), "idle": parse_log(args.idle_log, "idle")}
-        cells = {"full": cell_power(reports["full"], args.full), "idle": cell_power(reports["idle"], args.idle)}
+        for scenario, seed, report_path, log_path in args.run:
+            if scenario not in SCENARIOS:
+                raise ParseError(f"scenario {scenario} is not one of {', '.join(SCENARIOS)}")
+            if (scenario, seed) in runs:
+                raise ParseError(f"{scenario} seed {seed} is given twice")
+            report = parse_report(report_path, scenario, seed)
+            runs[(scenario, seed)] = {"report": report, "log": parse_log(log_path, scenario),
+                                      "cells": cell_power(report, report_path)}
     except ParseError as error:
         print(f"FAIL check_power: {error}")
         print("0 passed, 1 failed")
@@ -187,50 +204,73 @@ def main():
             print(f"FAIL {message}")
 
     # EACH RUN
-    for scenario in ("full", "idle"):
-        report = reports[scenario]
-        log = logs[scenario]
+    for (scenario, seed), run in sorted(runs.items()):
+        report = run["report"]
+        log = run["log"]
+        name = f"{scenario}_{seed}"
         annotated, pins = activity_share(report)
         annotated_pct = 100.0 * annotated / pins if pins else 0.0
         drivers = report["drivers"]
         unannotated_drivers = report["unannotated_drivers"] + report["partial_drivers"]
         drivers_pct = 100.0 * unannotated_drivers / drivers if drivers else 100.0
-        print(f"FIGURE {scenario}_cell_mw {1e3 * cells[scenario]:.4f}")
-        print(f"FIGURE {scenario}_macro_mw {1e3 * report['power']['Macro'][3]:.4f}")
-        print(f"FIGURE {scenario}_total_mw {1e3 * report['power']['Total'][3]:.4f}")
-        print(f"FIGURE {scenario}_annotated_pins {annotated} of {pins}")
-        print(f"FIGURE {scenario}_annotated_pct {annotated_pct:.2f}")
-        print(f"FIGURE {scenario}_drivers_without_parasitics {unannotated_drivers} of {drivers}")
-        print(f"FIGURE {scenario}_window_cycles {log['cycles']}")
-        print(f"FIGURE {scenario}_result_beats {log['beats']}")
-        check(log["passed"], f"{scenario}: the simulation log has no pass line")
+        logic, clock = cell_split(report)
+        print(f"FIGURE {name}_cell_mw {1e3 * run['cells']:.4f}")
+        print(f"FIGURE {name}_logic_mw internal {1e3 * logic[0]:.4f} switching {1e3 * logic[1]:.4f} "
+              f"leakage {1e3 * logic[2]:.4f}")
+        print(f"FIGURE {name}_clock_mw internal {1e3 * clock[0]:.4f} switching {1e3 * clock[1]:.4f} "
+              f"leakage {1e3 * clock[2]:.4f}")
+        print(f"FIGURE {name}_macro_mw {1e3 * report['power']['Macro'][3]:.4f}")
+        print(f"FIGURE {name}_annotated_pins {annotated} of {pins}")
+        print(f"FIGURE {name}_drivers_without_parasitics {unannotated_drivers} of {drivers}")
+        print(f"FIGURE {name}_window {log['cycles']} cycles from {log['start_ps']} ps, {log['elements']} elements, "
+              f"{log['beats']} result beats")
+        check(log["passed"], f"{name}: the simulation log has no pass line")
         check(annotated_pct >= args.min_annotated_pct,
-              f"{scenario}: {annotated_pct:.2f}% of pins annotated, below {args.min_annotated_pct}%")
+              f"{name}: {annotated_pct:.2f}% of pins annotated, below {args.min_annotated_pct}%")
         check(drivers > 0 and drivers_pct <= args.max_unannotated_drivers_pct,
-              f"{scenario}: {unannotated_drivers} of {drivers} drivers without parasitics")
+              f"{name}: {unannotated_drivers} of {drivers} drivers without parasitics")
         check(report["unpriced"] == 0,
-              f"{scenario}: {report['unpriced']} cells without a Liberty view "
+              f"{name}: {report['unpriced']} cells without a Liberty view "
               f"({', '.join(report.get('unpriced_masters', [])[:5])})")
         period = report["clocks"].get(args.clock)
         check(period is not None and abs(log["period_ps"] - period) <= 0.01 * period,
-              f"{scenario}: simulated {args.clock} period {log['period_ps']:.1f} ps, constraints give {period}")
+              f"{name}: simulated {args.clock} period {log['period_ps']:.1f} ps, constraints give {period}")
+        if scenario == "full":
+            check(log["beats"] > 0 and log["bundles"] > 0 and log["elements"] > 0,
+                  f"{name}: {log['elements']} elements, {log['beats']} result beats and {log['bundles']} bundles "
+                  f"in the window")
+        else:
+            check(log["beats"] == 0 and log["elements"] == 0,
+                  f"{name}: {log['elements']} elements and {log['beats']} result beats in the window")
+        if scenario == "drained":
+            check(log["total_beats"] > 0, f"{name}: no result beat before the window, so nothing was drained")
 
-    # FULL LOAD GAVE RESULTS
-    full = logs["full"]
-    check(full["beats"] > 0 and full["bundles"] > 0 and full["elements"] > 0,
-          f"full: {full['elements']} elements, {full['beats']} result beats and {full['bundles']} bundles in the window")
-    idle = logs["idle"]
-    check(idle["beats"] == 0 and idle["elements"] == 0,
-          f"idle: {idle['elements']} elements and {idle['beats']} result beats in the window")
+    # SEEDS AND WINDOWS
+    for scenario in SCENARIOS:
+        seeds = sorted(seed for name, seed in runs if name == scenario)
+        starts = {runs[(scenario, seed)]["log"]["start_ps"] for seed in seeds}
+        check(len(seeds) >= args.min_seeds and len(starts) == len(seeds),
+              f"{scenario}: {len(seeds)} seeds with {len(starts)} distinct windows, at least {args.min_seeds} needed")
+        if seeds:
+            values = [1e3 * runs[(scenario, seed)]["cells"] for seed in seeds]
+            print(f"FIGURE {scenario}_cell_mw_range {min(values):.4f} {max(values):.4f} "
+                  f"mean {sum(values) / len(values):.4f} over seeds {' '.join(seeds)}")
 
     # IDLE AGAINST FULL LOAD
-    if cells["full"] > 0:
-        idle_pct = 100.0 * cells["idle"] / cells["full"]
-        print(f"FIGURE idle_pct {idle_pct:.2f}")
-        check(idle_pct <= args.max_idle_pct, f"idle standard-cell power is {idle_pct:.2f}% of full load, "
-                                             f"above {args.max_idle_pct}%")
+    # The highest idle figure of either kind over the lowest full-load figure of any seed.
+    full = [run["cells"] for (scenario, _), run in runs.items() if scenario == "full"]
+    idle = [run["cells"] for (scenario, _), run in runs.items() if scenario != "full"]
+    if full and idle and min(full) > 0:
+        for scenario in ("idle", "drained"):
+            for (name, seed), run in sorted(runs.items()):
+                if name == scenario and ("full", seed) in runs:
+                    print(f"FIGURE {scenario}_{seed}_pct {100.0 * run['cells'] / runs[('full', seed)]['cells']:.2f}")
+        worst = 100.0 * max(idle) / min(full)
+        print(f"FIGURE idle_pct_worst {worst:.2f}")
+        check(worst <= args.max_idle_pct, f"idle standard-cell power reaches {worst:.2f}% of full load, "
+                                          f"above {args.max_idle_pct}%")
     else:
-        check(False, "full-load standard-cell power is not positive")
+        check(False, "no idle run, or full-load standard-cell power missing or not positive")
 
     failed = checks.count(False)
     print(f"{len(checks) - failed} passed, {failed} failed")

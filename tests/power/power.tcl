@@ -18,6 +18,7 @@ read_vcd -scope $env(POWER_SCOPE) $env(POWER_VCD)
 # REPORT
 set fields [open $report w]
 puts $fields "scenario: $env(POWER_SCENARIO)"
+puts $fields "seed: $env(POWER_SEED)"
 puts $fields "layout: $env(POWER_ODB)"
 puts $fields "parasitics: $env(POWER_SPEF)"
 puts $fields "constraints: $env(POWER_SDC)"

@@ -1,4 +1,4 @@
-// Activity of the routed netlist at full load or idle, dumped over a fixed window after warm-up.
+// Activity of the routed netlist at full load, idle after reset and idle after traffic, dumped over one window.
 `timescale 1ns/1ps
 module power_tb;
 
@@ -8,6 +8,7 @@ module power_tb;
   localparam int BUNDLE_LENGTH = 128;
   localparam int MIN_LANES = 2;
   localparam int RESET_CYCLES = 8;
+  localparam int DRAIN_LIMIT = 4096;
 
   logic clk = 1'b0;
   logic hclk = 1'b0;
@@ -66,12 +67,16 @@ module power_tb;
   // RUN SETTINGS
   string scenario = "full";
   string vcd_file = "power.vcd";
-  int warmup = 1536;
+  int warmup = 1536;                       // cycles before the window, or of traffic before the drain
+  int settle = 64;                         // quiet cycles between the last result beat and the window
   int window = 1024;
   int dump_depth = 2;                      // every cell pin
   bit streaming = 1'b0;
+  bit stopping = 1'b0;
   int cycle = 0;
   int window_start = -1;
+  bit in_window = 1'b0;
+  int sram_unknown_cycles = 0;
   int errors = 0;
 
   // STREAMS
@@ -122,13 +127,30 @@ module power_tb;
   int total_beats = 0;
   int unknown_outputs = 0;
 
+  // A draining stream stops at the end of the bundle that the furthest stream had begun, so that every stream
+  // ends on the same bundle.
+  int stop_index = 0;
+
+  function automatic bit stop_at_boundary(int index);
+    return stopping && index >= stop_index;
+  endfunction
+
   always @(negedge clk) begin
     cycle++;
     if (cycle == RESET_CYCLES) rst_n = 1'b1;
     if (streaming && cycle > RESET_CYCLES) begin
-      if (!smp_valid || smp_fire) next_sample();
-      if (!chn_valid || chn_fire) next_channel();
-      if (!llr_valid || llr_fire) next_llr();
+      if (!smp_valid || smp_fire) begin
+        if (stop_at_boundary(smp_index)) smp_valid = 1'b0;
+        else next_sample();
+      end
+      if (!chn_valid || chn_fire) begin
+        if (stop_at_boundary(chn_index)) chn_valid = 1'b0;
+        else next_channel();
+      end
+      if (!llr_valid || llr_fire) begin
+        if (stop_at_boundary(llr_index)) llr_valid = 1'b0;
+        else next_llr();
+      end
     end
     smp_fire = smp_valid && smp_ready === 1'b1;
     chn_fire = chn_valid && chn_ready === 1'b1;
@@ -166,13 +188,38 @@ module power_tb;
     void'($value$plusargs("scenario=%s", scenario));
     void'($value$plusargs("vcd=%s", vcd_file));
     void'($value$plusargs("warmup=%d", warmup));
+    void'($value$plusargs("settle=%d", settle));
     void'($value$plusargs("window=%d", window));
     void'($value$plusargs("dump_depth=%d", dump_depth));
-    if (scenario != "full" && scenario != "idle") begin
-      $fatal(1, "unknown scenario %s, expected full or idle", scenario);
+    if (scenario != "full" && scenario != "idle" && scenario != "drained") begin
+      $fatal(1, "unknown scenario %s, expected full, idle or drained", scenario);
     end
-    streaming = scenario == "full";
-    window_start = RESET_CYCLES + warmup;
+    streaming = scenario != "idle";
+
+    // DRAIN
+    // After the traffic every stream ends its bundle, and the window opens once the last result beat has left and
+    // the block has had some quiet cycles, as in DRX.
+    if (scenario == "drained") begin
+      wait (cycle == RESET_CYCLES + warmup);
+      stop_index = (smp_index > chn_index) ? smp_index : chn_index;
+      stop_index = (llr_index > stop_index) ? llr_index : stop_index;
+      stop_index = BUNDLE_LENGTH * ((stop_index + BUNDLE_LENGTH - 1) / BUNDLE_LENGTH);
+      stopping = 1'b1;
+      wait (!smp_valid && !chn_valid && !llr_valid);
+      fork
+        wait (total_beats == 6 * (stop_index / BUNDLE_LENGTH));
+        wait (cycle == RESET_CYCLES + warmup + DRAIN_LIMIT);
+      join_any
+      disable fork;
+      if (total_beats != 6 * (stop_index / BUNDLE_LENGTH)) begin
+        $fatal(1, "%0d result beats of %0d bundles after %0d cycles of drain", total_beats,
+               stop_index / BUNDLE_LENGTH, DRAIN_LIMIT);
+      end
+      $display("power drain: %0d bundles sent, last result beat at cycle %0d", stop_index / BUNDLE_LENGTH, cycle);
+      window_start = cycle + settle;
+    end else begin
+      window_start = RESET_CYCLES + warmup;
+    end
 
     // WINDOW
     // The dump opens on a falling edge and closes on the falling edge window cycles later, so it holds exactly
@@ -181,7 +228,9 @@ module power_tb;
     $dumpfile(vcd_file);
     $dumpvars(dump_depth, dut);
     begin_time = $realtime;
+    in_window = 1'b1;
     wait (cycle == window_start + window);
+    in_window = 1'b0;
     end_time = $realtime;
     $dumpflush;
 
@@ -195,6 +244,10 @@ module power_tb;
     // take elements at no less than two lanes' rate and close bundles.
     if (unknown_outputs != 0) begin
       $error("%0d cycles with an unknown control output or result beat", unknown_outputs);
+      errors++;
+    end
+    if (sram_unknown_cycles != 0) begin
+      $error("%0d SRAM cycles with an unknown output in the window", sram_unknown_cycles);
       errors++;
     end
     if (scenario == "full") begin
@@ -212,8 +265,16 @@ module power_tb;
         $error("idle with ready %b%b%b, the core is not running", smp_ready, chn_ready, llr_ready);
         errors++;
       end
-      if (total_beats != 0 || window_elements != 0) begin
-        $error("idle gave %0d result beats and took %0d elements", total_beats, window_elements);
+      if (window_beats != 0 || window_elements != 0) begin
+        $error("idle gave %0d result beats and took %0d elements in the window", window_beats, window_elements);
+        errors++;
+      end
+      if (scenario == "idle" && total_beats != 0) begin
+        $error("idle after reset gave %0d result beats", total_beats);
+        errors++;
+      end
+      if (scenario == "drained" && total_beats == 0) begin
+        $error("no traffic before the drain");
         errors++;
       end
     end
