@@ -1,7 +1,7 @@
 # IDLE AND FULL-LOAD POWER
-# Poppy runs tests/power on the routed netlist, once at full load and once idle, and laypnr prices each dump at the
-# typical corner with the extracted parasitics. scripts/check_power.py then holds idle standard-cell power to 15%
-# of full load.
+# Poppy runs tests/power on the routed netlist at full load, idle after reset and idle after traffic, once for each
+# seed, and laypnr prices each dump at the typical corner, the one that the sign-off power check uses, with the
+# extracted parasitics. scripts/check_power.py then holds idle standard-cell power to 15% of full load.
 power_default_goal := $(.DEFAULT_GOAL)
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
@@ -9,11 +9,12 @@ POWER_RESULTS ?= build/flow/results
 POWER_STAGE ?= 6_final
 POWER_DIR ?= build/power
 POWER_SDC ?= constraints/func.sdc
-POWER_SEED ?= 1
+POWER_SEEDS ?= 1 2 3
 POWER_THREADS ?= 4
 POWER_BENCH = tests/power/power_tb.sv
 POWER_SESSION = tests/power/power.tcl
-POWER_SCENARIOS = full idle
+POWER_SCENARIOS = full idle drained
+POWER_RUNS = $(foreach scenario,$(POWER_SCENARIOS),$(foreach seed,$(POWER_SEEDS),$(scenario)_$(seed)))
 POWER_CASES = tests/cases/check_power
 
 # TYPICAL LIBERTY
@@ -26,18 +27,22 @@ POWER_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,$(POWER_CELL_GROUPS),\
     $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(POWER_LIBERTY_DIR)/$(macro).lib)
 
 # CELL MODELS
-# The kit's models are written for RVT only, and every Vt of a cell has the same function.
+# The kit's models are written for RVT only, and every Vt of a cell has the same function. The SRAM models hold
+# their output when idle, so that no unknown value enters the activity.
 POWER_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 POWER_CELL_LIBRARIES = $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 \
     SIMPLE_RVT_TT_201020,-v $(POWER_CELL_MODELS)/asap7sc7p5t_$(group).v) -v $(POWER_CELL_MODELS)/empty.v
-POWER_SRAM_MODELS = model/sram/fakeram_256x128.sv model/sram/fakeram_256x64.sv model/sram/fakeram7_256x32.sv
+POWER_SRAM_MODELS = tests/power/fakeram_hold.sv
+
+power_scenario = $(word 1,$(subst _, ,$*))
+power_seed = $(word 2,$(subst _, ,$*))
 
 .PHONY: power power-cases
-.SECONDARY: $(foreach scenario,$(POWER_SCENARIOS),$(POWER_DIR)/$(scenario).vcd)
+.SECONDARY: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).vcd)
 
-power: $(foreach scenario,$(POWER_SCENARIOS),$(POWER_DIR)/$(scenario).rpt)
-	$(PYTHON) scripts/check_power.py --full $(POWER_DIR)/full.rpt --idle $(POWER_DIR)/idle.rpt \
-	    --full-log $(POWER_DIR)/full.log --idle-log $(POWER_DIR)/idle.log
+power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).rpt)
+	$(PYTHON) scripts/check_power.py $(foreach run,$(POWER_RUNS),\
+	    --run $(subst _, ,$(run)) $(POWER_DIR)/$(run).rpt $(POWER_DIR)/$(run).log)
 
 $(POWER_DIR)/netlist.v: $(POWER_RESULTS)/$(POWER_STAGE).odb
 	@mkdir -p $(@D)
@@ -47,33 +52,36 @@ $(POWER_DIR)/netlist.v: $(POWER_RESULTS)/$(POWER_STAGE).odb
 
 # The dump holds every cell pin (two levels below the bench), so each pin has its own activity. Flops start at
 # random values, as in silicon, because the datapath has no reset and idle leakage would otherwise be priced on
-# unknown states.
+# unknown states. Each seed opens its window 512 cycles later than the one before.
 $(POWER_DIR)/%.vcd: $(POWER_DIR)/netlist.v $(POWER_BENCH) $(POWER_SRAM_MODELS)
-	@echo "power simulation $*"
+	@echo "power simulation $(power_scenario), seed $(power_seed)"
 	@status=0; poppy sim --threads $(POWER_THREADS) --build-threads $(POWER_THREADS) -nospecify \
-	    -initreg random:$(POWER_SEED) $(POWER_CELL_LIBRARIES) \
-	    $(POWER_SRAM_MODELS) $(POWER_DIR)/netlist.v $(POWER_BENCH) --top power_tb --seed $(POWER_SEED) \
-	    +scenario=$* +vcd=$@ +dump_depth=2 > $(POWER_DIR)/$*.log 2>&1 || status=$$?; \
+	    -initreg random:$(power_seed) $(POWER_CELL_LIBRARIES) \
+	    $(POWER_SRAM_MODELS) $(POWER_DIR)/netlist.v $(POWER_BENCH) --top power_tb --seed $(power_seed) \
+	    +scenario=$(power_scenario) +warmup=$$((1024 + 512 * $(power_seed))) +vcd=$@ +dump_depth=2 \
+	    > $(POWER_DIR)/$*.log 2>&1 || status=$$?; \
 	grep -E '^power|Error|error' $(POWER_DIR)/$*.log | head -12; \
-	if [ $$status -eq 0 ] && grep -q '^power $*: pass' $(POWER_DIR)/$*.log; then echo "power simulation $*: pass"; \
+	if [ $$status -eq 0 ] && grep -q '^power $(power_scenario): pass' $(POWER_DIR)/$*.log; then \
+	    echo "power simulation $*: pass"; \
 	else echo "power simulation $*: FAIL (exit $$status, log $(POWER_DIR)/$*.log)"; rm -f $@; exit 1; fi
 
-$(POWER_DIR)/%.rpt: $(POWER_DIR)/%.vcd $(POWER_SESSION) $(POWER_RESULTS)/$(POWER_STAGE).odb $(POWER_RESULTS)/$(POWER_STAGE).spef \
-    $(POWER_SDC)
+$(POWER_DIR)/%.rpt: $(POWER_DIR)/%.vcd $(POWER_SESSION) $(POWER_RESULTS)/$(POWER_STAGE).odb \
+    $(POWER_RESULTS)/$(POWER_STAGE).spef $(POWER_SDC)
 	@for file in $(POWER_LIBERTY); do test -f $$file || { echo "power: $$file is missing"; exit 1; }; done
 	@echo "power session $*: $(POWER_STAGE) at the typical corner, log $(POWER_DIR)/$*.session.log"
-	@POWER_SCENARIO=$* POWER_VCD=$< POWER_SCOPE=power_tb/dut POWER_REPORT=$@ POWER_THREADS=$(POWER_THREADS) \
-	POWER_ODB=$(POWER_RESULTS)/$(POWER_STAGE).odb POWER_SPEF=$(POWER_RESULTS)/$(POWER_STAGE).spef \
-	POWER_SDC=$(POWER_SDC) POWER_LIBERTY="$(POWER_LIBERTY)" \
+	@POWER_SCENARIO=$(power_scenario) POWER_SEED=$(power_seed) POWER_VCD=$< POWER_SCOPE=power_tb/dut \
+	POWER_REPORT=$@ POWER_THREADS=$(POWER_THREADS) POWER_ODB=$(POWER_RESULTS)/$(POWER_STAGE).odb \
+	POWER_SPEF=$(POWER_RESULTS)/$(POWER_STAGE).spef POWER_SDC=$(POWER_SDC) POWER_LIBERTY="$(POWER_LIBERTY)" \
 	laypnr -exit $(POWER_SESSION) > $(POWER_DIR)/$*.session.log 2>&1 || { tail -20 $(POWER_DIR)/$*.session.log; rm -f $@; exit 1; }
 
 # FAILURE CASES
-# Each line of cases.tsv names a report pair, their simulation logs, the exit the checker must give and a line
-# that its output must hold.
+# Each line of cases.tsv names a case, the exit the checker must give, a line that its output must hold, and the
+# runs as scenario, seed, report and simulation log.
 power-cases:
-	@failures=0; while IFS="$$(printf '\t')" read -r name full idle full_log idle_log want expect; do \
-	    status=0; output=$$($(PYTHON) scripts/check_power.py --full $(POWER_CASES)/$$full --idle $(POWER_CASES)/$$idle \
-	        --full-log $(POWER_CASES)/$$full_log --idle-log $(POWER_CASES)/$$idle_log 2>&1) || status=$$?; \
+	@failures=0; while IFS="$$(printf '\t')" read -r name want expect runs; do \
+	    arguments=$$(echo "$$runs" | awk -v dir=$(POWER_CASES) '{ for (i = 1; i <= NF; i += 4) \
+	        printf "--run %s %s %s/%s %s/%s ", $$i, $$(i + 1), dir, $$(i + 2), dir, $$(i + 3) }'); \
+	    status=0; output=$$($(PYTHON) scripts/check_power.py $$arguments 2>&1) || status=$$?; \
 	    if [ $$status -eq $$want ] && echo "$$output" | grep -qF "$$expect"; then \
 	        echo "power case $$name: exit $$status as expected"; echo "$$output" | grep '^FAIL' | sed 's/^/    /'; \
 	    else echo "power case $$name: WRONG (exit $$status)"; echo "$$output"; failures=$$((failures + 1)); fi; \
