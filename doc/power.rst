@@ -1,0 +1,167 @@
+Matlock-NCE power report
+========================
+
+Matlock-NCE spends most of its power in the two regeneration lanes, the term
+stages and the accumulator, which switch on every element, and in the six
+SRAMs that hold two bundles. Every unit sits behind its own clock gate near
+the clock entry, so with no traffic the tree below the gates stops and only
+the root of the tree, the free-running frame counter, the synchronizers and
+leakage remain. The requirement holds idle standard-cell power to 15% of full
+load, with at least 92% of flops behind clock gates.
+
+All figures here come from the routed layout of run 005 (sources at commit
+e72fab6), priced by the own power check ``make -f tools/power.mk power`` on
+that layout. They will be taken again on the released layout with the same
+command.
+
+Method
+------
+
+We simulate the routed netlist in the simulator without cell delays and dump
+every cell pin over a window of 1,024 ``clk`` cycles. The layout tool's power
+analysis then prices each dump with the final database, its extracted
+parasitics, the functional constraints and the Liberty of every Vt at TT,
+0.7 V, 25 C. TT is the corner that the sign-off power check uses. Every pin of
+the netlist is annotated from the dump, and 45 of 79,979 drivers have no
+parasitics, all of them unused carry and sum outputs of adder cells.
+
+The kit's SRAM views are abstract and typical only. The SRAMs are therefore
+counted at 5 mW for each 256x128 macro and 3 mW for each smaller one, the
+figures of the limits file, which makes 26 mW for the six at full load. The
+Liberty's own figure is given beside it for reference. Both are estimates.
+
+Activity
+--------
+
+The activity comes from the testbench of the power check, which runs the
+routed netlist with ``clk`` at 904 ps and ``hclk`` at 2.5 ns, ``res_ready``
+high and AHB quiet. Flops start from random values, because the datapath has
+no reset, and each seed gives its own start values and data. Seed n opens its
+window 1,024 + 512 n cycles after reset, so the three seeds measure three
+different windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Stimulus
+     - Window
+   * - full load
+     - all three streams at full rate, bundles of 128 elements, random data
+       in every field, every result beat taken
+     - steady state, 256 elements taken and 12 result beats given
+   * - idle after reset
+     - nothing offered after reset
+     - no element, no result beat, every ready high
+   * - idle after traffic
+     - full load as above, then each stream ends the bundle that the furthest
+       one had begun and stops
+     - opens 64 cycles after the last result beat, no element, no result beat
+       (the DRX case)
+
+The drain took 5, 6 and 7 bundles of traffic for seeds 1, 2 and 3, and the
+last result beat left 1,058 cycles after the streams were told to stop.
+
+The SRAM simulation models of the power check keep the last word read on
+their outputs through write and idle cycles, where the verification models
+drive X. In silicon the macro's output latch holds the word, and an X would
+enter the activity as an unknown. The testbench fails if an SRAM output is
+unknown in any window. With the earlier models the figures were the same to
+0.01 mW.
+
+Results
+-------
+
+.. list-table:: Standard-cell power at TT, mean of seeds 1 to 3 (mW)
+   :header-rows: 1
+
+   * - Part
+     - Full load
+     - Idle after reset
+     - Idle after traffic
+   * - logic, internal
+     - 17.665
+     - 0.081
+     - 0.081
+   * - logic, switching
+     - 9.985
+     - 0.004
+     - 0.004
+   * - logic, leakage
+     - 0.140
+     - 0.214
+     - 0.214
+   * - clock tree, internal
+     - 1.596
+     - 0.171
+     - 0.171
+   * - clock tree, switching
+     - 3.329
+     - 0.107
+     - 0.107
+   * - clock tree, leakage
+     - 0.002
+     - 0.002
+     - 0.002
+   * - standard cells
+     - 32.716
+     - 0.578
+     - 0.578
+   * - SRAMs, counted
+     - 26.000
+     -
+     -
+   * - SRAMs, Liberty (reference)
+     - 14.331
+     - 0.773
+     - 0.773
+
+Logic is the sequential and combinational cells together, and the clock tree
+is the tree's buffers and the clock gates. With the counted SRAMs the block
+takes 58.7 mW at full load. Between the seeds, the full-load figure lies
+between 32.709 and 32.725 mW and both idle figures between 0.5776 and
+0.5782 mW.
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+   * - Idle against full-load standard-cell power
+     - at most 15%
+     - 1.77%, the highest idle figure of either kind over the lowest full-load
+       figure
+   * - Flops behind clock gates
+     - at least 92%
+     - 99.38%, 9,476 of 9,535 in the routed netlist
+
+Per seed, idle after reset and idle after traffic both come to 1.77% of the
+same seed's full load. In idle the clock tree above the gates takes 0.28 mW
+and leakage 0.22 mW, and the 59 flops outside the gates add the rest. They
+are the reset and crossing synchronizers, the frame counter and issue state
+of ``issue_ctrl``, and the core side of the register handshake. The gated
+share was counted by ``scripts/netlist_shares.py`` on the routed netlist of
+run 005, and the synthesized netlist gives the same share in CI.
+
+Sign-off power
+--------------
+
+The sign-off power check of run 005 priced the ``workload`` run of the
+testbench at TT, over its whole 4,074 ns. It found 66.09 mW, of which 38.53 mW
+are the SRAMs (their Liberty figure with the counted figures added) and
+27.56 mW the standard cells, 4.22 mW of them in the clock tree. Our full-load
+figure is higher because its window holds only steady traffic with random
+data in every field, while the workload run also covers reset, ramp-up and
+bundles of mixed length. Against the sign-off figure, idle would be 2.10% of
+full load.
+
+Limits of the figures
+---------------------
+
+* The activity has no glitches, since the simulation runs without cell
+  delays.
+* SRAM power rests on counted figures and typical-only views, and is an
+  estimate.
+* No register traffic runs in any window. Full load uses bundles of 128
+  elements only.
