@@ -176,6 +176,16 @@ scripts. Each was seen to fail once on a bad input.
      - utilization, aspect, keep-outs, pin sides, macro orientation, scan
        flops, routing layers
      - the placed DEF and the flow's settings
+   * - Idle against full-load power
+     - idle standard-cell power at most 15% of full load
+     - three seeds each of full load, idle after reset and idle after traffic
+       on the routed netlist, priced at TT (``make -f tools/power.mk power``,
+       described in the power report)
+   * - Hand-off views
+     - every view readable, an arc on every port that the block reads, port
+       budgets met by both timing models
+     - each view read back by the tool that chip integration would use
+       (``make views-check``)
 
 Weaknesses
 ----------

@@ -81,7 +81,7 @@ def parse_layout(path, corner, mode):
     if report.get("corner") != corner or report.get("mode") != mode:
         raise ParseError(f"{path}: corner {report.get('corner')} and mode {report.get('mode')}, "
                          f"expected {corner} and {mode}")
-    for needed in ("size", "lef class", "worst setup slack", "worst hold slack"):
+    for needed in ("size", "lef class", "lef obstructions", "worst setup slack", "worst hold slack"):
         if needed not in report:
             raise ParseError(f"{path}: no {needed} line")
     if not report["lef_pins"] or not report["ports"] or not report["clocks"]:
