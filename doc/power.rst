@@ -63,11 +63,15 @@ The drain took 5, 6 and 7 bundles of traffic for seeds 1, 2 and 3, and the
 last result beat left 1,058 cycles after the streams were told to stop.
 
 The SRAM simulation models of the power check keep the last word read on
-their outputs through write and idle cycles, where the verification models
-drive X. In silicon the macro's output latch holds the word, and an X would
-enter the activity as an unknown. The testbench fails if an SRAM output is
-unknown in any window. With the earlier models the figures were the same to
-0.01 mW.
+their outputs through write and idle cycles, as an SRAM's output latch does,
+where the verification models drive X. Their arrays start at random values,
+so a read before reset returns data. The bundle buffer's gate also stops the
+SRAMs' clock when idle, so an output that was X would stay X through the
+window. The testbench fails if an SRAM output is unknown in any cycle of a
+window. A copy of the models that drives X as the verification models do made
+the idle run fail with 6,144 unknown SRAM cycles (six macros over the whole
+window) and the full-load run with 2,928. The check of run 005, which used
+the verification models, gave the same figures to 0.01 mW.
 
 Results
 -------

@@ -9,10 +9,18 @@ module fakeram_256x128 (
 
   logic [127:0] memory [256];
 
-  initial rd_out = '0;
+  // The array starts at random values, as in silicon, so that a read before the first write of a word gives data.
+  initial begin
+    for (int word = 0; word < 256; word++) begin
+      for (int part = 0; part < 4; part++) begin
+        memory[word][32 * part +: 32] = $urandom;
+      end
+    end
+    rd_out = '0;
+  end
 
   // rd_out keeps the last word read through write and idle cycles, as the macro's output latch would, where the
-  // verification model drives X. Unknown controls still corrupt the array.
+  // verification model drives X. Unknown controls still corrupt the array, and a later read of a lost word gives X.
   always @(posedge clk) begin
     if (ce_in === 1'b1 && (^{addr_in, we_in}) !== 1'bx) begin
       if (we_in) begin
@@ -24,11 +32,11 @@ module fakeram_256x128 (
       for (int i = 0; i < 256; i++) begin
         memory[i] <= 'x;
       end
-      rd_out <= 'x;
     end
   end
 
-  always @(posedge clk) begin
+  // Sampled on the bench's clock, because the macro's own clock stops behind its gate when idle.
+  always @(posedge power_tb.clk) begin
     if (power_tb.in_window && $isunknown(rd_out)) begin
       power_tb.sram_unknown_cycles++;
     end
@@ -47,10 +55,18 @@ module fakeram_256x64 (
 
   logic [63:0] memory [256];
 
-  initial rd_out = '0;
+  // The array starts at random values, as in silicon, so that a read before the first write of a word gives data.
+  initial begin
+    for (int word = 0; word < 256; word++) begin
+      for (int part = 0; part < 2; part++) begin
+        memory[word][32 * part +: 32] = $urandom;
+      end
+    end
+    rd_out = '0;
+  end
 
   // rd_out keeps the last word read through write and idle cycles, as the macro's output latch would, where the
-  // verification model drives X. Unknown controls still corrupt the array.
+  // verification model drives X. Unknown controls still corrupt the array, and a later read of a lost word gives X.
   always @(posedge clk) begin
     if (ce_in === 1'b1 && (^{addr_in, we_in}) !== 1'bx) begin
       if (we_in) begin
@@ -62,11 +78,11 @@ module fakeram_256x64 (
       for (int i = 0; i < 256; i++) begin
         memory[i] <= 'x;
       end
-      rd_out <= 'x;
     end
   end
 
-  always @(posedge clk) begin
+  // Sampled on the bench's clock, because the macro's own clock stops behind its gate when idle.
+  always @(posedge power_tb.clk) begin
     if (power_tb.in_window && $isunknown(rd_out)) begin
       power_tb.sram_unknown_cycles++;
     end
@@ -85,10 +101,18 @@ module fakeram7_256x32 (
 
   logic [31:0] memory [256];
 
-  initial rd_out = '0;
+  // The array starts at random values, as in silicon, so that a read before the first write of a word gives data.
+  initial begin
+    for (int word = 0; word < 256; word++) begin
+      for (int part = 0; part < 1; part++) begin
+        memory[word][32 * part +: 32] = $urandom;
+      end
+    end
+    rd_out = '0;
+  end
 
   // rd_out keeps the last word read through write and idle cycles, as the macro's output latch would, where the
-  // verification model drives X. Unknown controls still corrupt the array.
+  // verification model drives X. Unknown controls still corrupt the array, and a later read of a lost word gives X.
   always @(posedge clk) begin
     if (ce_in === 1'b1 && (^{addr_in, we_in}) !== 1'bx) begin
       if (we_in) begin
@@ -100,11 +124,11 @@ module fakeram7_256x32 (
       for (int i = 0; i < 256; i++) begin
         memory[i] <= 'x;
       end
-      rd_out <= 'x;
     end
   end
 
-  always @(posedge clk) begin
+  // Sampled on the bench's clock, because the macro's own clock stops behind its gate when idle.
+  always @(posedge power_tb.clk) begin
     if (power_tb.in_window && $isunknown(rd_out)) begin
       power_tb.sram_unknown_cycles++;
     end
