@@ -154,8 +154,8 @@ Clocks
      - 144.3 / 105.3 / 83.0 ps
 
 The arrivals are those of the sign-off clocks check of run 005, measured from
-the clock pin. The spread over the registers that meet the ports is 10.8 ps on
-``clk`` and 2.4 ps on ``hclk`` at SS.
+the clock pin. At SS every register at a port lies within 10.8 ps of the mean
+on ``clk`` and within 2.4 ps on ``hclk``.
 
 * ``clk`` must keep running through DRX, since idle in the power budget means
   a running clock, and the core's resets act only on clock edges.

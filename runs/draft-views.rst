@@ -77,5 +77,6 @@ Not checked
 - The hold arcs of the models against the netlist.
 - Port budgets in shift mode, beyond the slack of the model sessions.
 
-The checker was seen to fail on each of its 19 cases (``make views-cases``).
+The checker was seen to fail on each of its 19 failing cases and to pass its
+good one (``make views-cases``).
 ``make views`` took 26 s and ``make views-check`` 3 min 26 s on 4 threads.
