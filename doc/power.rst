@@ -6,8 +6,8 @@ stages and the accumulator, which switch on every element, and in the six
 SRAMs that hold two bundles. Every unit sits behind its own clock gate near
 the clock entry, so with no traffic the tree below the gates stops and only
 the root of the tree, the free-running frame counter, the synchronizers and
-leakage remain. The requirement holds idle standard-cell power to 15% of full
-load, with at least 92% of flops behind clock gates.
+leakage remain. Idle standard-cell power must stay within 15% of full load,
+with at least 92% of flops behind clock gates.
 
 All figures here come from the routed layout of run 005 (sources at commit
 e72fab6), priced by the own power check ``make -f tools/power.mk power`` on
@@ -36,9 +36,9 @@ Activity
 The activity comes from the testbench of the power check, which runs the
 routed netlist with ``clk`` at 904 ps and ``hclk`` at 2.5 ns, ``res_ready``
 high and AHB quiet. Flops start from random values, because the datapath has
-no reset, and each seed gives its own start values and data. Seed n opens its
-window 1,024 + 512 n cycles after reset, so the three seeds measure three
-different windows.
+no reset, and each seed gives its own start values and data. Seed n runs
+1,024 + 512 n cycles after reset before its window, or before the drain when
+idle follows traffic, so the three seeds measure three different windows.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +144,8 @@ Per seed, idle after reset and idle after traffic both come to 1.77% of the
 same seed's full load. In idle the clock tree above the gates takes 0.28 mW
 and leakage 0.22 mW, and the 59 flops outside the gates add the rest. They
 are the reset and crossing synchronizers, the frame counter and issue state
-of ``issue_ctrl``, and the core side of the register handshake. The gated
+of ``issue_ctrl``, and registers of the handshake between the AHB slave and
+the core. The gated
 share was counted by ``scripts/netlist_shares.py`` on the routed netlist of
 run 005, and the synthesized netlist gives the same share in CI.
 
@@ -155,10 +156,10 @@ The sign-off power check of run 005 priced the ``workload`` run of the
 testbench at TT, over its whole 4,074 ns. It found 66.09 mW, of which 38.53 mW
 are the SRAMs (their Liberty figure with the counted figures added) and
 27.56 mW the standard cells, 4.22 mW of them in the clock tree. Our full-load
-figure is higher because its window holds only steady traffic with random
-data in every field, while the workload run also covers reset, ramp-up and
-bundles of mixed length. Against the sign-off figure, idle would be 2.10% of
-full load.
+figure is 5.2 mW higher. Its window holds only steady traffic with random data
+in every field, while the workload run also covers reset, ramp-up and bundles
+of mixed length. We take that to be the cause but have not measured the parts
+apart. Against the sign-off figure, idle would be 2.10% of full load.
 
 Limits of the figures
 ---------------------
