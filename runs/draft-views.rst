@@ -79,4 +79,5 @@ Not checked
 
 The checker was seen to fail on each of its 19 failing cases and to pass its
 good one (``make views-cases``).
-``make views`` took 26 s and ``make views-check`` 3 min 26 s on 4 threads.
+``make views`` took 26 s, and ``make views-check`` 3 min 26 s on 4 threads (3 min 1 s
+on a rerun from an empty report folder, with the same output).
