@@ -266,56 +266,86 @@ module ingress #(
   logic [2:0][1:0] port_bundle;     // bundles ended at the port, modulo 4
   logic [1:0]      reserved;        // bundles that hold a result buffer, modulo 4
   logic [1:0]      buffers;         // result buffers free
+  logic [2:0]      starting;        // a beat accepted now starts an unreserved bundle
   logic            reserve;
   logic [1:0]      reserved_next;
   logic [1:0]      buffers_next;
   logic [2:0]      port_open_next;
   logic [2:0][1:0] port_bundle_next;
   logic [2:0][8:0] in_flight;
-  logic [2:0][8:0] count_next;
-  logic [2:0][1:0] ends_next;
+  logic [2:0][8:0] base;            // count after this cycle's issue, before this cycle's beat
+  logic [2:0][1:0] ends;            // bundle ends not yet issued
+  logic [2:0][1:0] ends_after_last;
   logic [2:0]      leading;         // count above some other stream's
 
   assign port_valid = {llr_valid, chn_valid, smp_valid};
   assign port_last = {llr_last, chn_last, smp_last};
   assign accept = port_valid & ready;
 
-  always_comb begin
-    reserve = 1'b0;
-    for (int x = 0; x < 3; x++) begin
-      reserve = reserve | (accept[x] && !port_open[x] && port_bundle[x] == reserved);
-    end
-    reserved_next = reserved + 2'(reserve);
-    buffers_next = buffers + 2'(credit_return) - 2'(reserve);
-  end
-
+  // The port valids arrive late in the cycle, so every sum and compare below is
+  // formed from registers for each case of the beats accepted, and the valids
+  // only select.
   always_comb begin
     for (int x = 0; x < 3; x++) begin
       in_flight[x] = 9'(head_valid[x]) + 9'(spare_valid[x]) + 9'(taken[issue_bundle[0]][x])
                    - 9'(issue_index) + 9'(taken[!issue_bundle[0]][x]);
-      count_next[x] = in_flight[x] + 9'(accept[x]) - 9'(issue_valid | issue_soon);
+      base[x] = in_flight[x] - 9'(issue_valid | issue_soon);
+      // a stream one bundle behind issue has no end pending
+      ends[x] = port_bundle[x] - issue_bundle;
+      if (ends[x] == 2'd3) begin
+        ends[x] = 2'd0;
+      end
+      ends_after_last[x] = port_bundle[x] + 2'd1 - issue_bundle;
+      if (ends_after_last[x] == 2'd3) begin
+        ends_after_last[x] = 2'd0;
+      end
+      starting[x] = !port_open[x] && port_bundle[x] == reserved;
     end
-    leading[SMP] = count_next[SMP] > count_next[CHN] || count_next[SMP] > count_next[LLR];
-    leading[CHN] = count_next[CHN] > count_next[SMP] || count_next[CHN] > count_next[LLR];
-    leading[LLR] = count_next[LLR] > count_next[SMP] || count_next[LLR] > count_next[CHN];
+  end
+
+  function automatic logic ahead(logic [8:0] mine, logic [8:0] other, logic mine_accepted, logic other_accepted);
+    logic signed [9:0] difference;
+    difference = signed'({1'b0, mine}) - signed'({1'b0, other});
+    case ({mine_accepted, other_accepted})
+      2'b10: ahead = difference >= 10'sd0;
+      2'b01: ahead = difference > 10'sd1;
+      default: ahead = difference > 10'sd0;
+    endcase
+  endfunction
+
+  always_comb begin
+    leading[SMP] = ahead(base[SMP], base[CHN], accept[SMP], accept[CHN])
+                 | ahead(base[SMP], base[LLR], accept[SMP], accept[LLR]);
+    leading[CHN] = ahead(base[CHN], base[SMP], accept[CHN], accept[SMP])
+                 | ahead(base[CHN], base[LLR], accept[CHN], accept[LLR]);
+    leading[LLR] = ahead(base[LLR], base[SMP], accept[LLR], accept[SMP])
+                 | ahead(base[LLR], base[CHN], accept[LLR], accept[CHN]);
+  end
+
+  always_comb begin
+    reserve = |(accept & starting);
+    reserved_next = reserved + 2'(reserve);
+    buffers_next = buffers + 2'(credit_return) - 2'(reserve);
     for (int x = 0; x < 3; x++) begin
+      logic full;
+      logic start_full;
+      logic no_buffer;
       port_open_next[x] = accept[x] ? !port_last[x] : port_open[x];
       port_bundle_next[x] = port_bundle[x] + 2'(accept[x] && port_last[x]);
-      // a stream one bundle behind issue has no end pending
-      ends_next[x] = port_bundle_next[x] - issue_bundle;
-      if (ends_next[x] == 2'd3) begin
-        ends_next[x] = 2'd0;
+      if (!accept[x]) begin
+        full = base[x] >= 9'(PLACES);
+        start_full = base[x] + 9'(ends[x]) >= 9'(PLACES);
+      end else if (!port_last[x]) begin
+        full = base[x] >= 9'(PLACES - 1);
+        start_full = base[x] + 9'(ends[x]) >= 9'(PLACES - 1);
+      end else begin
+        full = base[x] >= 9'(PLACES - 1);
+        start_full = base[x] + 9'(ends_after_last[x]) >= 9'(PLACES - 1);
       end
-      admit[x] = 1'b1;
-      if (!leading[x] && count_next[x] >= 9'(PLACES)) begin
-        admit[x] = 1'b0;
-      end
-      if (!leading[x] && !port_open_next[x] && count_next[x] + 9'(ends_next[x]) >= 9'(PLACES)) begin
-        admit[x] = 1'b0;
-      end
-      if (!port_open_next[x] && port_bundle_next[x] == reserved_next && buffers_next == 2'd0) begin
-        admit[x] = 1'b0;
-      end
+      no_buffer = port_bundle_next[x] == reserved_next && buffers_next == 2'd0;
+      admit[x] = !(!leading[x] && full)
+               && !(!leading[x] && !port_open_next[x] && start_full)
+               && !(!port_open_next[x] && no_buffer);
     end
   end
 
