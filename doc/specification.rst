@@ -38,6 +38,10 @@ Names and sizes
      - 1 to 128 resource elements
    * - Frame
      - 8 core cycles
+   * - Size
+     - about 50,000 cells estimated. The first synthesis at LANES = 2, the
+       smallest count the accepted range allows, gave 62,246 cells, and the
+       third result buffer and the admission logic bring it to about 64,600
 
 Throughput follows from the frame. Each lane takes one element per frame, so
 two lanes carry 2/8 x 1,105.92 = 276.5 M elements/s and three carry 414.7 M
@@ -644,7 +648,9 @@ The outline is a rectangle 1.25 times taller than wide, sized at the first
 synthesis for 53% utilization of cells and macros. The SRAM area is
 4 x 1,404 + 702 + 351 = 6,669 um2 (16.72 x 84, 16.72 x 42 and 8.36 x 42 um in the kit's LEF); with
 about 7,000 um2 of cells the core is about 144 x 180 um. The die area joins
-the limits at RTL freeze.
+the limits at RTL freeze. The first synthesis set the outline at
+152.80 x 190.50 um (core 150.77 x 188.19 um), and the outline stays frozen
+when later RTL adds cells, so the utilization rises instead.
 
 * Inputs on the west edge, results on the east, AHB, clocks and test on the
   north. Pins on M6 on the west and east edges and on M5 on the north.
