@@ -125,6 +125,7 @@ module matlock_nce_tb;
   endfunction
 
   function automatic void finish_run();
+    check_results_given();
     check_latency();
     $display("FIGURE cycles %0d", edge_count);
     if (errors == 0)
@@ -152,11 +153,10 @@ module matlock_nce_tb;
     bit lost;              // dropped by a core reset
     bit started;
     bit done;
-    bit judged;            // latency held to LATENCY_LIMIT
     longint first_taken;
-    longint window_start;  // first input of the oldest bundle with a result still to give
     longint last_taken;
     longint first_result;
+    longint low_before_result;  // last edge that sampled res_ready low, up to the first result beat
     weight_table_t weights;
   } bundle_t;
 
@@ -314,11 +314,10 @@ module matlock_nce_tb;
     bundle.lost = 1'b0;
     bundle.started = 1'b0;
     bundle.done = 1'b0;
-    bundle.judged = 1'b0;
     bundle.first_taken = -1;
-    bundle.window_start = -1;
     bundle.last_taken = -1;
     bundle.first_result = -1;
+    bundle.low_before_result = -1;
     bundle.weights = weight_mirror;
     bundles.push_back(bundle);
     for (int s = 0; s < 3; s++)
@@ -417,7 +416,7 @@ module matlock_nce_tb;
           end
       expected_result(b, result_seq, expected_beats);
       bundles[b].first_result = edge_count;
-      bundles[b].judged = res_ready_low_edge < bundles[b].window_start;
+      bundles[b].low_before_result = res_ready_low_edge;
     end
     if (data !== expected_beats[result_beat])
       fail($sformatf("bundle %0d (length %0d) beat %0d: expected %h, got %h", b, bundles[b].length, result_beat,
@@ -448,7 +447,6 @@ module matlock_nce_tb;
       bundles[b].started = 1'b1;
       bundles[b].weights = weight_mirror;
       bundles[b].first_taken = edge_count;
-      bundles[b].window_start = latency_window_start(b);
     end
     if (edge_count > bundles[b].last_taken)
       bundles[b].last_taken = edge_count;
@@ -543,7 +541,6 @@ module matlock_nce_tb;
     for (int b = restart_bundle; b < bundles.size(); b++) begin
       bundles[b].started = 1'b0;
       bundles[b].first_taken = -1;
-      bundles[b].window_start = -1;
       bundles[b].last_taken = -1;
     end
     result_bundle = restart_bundle;
@@ -1054,73 +1051,85 @@ module matlock_nce_tb;
     return latest;
   endfunction
 
-  // Steady-state rate over whole frames from element first_element to the last one of clean bundles.
-  function automatic real measure_rate(input int first_element, output longint cycles, output int elements);
+  // Rate over whole frames, from element 64 of clean bundle first_bundle to the last element sent, so the window
+  // holds every bundle boundary after it. Full rate is one element every 8 / LANES cycles with no bubble, so a
+  // single lost cycle fails the run.
+  function automatic void report_rate(input int first_bundle, input string what);
+    int first;
     int last;
-    int start;
+    int elements;
+    longint cycles;
+    real rate;
+    first = bundles[first_bundle].first[SMP] + 64;
     last = beat_count(SMP) - 1;
-    elements = ((last - first_element) / lanes) * lanes;
-    start = last - elements;
-    cycles = element_taken(last) - element_taken(start);
-    if (cycles <= 0)
-      return 0.0;
-    return real'(elements) * 1000.0 / (real'(cycles) * clk_period_ns);
+    elements = ((last - first) / lanes) * lanes;
+    cycles = element_taken(last) - element_taken(last - elements);
+    rate = (cycles > 0) ? real'(elements) * 1000.0 / (real'(cycles) * clk_period_ns) : 0.0;
+    $display("%s: window of %0d elements over %0d cycles", what, elements, cycles);
+    $display("FIGURE elements_per_us %0.2f", rate);
+    if (elements < 8 * lanes || cycles * longint'(lanes) > longint'(elements) * 8)
+      fail($sformatf("%s: %0d elements took %0d cycles, full rate is %0d", what, elements, cycles,
+                     elements * 8 / lanes));
   endfunction
 
-  function automatic int worst_latency(input int first = 0);
-    int worst;
-    worst = -1;
-    for (int b = first; b < bundles.size(); b++)
-      if (bundles[b].done && bundles[b].first_result - bundles[b].last_taken > longint'(worst))
-        worst = int'(bundles[b].first_result - bundles[b].last_taken);
-    return worst;
+  // A bundle is judged when res_ready was high at every edge from the acceptance of its last input beat to its
+  // first result beat. The last input is only known at the end of the run, because a bundle with mismatched
+  // _last can give its result before a long stream's dropped beats.
+  function automatic bit judged(input int b);
+    return bundles[b].done && bundles[b].low_before_result < bundles[b].last_taken;
   endfunction
 
-  // A bundle counts as without backpressure when res_ready was high in every cycle from its window start to its
-  // first result beat. The window opens at the first input of the oldest bundle, this one or an earlier one, that
-  // had result beats still to give when this bundle's first input was accepted, because the result buffers of
-  // those earlier bundles gate the issue of this bundle's last element.
-  function automatic longint latency_window_start(input int b);
-    longint start;
-    start = edge_count;
-    for (int a = b - 1; a >= 0 && !bundles[a].done; a--)
-      if (!bundles[a].lost && bundles[a].started && bundles[a].first_taken < start)
-        start = bundles[a].first_taken;
-    return start;
+  function automatic longint latency(input int b);
+    return bundles[b].first_result - bundles[b].last_taken;
   endfunction
 
   function automatic int judged_bundles(input int first);
     int count;
     count = 0;
     for (int b = first; b < bundles.size(); b++)
-      if (bundles[b].done && bundles[b].judged)
+      if (judged(b))
         count++;
     return count;
   endfunction
 
-  // Judged at the end of the run, once every beat has been taken. A bundle with mismatched _last can give its
-  // result before a long stream's dropped beats, and those beats still count as its inputs.
-  // A miss is printed, not failed: the RTL misses the limit on short back-to-back and bursty bundles, an open
-  // item, and a failing run would also stop the gate-level and mutant checks. The latency script fails on it.
-  function automatic void check_latency();
-    longint latency;
+  function automatic longint worst_latency(input int first);
     longint worst;
-    int misses;
     worst = -1;
+    for (int b = first; b < bundles.size(); b++)
+      if (judged(b) && latency(b) > worst)
+        worst = latency(b);
+    return worst;
+  endfunction
+
+  function automatic void check_latency();
+    int misses;
     misses = 0;
     foreach (bundles[b])
-      if (bundles[b].done && bundles[b].judged) begin
-        latency = bundles[b].first_result - bundles[b].last_taken;
-        if (latency > worst)
-          worst = latency;
-        if (latency > longint'(LATENCY_LIMIT)) begin
-          misses++;
-          if (misses <= MAX_REPORTS)
-            $display("LATENCY MISS bundle %0d length %0d latency %0d limit %0d clk %0d", b, bundles[b].length,
-                     latency, LATENCY_LIMIT, bundles[b].first_result);
-        end
+      if (judged(b) && latency(b) > longint'(LATENCY_LIMIT)) begin
+        misses++;
+        if (misses <= MAX_REPORTS)
+          $display("LATENCY MISS bundle %0d length %0d latency %0d limit %0d clk %0d", b, bundles[b].length,
+                   latency(b), LATENCY_LIMIT, bundles[b].first_result);
       end
-    $display("LATENCY judged %0d worst %0d misses %0d limit %0d", judged_bundles(0), worst, misses, LATENCY_LIMIT);
+    $display("LATENCY judged %0d worst %0d misses %0d limit %0d", judged_bundles(0), worst_latency(0), misses,
+             LATENCY_LIMIT);
+    if (judged_bundles(0) > 0)
+      $display("FIGURE latency_cycles %0d", worst_latency(0));
+    else
+      fail("no bundle judged for latency");
+    if (misses > 0)
+      fail($sformatf("%0d bundles over the latency limit of %0d cycles", misses, LATENCY_LIMIT));
+  endfunction
+
+  // Every bundle that was not lost to a core reset gave its result.
+  function automatic void check_results_given();
+    int missing;
+    missing = 0;
+    foreach (bundles[b])
+      if (!bundles[b].lost && !bundles[b].done)
+        missing++;
+    if (missing > 0)
+      fail($sformatf("%0d of %0d bundles gave no result", missing, bundles.size()));
   endfunction
 
   // POWER-UP
@@ -1185,17 +1194,11 @@ module matlock_nce_tb;
 
   // TESTS
   task automatic run_workload();
-    longint cycles;
-    int elements;
-    real rate;
-    add_clean_bundles('{128, 128, 57, 128, 128, 3, 128, 128, 90, 5, 41});
+    add_clean_bundles('{128, 127, 57, 128, 128, 3, 128, 127, 90, 5, 41});
     release_all();
     wait_drained();
-    rate = measure_rate(64, cycles, elements);
-    $display("workload: %0d bundles, %0d elements, window of %0d elements over %0d cycles", bundles.size(),
-             beat_count(SMP), elements, cycles);
-    $display("FIGURE elements_per_us %0.2f", rate);
-    $display("FIGURE latency_cycles %0d", worst_latency());
+    $display("workload: %0d bundles, %0d elements", bundles.size(), beat_count(SMP));
+    report_rate(0, "workload");
     if (judged_bundles(0) != bundles.size())
       fail($sformatf("only %0d of %0d workload bundles judged for latency", judged_bundles(0), bundles.size()));
     check_registers("workload");
@@ -1203,21 +1206,15 @@ module matlock_nce_tb;
 
   // Full rate is one element every 8 / LANES cycles, whatever the order in which the streams arrive.
   task automatic run_llr_last();
-    longint cycles;
-    int elements;
-    real rate;
     llr_follow = 1'b1;
     llr_delay_min = 1;
     llr_delay_max = 1;
-    add_clean_bundles('{128, 64, 3, 128, 100, 7, 128, 70});
+    add_clean_bundles('{128, 64, 3, 127, 100, 7, 128, 57, 70});
     release_all();
     wait_drained();
-    rate = measure_rate(64, cycles, elements);
-    $display("llr_last: window of %0d elements over %0d cycles", elements, cycles);
-    $display("FIGURE elements_per_us %0.2f", rate);
-    if (cycles > longint'(elements) * 8 / longint'(lanes) + 4)
-      fail($sformatf("LLRs last: %0d elements took %0d cycles, full rate is %0d", elements, cycles,
-                     elements * 8 / lanes));
+    report_rate(0, "llr_last");
+    if (judged_bundles(0) != bundles.size())
+      fail($sformatf("only %0d of %0d llr_last bundles judged for latency", judged_bundles(0), bundles.size()));
     check_registers("llr_last");
   endtask
 
@@ -1259,6 +1256,28 @@ module matlock_nce_tb;
     if (judged_bundles(first) != bundles.size() - first)
       fail($sformatf("only %0d of %0d back-to-back bundles judged for latency", judged_bundles(first),
                      bundles.size() - first));
+
+    // two one-element bundles, and bursts of 5 and 6, into an idle block at each offset to the frame
+    first = bundles.size();
+    for (int offset = 0; offset < 8; offset++) begin
+      wait_clk(offset);
+      add_clean_bundles('{1, 1});
+      release_all();
+      wait_drained();
+      wait_clk(offset);
+      add_clean_bundles('{5});
+      release_all();
+      wait_drained();
+      wait_clk(offset);
+      add_clean_bundles('{6});
+      release_all();
+      wait_drained();
+    end
+    $display("backpressure: worst latency of %0d bundles sent into an idle block, %0d cycles",
+             bundles.size() - first, worst_latency(first));
+    if (judged_bundles(first) != bundles.size() - first)
+      fail($sformatf("only %0d of %0d bundles sent into an idle block judged for latency", judged_bundles(first),
+                     bundles.size() - first));
     check_registers("backpressure");
   endtask
 
@@ -1273,11 +1292,12 @@ module matlock_nce_tb;
     check_registers("llr_trail");
   endtask
 
-  // A stream may run one bundle ahead of the oldest bundle not fully issued, plus its two-entry skid buffer.
+  // A stream that is ahead runs freely until it holds the next bundle after the oldest unissued one whole, and
+  // two beats of the bundle after that in its skid buffer. It must stop exactly there.
   task automatic check_lead(input int oldest, input string what);
     for (int s = SMP; s <= CHN; s++)
-      if (next_beat[s] > bundle_end(oldest + 1, s) + 2)
-        fail($sformatf("%s: stream %0d took %0d beats, at most %0d allowed", what, s, next_beat[s],
+      if (next_beat[s] != bundle_end(oldest + 1, s) + 2)
+        fail($sformatf("%s: stream %0d took %0d beats, expected %0d", what, s, next_beat[s],
                        bundle_end(oldest + 1, s) + 2));
     $display("%s: samples %0d, channels %0d beats taken, LLRs %0d", what, next_beat[SMP], next_beat[CHN],
              next_beat[LLR]);
@@ -1528,6 +1548,7 @@ module matlock_nce_tb;
     int ids [16];
     int first;
     int index;
+    longint wrap_start;
     logic [7:0] value;
     bit error;
     unmapped = '{12'h010, 12'h014, 12'h0FC, 12'h180, 12'h400, 12'hFFC};
@@ -1700,12 +1721,15 @@ module matlock_nce_tb;
     check_registers("weights");
 
     // BUNDLES wraps
+    first = bundles.size();
+    wrap_start = edge_count;
     while (bundles_closed < BUNDLES_WRAP - 2) begin
       repeat ((BUNDLES_WRAP - 2 - bundles_closed < 2048) ? BUNDLES_WRAP - 2 - bundles_closed : 2048)
         add_bundle(1, 1, 1);
       release_all();
       wait_drained();
     end
+    $display("weights: %0d one-element bundles in %0d cycles", bundles.size() - first, edge_count - wrap_start);
     check_read(ADDR_BUNDLES, {16'h0, 16'(bundles_closed)}, "BUNDLES before it wraps");
     add_clean_bundles('{1, 3, 1, 2});
     release_all();
@@ -1723,20 +1747,30 @@ module matlock_nce_tb;
     res_ready_percent = $urandom_range(100, 40);
   endtask
 
+  // The second phase keeps res_ready high, so the random senders are judged for latency.
   task automatic run_mixed();
-    for (int phase = 0; phase < 2; phase++) begin
-      randomize_policy();
-      for (int i = 0; i < 8; i++)
-        add_random_bundle();
-      release_all();
-      wait_clk($urandom_range(400, 100));
-      res_hold = 1'b1;
-      wait_clk($urandom_range(300, 50));
-      res_hold = 1'b0;
-      wait_drained();
-      if (phase == 0)
-        write_random_weights(4);
-    end
+    int first;
+    randomize_policy();
+    for (int i = 0; i < 8; i++)
+      add_random_bundle();
+    release_all();
+    wait_clk($urandom_range(400, 100));
+    res_hold = 1'b1;
+    wait_clk($urandom_range(300, 50));
+    res_hold = 1'b0;
+    wait_drained();
+    write_random_weights(4);
+
+    first = bundles.size();
+    randomize_policy();
+    res_ready_percent = 100;
+    for (int i = 0; i < 8; i++)
+      add_random_bundle();
+    release_all();
+    wait_drained();
+    if (judged_bundles(first) != bundles.size() - first)
+      fail($sformatf("only %0d of %0d bundles judged with res_ready high", judged_bundles(first),
+                     bundles.size() - first));
     check_registers("mixed");
   endtask
 
