@@ -1421,6 +1421,10 @@ module matlock_nce_tb;
       if (beat_at(s, bundles[first].first[s]).taken != reset_rise_edge + 6)
         fail($sformatf("stream %0d: first beat after reset taken at edge %0d, expected %0d", s,
                        beat_at(s, bundles[first].first[s]).taken - reset_rise_edge, 6));
+    if (!judged(first))
+      fail("first bundle after the core reset not judged for latency");
+    $display("core_reset: first bundle after the reset, %0d elements, latency %0d cycles", bundles[first].length,
+             latency(first));
     check_registers("core_reset");
 
     // weight writes meeting rst_n from a few cycles before their address phase to a few after it
