@@ -6,8 +6,8 @@ specification before the RTL. The self-checking top-level testbench was
 written from the specification, apart from the RTL. It compares every result
 beat with the model's, and fails on a missing or extra beat, a gap between the
 beats of one bundle while ``res_ready`` is high, a ready output high in
-reset, and a watchdog time-out. It prints every bundle over the latency limit
-without backpressure, and the latency check below fails on those lines.
+reset, a bundle over the latency limit, a rate below full rate where full rate
+is offered, a bundle that gave no result, and a watchdog time-out.
 
 Reference model
 ---------------
@@ -33,119 +33,146 @@ synthesized and final netlists, and for every mutant.
    * - Run
      - What it shows
    * - ``workload``
-     - All three streams at full rate, ``res_ready`` high, mixed bundle
-       lengths up to 128, every slot refilled at least twice (R1, R3).
-       Prints ``FIGURE elements_per_us`` and ``FIGURE latency_cycles``, and
-       is the power workload.
+     - All three streams offered at one beat per cycle, ``res_ready`` high,
+       bundles of 3 to 128 elements with 127, 57, 41, 5 and 3 among them,
+       every slot refilled at least twice (R1, R3). Full rate from element 64
+       to the last, prints ``FIGURE elements_per_us``, and is the power
+       workload.
    * - ``llr_last``
-     - LLR beats offered only after their element's sample and channel
-       beats. Full rate must hold (S1).
+     - LLR beats offered one cycle after their element's sample and channel
+       beats, with bundles of 127 and 57 among them. Full rate from element
+       64 to the last (S1), prints ``FIGURE elements_per_us``.
    * - ``backpressure``
      - ``res_ready`` low from the start and random later, bundles of 1, 2 and
        LANES + 1 elements (R2). Then 24 back-to-back bundles of 1 or 2
-       elements with ``res_ready`` high. Their worst latency is printed,
-       every one of them must be judged, and each is held to the limit.
+       elements at one beat per cycle with ``res_ready`` high. Then, at eight
+       offsets to the frame, two one-element bundles back to back and bursts
+       of 5 and 6 elements, each into an idle block.
    * - ``llr_trail``
      - Each LLR beat 0 to 9 cycles behind its sample and channel (R4).
    * - ``llr_stall``
-     - The LLR stream stalled over more than two bundles, then released (R5).
+     - The LLR stream stalled between bundles and inside a bundle, then
+       released (R5). Samples and channels must stop exactly two beats into
+       the second bundle after the oldest unissued one.
    * - ``last_mismatch``
-     - Early and late ``_last`` on each stream, a bundle over 128 beats, then
-       clean bundles. Error bit and sticky status (R6).
+     - A burst of 6 elements into the idle block, early and late ``_last`` on
+       each stream, a bundle over 128 beats, then clean bundles. Error bit and
+       sticky status (R6).
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic, with a weight write in flight and the
        streams in different bundles, then an access in the first cycle after
-       the reset (R7, R8, S2, S3).
+       the reset (R7, R8, S2, S3). The first bundle after the reset is a
+       burst of 5 elements, offered in the first cycle that ready is high,
+       and must be judged (34 cycles in the run below).
    * - ``fabric_reset``
      - ``hresetn`` alone in mid-traffic with a weight write in flight, and an
        AHB access in the first hclk cycle after it (R7, R8).
    * - ``weights``
      - Weight writes while busy (ERROR) and idle (OKAY), every register,
-       sub-word and unmapped accesses (S4). Then one-element bundles until
-       ``BUNDLES`` wraps past 65,535.
+       sub-word and unmapped accesses (S4). Then one-element bundles at one
+       beat per cycle until ``BUNDLES`` wraps past 65,535.
+   * - ``mixed``, seeds 10, 11, 12
+     - Random bundle lengths and mismatches, random valid gaps and LLR
+       delays. The first half has random ``res_ready`` with a hold, the
+       second keeps ``res_ready`` high, and every bundle of it must be judged.
+
+Every run judges latency and prints ``FIGURE latency_cycles``, and only the
+``workload`` and ``llr_last`` runs offer full rate over long bundles, so only
+they print ``FIGURE elements_per_us``. The rate is counted over whole frames
+from element 64 to the last element of the run, so the window holds every
+bundle boundary after element 64. Full rate is exactly one element every
+8 / LANES cycles, and a single lost cycle in the window fails the run. Bundles
+shorter than 17 elements run below that rate by design (specification,
+section Latency), so the runs that send them at one beat per cycle print no
+rate.
 
 Latency
 -------
 
 The interface specification, section Result stream, limits the latency from
-the last input beat of a bundle accepted to its first result beat to 40 cycles
-with ``res_ready`` high. Every run measures each bundle that ran without
-backpressure and prints a ``LATENCY MISS`` line for each bundle over the
-limit, and one ``LATENCY judged`` summary line at its end. A miss does not
-fail the run, because the RTL misses the limit (see Weaknesses) and a failing
-run would also stop the gate-level and mutant checks, which need every run to
-pass. ``scripts/check_latency.py`` reads the summary of every run and fails
-on any miss.
+the last input beat of a bundle accepted to its first result beat to 40
+cycles with ``res_ready`` high. A bundle is judged when ``res_ready`` was high
+at every clock edge from the acceptance of its last input beat to its first
+result beat. Results held before that do not count, because a bundle holds its
+result buffer from its first beat and its last element never waits for one
+(specification, section Issue).
 
-A bundle counts as without backpressure when ``res_ready`` was high in every
-cycle from its window start to its first result beat. The window starts at
-the first accepted input beat of the oldest bundle that still had result
-beats to give when this bundle's first input beat was accepted, or at the
-bundle's own first beat when no such bundle exists. Earlier bundles are
-included because a bundle's last element issues only when one of the two
-result buffers is free (specification, section Issue), so a result held
-ahead of it delays it.
+Each run prints a ``LATENCY MISS`` line for every judged bundle over the
+limit, one ``LATENCY judged`` summary line and ``FIGURE latency_cycles`` with
+the worst judged bundle. A miss fails the run, so gatesim and the mutants
+also catch a latency regression. A run that judges no bundle fails too.
+``scripts/check_latency.py`` reads the summary lines of every run and fails on
+any miss, so the latency of all runs is also listed in one place.
 
 Latency is counted at the end of the run from the last beat of the bundle
 accepted on any stream, dropped beats included. A bundle with mismatched
 ``_last`` can therefore give its result before its last input and show a
-negative latency. Each run prints how many bundles it judged and the worst
-latency among them. The ``workload`` run fails unless all its bundles are
-judged, and the ``backpressure`` run unless all 24 back-to-back bundles are.
-That count was seen to fail with ``res_ready`` high in 97% of the cycles of
-the back-to-back part, which left 3 of the 24 bundles judged.
+negative latency. The ``workload`` and ``llr_last`` runs fail unless all
+their bundles are judged, and so do the back-to-back and idle-block parts of
+``backpressure`` and the second half of each ``mixed`` run.
 
-The table gives the latency check on the sign-off run of the lock, design,
-bench, coverage, mutants and gatesim checks on the RTL of commit 9965e0c, the
-last to change ``rtl/``.
+We saw each new check fail on a scratch copy of the bench: a limit of 39
+cycles failed ``backpressure`` on bundle 71 (one element, 40 cycles), a lead
+one beat shorter failed ``llr_stall``, a full rate one cycle shorter failed
+``workload``, ``res_ready`` at 20% left ``llr_stall`` with no judged bundle,
+and a ``llr_trail`` run cut short left a bundle with no result.
+
+The table gives the signoff bench run of commit 7516d42 (``signoff run
+--only lock,design,bench``) on the RTL of commit 1617e52. Every run passed,
+and ``scripts/check_latency.py`` passed on its logs.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Bundles judged
-     - Worst latency (cycles)
-     - Over the limit
+     - ``latency_cycles``
+     - ``elements_per_us``
    * - ``workload``
      - 11
-     - 40
-     - 0
+     - 34
+     - 276.55
    * - ``llr_last``
-     - 8
-     - 40
-     - 0
+     - 9
+     - 34
+     - 276.55
    * - ``backpressure``
-     - 24
-     - 61
-     - 22
+     - 56
+     - 40
+     - not offered
    * - ``llr_trail``
      - 13
-     - 45
-     - 1
+     - 34
+     - not offered
    * - ``llr_stall``
      - 8
-     - 40
-     - 0
+     - 34
+     - not offered
    * - ``last_mismatch``
      - 13
-     - 42
-     - 1
+     - 34
+     - not offered
    * - ``core_reset``
      - 6
-     - 43
-     - 1
+     - 34
+     - not offered
    * - ``fabric_reset``
      - 10
-     - 40
-     - 0
+     - 36
+     - not offered
    * - ``weights``
      - 65,537
-     - 63
-     - 65,464
+     - 36
+     - not offered
    * - ``mixed``, seeds 10, 11, 12
-     - 0, 3, 1
-     - none, 45, 37
-     - 0, 1, 0
+     - 8, 15, 11
+     - 34, 34, 34
+     - not offered
+
+The worst case of 40 cycles is two one-element bundles sent back to back into
+an idle block, which the specification, section Latency, derives with no
+margin. The windows of ``workload`` and ``llr_last`` hold 896 elements in
+3,584 cycles and 618 elements in 2,472 cycles, exactly full rate.
 
 Own checks
 ----------
@@ -180,55 +207,42 @@ scripts. Each was seen to fail once on a bad input.
 Weaknesses
 ----------
 
-These points stand after the last bench change. In the sign-off run of the
-lock, design, bench, coverage, mutants and gatesim checks on that bench and
-the RTL of commit 9965e0c, every run passed on the RTL and on both netlists,
-the mutants check caught 29 of 30 mutants and 18 of 20 control mutants, and
-coverage reached 100% of lines and 99.3% of branches.
+These points stand after the last bench change. The bench run of commit
+7516d42 passed every run on the RTL. Gatesim, coverage and mutants were not
+run on this bench. The mutant counts below are from the sign-off run of the
+lock, design, bench, coverage, mutants and gatesim checks on the RTL of commit
+9965e0c, before the admission change, and wait for a new run.
 
-* Mutant 4 (``|in_mapper`` stuck at 0 in the ingress busy term) survives. We
+* Mutant 4 (``|in_mapper`` stuck at 0 in the ingress busy term) survived. We
   find it equivalent at the ports, because an LLR word in the mapper belongs
   to a slot whose taken count is nonzero, or to a bundle whose last element
   issued in that cycle, and then the bundle buffer and the lane stay busy far
   longer than the mapper's 6 cycles.
-* Mutant 93 (the result unit's clock gate enable stuck at 1) survives. We find
+* Mutant 93 (the result unit's clock gate enable stuck at 1) survived. We find
   it equivalent at the ports, because with the enable low every register of
   the unit already reloads its own value, so the open gate costs power only.
 * Mutant 106 (reset value 2 instead of 0 for the step counter of lane 1)
-  survives. We find it equivalent at the ports, because every load sets the
+  survived. We find it equivalent at the ports, because every load sets the
   step to 0 and, before the first load, the select flag and every valid tag
   that the step could reach are low.
-* The latency limit of 40 cycles is met exactly in the ``workload`` run, with
-  no margin.
-* Six runs miss the latency limit (see Latency above). The latency check
-  fails on them, and they stay listed as open. Most failing bundles are short
-  bundles sent back to back (``backpressure``, ``weights``, ``llr_trail`` and
-  ``mixed`` seed 11). A stream accepts such a bundle's last beat into its skid
-  buffer while the bundle ahead has not issued its last element. Only one last
-  element issues per frame, and each needs a free result buffer, so the beat
-  waits after it has been accepted.
-* Two failures are lone bundles sent into an idle block at one beat per cycle
-  (``last_mismatch`` bundle 0 of 6 elements at 42 cycles, and ``core_reset``
-  bundle 6 of 5 elements, the first after the reset, at 43 cycles). Every beat
-  is accepted in the cycle it is offered, and the elements beyond
-  ``2 x LANES`` then wait in the skid buffers for the pacing bound, which the
-  latency budget of the specification does not allow for.
-* Holding a last beat at the head of its skid buffer until the bundle ahead
-  has issued (and a result buffer is free) was tried on a scratch copy of the
-  RTL and did not help: the ``backpressure`` run still showed 55 and then 60
-  cycles, because the beat had already been accepted at the port. The
-  isolated budget uses all 40 cycles, so any wait between acceptance and issue
-  is a miss.
-* A cycle with ``res_ready`` low counts as backpressure even when no beat is
-  waiting. Runs with random ``res_ready`` therefore judge few bundles
-  (``mixed`` judges 0, 3 and 1), and the first part of ``backpressure`` and
-  the second part of ``last_mismatch`` judge none.
-* The window looks back only to bundles that still had result beats to give
-  when the bundle's first input was accepted. We expect a stall that ended
-  before that to leave no more work queued than a saturated input does, but
-  no run aims at a bundle that starts just after a stall ends.
-* Latency under backpressure has no limit in the specification and is not
-  checked. The bench checks only that beats are held and none is lost.
+* The latency limit of 40 cycles is met exactly in the ``backpressure`` run,
+  with no margin, as the specification derives.
+* The idle-block cases start at eight consecutive offsets after a drain. The
+  frame counter is not seen at the ports, so we do not know that the offsets
+  cover all eight frame phases, only that they shift the start by one cycle
+  each.
+* The rate is checked only in ``workload`` and ``llr_last``. No run checks
+  the rate of short bundles. The ``weights`` run sent 65,526 one-element
+  bundles in 701,590 cycles (10.7 cycles a bundle), and only its watchdog of
+  ``WRAP_CYCLES`` (1,000,000 cycles) bounds that rate.
+* The runs with random ``res_ready`` judge only the bundles whose result
+  stream was not held. Latency under backpressure has no limit in the
+  specification and is not checked. The bench checks only that beats are held
+  and none is lost.
+* The lead of a stream that is ahead is checked only with the LLRs stalled
+  and ``res_ready`` high (``llr_stall``). The result-buffer rule, which stops
+  the first beat of a fourth bundle under backpressure, is seen only through
+  the ``backpressure`` run passing.
 * ``smp_ready``, ``chn_ready``, ``llr_ready`` and ``res_valid`` are the AND of
   a register and the core's registered reset copy, not straight from a
   register as the interface specification, section Ports, states. No run can
@@ -240,7 +254,6 @@ coverage reached 100% of lines and 99.3% of branches.
   untested. The cycle in which a register request reaches the core is not
   seen at the ports, so the bench cannot aim at it, and a sweep could not tell
   the outcome from that of the neighbouring orders.
-* The ``weights`` run lasts about 794,000 cycles, because it wraps
-  ``BUNDLES``. It takes 3.3 s of the 3.4 s that the 12 runs take on the RTL,
-  and the gatesim check, which runs every run on both netlists from four
-  starts each, took 341 s.
+* The ``weights`` run lasts 707,043 cycles, because it wraps ``BUNDLES``. It
+  takes 3.1 s of the 3.3 s that the 12 runs took on the RTL with the bench
+  of commit 7516d42.
