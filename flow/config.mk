@@ -23,9 +23,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 1.25
-export CORE_MARGIN = 1
+# The outline is frozen at RTL freeze. The first synthesis filled this core to 53% with an aspect of 1.25, and later
+# RTL fills it more densely.
+export DIE_AREA = 0 0 152.801 190.501
+export CORE_AREA = 1.026 1.08 151.794 189.27
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)pins.tcl

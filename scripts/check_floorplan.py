@@ -7,7 +7,9 @@ import os
 import re
 import sys
 
-UTILIZATION = 0.53
+DIE = (152.801, 190.501)        # frozen outline, um
+CORE = (150.768, 188.19)
+MAX_UTILIZATION = 0.60
 ASPECT = 1.25
 HALO_UM = 2.0
 CHANNEL_UM = 20.0
@@ -185,14 +187,19 @@ def main():
     synthesized, instances = netlist_area(arguments.netlist, macros)
     check(instances > 0, f"netlist {arguments.netlist}: {instances} instances, {synthesized:.0f} um2")
     utilization = synthesized / (width * height)
-    check(abs(utilization - UTILIZATION) <= 0.01,
-          f"core {width:.2f} x {height:.2f} um holds the synthesized cells and macros at {100 * utilization:.1f}% (target 53%)")
+    check(abs(die[2] - die[0] - DIE[0]) < 0.002 and abs(die[3] - die[1] - DIE[1]) < 0.002,
+          f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um (frozen {DIE[0]} x {DIE[1]})")
+    check(abs(width - CORE[0]) < 0.002 and abs(height - CORE[1]) < 0.002,
+          f"core {width:.3f} x {height:.3f} um (frozen {CORE[0]} x {CORE[1]})")
+    check(utilization <= MAX_UTILIZATION,
+          f"the synthesized cells and macros fill {100 * utilization:.1f}% of the core (53% at the first synthesis, "
+          f"at most {100 * MAX_UTILIZATION:.0f}%)")
     check(abs(height / width - ASPECT) <= 0.01, f"core aspect height/width {height / width:.3f} (target 1.25)")
     placed_area = sum(macros[item["master"]]["size"][0] * macros[item["master"]]["size"][1]
                       for item in components.values() if item["master"] in macros)
     print(f"      placed cells and macros fill {100 * placed_area / (width * height):.1f}% of the core")
-    check(settings.get("CORE_UTILIZATION") == "53" and settings.get("CORE_ASPECT_RATIO") == "1.25",
-          f"flow settings CORE_UTILIZATION {settings.get('CORE_UTILIZATION')}, CORE_ASPECT_RATIO {settings.get('CORE_ASPECT_RATIO')}")
+    check(settings.get("DIE_AREA", "").split() == ["0", "0", str(DIE[0]), str(DIE[1])],
+          f"flow setting DIE_AREA {settings.get('DIE_AREA')}")
 
     # MACROS
     boxes = {}
@@ -303,7 +310,7 @@ def main():
             if master in macros and macros[master]["pins"].get(pin, {}).get("direction") == "OUTPUT":
                 drivers[net] = (owner, pin)
             loads[(owner, pin)] = net
-    # The repair steps build the scan enable tree of buffers and inverter pairs.
+    # The repair steps build the scan enable tree of buffers and inverter pairs, clock inverters included.
     off_enable = []
     for name in scan:
         net = loads.get((name, "SE"))
@@ -311,9 +318,9 @@ def main():
         for _ in range(64):
             owner, pin = drivers.get(net, (None, None))
             master = components.get(owner, {}).get("master", "")
-            if owner == "PIN" or not master.startswith(("BUF", "INV")):
+            if owner == "PIN" or not master.startswith(("BUF", "INV", "CKINV")):
                 break
-            inverted ^= master.startswith("INV")
+            inverted ^= master.startswith(("INV", "CKINV"))
             net = loads.get((owner, "A"))
         if (owner, pin) != ("PIN", "scan_en") or inverted:
             off_enable.append(name)
