@@ -198,6 +198,47 @@ dict set chains 0 [concat $hclk_flops [list [list $lockup {*}$location]] [dict g
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set wire 0
 set top [[$block getDieArea] yMax]
+
+# NORTH PIN TRACKS
+# The placer put the north pins on every other M5 track. The scan pins take the nearest track that keeps that spacing
+# from every pin already there, since place_pin would otherwise stack two pins on one track.
+set track_pitch [expr {round(0.048 * $micron)}]
+set track_offset [expr {round(0.012 * $micron)}]
+set north_pins {}
+foreach port [$block getBTerms] {
+    if {[string match "scan_*" [$port getName]]} {
+        continue
+    }
+    foreach pin [$port getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[$box yMax] == $top} {
+                lappend north_pins [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+    }
+}
+
+proc free_north_track {x pins_name track_pitch track_offset} {
+    upvar 1 $pins_name north_pins
+    set track [expr {round(double($x - $track_offset) / $track_pitch)}]
+    for {set step 0} {$step < 1000} {incr step} {
+        foreach candidate [list [expr {$track + $step}] [expr {$track - $step}]] {
+            set position [expr {$track_offset + $candidate * $track_pitch}]
+            set clear 1
+            foreach other $north_pins {
+                if {abs($other - $position) < 2 * $track_pitch} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                lappend north_pins $position
+                return $position
+            }
+        }
+    }
+    error "scan stitch: no free north track near $x"
+}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set records [dict get $chains $chain]
     set wire [expr {$wire + [chain_wire $records]}]
@@ -255,9 +296,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [$buffer findITerm Y] connect $port_net
 
     # SCAN PINS
-    # The pins were placed before the chains existed. Each goes to the free north track above its chain's end.
+    # The pins were placed before the chains existed. Each goes to the free north track nearest its chain's end.
     foreach {port record} [list "scan_in\[$chain\]" [lindex $records 0] "scan_out\[$chain\]" [lindex $records end]] {
-        set x [expr {double([lindex $record 1]) / $micron}]
+        set x [expr {double([free_north_track [lindex $record 1] north_pins $track_pitch $track_offset]) / $micron}]
         place_pin -pin_name $port -layer M5 -location [list $x [expr {double($top) / $micron}]] -force_to_die_boundary
     }
 }
