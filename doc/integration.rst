@@ -258,10 +258,10 @@ by up to one bundle.
   bundle ends at the shortest, later beats up to each stream's own ``_last``
   are dropped, the result header carries the error bit and ``STATUS[0]`` is
   set. A bundle shorter than two elements costs throughput.
-* Each bundle gives six 128-bit result beats, the last with ``res_last``. Two
-  result buffers hold finished bundles while ``res_ready`` is low. Issue then
-  stops at the last element of the next bundle and the inputs fill their
-  slots and stop. No data is lost.
+* Each bundle gives six 128-bit result beats, the last with ``res_last``.
+  Three result buffers hold bundles from their first input beat until their
+  last result beat leaves. While ``res_ready`` is low the inputs stop at the
+  first beat of a fourth bundle. No data is lost.
 
 The beat format and the arithmetic are in the interface specification,
 sections Result stream and Ports, and the specification, section Arithmetic.
@@ -269,16 +269,18 @@ sections Result stream and Ports, and the specification, section Arithmetic.
 A stream holds ``ready`` low:
 
 * while the core is in reset;
-* when its two-entry skid buffer is full;
-* when it has reached a bundle whose slot still holds an unissued bundle, since
-  a stream runs at most one bundle ahead of the oldest unissued one;
-* under the admission rule, which takes a beat that would complete an element
-  only while fewer than four elements (2 x LANES) are complete and not yet
-  issued;
-* for at most one frame, until the SRAM write phase for its beat comes round.
+* when its two-entry skid buffer would be full;
+* when it is not ahead of the other streams and four of its beats (2 x LANES)
+  are accepted whose elements are not yet issued. A stream is ahead when more
+  of its beats wait for issue than those of some other stream, so samples and
+  channel estimates can run ahead of the LLRs;
+* at the first beat of a bundle, when it is not ahead and those beats together
+  with its bundle ends not yet issued reach four;
+* at the first beat of a bundle, when all three result buffers are held.
 
-The admission rule will change with the latency fix, and this list will be
-updated from the released specification.
+A beat of a stream ahead of the others can wait in the skid buffer for its
+SRAM slot, up to two bundles beyond the oldest unissued one. A beat that
+completes an element never waits there longer than the latency limit allows.
 
 At full rate the block takes one element every four cycles on each stream,
 276.5 M elements/s with two lanes, which three aggregated 100 MHz carriers at
