@@ -103,7 +103,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 finish: $(RESULTS)/6_final.gds
 
 $(STAMPS)/finish: $(STAMPS)/global_route FORCE
-	$(call stamp,$(STAMPS)/global_route flow/final_report.tcl)
+	$(call stamp,$(STAMPS)/global_route flow/final_report.tcl flow/parasitics.tcl flow/extract.tcl)
 
 $(RESULTS)/6_final.gds: $(STAMPS)/finish $(RESULTS)/5_route.odb
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
