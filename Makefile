@@ -87,7 +87,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
 	@cat $(REPORTS)/4_cts_summary.rpt
 
 # ROUTING
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_3_fillcell.odb
 
 $(STAMPS)/global_route: $(STAMPS)/cts FORCE
 	$(call stamp,$(STAMPS)/cts flow/route.mk flow/post_global_route.tcl)
@@ -96,14 +96,28 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route $(RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
 	@cat $(REPORTS)/5_1_grt_summary.rpt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# ECO
+# Setup at SS and hold at FF are repaired on the extracted parasitics of the routed and filled layout. Its result is
+# 5_route.odb, which the finish stage reads, and a copy of 5_3_fillcell.odb where nothing violates.
+.PHONY: eco
+eco: $(RESULTS)/5_route.odb
+
+$(STAMPS)/eco: $(STAMPS)/global_route FORCE
+	$(call stamp,$(STAMPS)/global_route flow/eco.tcl flow/parasitics.tcl flow/extract.tcl)
+
+$(RESULTS)/5_route.odb: $(STAMPS)/eco $(RESULTS)/5_3_fillcell.odb
+	$(ORFS) do-5_route.sdc
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@grep -v -E "^(resized|added) " $(REPORTS)/5_4_eco.rpt
 
 # FINISH
 finish: $(RESULTS)/6_final.gds
 
-$(STAMPS)/finish: $(STAMPS)/global_route FORCE
-	$(call stamp,$(STAMPS)/global_route flow/final_report.tcl flow/parasitics.tcl flow/extract.tcl)
+$(STAMPS)/finish: $(STAMPS)/eco FORCE
+	$(call stamp,$(STAMPS)/eco flow/final_report.tcl)
 
 $(RESULTS)/6_final.gds: $(STAMPS)/finish $(RESULTS)/5_route.odb
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

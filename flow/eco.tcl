@@ -1,0 +1,157 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_DIR)parasitics.tcl
+set block [ord::get_db_block]
+set results $::env(RESULTS_DIR)
+set objects $::env(OBJECTS_DIR)
+
+proc slack_summary {corner delay} {
+    set total 0.0
+    set failing 0
+    foreach end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1000000 -endpoint_path_count 1 \
+                     -slack_max 0] {
+        set total [expr {$total + [get_property $end slack]}]
+        incr failing
+    }
+    set worst [get_property [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0] slack]
+    return [list $worst $total $failing]
+}
+
+# PARASITICS AND CONSTRAINTS
+# The SDC is read again after the extraction, so that its port delays count from the mean arrival on the routed
+# tree, as at sign-off.
+write_def $objects/5_4_eco_before.def
+extract_routed $objects/5_4_eco_before.def $objects/5_4_eco_before.spef
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+read_spef $objects/5_4_eco_before.spef
+
+set before_setup [slack_summary slow max]
+set before_hold [slack_summary fast min]
+set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
+puts $report [format "before  setup slow  worst %8.1f ps  tns %8.1f ps  failing %d" {*}$before_setup]
+puts $report [format "before  hold  fast  worst %8.1f ps  tns %8.1f ps  failing %d" {*}$before_hold]
+
+if {[lindex $before_setup 2] + [lindex $before_hold 2] == 0} {
+    puts $report "no violation at SS or FF, layout unchanged"
+    close $report
+    file copy -force $results/5_3_fillcell.odb $results/5_route.odb
+    file mtime $results/5_route.odb [clock seconds]
+    exit
+}
+
+# SNAPSHOT
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# REPAIR
+# Sizing is tried alone first, then with buffers. Pins are not swapped and no logic is rebuilt, which keeps the
+# netlist's form for the equivalence check, and the repair itself moves no cell and leaves the clock tree alone. The
+# repairs aim 2 ps past zero, because the nets that they change are estimated until they are routed again.
+remove_fillers
+global_route -start_incremental
+
+set repair_options {-setup_margin 2 -skip_pin_swap -skip_gate_cloning -skip_last_gasp -skip_cell_moves -verbose}
+if {[lindex [slack_summary slow max] 2]} {
+    repair_timing -setup {*}$repair_options -skip_buffering -skip_buffer_removal
+}
+if {[lindex [slack_summary slow max] 2]} {
+    repair_timing -setup {*}$repair_options
+}
+# A hold margin just under zero keeps the repair to the ends that miss. At zero or above, the layout tool also pads
+# every end that meets hold narrowly, which took 1,205 buffers for a single end at -0.7 ps.
+if {[lindex [slack_summary fast min] 2]} {
+    repair_timing -hold -hold_margin -0.001 -skip_pin_swap -verbose
+}
+
+detailed_placement
+check_placement -verbose
+
+# REROUTE
+# Every net of a cell that was resized, added or moved loses its wires and is routed again from the incremental
+# global routes.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $placed $name] || [dict get $placed $name] ne $now} {
+        lappend changed $inst
+    }
+}
+set rerouted {}
+foreach inst $changed {
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        dict set rerouted [$net getName] $net
+    }
+}
+dict for {name net} $rerouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+set antenna_violations [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
+set router_violations 0
+if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    set router_violations [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# PARASITICS AFTER
+write_def $objects/5_4_eco_after.def
+extract_routed $objects/5_4_eco_after.def $objects/5_4_eco_after.spef
+set after_setup [slack_summary slow max]
+set after_hold [slack_summary fast min]
+
+# REPORT
+set resized {}
+set added {}
+set moved 0
+foreach inst $changed {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $placed $name]} {
+        lappend added "$name $master"
+    } elseif {[lindex [dict get $placed $name] 0] ne $master} {
+        lappend resized "$name [lindex [dict get $placed $name] 0] -> $master"
+    } else {
+        incr moved
+    }
+}
+puts $report [format "after   setup slow  worst %8.1f ps  tns %8.1f ps  failing %d" {*}$after_setup]
+puts $report [format "after   hold  fast  worst %8.1f ps  tns %8.1f ps  failing %d" {*}$after_hold]
+puts $report "cells resized [llength $resized]"
+puts $report "buffers added [llength $added]"
+puts $report "cells moved $moved"
+puts $report "nets rerouted [dict size $rerouted]"
+puts $report "router violations $router_violations"
+puts $report "antenna violations $antenna_violations"
+foreach line $resized {
+    puts $report "resized $line"
+}
+foreach line $added {
+    puts $report "added $line"
+}
+close $report
+
+if {$router_violations || $antenna_violations} {
+    error "eco: $router_violations router violations and $antenna_violations antenna violations left"
+}
+orfs_write_db $results/5_route.odb
