@@ -212,6 +212,36 @@ Findings
      - Corrected.
      - none
 
+   * - C1
+     - In shift mode the SDC kept the functional crossing exceptions between
+       ``hclk`` and ``clk`` (a 904 ps bound without clock latency and a hold
+       false path), so the step of scan chain 0 from the last ``hclk`` flop
+       through the lockup latch to the first ``clk`` flop had no hold check,
+       which is the check the latch is there for.
+     - medium
+     - In shift both clocks share the tester waveform and every path between
+       them is timed for setup. Hold is cut only from the ``hclk`` flops
+       (which leaves out the latch) and from ``clk`` to ``hclk``, where no
+       chain passes, because the functional crossings would otherwise fail
+       hold by up to 88 ps under one tester clock. Both resets are held
+       inactive by case analysis. The latch step now shows about 4.9 ns of
+       setup and hold slack at SS and FF.
+     - sign-off timing in ``shift`` at SS and FF, and
+       ``scripts/lockup_timing.tcl`` on its folder
+   * - C2
+     - The flow's post-route timing disagreed with sign-off's: -4.7 ps
+       against +1.3 ps at SS on the layout of run 005. The flow extracted the
+       routed layout with its own extractor, which read 10% more signal
+       capacitance (19% per micron on M2) than the open extractor that
+       sign-off runs.
+     - medium
+     - The flow's final report and its ECO stage extract the routed DEF with
+       the same open extractor and rules, so both sides agree within a few
+       picoseconds on the worst endpoints. An ECO stage after routing repairs
+       setup at SS and hold at FF on those parasitics.
+     - ``scripts/compare_endpoints.py`` against a sign-off timing folder,
+       run record 006
+
 Lesser points
 -------------
 
