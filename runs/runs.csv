@@ -4,3 +4,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 003,d8d9efe,detailed placement,0 (worst +21.7),0,25.1,0.0989,not routed,16272,66791,003-placement-baseline.rst
 004,03d5713,signoff (routed),+5.7,0,+10.6 (FF),0,1195 DRC markers in 2 rules,10196 cells area,62246 synthesized,004-first-routed-signoff.rst
 005,e72fab6,signoff (routed),+1.3,0,+9.9 (FF),0,0,10112 cells area,62246 synthesized,005-power-grid-drc-and-signoff-pass.rst
+006,163d885 and 2762000,signoff timing (routed run 005 layout after the ECO stage),+2.25,0,+9.92 (FF),0,0 (routing and drc checks),16897 cell area,74503 in the layout,006-flow-extraction-and-eco.rst
+007,e631920,RTL bench (lock design bench coverage mutants),not routed,not routed,not routed,not routed,not routed,15504 synthesized,66128 synthesized,007-latency-admission.rst
+008,09d55eb,signoff (routed),+14.7,0,+12.1 (FF),0,0,10752 cells area,65864 synthesized,008-closure-of-the-admission-rtl.rst
