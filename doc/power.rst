@@ -9,10 +9,9 @@ the root of the tree, the free-running frame counter, the synchronizers and
 leakage remain. Idle standard-cell power must stay within 15% of full load,
 with at least 92% of flops behind clock gates.
 
-All figures here come from the routed layout of run 005 (sources at commit
-e72fab6), priced by the own power check ``make -f tools/power.mk power`` on
-that layout. They will be taken again on the released layout with the same
-command.
+All figures here come from the routed layout of run 008 (sources at commit
+09d55eb), priced by the own power check ``make -f tools/power.mk power`` on
+that layout.
 
 Method
 ------
@@ -22,7 +21,7 @@ every cell pin over a window of 1,024 ``clk`` cycles. The layout tool's power
 analysis then prices each dump with the final database, its extracted
 parasitics, the functional constraints and the Liberty of every Vt at TT,
 0.7 V, 25 C. TT is the corner that the sign-off power check uses. Every pin of
-the netlist is annotated from the dump, and 45 of 79,979 drivers have no
+the netlist is annotated from the dump, and 65 of 83,206 drivers have no
 parasitics, all of them unused carry and sum outputs of adder cells.
 
 The kit's SRAM views are abstract and typical only. The SRAMs are therefore
@@ -59,8 +58,7 @@ idle follows traffic, so the three seeds measure three different windows.
      - opens 64 cycles after the last result beat, no element, no result beat
        (the DRX case)
 
-The drain took 5, 6 and 7 bundles of traffic for seeds 1, 2 and 3, and the
-last result beat left 1,058 cycles after the streams were told to stop.
+The drain took 5, 6 and 7 bundles of traffic for seeds 1, 2 and 3.
 
 The SRAM simulation models of the power check keep the last word read on
 their outputs through write and idle cycles, as an SRAM's output latch does,
@@ -70,8 +68,9 @@ SRAMs' clock when idle, so an output that was X would stay X through the
 window. The testbench fails if an SRAM output is unknown in any cycle of a
 window. A copy of the models that drives X as the verification models do made
 the idle run fail with 6,144 unknown SRAM cycles (six macros over the whole
-window) and the full-load run with 2,928. The check of run 005, which used
-the verification models, gave the same figures to 0.01 mW.
+window) and the full-load run with 2,928, on the layout of run 005. The check
+of run 005, which used the verification models, gave the same figures to
+0.01 mW.
 
 Results
 -------
@@ -84,47 +83,47 @@ Results
      - Idle after reset
      - Idle after traffic
    * - logic, internal
-     - 17.665
-     - 0.081
-     - 0.081
+     - 17.883
+     - 0.078
+     - 0.078
    * - logic, switching
-     - 9.985
-     - 0.004
-     - 0.004
+     - 9.920
+     - 0.005
+     - 0.005
    * - logic, leakage
-     - 0.140
-     - 0.214
-     - 0.214
+     - 0.174
+     - 0.265
+     - 0.264
    * - clock tree, internal
-     - 1.596
-     - 0.171
-     - 0.171
+     - 2.029
+     - 0.157
+     - 0.157
    * - clock tree, switching
-     - 3.329
-     - 0.107
-     - 0.107
+     - 3.339
+     - 0.100
+     - 0.100
    * - clock tree, leakage
      - 0.002
-     - 0.002
-     - 0.002
+     - 0.003
+     - 0.003
    * - standard cells
-     - 32.716
-     - 0.578
-     - 0.578
+     - 33.347
+     - 0.607
+     - 0.606
    * - SRAMs, counted
      - 26.000
      -
      -
    * - SRAMs, Liberty (reference)
-     - 14.331
+     - 14.270
      - 0.773
      - 0.773
 
 Logic is the sequential and combinational cells together, and the clock tree
 is the tree's buffers and the clock gates. With the counted SRAMs the block
-takes 58.7 mW at full load. Between the seeds, the full-load figure lies
-between 32.709 and 32.725 mW and both idle figures between 0.5776 and
-0.5782 mW.
+takes 59.3 mW at full load. Between the seeds, the full-load figure lies
+between 33.323 and 33.380 mW, idle after reset between 0.6067 and 0.6071 mW
+and idle after traffic between 0.6058 and 0.6061 mW.
 
 .. list-table:: Targets
    :header-rows: 1
@@ -134,32 +133,32 @@ between 32.709 and 32.725 mW and both idle figures between 0.5776 and
      - Measured
    * - Idle against full-load standard-cell power
      - at most 15%
-     - 1.77%, the highest idle figure of either kind over the lowest full-load
+     - 1.82%, the highest idle figure of either kind over the lowest full-load
        figure
    * - Flops behind clock gates
      - at least 92%
-     - 99.38%, 9,476 of 9,535 in the routed netlist
+     - 99.45%, 10,228 of 10,285 in the synthesized netlist
 
-Per seed, idle after reset and idle after traffic both come to 1.77% of the
-same seed's full load. In idle the clock tree above the gates takes 0.28 mW
-and leakage 0.22 mW, and the 59 flops outside the gates add the rest. They
+Per seed, idle after reset and idle after traffic come to 1.81% or 1.82% of
+the same seed's full load. In idle the clock tree above the gates takes
+0.26 mW and leakage 0.27 mW, and the 57 flops outside the gates add the rest. They
 are the reset and crossing synchronizers, the frame counter and issue state
 of ``issue_ctrl``, and registers of the handshake between the AHB slave and
-the core. The gated
-share was counted by ``scripts/netlist_shares.py`` on the routed netlist of
-run 005, and the synthesized netlist gives the same share in CI.
+the core. The gated share was counted by ``scripts/netlist_shares.py`` on
+the synthesized netlist of run 008, as in CI. On the routed netlist of
+run 005 it gave 99.38%, the same as that run's synthesized netlist.
 
 Sign-off power
 --------------
 
-The sign-off power check of run 005 priced the ``workload`` run of the
-testbench at TT, over its whole 4,074 ns. It found 66.09 mW, of which 38.53 mW
+The sign-off power check of run 008 priced the ``workload`` run of the
+testbench at TT, over its whole 4,069 ns. It found 67.10 mW, of which 38.54 mW
 are the SRAMs (their Liberty figure with the counted figures added) and
-27.56 mW the standard cells, 4.22 mW of them in the clock tree. Our full-load
-figure is 5.2 mW higher. Its window holds only steady traffic with random data
+28.56 mW the standard cells, 4.66 mW of them in the clock tree. Our full-load
+figure is 4.8 mW higher. Its window holds only steady traffic with random data
 in every field, while the workload run also covers reset, ramp-up and bundles
 of mixed length. We take that to be the cause but have not measured the parts
-apart. Against the sign-off figure, idle would be 2.10% of full load.
+apart. Against the sign-off figure, idle would be 2.13% of full load.
 
 Limits of the figures
 ---------------------

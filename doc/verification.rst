@@ -217,24 +217,31 @@ scripts. Each was seen to fail once on a bad input.
 Weaknesses
 ----------
 
-These points stand after the last bench change. The bench run of commit
-7516d42 passed every run on the RTL. Gatesim, coverage and mutants were not
-run on this bench. The mutant counts below are from the sign-off run of the
-lock, design, bench, coverage, mutants and gatesim checks on the RTL of commit
-9965e0c, before the admission change, and wait for a new run.
+These points stand after the last bench change. The mutant counts below are
+from the whole sign-off run of commit 09d55eb (run 008): 28 of 30 mutants
+caught in the draw over all modules and 17 of 20 in control logic, with two
+more proved equivalent by the command. Five survive. The reasons given here
+are arguments, not proofs.
 
-* Mutant 4 (``|in_mapper`` stuck at 0 in the ingress busy term) survived. We
-  find it equivalent at the ports, because an LLR word in the mapper belongs
-  to a slot whose taken count is nonzero, or to a bundle whose last element
-  issued in that cycle, and then the bundle buffer and the lane stay busy far
-  longer than the mapper's 6 cycles.
-* Mutant 93 (the result unit's clock gate enable stuck at 1) survived. We find
-  it equivalent at the ports, because with the enable low every register of
-  the unit already reloads its own value, so the open gate costs power only.
-* Mutant 106 (reset value 2 instead of 0 for the step counter of lane 1)
-  survived. We find it equivalent at the ports, because every load sets the
-  step to 0 and, before the first load, the select flag and every valid tag
-  that the step could reach are low.
+* Mutant 4 (bit 2 of the count difference stuck at 1 in the ``>= 0`` compare
+  of ``leading``). Only the sign bit of the 10-bit difference decides that
+  compare, and bit 2 is not the sign bit, so the compare never changes.
+* Mutant 23 (``|in_mapper`` stuck at 0 in the ingress busy term). An LLR word
+  in the mapper belongs to a slot whose taken count is nonzero, or to a
+  bundle whose last element issued in that cycle, and then the bundle buffer
+  and the lane stay busy far longer than the mapper's 6 cycles.
+* Mutant 93 (the result unit's clock gate enable stuck at 1). With the enable
+  low every register of the unit already reloads its own value, so the open
+  gate costs power only.
+* Mutant 94 (the accumulator's slot match for one lane and slot stuck at 0).
+  If the lane is lane 1, it is never seen: an element becomes ready for issue
+  only in frame phases 2 to 7, so the phase-7 decision for lane 0 takes it
+  first, and lane 1 only carries an element in a frame whose lane 0 carries
+  one too, which sets the same slot's match. No bench input can give lane 1
+  an element alone.
+* Mutant 109 (reset value 2 instead of 0 for the step counter of lane 1).
+  Every load sets the step to 0 and, before the first load, the select flag
+  and every valid tag that the step could reach are low.
 * The latency limit of 40 cycles is met exactly in the ``backpressure`` run,
   with no margin, as the specification derives.
 * The idle-block cases start at eight consecutive offsets after a drain. The

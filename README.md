@@ -8,81 +8,87 @@ into a 4x4 Hermitian covariance over bundles of up to 128 elements. It is one
 flat hard macro on ASAP7 with six SRAMs, built for 904 ps (1,105.92 MHz) at
 SS, 0.63 V, 100 C, with two lanes (LANES = 2).
 
-The block is not signed off. It is routed at full size to a GDS, and the
-whole sign-off run on that layout gives SIGNOFF PASS in both modes and at all
-three corners. One of the project's own checks fails: bundles sent back to
-back, or in bursts, take up to 61 cycles from their last input to their first
-result against the limit of 40. It is listed in `signoff/pending`.
+The design is signed off at commit 09d55eb: the whole sign-off run on the
+routed layout gives SIGNOFF PASS in both modes and at all three corners, with
+every locked goal met, and the project's own checks pass on the same layout
+(`runs/008`). `signoff/pending` is empty.
 
 ![Routed layout](doc/layout.png)
 
 ## Targets and results
 
-Routed figures come from the whole sign-off run at commit e72fab6
-(`runs/005`); the rest name their run. Runs are recorded in `runs/`.
+Routed figures come from the whole sign-off run at commit 09d55eb
+(`runs/008`, `signoff run ... --record -j 8`); the rest name their run. Runs
+are recorded in `runs/`.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, setup at SS | 904 ps | +1.3 ps slack, func mode | sign-off slack, `runs/005` |
-| Hold at every corner | met | +9.9 ps at FF, +19.6 at TT, +32.1 at SS | sign-off slack, `runs/005` |
-| Fabric clock | 2.5 ns | met | sign-off slack, `runs/005` |
-| Shift mode, 100 MHz | met | +195 ps setup at SS, +9.9 ps hold at FF | sign-off slack, `runs/005` |
-| Clock tree | built, slew at most 60 ps | 33.7 ps slew, 10.8 ps port skew, 257 ps mean arrival at SS | sign-off clocks, `runs/005` |
-| Throughput | at least 276 M elements/s | 276.55 | sign-off bench, `runs/005` |
-| Latency, last input to first result, workload | at most 40 cycles | 40 | sign-off bench, `runs/005` |
-| Latency, every bundle without backpressure | at most 40 cycles | **61, missed in 6 of 12 runs** | latency check (`make latency`), `runs/005` |
-| Results bit-exact against the model | all beats | 16 of 16 items pass on the RTL, 24 of 24 on both netlists | sign-off bench and gatesim, `runs/005` |
-| Cells | about 50,000 (limit 100,000) | 62,246 synthesized, 74,503 in the layout | `runs/000`, `runs/005` |
-| Outline | rectangle, height/width 1.25, 53% | die 152.80 x 190.50 um (29,109 um2), core 150.77 x 188.19 um | floorplan check, `runs/005` |
+| Core clock, setup at SS | 904 ps | +14.7 ps slack, func mode | sign-off slack, `runs/008` |
+| Hold at every corner | met | +12.1 ps at FF, +19.9 at TT, +28.1 at SS | sign-off slack, `runs/008` |
+| Fabric clock | 2.5 ns | met | sign-off slack, `runs/008` |
+| Shift mode, 100 MHz | met | +4.83 ns setup at SS, +12.1 ps hold at FF, lockup latch step timed for setup and hold | sign-off slack, `runs/008` |
+| Clock tree | built, slew at most 60 ps | 33.1 ps slew, 8.5 ps clk port skew, 253 ps mean clk arrival at SS | sign-off clocks, `runs/008` |
+| Throughput, workload and every full-rate run | at least 276 M elements/s | 276.55 (workload and LLRs last) | sign-off bench and goals, `runs/008` |
+| Latency, last input to first result, workload | at most 40 cycles | 34 | sign-off bench, `runs/008` |
+| Latency, every bundle without backpressure | at most 40 cycles | 40 (two one-element bundles back to back), every run judged | sign-off goals and latency check (`make latency`), `runs/008` |
+| Results bit-exact against the model | all beats | 16 of 16 items on the RTL, 24 of 24 on both netlists | sign-off bench and gatesim, `runs/008` |
+| Cells | about 50,000 estimated (limit 100,000 planned) | 62,246 at the first synthesis, the nearest to the estimate that LANES 2 allows; 65,864 synthesized and 77,859 in the layout now | `runs/000`, `runs/008` |
+| Outline | rectangle, height/width 1.25, 53% at the first synthesis, die at most 29,400 um2 | die 152.80 x 190.50 um (29,109 um2), core 150.77 x 188.19 um, 61.8% used | floorplan check, `runs/008` |
 | Pins | inputs west, results east, AHB, clocks and test north | all on their edges | floorplan check, CI |
-| Scan | 16 balanced chains, shift at 100 MHz | 16 chains of 595 or 596 flops (chain 0 with 67 hclk flops and a lockup latch), shift simulation passes | scan check and shift simulation, CI |
-| SLVT | at most 25% of cells | 16.8% synthesized, 16.8% in the layout | share script (CI), flow report (`runs/005`) |
-| Clock-gated flops | at least 92% | 99.4% of 9,534 | share script, CI |
-| Power | reported | 66.1 mW at TT on the workload | sign-off power, `runs/005` |
-| Idle power | at most 15% of full load | 1.77% (0.578 mW idle against 32.71 mW standard-cell power at full load, TT) | own power check (`make -f tools/power.mk power`), `runs/005` |
-| Static IR drop | at most 3% per rail | 1.52% VDD, 1.30% VSS | sign-off ir, `runs/005` |
-| Routing | signals M1 to M7, no violations | 0 router violations, no signal above M7 | sign-off routing, `runs/005` |
-| DRC | clean | 0 violations in 258 rules | sign-off drc, `runs/005` |
-| Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | sign-off coverage, CI and `runs/005` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off mutants, CI and `runs/005` |
-| Equivalence, placed netlist against RTL | proved | proved | equivalence check, CI |
+| Scan | 16 balanced chains, shift at 100 MHz | 16 chains of 642 or 643 flops (chain 0 with 67 hclk flops and a lockup latch), shift simulation passes on the placed and routed netlists | scan check and shift simulation, CI and `runs/008` |
+| SLVT | at most 25% of cells | 19.0% synthesized, 21.5% in the layout | share script (CI), flow report (`runs/008`) |
+| Clock-gated flops | at least 92% | 99.45% of 10,285 | share script, CI |
+| Power | reported | 67.1 mW at TT on the workload; 33.35 mW of standard cells and 26 mW of counted SRAMs at full load | sign-off power, power report (`doc/power.rst`), `runs/008` |
+| Idle power | at most 15% of full load | 1.82% after reset and after traffic has drained (0.607 mW against 33.35 mW, TT, worst of three seeds) | own power check (`make -f tools/power.mk power`), `runs/008` |
+| Static IR drop | at most 3% per rail | 1.53% VDD, 1.36% VSS | sign-off ir, `runs/008` |
+| Routing | signals M1 to M7, no violations | 0 router violations, no signal above M7, 380 mm of wire | sign-off routing, `runs/008` |
+| DRC | clean | 0 violations in 258 rules | sign-off drc, `runs/008` |
+| Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | sign-off coverage, CI and `runs/008` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (2 more proved equivalent by the command) | sign-off mutants, CI and `runs/008` |
+| Equivalence, placed netlist against RTL | proved | proved in 29 s | equivalence check, CI and `runs/008` |
+| Hand-off views | written and read back | all eight read back, every port arc within its budget, SS model clk minimum period 889.7 ps | views check (`make views-check`), `runs/009` |
 
 ## Status
 
-RTL freeze is declared at commit e72fab6, whose RTL is that of commit
+RTL freeze was declared at commit e72fab6, whose RTL is that of commit
 9965e0c. The die outline is 152.80 x 190.50 um (29,109 um2), with a core of
-150.77 x 188.19 um (28,373 um2). From here on, an RTL change needs a reason
-from a report, a review or a failing test, and the latency miss below is one.
+150.77 x 188.19 um (28,373 um2), and the flow now holds it. After the freeze
+the RTL changed once, for a reason from a failing check: the latency check
+found bundles of one or two elements sent back to back taking 61 cycles
+against 40. The ingress now admits a beat only when its element can issue in
+time (`runs/007`, design review T1 to T8), and the changed RTL was closed
+again (`runs/008`).
 
 Closed:
 
-- specification, interface, integration notes, design review and
-  verification plan in `doc/`;
-- bit-exact reference model, full RTL at LANES 2, and the self-checking
-  testbench;
-- constraints for `func` and `shift`, and the flow from synthesis through scan
-  stitching, clock trees, routing, fill and the GDS;
+- specification, interface, integration notes, power report, design review
+  and verification plan in `doc/`;
+- bit-exact reference model, full RTL at LANES 2, the self-checking
+  testbench, and a cycle model of admission and issue (`model/admission.py`);
+- constraints for `func` and `shift`, with the scan lockup step timed as
+  synchronous in shift, and the flow from synthesis through scan stitching,
+  clock trees, routing, the ECO stage, fill and the GDS;
 - the hand-off views (`make views`): GDS, abstract LEF, netlist, SPEF, the
-  functional SDC, and timing models at SS and FF, each written in a session
-  of its own from an SDC without driving cells;
-- the whole sign-off run on the routed layout, SIGNOFF PASS in both modes and
-  at SS, TT and FF (`runs/005`);
+  SDC of each mode, and timing models at SS and FF, read back by
+  `make views-check` (`runs/009`);
+- the whole sign-off run on the routed layout, SIGNOFF PASS with every goal
+  (`runs/008`);
 - equivalence, the four-state reset check, the scan check and shift
   simulation, the floorplan check and the gated and SLVT shares (all in CI),
-  and the scan shift simulation on the routed netlist and the idle against
-  full-load power check (`make signoff`).
+  the scan shift simulation on the routed netlist, the idle against
+  full-load power check and the latency check over every bench run
+  (`make signoff`).
 
 Open:
 
-- latency: bundles sent back to back, or faster than one element every 4
-  cycles, miss the 40-cycle limit (worst 61). The specification's budget has
-  no cycle left for a wait between a beat's acceptance and its issue, so the
-  fix is an architecture change. The verification plan, section Weaknesses,
-  gives the diagnosis;
-- three mutants survive, argued equivalent at the ports by reasoning only
-  (verification plan, section Weaknesses);
-- setup at SS has 1.3 ps of margin, and the workload's latency sits exactly at
-  its limit.
+- five mutants survive (4, 23, 93, 94 and 109). Their status is in the
+  verification plan, section Weaknesses;
+- the latency bound has no margin: two one-element bundles back to back take
+  exactly 40 cycles, and LANES = 3 would take 41;
+- short bundles cost throughput, since each holds a result buffer for about
+  4 L + 31 cycles, and no run measures a rate below 17-element bundles;
+- the flow's proposals of `runs/006` (hold margin, scan stitching within a
+  clock gate's subtree, a bound on `scan_en`) were not applied.
 
 The design is one flat level, so no flat timing across a hierarchy is needed.
 
@@ -105,10 +111,13 @@ The design is one flat level, so no flat timing across a hierarchy is needed.
 ## Build
 
 `make finish` runs the flow from the RTL to the GDS in `build/`, restarting
-from the first stage whose inputs changed. `make views` writes the hand-off
-views to `build/flow/views/`, `make picture` draws `doc/layout.png` from the
-final DEF, and `make signoff` rebuilds what changed, runs the project's own
-checks, the whole sign-off run and the latency check on its bench logs.
+from the first stage whose inputs changed, with the ECO stage between routing
+and finish. `make views` writes the hand-off views to `build/flow/views/` and
+`make views-check` reads them back, `make picture` draws `doc/layout.png`
+from the final DEF, and `make signoff` rebuilds what changed, runs the
+project's own checks, the whole sign-off run and the latency check on its
+bench logs. On 15 cores a rebuild from an empty `build/` to SIGNOFF PASS takes
+about 45 minutes.
 
 ## Test
 
