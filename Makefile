@@ -234,8 +234,14 @@ signoff: finish
 	$(MAKE) --no-print-directory verify
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift SCAN_STAGE=6_final
 	$(MAKE) --no-print-directory -f tools/power.mk power
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory latency
+
+# RELEASE
+# The release bars on the build that make signoff left, in a folder of its own.
+.PHONY: release
+release:
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS) --out build/signoff/release
 
 # PICTURE
 # doc/layout.png is drawn from the final DEF.
