@@ -5,3 +5,7 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # The stock flow's stages run on the layout tool, which reads OpenROAD's scripts and commands.
 LAYOUT_EXE = /usr/local/bin/laypnr
 LAYOUT_RUN = $(LAYOUT_EXE) -exit
+
+# SIMULATION
+# The mutant proofs replay a counterexample on the RTL, four-state, with the kit's clock gate model.
+MUTANT_SIMULATOR = poppy sim --timescale 1ns/1ps --threads 2
