@@ -41,3 +41,37 @@ latency-cases:
 	        echo "latency case $$name: exit $$status as expected"; \
 	    else echo "latency case $$name: WRONG (exit $$status)"; echo "$$output"; failures=$$((failures + 1)); fi; \
 	done < $(LATENCY_CASES)/cases.tsv; [ $$failures -eq 0 ]
+
+# MUTANT PROOFS
+# Each patch in tests/mutants makes one mutant of the RTL. The proof compares the RTL with and without it at the
+# top's ports, from reset, in the functional mode, and a counterexample is replayed on the RTL in the simulator.
+# cases.tsv gives each patch its cut nets, its expected exit (0 proved, 1 different at the ports, 2 open) and a
+# text that the summary line must hold. Noglob keeps the shell off the brackets of generate scopes.
+MUTANT_CASES = tests/mutants/cases.tsv
+MUTANT_TIME ?= 1200
+MUTANT_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MUTANT_BOXES = $(wildcard $(MUTANT_LIBS)/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib) \
+    $(foreach macro,$(call design_list,macros),$(MUTANT_LIBS)/$(macro).lib)
+MUTANT_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*SEQ*.v) $(wildcard model/sram/*.sv)
+MUTANT_PROVE = $(PYTHON) scripts/prove_mutant.py --design $(DESIGN_JSON) --time $(MUTANT_TIME) \
+    $(addprefix --boxes ,$(MUTANT_BOXES)) $(addprefix --models ,$(MUTANT_MODELS)) --simulator "$(MUTANT_SIMULATOR)"
+
+.PHONY: mutant-proofs mutant-proof
+
+mutant-proofs:
+	@set -f; failures=0; while IFS="$$(printf '\t')" read -r name want expect options; do \
+	    case "$$name" in ''|'#'*) continue;; esac; \
+	    status=0; output=$$($(MUTANT_PROVE) tests/mutants/$$name.patch $$options 2>&1) || status=$$?; \
+	    echo "$$output" | tail -1; \
+	    if [ $$status -eq $$want ] && echo "$$output" | tail -1 | grep -qF "$$expect"; then \
+	        echo "mutant case $$name: exit $$status as expected"; \
+	    else echo "mutant case $$name: WRONG (exit $$status, expected $$want and '$$expect')"; \
+	        failures=$$((failures + 1)); fi; \
+	done < $(MUTANT_CASES); [ $$failures -eq 0 ]
+
+# One case by name, as make mutant-proof MUTANT=ingress_busy.
+mutant-proof:
+	@set -f; test -n "$(MUTANT)" || { echo "mutant proof: give MUTANT=NAME of a case in $(MUTANT_CASES)"; exit 1; }; \
+	line=$$(grep -P '^$(MUTANT)\t' $(MUTANT_CASES)) || { echo "mutant proof: no case $(MUTANT)"; exit 1; }; \
+	options=$$(echo "$$line" | cut -f4-); \
+	$(MUTANT_PROVE) tests/mutants/$(MUTANT).patch $$options
