@@ -48,7 +48,7 @@ latency-cases:
 # cases.tsv gives each patch its cut nets, its expected exit (0 proved, 1 different at the ports, 2 open) and a
 # text that the summary line must hold. Noglob keeps the shell off the brackets of generate scopes.
 MUTANT_CASES = tests/mutants/cases.tsv
-MUTANT_TIME ?= 1200
+MUTANT_TIME ?= 1800
 MUTANT_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MUTANT_BOXES = $(wildcard $(MUTANT_LIBS)/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib) \
     $(foreach macro,$(call design_list,macros),$(MUTANT_LIBS)/$(macro).lib)

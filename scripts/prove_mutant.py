@@ -79,6 +79,21 @@ def changed_files(original, mutated):
 
 
 # MODEL
+# Both designs are flattened into one model with a global step, and what it leaves out is this:
+# - clk ticks in every step. hclk ticks in the steps that a free input picks, which covers every ratio and
+#   phase of the two clocks at the resolution of one clk cycle. Metastability at the crossings is not modelled.
+# - A clock gate is an enable: the registers behind it update in a step whose enable is high at the edge.
+#   Glitches of the gated clock are not modelled, and scan_en and test_mode are held at 0.
+# - An asynchronous clear acts in the step in which it is asserted and is released at the next edge.
+# - SRAM macros are cut at their pins. Their read data is one free value that both designs share, and their pins
+#   are compared wherever the macro acts on them. The models' unknown read data after an idle cycle and their
+#   corruption on an unknown address are not modelled.
+# - Every register starts from one free state that both designs share. rst_n and hresetn are held low and both
+#   clocks tick for the first reset cycles, after which every input is free, resets included. Outputs are
+#   compared in every step after the reset cycles.
+# - A point is cut in both designs, and both read the original's value. Proving it equal in every step shows
+#   that the cut changed nothing. A free net is an input that both designs share, so with free nets the proof
+#   holds for every input sequence of the unit inside, and a difference there is no counterexample at the top.
 def build_models(args, design, out, original, mutated, clocks, resets):
     copy_job = {
         "stage": "copy",
@@ -126,13 +141,29 @@ def build_models(args, design, out, original, mutated, clocks, resets):
 
 # PROOF
 # Signal correspondence merges what is equal in both designs by induction, and often proves the whole miter.
-# What it leaves goes to property directed reachability, which finds a difference or an inductive invariant.
+# What it leaves goes to property directed reachability and to interpolation side by side, and the first of
+# them to prove the miter or to find a difference decides.
+ENGINES = {
+    "property directed reachability": "pdr -T {seconds}",
+    "interpolation": "int -T {seconds}",
+}
+
+
 def constant_output(aig):
     with open(aig, "rb") as stream:
         header = stream.readline().split()
         if header[0] != b"aig" or header[3] != b"0" or header[4] != b"1":
             return None
         return int(stream.readline())
+
+
+def engine_verdict(log, cex):
+    text = log.read_text(errors="replace")
+    if re.search(r"^Property proved\.", text, re.M):
+        return "proved"
+    if re.search(r"^Output 0 of miter .* was asserted in frame \d+", text, re.M) and cex.exists():
+        return "different"
+    return None
 
 
 def prove(args, out, deadline):
@@ -143,23 +174,38 @@ def prove(args, out, deadline):
     if status != 0 or not (out / "reduced.aig").exists():
         raise Stop(OPEN, f"signal correspondence stopped with exit {status}:\n{tail(log)}")
     if constant_output(out / "reduced.aig") == 0:
-        return "proved", "signal correspondence", None
+        return "proved", "signal correspondence"
 
-    log = out / "pdr.log"
     left = int(deadline - time.time())
     if left < 10:
-        raise Stop(OPEN, f"no time left for the proof after signal correspondence ({args.time} s in all)")
-    script = f"read_aiger {out / 'reduced.aig'}; print_stats; pdr -T {left}; write_cex -a {out / 'cex.aiw'}"
-    status = run([args.abc, "-c", script], log, left + 60)
-    text = log.read_text(errors="replace")
-    if status != 0:
-        raise Stop(OPEN, f"the proof engine stopped with exit {status}:\n{tail(log)}")
-    if re.search(r"^Property proved\.", text, re.M):
-        return "proved", "property directed reachability", None
-    frame = re.search(r"^Output 0 of miter .* was asserted in frame (\d+)", text, re.M)
-    if frame and (out / "cex.aiw").exists():
-        return "different", "property directed reachability", int(frame.group(1))
-    return "open", "property directed reachability", None
+        raise Stop(OPEN, f"no time left after signal correspondence ({args.time} s in all)")
+    running = {}
+    for index, (engine, command) in enumerate(ENGINES.items()):
+        log = out / f"engine{index}.log"
+        cex = out / f"engine{index}.aiw"
+        script = f"read_aiger {out / 'reduced.aig'}; print_stats; {command.format(seconds=left)}; write_cex -a {cex}"
+        stream = open(log, "w")
+        process = subprocess.Popen([args.abc, "-c", script], stdout=stream, stderr=subprocess.STDOUT)
+        running[process.pid] = (engine, process, log, cex, stream)
+    try:
+        while running and time.time() < deadline + 60:
+            time.sleep(1)
+            for pid, (engine, process, log, cex, stream) in list(running.items()):
+                if process.poll() is None:
+                    continue
+                del running[pid]
+                stream.close()
+                verdict = engine_verdict(log, cex)
+                if verdict == "different":
+                    shutil.copy(cex, out / "cex.aiw")
+                if verdict:
+                    return verdict, engine
+    finally:
+        for engine, process, log, cex, stream in running.values():
+            process.kill()
+            process.wait()
+            stream.close()
+    return "open", " and ".join(ENGINES)
 
 
 # COUNTEREXAMPLE
@@ -324,7 +370,9 @@ def replay(args, out, folder, label, files, bench, stimulus_file):
 
 
 def counterexample(args, out, result, design, clocks, resets, original, mutated):
-    ports = {name: value for name, value in rtlil_ports(out / "gold.il").items() if "::" not in name}
+    cut = set(args.point) | set(args.free)
+    ports = {name: value for name, value in rtlil_ports(out / "gold.il").items()
+             if "::" not in name and name not in cut}
     compared = [name[len("diff::"):] for name in re.findall(r"wire \\(diff::\S+)", (out / "miter.il").read_text())]
     changes = model_steps(args, out, ports, clocks, compared)
     triggered = [step for step, value in changes["trigger"].items() if value == "1"]
@@ -413,7 +461,7 @@ def check(args, out, result):
 
     build_models(args, design, out, original, mutated, clocks, resets)
     start = time.time()
-    verdict, engine, frame = prove(args, out, deadline)
+    verdict, engine = prove(args, out, deadline)
     result["engine"] = engine
     result["proof_seconds"] = round(time.time() - start, 1)
     if verdict == "proved":
