@@ -379,8 +379,9 @@ def build_miter():
             cell.setPort(ident(f"{net}::i"), copies["gold"][net])
 
     # COMPARISON
-    # Every output, cut macro pin and point is compared. A free net's own driver belongs to the environment.
-    compared = sorted(name for name in outputs if name not in free)
+    # Every output, cut macro pin and point is compared, and so is the driver of every free net. Equal drivers
+    # show that the shared input stands for a value that both designs give the net.
+    compared = sorted(outputs)
     differences = []
     for name in compared:
         difference = miter.addWire(ident(f"diff::{name}"), 1)

@@ -92,8 +92,9 @@ def changed_files(original, mutated):
 #   clocks tick for the first reset cycles, after which every input is free, resets included. Outputs are
 #   compared in every step after the reset cycles.
 # - A point is cut in both designs, and both read the original's value. Proving it equal in every step shows
-#   that the cut changed nothing. A free net is an input that both designs share, so with free nets the proof
-#   holds for every input sequence of the unit inside, and a difference there is no counterexample at the top.
+#   that the cut changed nothing. A free net is an input that both designs share, and its drivers are compared.
+#   With free nets the proof holds for every input sequence of the unit inside, and a difference there is no
+#   counterexample at the top.
 def build_models(args, design, out, original, mutated, clocks, resets):
     copy_job = {
         "stage": "copy",
