@@ -10,10 +10,8 @@ on ASAP7 with six SRAMs, closed at 904 ps at SS.
 
 These notes are for the chip team. They say what the block delivers, what it
 needs from the chip around it, and what is still open. The figures come from
-the layout of run 005, built from the sources at commit e72fab6, unless a
-figure names another run. That layout will be replaced once the latency fix is
-released, so the pin positions, insertion delays and margins below must be
-read again from the released views.
+the layout of release 1.0 (run 010, commit 1356d75, the same layout as run
+008), unless a figure names another run.
 
 Deliverables
 ------------
@@ -58,7 +56,7 @@ three edges as ``flow/pins.tcl`` assigns them. The pin placer then orders them
 along each edge, so their order follows the placement and will move in the
 next layout. Take the positions from the LEF.
 
-.. list-table:: Pins of the layout of run 005
+.. list-table:: Pins of the layout of release 1.0
    :header-rows: 1
 
    * - Edge
@@ -69,17 +67,17 @@ next layout. Take the positions from the LEF.
    * - west
      - M6
      - 689
-     - y 18.3 to 189.4 um
+     - y 18.8 to 189.5 um
      - ``smp_*``, ``chn_*``, ``llr_*``
    * - east
      - M6
      - 131
-     - y 1.0 to 98.3 um
+     - y 1.0 to 65.0 um
      - ``res_*``
    * - north
      - M5
      - 124
-     - x 2.3 to 150.4 um
+     - x 2.3 to 150.6 um
      - ``clk``, ``hclk``, ``rst_n``, ``hresetn``, AHB, ``test_mode``,
        ``scan_en``, ``scan_in``, ``scan_out``
    * - south
@@ -124,8 +122,8 @@ every one of the fourteen straps, at intervals short enough that its own drop
 along a strap stays within its share.
 
 The block's IR-drop share is 3% of the supply per rail, measured inside the
-block from its M9 pins. The sign-off run of run 005 held every strap at the
-supply along its whole length and found 1.52% on ``VDD`` (10.7 mV) and 1.30%
+block from its M9 pins. The sign-off run of run 008 held every strap at the
+supply along its whole length and found 1.53% on ``VDD`` (10.7 mV) and 1.36%
 on ``VSS``, at the sign-off power of 66.1 mW (TT, 0.7 V, workload activity,
 with 5 mW added for each 256x128 SRAM and 3 mW for each smaller one). The chip's drop from its bumps to these
 straps adds to the block's, and the cells see the sum. We have not analysed a
@@ -146,16 +144,16 @@ Clocks
      - 904 ps (1,105.92 MHz)
      - 27 ps
      - 8 ps
-     - 256.5 / 192.1 / 155.9 ps
+     - 252.5 / 188.7 / 153.2 ps
    * - ``hclk``
      - 2.5 ns (400 MHz), asynchronous to ``clk``
      - 75 ps
      - 8 ps
-     - 144.3 / 105.3 / 83.0 ps
+     - 111.9 / 80.2 / 62.3 ps
 
-The arrivals are those of the sign-off clocks check of run 005, measured from
-the clock pin. At SS every register at a port lies within 10.8 ps of the mean
-on ``clk`` and within 2.4 ps on ``hclk``.
+The arrivals are those of the sign-off clocks check of run 008, measured from
+the clock pin. At SS every register at a port lies within 8.5 ps of the mean
+on ``clk`` and within 3.4 ps on ``hclk``.
 
 * ``clk`` must keep running through DRX, since idle in the power budget means
   a running clock, and the core's resets act only on clock edges.
@@ -193,7 +191,7 @@ Port budgets
      - 40% of the period
 
 Every port is timed with a BUFx4_ASAP7_75t_L driver and a 5 fF load, and every
-minimum delay is 0. The views check of the run 005 layout held the timing
+minimum delay is 0. The views check of the run 008 layout (run 009) held the timing
 models to these budgets. The tightest margins were:
 
 .. list-table::
@@ -206,11 +204,11 @@ models to these budgets. The tightest margins were:
    * - setup into the block
      - SS
      - ``llr_valid``
-     - 92.5 ps
+     - 60.8 ps
    * - clock to output
      - SS
      - ``llr_ready``
-     - 143.5 ps
+     - 204.2 ps
    * - hold into the block, zero minimum delay
      - FF
      - ``hwdata[7:0]``, ``haddr``, ``llr_data``
@@ -288,29 +286,25 @@ At full rate the block takes one element every four cycles on each stream,
 bundle to its first result beat is at most 40 cycles while ``res_ready`` is
 high.
 
-.. list-table:: Measured on the RTL of e72fab6
+.. list-table:: Measured in the release run (run 010)
    :header-rows: 1
 
    * - Figure
      - Target
      - Measured
-     - Source
-   * - Throughput, workload
+   * - Throughput, workload and LLRs last
      - at least 276 M elements/s
      - 276.55
-     - sign-off bench, run 005
    * - Latency, workload
      - at most 40 cycles
-     - 40
-     - sign-off bench, run 005
+     - 34
    * - Latency, every bundle without backpressure
      - at most 40 cycles
-     - 61, missed
-     - latency check, run 005
+     - 40, for two one-element bundles back to back
 
-Bundles sent back to back, or faster than one element every four cycles,
-wait in the skid buffers and miss the latency limit. The latency fix
-addresses this.
+The bound has no margin. Short bundles cost throughput: each bundle holds a
+result buffer for about 4 L + 31 cycles from its first beat, so bundles of
+one or two elements run at about one bundle per 11 cycles.
 
 Registers
 ---------
@@ -422,16 +416,11 @@ Points to know when the models are used:
 Open items
 ----------
 
-* The block is not signed off. The latency of bundles sent back to back
-  misses the 40-cycle limit (61 cycles, run 005), and the fix changes the
-  ingress admission rule above.
-* The SS model gives ``clk`` a minimum period of 908.8 ps, above 904 ps. The
-  views carry the layout tool's extraction, with which the worst setup slack
-  at SS is -1.7 ps in OpenROAD (views check) and -4.7 ps in the layout tool's
-  final report, while the sign-off extraction gives +1.3 ps (run 005). Until
-  the released layout has margin under both, the chip will see this
-  violation with these views.
+* The latency bound of 40 cycles is met with no margin, and hold at FF has
+  12.1 ps.
+* Two mutants of the sign-off draw are not proved equivalent (verification
+  plan, section Weaknesses). They concern an internal compare and the
+  accumulator's slot match, not the ports' protocol.
 * The GDS holds empty cells for the six SRAMs, because the kit has no layout
   of them.
-* Pin positions, insertion delays and margins will change with the released
-  layout.
+

@@ -7,3 +7,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 006,163d885 and 2762000,signoff timing (routed run 005 layout after the ECO stage),+2.25,0,+9.92 (FF),0,0 (routing and drc checks),16897 cell area,74503 in the layout,006-flow-extraction-and-eco.rst
 007,e631920,RTL bench (lock design bench coverage mutants),not routed,not routed,not routed,not routed,not routed,15504 synthesized,66128 synthesized,007-latency-admission.rst
 008,09d55eb,signoff (routed),+14.7,0,+12.1 (FF),0,0,10752 cells area,65864 synthesized,008-closure-of-the-admission-rtl.rst
+010,1356d75,release (clean rebuild and release run),+14.7,0,+12.1 (FF),0,0,10752 cells area,65864 synthesized,010-release-1.0.rst

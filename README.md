@@ -8,18 +8,20 @@ into a 4x4 Hermitian covariance over bundles of up to 128 elements. It is one
 flat hard macro on ASAP7 with six SRAMs, built for 904 ps (1,105.92 MHz) at
 SS, 0.63 V, 100 C, with two lanes (LANES = 2).
 
-The design is signed off at commit 09d55eb: the whole sign-off run on the
-routed layout gives SIGNOFF PASS in both modes and at all three corners, with
-every locked goal met, and the project's own checks pass on the same layout
-(`runs/008`). `signoff/pending` is empty.
+The design is signed off and released as 1.0 at commit 1356d75: from a clean
+checkout, `make signoff` rebuilds the layout and ends with SIGNOFF PASS in
+both modes and at all three corners, every locked goal met and every own
+check passing, and the release run on that build passes too (`runs/010`).
+`signoff/pending` is empty.
 
 ![Routed layout](doc/layout.png)
 
 ## Targets and results
 
 Routed figures come from the whole sign-off run at commit 09d55eb
-(`runs/008`, `signoff run ... --record -j 8`); the rest name their run. Runs
-are recorded in `runs/`.
+(`runs/008`, `signoff run ... --record -j 8`), which the release run of
+1356d75 repeated figure for figure on a byte-identical layout (`runs/010`);
+the rest name their run. Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -47,6 +49,13 @@ are recorded in `runs/`.
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (2 more proved equivalent by the command) | sign-off mutants, CI and `runs/008` |
 | Equivalence, placed netlist against RTL | proved | proved in 29 s | equivalence check, CI and `runs/008` |
 | Hand-off views | written and read back | all eight read back, every port arc within its budget, SS model clk minimum period 889.7 ps | views check (`make views-check`), `runs/009` |
+
+## Release
+
+Release 1.0 is commit 1356d75, rebuilt from an empty `build/` with
+`make signoff` (31 minutes on 15 cores) and judged with `make release`
+(`signoff run signoff/matlock_nce.toml --release`, 23 minutes), both
+SIGNOFF PASS (`runs/010`).
 
 ## Status
 
@@ -81,8 +90,10 @@ Closed:
 
 Open:
 
-- five mutants survive (4, 23, 93, 94 and 109). Their status is in the
-  verification plan, section Weaknesses;
+- five mutants survive the sign-off draw (4, 23, 93, 94 and 109). Four are
+  proved equivalent by the project's mutant proofs (`make mutant-proofs`),
+  and mutant 94 is argued equivalent only (verification plan, section
+  Weaknesses);
 - the latency bound has no margin: two one-element bundles back to back take
   exactly 40 cycles, and LANES = 3 would take 41;
 - short bundles cost throughput, since each holds a result buffer for about
