@@ -220,28 +220,52 @@ Weaknesses
 These points stand after the last bench change. The mutant counts below are
 from the whole sign-off run of commit 09d55eb (run 008): 28 of 30 mutants
 caught in the draw over all modules and 17 of 20 in control logic, with two
-more proved equivalent by the command. Five survive. The reasons given here
-are arguments, not proofs.
+more proved equivalent by the command. Five survive. The mutant proofs
+(``make mutant-proofs``, a patch per mutant in ``tests/mutants``) build a
+miter of the RTL with and without the mutant from reset in func mode and
+prove it with Yosys's ABC. A case that ends with no answer stays open.
 
-* Mutant 4 (bit 2 of the count difference stuck at 1 in the ``>= 0`` compare
-  of ``leading``). Only the sign bit of the 10-bit difference decides that
-  compare, and bit 2 is not the sign bit, so the compare never changes.
-* Mutant 23 (``|in_mapper`` stuck at 0 in the ingress busy term). An LLR word
-  in the mapper belongs to a slot whose taken count is nonzero, or to a
-  bundle whose last element issued in that cycle, and then the bundle buffer
-  and the lane stay busy far longer than the mapper's 6 cycles.
-* Mutant 93 (the result unit's clock gate enable stuck at 1). With the enable
-  low every register of the unit already reloads its own value, so the open
-  gate costs power only.
-* Mutant 94 (the accumulator's slot match for one lane and slot stuck at 0).
-  If the lane is lane 1, it is never seen: an element becomes ready for issue
-  only in frame phases 2 to 7, so the phase-7 decision for lane 0 takes it
-  first, and lane 1 only carries an element in a frame whose lane 0 carries
-  one too, which sets the same slot's match. No bench input can give lane 1
-  an element alone.
-* Mutant 109 (reset value 2 instead of 0 for the step counter of lane 1).
-  Every load sets the step to 0 and, before the first load, the select flag
-  and every valid tag that the step could reach are low.
+.. list-table:: Surviving mutants
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Proof case
+     - Result
+   * - 4
+     - bit 2 of the count difference stuck at 1 in the ``>= 0`` compare of
+       ``leading``
+     - ``ingress_ahead``, cut at ``u_ingress.leading``
+     - open: no answer in 1,200 s on the RTL of 1356d75. Only the sign bit
+       decides that compare, and bit 2 is not the sign bit, so we expect a
+       proof with more time
+   * - 23
+     - ``|in_mapper`` stuck at 0 in the ingress busy term
+     - ``ingress_busy``, top level, cut at ``core_busy``
+     - open: no answer in 1,500 s on the RTL of 1356d75 (run beside other
+       jobs). The same case proved it on the RTL of e72fab6 in 1,046 s
+   * - 93
+     - the result unit's clock gate enable stuck at 1
+     - ``result_gate``, result unit with its gate
+     - proved in 203 s on the RTL of 1356d75
+   * - 94
+     - the accumulator's slot match for one lane and slot stuck at 0
+     - none
+     - open, argued only: if the lane is lane 1 it is never seen, because an
+       element becomes ready for issue only in frame phases 2 to 7, so the
+       phase-7 decision for lane 0 takes it first, and lane 1 only carries
+       an element in a frame whose lane 0 carries one too
+   * - 109
+     - reset value 2 instead of 0 for the step counter of lane 1
+     - ``regen_step``, lane 1 regeneration and term stage
+     - open: no answer in 1,500 s on the RTL of 1356d75 (run beside other
+       jobs). The same case proved it on the RTL of e72fab6 in 406 s; the
+       lane's RTL has not changed since
+
+The procedure fails on a real fault: ``ahb_error`` (the second cycle of an
+ERROR response held) ends with a difference at ``hreadyout`` in step 10,
+replayed on the RTL of 1356d75.
+
 * The latency limit of 40 cycles is met exactly in the ``backpressure`` run,
   with no margin, as the specification derives.
 * The idle-block cases start at eight consecutive offsets after a drain. The

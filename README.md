@@ -90,9 +90,11 @@ Closed:
 
 Open:
 
-- five mutants survive the sign-off draw (4, 23, 93, 94 and 109). Four are
-  proved equivalent by the project's mutant proofs (`make mutant-proofs`),
-  and mutant 94 is argued equivalent only (verification plan, section
+- five mutants survive the sign-off draw (4, 23, 93, 94 and 109). Mutant
+  93 is proved equivalent by the project's mutant proofs
+  (`make mutant-proofs`) on the released RTL; 23 and 109 were proved on the
+  RTL of e72fab6 but gave no answer within 1,500 s on the released RTL; 4
+  gave no answer and 94 is argued only (verification plan, section
   Weaknesses);
 - the latency bound has no margin: two one-element bundles back to back take
   exactly 40 cycles, and LANES = 3 would take 41;
