@@ -217,6 +217,29 @@ views-cases:
 	    else echo "views case $$name: WRONG (exit $$status)"; echo "$$output"; failures=$$((failures + 1)); fi; \
 	done < $(VIEW_CASES)/cases.tsv; [ $$failures -eq 0 ]
 
+# LAYOUT ACCOUNT
+# Cells and area as sign-off counts them, the buffers that each step added, Vt shares and standard-cell leakage of
+# one database. Its cell listing, given to a later account as ACCOUNT_REFERENCE, counts the cells changed since.
+ACCOUNT_STAGE ?= 6_final
+ACCOUNT_REFERENCE ?=
+ACCOUNT_THREADS ?= 4
+ACCOUNT_REPORT = $(REPORTS)/$(ACCOUNT_STAGE)_account.txt
+ACCOUNT_LISTING = $(REPORTS)/$(ACCOUNT_STAGE)_cells.tsv
+ACCOUNT_LOG = $(BUILD)/logs/$(ACCOUNT_STAGE)_account.log
+
+.PHONY: account
+account:
+	@mkdir -p $(REPORTS) $(BUILD)/logs
+	@rm -f $(ACCOUNT_REPORT)
+	@echo "account: $(RESULTS)/$(ACCOUNT_STAGE).odb, log $(ACCOUNT_LOG)"
+	@ACCOUNT_DB=$(RESULTS)/$(ACCOUNT_STAGE).odb ACCOUNT_REPORT=$(ACCOUNT_REPORT) ACCOUNT_LISTING=$(ACCOUNT_LISTING) \
+	ACCOUNT_REFERENCE=$(ACCOUNT_REFERENCE) ACCOUNT_THREADS=$(ACCOUNT_THREADS) \
+	ACCOUNT_LIBERTY_SS="$(call view_cells,SS)" ACCOUNT_LIBERTY_TT="$(call view_cells,TT)" \
+	ACCOUNT_LIBERTY_FF="$(call view_cells,FF)" \
+	ACCOUNT_LIBERTY_SRAM="$(foreach macro,$(VIEW_MACROS),$(VIEW_KIT)/lib/NLDM/$(macro).lib)" \
+	$(LAYOUT_RUN) scripts/account_layout.tcl > $(ACCOUNT_LOG) 2>&1 || { tail -5 $(ACCOUNT_LOG); rm -f $(ACCOUNT_REPORT); exit 1; }
+	@cat $(ACCOUNT_REPORT)
+
 include verify.mk
 
 # CI
