@@ -1,7 +1,7 @@
 # SCAN STITCH
-# The chains are cut from the global placement. Each chain takes one strip of the core, runs south down the
-# strip's west half and back north up its east half, so that both ends lie near the north edge, where its scan
-# pins are then moved. Chain 0 starts on the hclk flops and passes to clk through a lockup latch.
+# The chains are cut from the global placement. Flops are ordered gate by gate, so that a hop between two flops
+# stays within one clock gate's subtree wherever it can, and the ordered flops are cut into equal chains. Chain 0
+# starts on the hclk flops and passes to clk through a lockup latch. Scan pins sit on the north edge.
 set block [ord::get_db_block]
 set database [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
@@ -43,11 +43,91 @@ proc chain_wire {records} {
     return $wire
 }
 
-# CLOCK DOMAINS
-# Each flop is traced back through clock gates, buffers and inverters to its clock port.
-set roots {}
-set hclk_flops {}
-set clk_flops {}
+# Orders a group of flops by columns of the given width, west to east, alternately south and north.
+proc serpentine {records width} {
+    set west [lindex [lsort -real -index 1 $records] 0 1]
+    set columns {}
+    foreach record $records {
+        dict lappend columns [expr {int(([lindex $record 1] - $west) / $width)}] $record
+    }
+    set ordered {}
+    set north 0
+    foreach column [lsort -integer [dict keys $columns]] {
+        set order [expr {$north ? "-decreasing" : "-increasing"}]
+        lappend ordered {*}[lsort -real $order -index 2 [dict get $columns $column]]
+        set north [expr {!$north}]
+    }
+    return [shorten_chain $ordered 30]
+}
+
+proc distance {x y record} {
+    expr {abs([lindex $record 1] - $x) + abs([lindex $record 2] - $y)}
+}
+
+# Joins the groups one after another, each entered at whichever end lies nearer the last flop.
+proc join_groups {groups x y} {
+    set sequence {}
+    while {[dict size $groups]} {
+        set best ""
+        foreach key [dict keys $groups] {
+            set members [dict get $groups $key]
+            foreach reverse {0 1} record [list [lindex $members 0] [lindex $members end]] {
+                set length [distance $x $y $record]
+                if {$best eq "" || $length < $best_length} {
+                    set best $key
+                    set best_reverse $reverse
+                    set best_length $length
+                }
+            }
+        }
+        set members [dict get $groups $best]
+        if {$best_reverse} {
+            set members [lreverse $members]
+        }
+        lappend sequence {*}$members
+        lassign [lindex $members end] - x y
+        dict unset groups $best
+    }
+    return $sequence
+}
+
+# CLOCK SOURCES
+# A flop's clock is traced back through buffers and inverters to the nearest clock gate, and on to the port. The
+# flops of one gate share a subtree once the tree is built, so a hop between two of them sees little skew.
+set ::clock_sources {}
+proc clock_source {net} {
+    global clock_sources
+    if {$net eq "NULL"} {
+        error "scan stitch: a clock path reaches no port"
+    }
+    if {[dict exists $clock_sources $net]} {
+        return [dict get $clock_sources $net]
+    }
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+        set source [list [[lindex $ports 0] getName] ungated]
+    } else {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "scan stitch: clock net [$net getName] has no driver"
+        }
+        set inst [$driver getInst]
+        set cell [[$inst getMaster] getName]
+        if {[regexp {^ICG} $cell]} {
+            set source [list [lindex [clock_source [[$inst findITerm CLK] getNet]] 0] [$inst getName]]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $cell]} {
+            set source [clock_source [[$inst findITerm A] getNet]]
+        } else {
+            error "scan stitch: clock net [$net getName] is driven by $cell"
+        }
+    }
+    dict set clock_sources $net $source
+    return $source
+}
+
+set groups [dict create hclk {} clk {}]
+set gate_of {}
+set total 0
 set unscanned 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -61,126 +141,55 @@ foreach inst [$block getInsts] {
         }
         continue
     }
-
-    set net [[$inst findITerm CLK] getNet]
-    set path {}
-    while {![dict exists $roots $net]} {
-        if {$net eq "NULL" || [llength $path] > 64} {
-            error "scan stitch: the clock of [$inst getName] reaches no port"
-        }
-        lappend path $net
-        set ports [$net getBTerms]
-        if {[llength $ports]} {
-            dict set roots $net [[lindex $ports 0] getName]
-            break
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            error "scan stitch: clock net [$net getName] has no driver"
-        }
-        set cell [[[$driver getInst] getMaster] getName]
-        if {[regexp {^ICG} $cell]} {
-            set net [[[$driver getInst] findITerm CLK] getNet]
-        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $cell]} {
-            set net [[[$driver getInst] findITerm A] getNet]
-        } else {
-            error "scan stitch: clock net [$net getName] is driven by $cell"
-        }
+    lassign [clock_source [[$inst findITerm CLK] getNet]] root gate
+    if {$root ni {hclk clk}} {
+        error "scan stitch: [$inst getName] is clocked from port $root"
     }
-    set root [dict get $roots $net]
-    foreach step $path {
-        dict set roots $step $root
-    }
-
     set location [$inst getLocation]
-    set record [list $inst [lindex $location 0] [lindex $location 1]]
-    switch -- $root {
-        hclk {lappend hclk_flops $record}
-        clk {lappend clk_flops $record}
-        default {error "scan stitch: [$inst getName] is clocked from port $root"}
+    dict update groups $root domain {
+        dict lappend domain $gate [list $inst [lindex $location 0] [lindex $location 1]]
     }
+    dict set gate_of $inst $gate
+    incr total
 }
-
-set hclk_count [llength $hclk_flops]
-set total [expr {$hclk_count + [llength $clk_flops]}]
+set hclk_count 0
+foreach members [dict values [dict get $groups hclk]] {
+    incr hclk_count [llength $members]
+}
 set base [expr {$total / $chain_count}]
 set extra [expr {$total % $chain_count}]
 if {$hclk_count == 0 || $hclk_count > $base} {
     error "scan stitch: $hclk_count hclk flops cannot head a chain of $base"
 }
-puts "scan stitch: $total scan flops ($hclk_count on hclk), $unscanned synchronizer flops left out"
+puts "scan stitch: $total scan flops ($hclk_count on hclk) under [dict size $::clock_sources] clock nets,\
+      $unscanned synchronizer flops left out"
 
-# STRIPS
-# Strips hold equal counts, west to east. The strip under the hclk flops becomes chain 0, and its share of clk
-# flops is smaller by the hclk count.
-set sizes {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    lappend sizes [expr {$base + ($chain < $extra)}]
-}
-set hclk_x 0.0
-foreach record $hclk_flops {
-    set hclk_x [expr {$hclk_x + [lindex $record 1]}]
-}
-set hclk_x [expr {$hclk_x / $hclk_count}]
-set west 0
-foreach record [concat $hclk_flops $clk_flops] {
-    if {[lindex $record 1] < $hclk_x} {
-        incr west
+# ORDER
+# Each gate's flops form one serpentine of 5 um columns. The hclk groups come first, from the north edge above
+# them, and the clk groups follow from where the hclk flops end.
+set column [expr {round(5.0 * $micron)}]
+set core_top [[$block getCoreArea] yMax]
+set sequences {}
+foreach domain {hclk clk} {
+    set ordered {}
+    dict for {gate members} [dict get $groups $domain] {
+        dict set ordered $gate [serpentine $members $column]
+        puts "scan stitch: [llength $members] $domain flops behind [expr {$gate eq "ungated" ? "no gate" : $gate}]"
     }
-}
-set hclk_strip [expr {min($chain_count - 1, $west * $chain_count / $total)}]
-
-set strip_chain {}
-set next 1
-for {set strip 0} {$strip < $chain_count} {incr strip} {
-    if {$strip == $hclk_strip} {
-        lappend strip_chain 0
-    } else {
-        lappend strip_chain $next
-        incr next
-    }
-}
-
-set clk_flops [lsort -real -index 1 $clk_flops]
-set start 0
-set chains {}
-for {set strip 0} {$strip < $chain_count} {incr strip} {
-    set chain [lindex $strip_chain $strip]
-    set share [lindex $sizes $chain]
-    if {$chain == 0} {
-        set share [expr {$share - $hclk_count}]
-    }
-    set members [lrange $clk_flops $start [expr {$start + $share - 1}]]
-    incr start $share
-
-    # Down the west half, up the east half
-    set half [expr {([llength $members] + 1) / 2}]
-    set down [lsort -real -decreasing -index 2 [lrange $members 0 [expr {$half - 1}]]]
-    set up [lsort -real -increasing -index 2 [lrange $members $half end]]
-    dict set chains $chain [shorten_chain [concat $down $up] 30]
-}
-
-# HCLK ORDER
-# Nearest neighbour from the northernmost hclk flop, then shortened like the strips.
-set remaining [lsort -real -decreasing -index 2 $hclk_flops]
-set ordered [list [lindex $remaining 0]]
-set remaining [lrange $remaining 1 end]
-while {[llength $remaining]} {
-    lassign [lindex $ordered end] - last_x last_y
-    set best 0
-    set best_distance Inf
-    for {set index 0} {$index < [llength $remaining]} {incr index} {
-        lassign [lindex $remaining $index] - x y
-        set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
-        if {$distance < $best_distance} {
-            set best $index
-            set best_distance $distance
+    if {$domain eq "hclk"} {
+        set x 0.0
+        foreach members [dict values $ordered] {
+            foreach record $members {
+                set x [expr {$x + [lindex $record 1] / $hclk_count}]
+            }
         }
+        set y $core_top
+    } else {
+        lassign [lindex [dict get $sequences hclk] end] - x y
     }
-    lappend ordered [lindex $remaining $best]
-    set remaining [lreplace $remaining $best $best]
+    dict set sequences $domain [join_groups $ordered $x $y]
 }
-set hclk_flops [shorten_chain $ordered 30]
+set hclk_flops [dict get $sequences hclk]
 
 # LOCKUP LATCH
 # The latch is transparent while hclk is low, so the clk flop behind it takes the bit that the last hclk flop
@@ -191,7 +200,40 @@ set location [$last_hclk getLocation]
 $lockup setLocation {*}$location
 $lockup setPlacementStatus PLACED
 [$lockup findITerm CLK] connect [[$last_hclk findITerm CLK] getNet]
-dict set chains 0 [concat $hclk_flops [list [list $lockup {*}$location]] [dict get $chains 0]]
+
+# CHAINS
+# Chains hold equal counts, cut from one sequence. Chain 0 takes the hclk flops, the latch and the first clk flops.
+set sequence [concat $hclk_flops [list [list $lockup {*}$location]] [dict get $sequences clk]]
+set sizes {}
+set chains {}
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set size [expr {$base + ($chain < $extra)}]
+    lappend sizes $size
+    set length [expr {$chain == 0 ? $size + 1 : $size}]
+    dict set chains $chain [lrange $sequence $start [expr {$start + $length - 1}]]
+    incr start $length
+}
+if {$start != [llength $sequence]} {
+    error "scan stitch: [llength $sequence] chain members, $start placed in chains"
+}
+
+set crossings 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set previous ""
+    foreach record [dict get $chains $chain] {
+        set inst [lindex $record 0]
+        if {$inst eq $lockup} {
+            set previous ""
+            continue
+        }
+        if {$previous ne "" && [dict get $gate_of $previous] ne [dict get $gate_of $inst]} {
+            incr crossings
+        }
+        set previous $inst
+    }
+}
+puts "scan stitch: $crossings hops pass from one clock gate's flops to another's"
 
 # CONNECT
 # Every flop's output already has a net, unless nothing reads it.

@@ -84,6 +84,20 @@ def main():
         owner, pin, _ = source(net_of.get((name, "CLK")))
         return pin if owner == "PIN" else f"{owner}/{pin}"
 
+    def gate(name):
+        """The clock gate whose subtree clocks a register, or the clock port where none does."""
+        net = net_of.get((name, "CLK"))
+        for _ in range(128):
+            owner, pin = driver_of.get(net, (None, None))
+            if owner == "PIN" or owner is None:
+                return pin
+            if master(owner).startswith(CLOCK_GATE):
+                return owner
+            if not master(owner).startswith(REPEATERS):
+                return f"{owner}/{pin}"
+            net = net_of.get((owner, "A"))
+        return None
+
     loads_of = {}
     for (owner, pin), net in net_of.items():
         loads_of.setdefault(net, []).append((owner, pin))
@@ -156,6 +170,16 @@ def main():
             check(passes, f"chain 0: {count} hclk flops, then the lockup latch on hclk, then {len(domains) - count - 1} clk flops")
         else:
             check(set(domains) <= {"clk"}, f"chain {chain}: every flop on clk")
+
+    # GATED SUBTREES
+    # The stitch orders flops gate by gate, so a chain passes from one gate's subtree to another's at most once for
+    # each pair of neighbours in that order.
+    gates = {name: gate(name) for name in stitched}
+    crossings = sum(1 for members in flops for first, second in zip(members, members[1:])
+                    if gates[first] != gates[second])
+    groups = len(set(gates.values()))
+    check(crossings < groups, f"{crossings} hops pass between the subtrees of {groups} clock gates and ports "
+                              f"(fewer than {groups})")
 
     # SYNCHRONIZERS
     synchronizers = {name for name, item in components.items() if item["master"].startswith(SYNCHRONIZER)}
