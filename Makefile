@@ -54,7 +54,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 $(STAMPS)/floorplan: $(NETLIST) FORCE
 	$(call stamp,$(NETLIST) $(CONSTRAINTS) flow/config.mk flow/cells.mk flow/pre_floorplan.tcl flow/scan_swap.tcl \
-	    flow/macros.tcl flow/pdn.tcl flow/layer_rc.tcl tools/tools.mk)
+	    flow/macros.tcl flow/pdn.tcl flow/layer_rc.tcl flow/scan_enable.tcl tools/tools.mk)
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(ORFS) do-yosys do-1_synth do-floorplan
@@ -90,7 +90,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
 route: $(RESULTS)/5_3_fillcell.odb
 
 $(STAMPS)/global_route: $(STAMPS)/cts FORCE
-	$(call stamp,$(STAMPS)/cts flow/route.mk flow/post_global_route.tcl)
+	$(call stamp,$(STAMPS)/cts flow/route.mk flow/post_global_route.tcl flow/hold_repair.tcl)
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route $(RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt

@@ -38,11 +38,15 @@ export PDN_TCL = $(FLOW_DIR)pdn.tcl
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)layer_rc.tcl
 
 # REPAIR
-# Pins are not swapped and no logic is rebuilt, which keeps the netlist's form for the equivalence check. Hold at
-# FF lost about 5 ps from the repair after the tree to the extracted final layout, so it is repaired to 15 ps past
-# the SDC's uncertainty.
+# Pins are not swapped and no logic is rebuilt, which keeps the netlist's form for the equivalence check. Hold is
+# repaired on the global routes (flow/post_global_route.tcl). On the layout of release 1.0 the hold ends that this
+# stage had repaired to its margin read up to 3.8 ps less at sign-off at FF, and 2.5 ps less with the fitted wire
+# values (run 012), so a margin of 9 ps leaves the 5 ps that the release asks for. The ECO stage repairs what fails.
 export SKIP_PIN_SWAP = 1
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 9
+
+# Cells that hold repair alone may take (flow/hold_repair.tcl)
+export HOLD_BUFFER_CELLS = HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # PINS
 export IO_PLACER_H = M6

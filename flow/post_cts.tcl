@@ -76,10 +76,12 @@ dict for {name root_name} $::sram_clocks {
 # Port delays count from the mean clock arrival at the registers, which the SDC reads from the built tree.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_DIR)scan_enable.tcl
 estimate_parasitics -placement
 
 # TIMING REPAIR
-repair_timing_helper
+# Hold is repaired once, on the global routes, whose estimate lies nearer sign-off.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
