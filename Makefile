@@ -101,23 +101,35 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 
 # ECO
 # Setup at SS and hold at FF are repaired on the extracted parasitics of the routed and filled layout. Its result is
-# 5_route.odb, which the finish stage reads, and a copy of 5_3_fillcell.odb where nothing violates.
-.PHONY: eco
-eco: $(RESULTS)/5_route.odb
+# 5_4_eco.odb, a copy of 5_3_fillcell.odb where no end is below its target.
+.PHONY: eco vt-recovery
+eco: $(RESULTS)/5_4_eco.odb
 
 $(STAMPS)/eco: $(STAMPS)/global_route FORCE
-	$(call stamp,$(STAMPS)/global_route flow/eco.tcl flow/parasitics.tcl flow/extract.tcl)
+	$(call stamp,$(STAMPS)/global_route flow/eco.tcl flow/parasitics.tcl flow/extract.tcl flow/scan_enable.tcl)
 
-$(RESULTS)/5_route.odb: $(STAMPS)/eco $(RESULTS)/5_3_fillcell.odb
+$(RESULTS)/5_4_eco.odb: $(STAMPS)/eco $(RESULTS)/5_3_fillcell.odb
 	$(ORFS) do-5_route.sdc
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@grep -v -E "^(resized|added) " $(REPORTS)/5_4_eco.rpt
 
+# VT RECOVERY
+# Data-path cells with slack take a slower Vt of the same footprint on the routed database, which needs no new
+# routing. Its result is 5_route.odb, which the finish stage reads.
+vt-recovery: $(RESULTS)/5_route.odb
+
+$(STAMPS)/vt_recovery: $(STAMPS)/eco FORCE
+	$(call stamp,$(STAMPS)/eco flow/vt_recovery.tcl)
+
+$(RESULTS)/5_route.odb: $(STAMPS)/vt_recovery $(RESULTS)/5_4_eco.odb
+	$(ORFS) run RUN_SCRIPT=flow/vt_recovery.tcl RUN_LOG_NAME_STEM=5_5_vt_recovery
+	@grep -v -E "^swapped " $(REPORTS)/5_5_vt_recovery.rpt
+
 # FINISH
 finish: $(RESULTS)/6_final.gds
 
-$(STAMPS)/finish: $(STAMPS)/eco FORCE
-	$(call stamp,$(STAMPS)/eco flow/final_report.tcl)
+$(STAMPS)/finish: $(STAMPS)/vt_recovery FORCE
+	$(call stamp,$(STAMPS)/vt_recovery flow/final_report.tcl)
 
 $(RESULTS)/6_final.gds: $(STAMPS)/finish $(RESULTS)/5_route.odb
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

@@ -6,11 +6,17 @@ set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 set objects $::env(OBJECTS_DIR)
 
-proc slack_summary {corner delay} {
+# TARGETS
+# Setup at SS is held to the release's 5 ps. Hold at FF is repaired only where it fails, because any margin above zero
+# also pads the ends that meet it narrowly. The clock tree and global route stages leave hold its 5 ps.
+set setup_target 5.0
+set hold_target 0.0
+
+proc slack_summary {corner delay target} {
     set total 0.0
     set failing 0
     foreach end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1000000 -endpoint_path_count 1 \
-                     -slack_max 0] {
+                     -slack_max $target] {
         set total [expr {$total + [get_property $end slack]}]
         incr failing
     }
@@ -25,19 +31,22 @@ write_def $objects/5_4_eco_before.def
 extract_routed $objects/5_4_eco_before.def $objects/5_4_eco_before.spef
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_DIR)scan_enable.tcl
 read_spef $objects/5_4_eco_before.spef
 
-set before_setup [slack_summary slow max]
-set before_hold [slack_summary fast min]
+set before_setup [slack_summary slow max $setup_target]
+set before_hold [slack_summary fast min $hold_target]
 set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
-puts $report [format "before  setup slow  worst %8.1f ps  tns %8.1f ps  failing %d" {*}$before_setup]
-puts $report [format "before  hold  fast  worst %8.1f ps  tns %8.1f ps  failing %d" {*}$before_hold]
+puts $report [format "before  setup slow  worst %8.1f ps  tns %8.1f ps  below %.0f ps %d" {*}[lrange $before_setup 0 1] \
+                      $setup_target [lindex $before_setup 2]]
+puts $report [format "before  hold  fast  worst %8.1f ps  tns %8.1f ps  below %.0f ps %d" {*}[lrange $before_hold 0 1] \
+                      $hold_target [lindex $before_hold 2]]
 
 if {[lindex $before_setup 2] + [lindex $before_hold 2] == 0} {
-    puts $report "no violation at SS or FF, layout unchanged"
+    puts $report "no end below its target at SS or FF, layout unchanged"
     close $report
-    file copy -force $results/5_3_fillcell.odb $results/5_route.odb
-    file mtime $results/5_route.odb [clock seconds]
+    file copy -force $results/5_3_fillcell.odb $results/5_4_eco.odb
+    file mtime $results/5_4_eco.odb [clock seconds]
     exit
 }
 
@@ -50,20 +59,21 @@ foreach inst [$block getInsts] {
 # REPAIR
 # Sizing is tried alone first, then with buffers. Pins are not swapped and no logic is rebuilt, which keeps the
 # netlist's form for the equivalence check, and the repair itself moves no cell and leaves the clock tree alone. The
-# repairs aim 2 ps past zero, because the nets that they change are estimated until they are routed again.
+# repairs aim 2 ps past the target, because the nets that they change are estimated until they are routed again.
 remove_fillers
 global_route -start_incremental
 
-set repair_options {-setup_margin 2 -skip_pin_swap -skip_gate_cloning -skip_last_gasp -skip_cell_moves -verbose}
-if {[lindex [slack_summary slow max] 2]} {
+set repair_options [list -setup_margin [expr {$setup_target + 2}] -skip_pin_swap -skip_gate_cloning -skip_last_gasp \
+                        -skip_cell_moves -verbose]
+if {[lindex [slack_summary slow max $setup_target] 2]} {
     repair_timing -setup {*}$repair_options -skip_buffering -skip_buffer_removal
 }
-if {[lindex [slack_summary slow max] 2]} {
+if {[lindex [slack_summary slow max $setup_target] 2]} {
     repair_timing -setup {*}$repair_options
 }
 # A hold margin just under zero keeps the repair to the ends that miss. At zero or above, the layout tool also pads
 # every end that meets hold narrowly, which took 1,205 buffers for a single end at -0.7 ps.
-if {[lindex [slack_summary fast min] 2]} {
+if {[lindex [slack_summary fast min $hold_target] 2]} {
     repair_timing -hold -hold_margin -0.001 -skip_pin_swap -verbose
 }
 
@@ -117,8 +127,8 @@ global_connect
 # PARASITICS AFTER
 write_def $objects/5_4_eco_after.def
 extract_routed $objects/5_4_eco_after.def $objects/5_4_eco_after.spef
-set after_setup [slack_summary slow max]
-set after_hold [slack_summary fast min]
+set after_setup [slack_summary slow max $setup_target]
+set after_hold [slack_summary fast min $hold_target]
 
 # REPORT
 set resized {}
@@ -135,8 +145,10 @@ foreach inst $changed {
         incr moved
     }
 }
-puts $report [format "after   setup slow  worst %8.1f ps  tns %8.1f ps  failing %d" {*}$after_setup]
-puts $report [format "after   hold  fast  worst %8.1f ps  tns %8.1f ps  failing %d" {*}$after_hold]
+puts $report [format "after   setup slow  worst %8.1f ps  tns %8.1f ps  below %.0f ps %d" {*}[lrange $after_setup 0 1] \
+                      $setup_target [lindex $after_setup 2]]
+puts $report [format "after   hold  fast  worst %8.1f ps  tns %8.1f ps  below %.0f ps %d" {*}[lrange $after_hold 0 1] \
+                      $hold_target [lindex $after_hold 2]]
 puts $report "cells resized [llength $resized]"
 puts $report "buffers added [llength $added]"
 puts $report "cells moved $moved"
@@ -154,4 +166,4 @@ close $report
 if {$router_violations || $antenna_violations} {
     error "eco: $router_violations router violations and $antenna_violations antenna violations left"
 }
-orfs_write_db $results/5_route.odb
+orfs_write_db $results/5_4_eco.odb
