@@ -90,7 +90,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
 route: $(RESULTS)/5_3_fillcell.odb
 
 $(STAMPS)/global_route: $(STAMPS)/cts FORCE
-	$(call stamp,$(STAMPS)/cts flow/route.mk flow/post_global_route.tcl flow/hold_repair.tcl)
+	$(call stamp,$(STAMPS)/cts flow/route.mk flow/post_global_route.tcl flow/hold_repair.tcl flow/size_recovery.tcl)
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route $(RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
