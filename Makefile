@@ -54,7 +54,8 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 $(STAMPS)/floorplan: $(NETLIST) FORCE
 	$(call stamp,$(NETLIST) $(CONSTRAINTS) flow/config.mk flow/cells.mk flow/pre_floorplan.tcl flow/scan_swap.tcl \
-	    flow/macros.tcl flow/pdn.tcl flow/layer_rc.tcl flow/scan_enable.tcl tools/tools.mk)
+	    flow/macros.tcl flow/pdn.tcl flow/layer_rc.tcl flow/scan_enable.tcl flow/pin_map.tcl flow/pin_map.tsv \
+	    tools/tools.mk)
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(ORFS) do-yosys do-1_synth do-floorplan
@@ -64,7 +65,7 @@ place: $(RESULTS)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --netlist $(NETLIST) $(RESULTS)/3_place.def
 
 $(STAMPS)/global_place: $(STAMPS)/floorplan FORCE
-	$(call stamp,$(STAMPS)/floorplan flow/place.mk flow/pins.tcl flow/post_global_place.tcl flow/checks.tcl)
+	$(call stamp,$(STAMPS)/floorplan flow/place.mk flow/post_global_place.tcl flow/checks.tcl)
 
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place $(RESULTS)/2_floorplan.odb
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

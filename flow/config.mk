@@ -29,7 +29,8 @@ export DIE_AREA = 0 0 152.801 190.501
 export CORE_AREA = 1.026 1.08 151.794 189.27
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
-export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)pins.tcl
+# The pins keep the places of release 1.0 (flow/pin_map.tsv), so the stock I/O placement does not run.
+export FOOTPRINT_TCL = $(FLOW_DIR)pin_map.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
@@ -47,10 +48,6 @@ export HOLD_SLACK_MARGIN = 9
 
 # Cells that hold repair alone may take (flow/hold_repair.tcl)
 export HOLD_BUFFER_CELLS = HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
-
-# PINS
-export IO_PLACER_H = M6
-export IO_PLACER_V = M5
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

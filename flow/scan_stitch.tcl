@@ -1,7 +1,7 @@
 # SCAN STITCH
 # The chains are cut from the global placement. Flops are ordered gate by gate, so that a hop between two flops
 # stays within one clock gate's subtree wherever it can, and the ordered flops are cut into equal chains. Chain 0
-# starts on the hclk flops and passes to clk through a lockup latch. Scan pins sit on the north edge.
+# starts on the hclk flops and passes to clk through a lockup latch. The scan pins keep the places of the pin map.
 set block [ord::get_db_block]
 set database [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
@@ -218,6 +218,43 @@ if {$start != [llength $sequence]} {
     error "scan stitch: [llength $sequence] chain members, $start placed in chains"
 }
 
+# SCAN PINS
+# The pins keep their places, so each cut after chain 0 goes to the pair of scan pins nearest its two ends, and runs
+# from whichever end lies nearer the scan input. Pairs are taken cheapest first.
+proc pin_centre {block name} {
+    set box [[$block findBTerm $name] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set options {}
+for {set cut 1} {$cut < $chain_count} {incr cut} {
+    set members [dict get $chains $cut]
+    for {set chain 1} {$chain < $chain_count} {incr chain} {
+        lassign [pin_centre $block "scan_in\[$chain\]"] in_x in_y
+        lassign [pin_centre $block "scan_out\[$chain\]"] out_x out_y
+        foreach reverse {0 1} {
+            set ordered [expr {$reverse ? [lreverse $members] : $members}]
+            set cost [expr {[distance $in_x $in_y [lindex $ordered 0]] + [distance $out_x $out_y [lindex $ordered end]]}]
+            lappend options [list $cost $cut $chain $reverse]
+        }
+    }
+}
+set assigned [dict create 0 [dict get $chains 0]]
+set used_cuts {}
+foreach option [lsort -real -index 0 $options] {
+    lassign $option cost cut chain reverse
+    if {[dict exists $assigned $chain] || $cut in $used_cuts} {
+        continue
+    }
+    set members [dict get $chains $cut]
+    dict set assigned $chain [expr {$reverse ? [lreverse $members] : $members}]
+    lappend used_cuts $cut
+}
+set chains $assigned
+set sizes {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lappend sizes [expr {[llength [dict get $chains $chain]] - ($chain == 0)}]
+}
+
 set crossings 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous ""
@@ -239,48 +276,7 @@ puts "scan stitch: $crossings hops pass from one clock gate's flops to another's
 # Every flop's output already has a net, unless nothing reads it.
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set wire 0
-set top [[$block getDieArea] yMax]
 
-# NORTH PIN TRACKS
-# The placer put the north pins on every other M5 track. The scan pins take the nearest track that keeps that spacing
-# from every pin already there, since place_pin would otherwise stack two pins on one track.
-set track_pitch [expr {round(0.048 * $micron)}]
-set track_offset [expr {round(0.012 * $micron)}]
-set north_pins {}
-foreach port [$block getBTerms] {
-    if {[string match "scan_*" [$port getName]]} {
-        continue
-    }
-    foreach pin [$port getBPins] {
-        foreach box [$pin getBoxes] {
-            if {[$box yMax] == $top} {
-                lappend north_pins [expr {([$box xMin] + [$box xMax]) / 2}]
-            }
-        }
-    }
-}
-
-proc free_north_track {x pins_name track_pitch track_offset} {
-    upvar 1 $pins_name north_pins
-    set track [expr {round(double($x - $track_offset) / $track_pitch)}]
-    for {set step 0} {$step < 1000} {incr step} {
-        foreach candidate [list [expr {$track + $step}] [expr {$track - $step}]] {
-            set position [expr {$track_offset + $candidate * $track_pitch}]
-            set clear 1
-            foreach other $north_pins {
-                if {abs($other - $position) < 2 * $track_pitch} {
-                    set clear 0
-                    break
-                }
-            }
-            if {$clear} {
-                lappend north_pins $position
-                return $position
-            }
-        }
-    }
-    error "scan stitch: no free north track near $x"
-}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set records [dict get $chains $chain]
     set wire [expr {$wire + [chain_wire $records]}]
@@ -336,13 +332,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_net
-
-    # SCAN PINS
-    # The pins were placed before the chains existed. Each goes to the free north track nearest its chain's end.
-    foreach {port record} [list "scan_in\[$chain\]" [lindex $records 0] "scan_out\[$chain\]" [lindex $records end]] {
-        set x [expr {double([free_north_track [lindex $record 1] north_pins $track_pitch $track_offset]) / $micron}]
-        place_pin -pin_name $port -layer M5 -location [list $x [expr {double($top) / $micron}]] -force_to_die_boundary
-    }
 }
 close $chain_file
 global_connect
