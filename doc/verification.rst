@@ -203,6 +203,18 @@ scripts. Each was seen to fail once on a bad input.
      - utilization, aspect, keep-outs, pin sides, macro orientation, scan
        flops, routing layers
      - the placed DEF and the flow's settings
+   * - Scan chains
+     - 16 chains within one flop of each other, chain 0 from the hclk flops
+       through the lockup latch, every SE on ``scan_en``, fewer hops between
+       clock gates' subtrees than there are gates and ports
+     - the chains traced through the placed and routed DEFs
+       (``scripts/check_scan.py``)
+   * - Area and power recovery of release 1.1
+     - hold buffers at most half of 1.0's, at most 72,000 cells and 10,214
+       um2, standard-cell power at most 31.7 mW at full load, leakage at SS
+       and TT and the SLVT share below 1.0's
+     - the layout account (``make account``) and the own power check on the
+       final database, and sign-off's ``placed_cells`` and ``cell_area_um2``
    * - Idle against full-load power
      - idle standard-cell power at most 15% of full load
      - three seeds each of full load, idle after reset and idle after traffic

@@ -6,10 +6,10 @@ set dbu [$block getDbUnitsPerMicron]
 
 # MARGINS
 # On the worst setup ends of this flow, the global-route estimate read 3.5 ps below sign-off on average and at most
-# 3.8 ps above it on the 466 ends within 40 ps. No end at SS is taken below 15 ps, or below its own slack where that
-# is less. Sign-off then keeps some 11 ps on every end that the step touches, which the later Vt stage spends. Hold
-# at FF keeps the hold repair's margin, and an end already below it gets no worse.
-set setup_margin 15.0
+# 3.8 ps above it on the 466 ends within 40 ps. No end at SS is taken below 10 ps, or below its own slack where that
+# is less, so that every end keeps the 6 ps from which the Vt recovery stage starts. Hold at FF keeps the hold
+# repair's margin, and an end already below it gets no worse.
+set setup_margin 10.0
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set guard 1.0 ;# slack above the margin that a cell needs to be tried
 set batch_size 2000
