@@ -218,13 +218,14 @@ $(VIEWS_CHECK)/apply_%.txt: $(VIEWS_CHECK)/layout_%.txt tests/views/model.tcl
 
 # FAILURE CASES
 # Each line of cases.tsv names a folder of reports and views, the GDS to read (none, the kit's cell library or a
-# missing file), the exit the checker must give and a line that its output must hold.
+# missing file), the exit the checker must give, a line that its output must hold and, where not func alone, the
+# modes to read.
 views-cases:
-	@failures=0; while IFS="$$(printf '\t')" read -r name gds want expect; do \
+	@failures=0; while IFS="$$(printf '\t')" read -r name gds want expect modes; do \
 	    case $$gds in kit) gds="--gds $(VIEW_KIT)/gds/asap7sc7p5t_28_R_220121a.gds";; \
 	        missing) gds="--gds $(VIEW_CASES)/$$name/matlock_nce.gds";; *) gds=--skip-gds;; esac; \
 	    status=0; output=$$($(PYTHON) scripts/check_views.py --views $(VIEW_CASES)/$$name --reports $(VIEW_CASES)/$$name \
-	        --limits $(VIEW_CASES)/limits.toml --corners ss --modes func $$gds 2>&1) || status=$$?; \
+	        --limits $(VIEW_CASES)/limits.toml --corners ss --modes $${modes:-func} $$gds 2>&1) || status=$$?; \
 	    if [ $$status -eq $$want ] && echo "$$output" | grep -qF "$$expect"; then \
 	        echo "views case $$name: exit $$status as expected"; echo "$$output" | grep '^FAIL' | sed 's/^/    /'; \
 	    else echo "views case $$name: WRONG (exit $$status)"; echo "$$output"; failures=$$((failures + 1)); fi; \

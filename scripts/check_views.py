@@ -191,6 +191,12 @@ def parse_liberty(path):
 
 
 # CONSTRAINTS
+def held_ports(path):
+    """Ports that a mode's constraints hold by case analysis."""
+    text = " ".join(line.rstrip("\\") for line in read_lines(path))
+    return set(re.findall(r"set_case_analysis [01] \[get_ports \{(\S+)\}\]", text))
+
+
 def hold_false_ports(path):
     text = " ".join(line.rstrip("\\") for line in read_lines(path))
     ports = set()
@@ -300,6 +306,8 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["ss", "ff"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--budget-mode", default="func")
+    parser.add_argument("--held-mode", default="shift",
+                        help="mode whose budgets judge the ports that the budget mode holds by case analysis")
     parser.add_argument("--gds", help="GDS to read, by default the views' own")
     parser.add_argument("--skip-gds", action="store_true", help="for the checker's own cases only")
     args = parser.parse_args()
@@ -324,6 +332,8 @@ def main():
         models = {corner: parse_liberty(views / f"matlock_nce_{corner}.lib") for corner in args.corners}
         hold_free = hold_false_ports(views / f"matlock_nce_{args.budget_mode}.sdc")
         clocks, entries = budgets(limits, args.budget_mode)
+        held = held_ports(views / f"matlock_nce_{args.budget_mode}.sdc")
+        held_clocks, held_entries = budgets(limits, args.held_mode)
     except (ParseError, tomllib.TOMLDecodeError, KeyError, ValueError) as error:
         print(f"FAIL check_views: {error}")
         print("0 passed, 1 failed")
@@ -436,28 +446,37 @@ def main():
               f"worst slack {worst:.2f} ps")
 
     # PORT BUDGETS
+    # A port that the budget mode holds by case analysis, such as scan_en, switches only between shift and capture
+    # cycles, so its arcs are judged against the budgets and clocks of the scan shift mode.
     for corner in args.corners:
         report = figures[corner]
         arrival = {name: value for name, (_, value) in layouts[(corner, args.budget_mode)]["clocks"].items()}
+        held_layout = layouts.get((corner, args.held_mode))
+        held_arrival = {} if held_layout is None else \
+            {name: value for name, (_, value) in held_layout["clocks"].items()}
         check(set(report["figures"]) | set(clock_ports) == set(ports),
               f"{corner}: figures for {len(report['figures'])} ports, {len(ports) - len(clock_ports)} expected")
         rows = {}
         for port, figure in sorted(report["figures"].items()):
-            clock = clocks.get(figure["clock"])
-            if clock is None or figure["clock"] not in arrival:
-                check(False, f"{corner}: {port} is timed on {figure['clock']}, which has no period or arrival")
+            mode = args.held_mode if port in held else args.budget_mode
+            mode_clocks, mode_entries, mode_arrival = (held_clocks, held_entries, held_arrival) if port in held \
+                else (clocks, entries, arrival)
+            clock = mode_clocks.get(figure["clock"])
+            if clock is None or figure["clock"] not in mode_arrival:
+                check(False, f"{corner}: {port} is timed on {figure['clock']}, which has no period or arrival in "
+                             f"{mode} mode")
                 continue
             if port in unread:
                 check(figure["late"] is None and figure["early"] is None, f"{corner}: unread {port} has a path")
                 continue
-            budget = port_budget(entries, port, figure["direction"], clock["period"])
+            budget = port_budget(mode_entries, port, figure["direction"], clock["period"])
             if budget is None:
                 check(False, f"{corner}: no budget for {port} in the limits")
                 continue
             if figure["late"] is None:
                 check(False, f"{corner}: {port} has no path to or from {figure['clock']}")
                 continue
-            latency = arrival[figure["clock"]]
+            latency = mode_arrival[figure["clock"]]
             low, high = budget
             if figure["direction"] == "input":
                 allowed = clock["period"] - clock["setup_uncertainty"] - high - latency
@@ -469,7 +488,7 @@ def main():
                 late_margin = allowed - figure["late"]
                 early_margin = None if figure["early"] is None else \
                     figure["early"] - latency - clock["hold_uncertainty"] + low
-            group = (base_name(port), figure["direction"], figure["clock"], high)
+            group = (base_name(port), figure["direction"], figure["clock"], high, mode)
             row = rows.setdefault(group, {"ports": 0, "figure": None, "allowed": allowed, "late": None,
                                           "early": None})
             row["ports"] += 1
@@ -484,11 +503,13 @@ def main():
         print(f"Port budgets, {corner} model, {args.budget_mode} mode (mean clock arrival {arrivals})")
         print(f"{'port':<12} {'dir':<4} {'clock':<5} {'ports':>5} {'budget':>7} {'setup/out':>9} {'allowed':>8} "
               f"{'margin':>8} {'hold margin':>11}")
-        for (name, direction, clock, high), row in sorted(rows.items()):
+        for (name, direction, clock, high, mode), row in sorted(rows.items()):
             early = "-" if row["early"] is None else f"{row['early']:.1f}"
+            held_note = "" if mode == args.budget_mode else f"  ({mode} mode)"
             print(f"{name:<12} {direction[:3]:<4} {clock:<5} {row['ports']:>5} {high:>7.1f} {row['figure']:>9.1f} "
-                  f"{row['allowed']:>8.1f} {row['late']:>8.1f} {early:>11}")
-            check(row["late"] >= 0, f"{corner}: {name} misses its {high:.0f} ps budget by {-row['late']:.1f} ps")
+                  f"{row['allowed']:>8.1f} {row['late']:>8.1f} {early:>11}{held_note}")
+            check(row["late"] >= 0, f"{corner}: {name} misses its {high:.0f} ps budget by {-row['late']:.1f} ps"
+                                    + held_note)
             check(row["early"] is None or row["early"] >= 0,
                   f"{corner}: {name} misses hold at a zero minimum delay by {-(row['early'] or 0):.1f} ps")
         print()
