@@ -7,7 +7,7 @@ set dbu [$block getDbUnitsPerMicron]
 # MARGINS
 # On the worst setup ends of this flow, the global-route estimate read 3.5 ps below sign-off on average and at most
 # 3.8 ps above it on the 466 ends within 40 ps. No end at SS is taken below 10 ps, or below its own slack where that
-# is less, so that every end keeps the 6 ps from which the Vt recovery stage starts. Hold at FF keeps the hold
+# is less, so that every end keeps some 6 ps at sign-off for the Vt recovery stage. Hold at FF keeps the hold
 # repair's margin, and an end already below it gets no worse.
 set setup_margin 10.0
 set hold_margin $::env(HOLD_SLACK_MARGIN)

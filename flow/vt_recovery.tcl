@@ -17,11 +17,11 @@ source $::env(FLOW_DIR)scan_enable.tcl
 read_spef $objects/5_5_vt_recovery_before.spef
 
 # MARGINS
-# Over sign-off's worst 100 setup ends, the flow's extracted timing read 0.6 to 1.1 ps below sign-off on average and
-# never more than 0.06 ps above it (run 006). Recovery brings many more ends down to the margin, so 6 ps at SS in the
-# flow keeps sign-off at 5 ps or more with about 1 ps in hand. A layout that comes in below the margin keeps its own
-# worst slack as the floor, and hold at FF keeps its worst slack.
-set setup_margin 6.0
+# Over sign-off's worst 100 setup ends, the flow's extracted timing read 0.6 to 1.1 ps below sign-off on average
+# (run 006), but on the layout of commit 492a27f this stage's 6 ps read 5.21 ps at sign-off. Recovery brings
+# many ends down to the margin, so it is 7 ps at SS. A layout that comes in below the margin keeps its own worst
+# slack as the floor, and hold at FF keeps its worst slack.
+set setup_margin 7.0
 set tolerance 0.001
 
 proc setup_ends {limit} {
