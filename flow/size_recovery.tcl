@@ -119,10 +119,30 @@ foreach members [dict values $families] {
 
 # CANDIDATES
 # Data-path cells only. Every cell with a pin on a clock net or on a port's net is left out, the tree and the port
-# buffers among them, and so are hold buffers and dont-touch cells.
+# buffers among them, and so are hold buffers and dont-touch cells. The scan_en tree is left out too: its repair
+# sizes it to the slew limit on long nets, and one of its inverters, taken from INVx3 to INVx1 here, read 322 ps
+# at sign-off against 320.
 set clock_nets {}
 foreach net [sta::find_all_clk_nets] {
     dict set clock_nets [get_full_name $net] 1
+}
+set enable_tree {}
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {[$pin isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] &&
+            ![dict exists $enable_tree [$inst getName]]} {
+            dict set enable_tree [$inst getName] 1
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
 }
 set candidates {}
 set eligible 0
@@ -130,6 +150,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$inst getName]
     if {[$master getType] ne "CORE" || [$master isSequential] || [$inst isDoNotTouch] || [string match hold* $name] ||
+        [dict exists $enable_tree $name] ||
         [regexp {^(ICG|DLL|DHL|DFF|SDF|ASYNC|TIE|TAPCELL|FILLER|DECAP)} [$master getName]]} {
         continue
     }
@@ -399,7 +420,8 @@ dict for {name from} $original {
 }
 set report [open $::env(REPORTS_DIR)/5_1_grt_size_recovery.rpt w]
 puts $report [format "setup margin %.1f ps at SS, hold margin %.1f ps at FF" $setup_margin $hold_margin]
-puts $report "data-path cells $eligible  candidates with a smaller target [dict size $candidates]"
+puts $report "data-path cells $eligible  candidates with a smaller target [dict size $candidates]  scan_en tree cells\
+              left out [dict size $enable_tree]"
 puts $report [format "timer check %s %s -> %s  end slack %.2f, downsized %.2f, back %.2f ps" [$probe getName] \
                   [$probe_master getName] [$probe_target getName] {*}$probe_slacks]
 puts $report "passes $passes  batches $batches  downsizings taken back $taken_back"
