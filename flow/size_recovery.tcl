@@ -62,6 +62,12 @@ proc sizing_figures {block} {
 
 # The repairs before this step leave parasitics of their own making, so the bounds are taken on a fresh estimate.
 estimate_parasitics -global_routing
+
+# SLEW MARGIN
+# The kit's cells allow 320 ps. Slews that met it on the global routes read up to 324.5 ps at sign-off on the
+# routed layout (run 013), so a downsizing may not take any slew above 304 ps, 5% inside. The limit is set back
+# for the steps that follow.
+set_max_transition 304 [current_design]
 set before [sizing_figures $block]
 set setup_initial [sizing_ends max slow $setup_margin]
 set hold_initial [sizing_ends min fast $hold_margin]
@@ -311,13 +317,10 @@ proc sizing_offending {batch setup_margin setup_initial hold_margin hold_initial
         }
         lappend back {*}$names
     }
-    if {[sta::max_slew_violation_count] > [dict get $before slew] ||
-        [sta::max_capacitance_violation_count] > [dict get $before capacitance]} {
-        set names [sizing_on_nets [sizing_limit_nets $::env(OBJECTS_DIR)/5_1_grt_size_recovery_limits.rpt] $batch]
-        if {![llength $names]} {
-            return unknown
-        }
-        lappend back {*}$names
+    lappend back {*}[sizing_on_nets [sizing_limit_nets $::env(OBJECTS_DIR)/5_1_grt_size_recovery_limits.rpt] $batch]
+    if {![llength $back] && ([sta::max_slew_violation_count] > [dict get $before slew] ||
+                             [sta::max_capacitance_violation_count] > [dict get $before capacitance])} {
+        return unknown
     }
     return [lsort -unique $back]
 }
@@ -405,6 +408,7 @@ foreach inst [$block getInsts] {
 
 estimate_parasitics -global_routing
 set after [sizing_figures $block]
+set_max_transition 320 [current_design]
 set setup_offenders [llength [sizing_offenders max slow $setup_margin $setup_initial]]
 set hold_offenders [llength [sizing_offenders min fast $hold_margin $hold_initial]]
 

@@ -79,6 +79,10 @@ proc figures {} {
                 leakage [leakage] slvt [slvt_share]]
 }
 
+# SLEW MARGIN
+# The kit's cells allow 320 ps. Slews that met it in the flow's timing read up to 324.5 ps at sign-off (run 013),
+# so a swap may not take any slew above 304 ps, 5% inside.
+set_max_transition 304 [current_design]
 set before [figures]
 set setup_floor [expr {min([lindex [dict get $before setup] 0], $setup_margin)}]
 set hold_floor [lindex [dict get $before hold] 0]
@@ -371,14 +375,12 @@ proc repair_batch {ends_before} {
             }
             lappend back {*}$names
         }
-        if {[sta::max_slew_violation_count] > [dict get $before slew] ||
-            [sta::max_capacitance_violation_count] > [dict get $before capacitance]} {
-            set names [batch_on_nets [limit_violators]]
-            if {![llength $names]} {
-                return 0
-            }
-            lappend back {*}$names
+        set names [batch_on_nets [limit_violators]]
+        if {![llength $names] && ([sta::max_slew_violation_count] > [dict get $before slew] ||
+                                  [sta::max_capacitance_violation_count] > [dict get $before capacitance])} {
+            return 0
         }
+        lappend back {*}$names
         if {![llength $back]} {
             return 1
         }
@@ -458,6 +460,7 @@ dict for {name master} $original {
 write_def $objects/5_5_vt_recovery_after.def
 extract_routed $objects/5_5_vt_recovery_after.def $objects/5_5_vt_recovery_after.spef
 set after [figures]
+set_max_transition 320 [current_design]
 
 # REPORT
 set swaps {}
