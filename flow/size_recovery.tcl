@@ -125,9 +125,10 @@ foreach members [dict values $families] {
 
 # CANDIDATES
 # Data-path cells only. Every cell with a pin on a clock net or on a port's net is left out, the tree and the port
-# buffers among them, and so are hold buffers and dont-touch cells. The scan_en tree is left out too: its repair
-# sizes it to the slew limit on long nets, and one of its inverters, taken from INVx3 to INVx1 here, read 322 ps
-# at sign-off against 320.
+# buffers among them, and so are hold buffers and dont-touch cells. The scan_en tree and the drivers of SRAM pins
+# are left out too, since their long nets read slews well above the global-route estimate: one scan_en inverter
+# taken from INVx3 to INVx1 here read 322 ps at sign-off against 320, and an inverter into three SRAM address pins
+# taken from INVx5 to INVx2 read 324.7 ps where the estimate was under 304.
 set clock_nets {}
 foreach net [sta::find_all_clk_nets] {
     dict set clock_nets [get_full_name $net] 1
@@ -169,6 +170,11 @@ foreach inst [$block getInsts] {
         }
         if {[dict exists $clock_nets [$net getName]] || [llength [$net getBTerms]]} {
             set excluded 1
+        }
+        foreach load [$net getITerms] {
+            if {[[[$load getInst] getMaster] isBlock]} {
+                set excluded 1
+            }
         }
         if {[$pin isOutputSignal]} {
             lappend outputs [sta::find_pin "$name/[[$pin getMTerm] getName]"]
