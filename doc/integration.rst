@@ -10,8 +10,10 @@ on ASAP7 with six SRAMs, closed at 904 ps at SS.
 
 These notes are for the chip team. They say what the block delivers, what it
 needs from the chip around it, and what is still open. The figures come from
-the layout of release 1.0 (run 010, commit 1356d75, the same layout as run
-008), unless a figure names another run.
+the layout of release 1.1 (run 014, built from commit 6f5ad58), unless a
+figure names another run. Release 1.0 (run 010, commit 1356d75) has the same
+RTL, constraints, outline, pins and supply straps, and the tables give its
+figures where they differ.
 
 Deliverables
 ------------
@@ -52,11 +54,12 @@ Outline and pins
 ----------------
 
 The outline is 152.80 x 190.50 um (29,109 um2), taller than wide. Pins sit on
-three edges as ``flow/pins.tcl`` assigns them. The pin placer then orders them
-along each edge, so their order follows the placement and will move in the
-next layout. Take the positions from the LEF.
+three edges. Release 1.0 took their order along each edge from its
+placement, and from release 1.1 on every signal pin keeps the box that 1.0
+gave it (``flow/pin_map.tsv``, written from the final DEF of 1.0), so the
+LEF of 1.1 has the same pins as that of 1.0. Take the positions from the LEF.
 
-.. list-table:: Pins of the layout of release 1.0
+.. list-table:: Pins of releases 1.0 and 1.1
    :header-rows: 1
 
    * - Edge
@@ -122,10 +125,11 @@ every one of the fourteen straps, at intervals short enough that its own drop
 along a strap stays within its share.
 
 The block's IR-drop share is 3% of the supply per rail, measured inside the
-block from its M9 pins. The sign-off run of run 008 held every strap at the
-supply along its whole length and found 1.53% on ``VDD`` (10.7 mV) and 1.36%
-on ``VSS``, at the sign-off power of 66.1 mW (TT, 0.7 V, workload activity,
-with 5 mW added for each 256x128 SRAM and 3 mW for each smaller one). The chip's drop from its bumps to these
+block from its M9 pins. The sign-off run of run 014 held every strap at the
+supply along its whole length and found 1.52% on ``VDD`` (10.6 mV) and 1.39%
+on ``VSS`` (1.53% and 1.36% in 1.0), at the sign-off power of 65.0 mW (TT,
+0.7 V, workload activity, with 5 mW added for each 256x128 SRAM and 3 mW for
+each smaller one). The chip's drop from its bumps to these
 straps adds to the block's, and the cells see the sum. We have not analysed a
 feed from discrete points.
 
@@ -144,16 +148,18 @@ Clocks
      - 904 ps (1,105.92 MHz)
      - 27 ps
      - 8 ps
-     - 252.5 / 188.7 / 153.2 ps
+     - 244.2 / 180.2 / 144.2 ps (1.0: 252.5 / 188.7 / 153.2)
    * - ``hclk``
      - 2.5 ns (400 MHz), asynchronous to ``clk``
      - 75 ps
      - 8 ps
-     - 111.9 / 80.2 / 62.3 ps
+     - 96.1 / 68.3 / 52.5 ps (1.0: 111.9 / 80.2 / 62.3)
 
-The arrivals are those of the sign-off clocks check of run 008, measured from
-the clock pin. At SS every register at a port lies within 8.5 ps of the mean
-on ``clk`` and within 3.4 ps on ``hclk``.
+The arrivals are those of the sign-off clocks check of run 014, measured from
+the clock pin. At every corner each register at a port lies within 7.3 ps of
+the mean on ``clk`` and within 4.1 ps on ``hclk``. The arrivals moved by 8 to
+16 ps from 1.0, so a chip balanced to the 1.0 views must take the 1.1
+figures.
 
 * ``clk`` must keep running through DRX, since idle in the power budget means
   a running clock, and the core's resets act only on clock edges.
@@ -191,8 +197,12 @@ Port budgets
      - 40% of the period
 
 Every port is timed with a BUFx4_ASAP7_75t_L driver and a 5 fF load, and every
-minimum delay is 0. The views check of the run 008 layout (run 009) held the timing
-models to these budgets. The tightest margins were:
+minimum delay is 0. The views check of the 1.1 layout (run 014) held the
+timing models to these budgets. ``scan_en`` and ``test_mode``, which both
+modes hold by case analysis, are held to the shift budget, since they switch
+only between shift and capture at the tester clock. The ``scan_en`` tree is
+built for 3 ns, so its setup arc in the SS model is 849 ps, with 4.9 ns to
+spare in shift. The tightest margins were:
 
 .. list-table::
    :header-rows: 1
@@ -200,19 +210,23 @@ models to these budgets. The tightest margins were:
    * - Check
      - Corner
      - Ports
-     - Margin
+     - Margin in 1.1
+     - Margin in 1.0 (run 009)
    * - setup into the block
      - SS
-     - ``llr_valid``
-     - 60.8 ps
+     - ``llr_valid``, ``res_ready``
+     - 26.0, 27.3 ps
+     - 60.8 ps (``llr_valid``)
    * - clock to output
      - SS
      - ``llr_ready``
+     - 103.0 ps
      - 204.2 ps
    * - hold into the block, zero minimum delay
      - FF
-     - ``hwdata[7:0]``, ``haddr``, ``llr_data``
-     - 18.3, 19.7, 21.0 ps
+     - ``haddr``, ``hwdata[7:0]``, ``hresetn``
+     - 14.5, 16.6, 17.7 ps
+     - 19.7, 18.3 ps (``haddr``, ``hwdata[7:0]``)
 
 Resets
 ------
@@ -286,7 +300,7 @@ At full rate the block takes one element every four cycles on each stream,
 bundle to its first result beat is at most 40 cycles while ``res_ready`` is
 high.
 
-.. list-table:: Measured in the release run (run 010)
+.. list-table:: Measured in the sign-off run of release 1.1 (run 014), the same as in 1.0
    :header-rows: 1
 
    * - Figure
@@ -360,9 +374,14 @@ section Outcomes where requests meet.
 Scan
 ----
 
-The flops are stitched into 16 chains of 595 or 596 scan flops. Chain 0
+The flops are stitched into 16 chains of 642 or 643 scan flops. Chain 0
 starts with the 67 ``hclk`` flops and passes to ``clk`` flops through a
-lockup latch. In shift mode ``test_mode`` and ``scan_en`` are 1 and both clock
+lockup latch. From release 1.1 on the flops are ordered clock gate by clock
+gate, so that a chain seldom passes from one gate's subtree to another's,
+and each chain runs between its scan pins wherever its flops lie. The scan
+pins are where 1.0 had them, but the order of the flops in each chain, and
+the flops that each chain holds, differ from 1.0's. A pattern set written for
+1.0 does not apply to 1.1. In shift mode ``test_mode`` and ``scan_en`` are 1 and both clock
 pins carry the tester clock at 100 MHz. ``test_mode`` also bypasses the reset
 synchronizers, so ``rst_n`` drives the core reset directly. Reset and crossing
 synchronizers are not scanned. In functional mode ``test_mode`` and
@@ -383,7 +402,8 @@ Timing models
      - SRAMs
    * - ``matlock_nce_ss.lib``
      - SS, 0.63 V, 100 C
-     - the layout tool's extraction
+     - the final report's extraction, by the open extractor that sign-off
+       runs
      - typical view, delays +10%
    * - ``matlock_nce_ff.lib``
      - FF, 0.77 V, 0 C
@@ -401,12 +421,13 @@ pins carry the insertion delay as clock tree path arcs.
 Points to know when the models are used:
 
 * The clock-to-output arcs carry no on-chip variation derate, and the chip's
-  own derate applies to them. On ``res_data[0]`` at SS the model gives
+  own derate applies to them. On ``res_data[0]`` at SS the 1.0 model gave
   387 ps from the clock pin, the netlist 386 ps without derate and 405 ps
-  with the block's 5%.
+  with the block's 5% (run 009). This comparison was not repeated on 1.1.
 * The setup arcs already contain the block's derate. On ``smp_data[0]`` at SS
-  the model asks for -3 ps, the derated netlist for -4 ps and the netlist
-  without derate for -27 ps. The hold arcs were not compared this way.
+  the 1.0 model asked for -3 ps, the derated netlist for -4 ps and the netlist
+  without derate for -27 ps (run 009). The hold arcs were not compared this
+  way.
 * The arcs of ``hresetn`` towards ``clk`` and of ``rst_n`` towards ``hclk``
   enter reset synchronizers. The block's constraints bound them as crossings
   and take no hold check on them, and the chip should do the same.
@@ -417,7 +438,7 @@ Open items
 ----------
 
 * The latency bound of 40 cycles is met with no margin, and hold at FF has
-  12.1 ps.
+  6.4 ps (12.1 ps in 1.0).
 * Two mutants of the sign-off draw are not proved equivalent (verification
   plan, section Weaknesses). They concern an internal compare and the
   accumulator's slot match, not the ports' protocol.

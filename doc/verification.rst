@@ -222,7 +222,8 @@ scripts. Each was seen to fail once on a bad input.
        described in the power report)
    * - Hand-off views
      - every view readable, an arc on every port that the block reads, port
-       budgets met by both timing models
+       budgets met by both timing models, the ports that func holds by case
+       analysis (``scan_en``, ``test_mode``) against the shift budgets
      - each view read back by the tool that chip integration would use
        (``make views-check``)
 

@@ -123,6 +123,61 @@ Checks
   size recovery, gave 31.58 mW of standard cells at full load (mean of three
   seeds) and 0.373 mW idle.
 
+Fixes found at sign-off
+-----------------------
+
+The first layouts with both steps failed two checks of the sign-off run,
+which the flow's own figures had not shown:
+
+- Slew (``electrical``). Three nets read over the kit's 320 ps at SS:
+  a scan_en inverter taken from INVx3 to INVx1 (322 ps at 16 SE pins),
+  an inverter taken from INVx4 to INVx1 (324.5 ps at 24 pins), and an
+  inverter into three SRAM address pins taken from INVx5 to INVx2 (324.7 ps,
+  where the global-route estimate had been under 304). Size recovery now
+  leaves out the scan_en tree and every driver of an SRAM pin, and both
+  steps hold slews to 304 ps, 5% inside the limit, taking back any changed
+  cell on a net above it. ``signoff run ... --only electrical`` then passed
+  13 of 13 on the layout of commit 6f5ad58.
+- Power (own power check). The layout of commit 492a27f took 31.81 mW of
+  standard cells at full load, over the 31.7 mW of the target, and 5.44 mW
+  of it in the clock tree, which the tree builder had built largely from
+  BUFx12f, BUFx16f and BUFx24. Without the two largest sizes in
+  ``CTS_BUF_LIST`` the tree took 4.64 mW and the block 31.04 mW, at the same
+  clock pin slew (48.6 against 47.6 ps at the worst pin in the flow).
+- Setup. The Vt stage's 6 ps read 5.21 ps at sign-off on the layout of
+  492a27f, so its margin is now 7 ps.
+
+A second round of the Vt stage in batches of 500 swapped only some 200 more
+cells and was left out.
+
+.. list-table:: Account of the final layouts (``make account``)
+   :header-rows: 1
+
+   * - Figure
+     - 492a27f
+     - 6f5ad58
+   * - cells
+     - 71,947
+     - 71,861
+   * - cell area (um2)
+     - 10,196.48
+     - 10,167.86
+   * - hold buffers
+     - 2,114
+     - 2,036
+   * - clock tree buffers
+     - 467
+     - 463
+   * - SLVT share (%)
+     - 7.46
+     - 7.73
+   * - leakage at SS (mW)
+     - 0.660
+     - 0.667
+   * - leakage at TT (mW)
+     - 0.083
+     - 0.084
+
 Not done or not checked
 -----------------------
 
@@ -132,3 +187,6 @@ Not done or not checked
   follows, and 162 nets were briefly off their routes (GRT-1345). Routing was
   clean afterwards.
 - Setup at FF is not checked inside either step. Sign-off checks it.
+- ``flow/size_recovery.tcl`` and ``flow/vt_recovery.tcl`` repeat the timer
+  check and the batch take-back in two forms. They were left apart for the
+  release, whose sources they are.

@@ -8,3 +8,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 007,e631920,RTL bench (lock design bench coverage mutants),not routed,not routed,not routed,not routed,not routed,15504 synthesized,66128 synthesized,007-latency-admission.rst
 008,09d55eb,signoff (routed),+14.7,0,+12.1 (FF),0,0,10752 cells area,65864 synthesized,008-closure-of-the-admission-rtl.rst
 010,1356d75,release (clean rebuild and release run),+14.7,0,+12.1 (FF),0,0,10752 cells area,65864 synthesized,010-release-1.0.rst
+011,1356d75,layout account of the release 1.0 layout,+14.3 (flow),0,+12.1 (flow FF),0,0,10752 cells area,77859 in the layout,011-accounting-of-release-1.0.rst
+012,81b4e76 (layouts A to O),routed variants of the hold repair and wire estimates,+11.94 (layout E),0,+7.79 (layout E FF),0,not run,10235 cells area (O),71800 in the layout (O),012-hold-repair-and-wire-estimates.rst
+013,ca5cc5c to 6f5ad58,size and Vt recovery and the fixes found at sign-off,+7.1 (6f5ad58),0,+6.4 (6f5ad58 FF),0,0,10168 cells area,71861 in the layout,013-size-and-vt-recovery.rst
+014,6f5ad58,release 1.1 (clean rebuild with record and release run),+7.1,0,+6.4 (FF),0,0,10168 cells area,71861 in the layout,014-release-1.1.rst
