@@ -1,8 +1,10 @@
 014: release 1.1 from a clean rebuild
 =====================================
 
-Release 1.1 is built from the sources of commit 6f5ad58. We cloned that
-commit into a fresh checkout beside the lock, with an empty ``build/``, and
+Release 1.1 is commit e0bd9bc, which adds this record, the figures that the
+run below wrote to ``runs/signoff.csv`` and the documents to the sources of
+commit 6f5ad58. We cloned 6f5ad58 into a fresh checkout beside the lock,
+with an empty ``build/``, and
 ran ``make signoff THREADS=8 SIGNOFF_THREADS=8 SIGNOFF_CONFIG="signoff/
 matlock_nce.toml --record"``. It rebuilt every stage from the committed
 files (synthesis, floorplan with the pin map, placement, scan stitching,

@@ -9,10 +9,10 @@ flat hard macro on ASAP7 with six SRAMs, built for 904 ps (1,105.92 MHz) at
 SS, 0.63 V, 100 C, with two lanes (LANES = 2).
 
 The design is signed off and released twice. Release 1.0 is commit 1356d75
-(`runs/010`). Release 1.1 is commit 6f5ad58 (`runs/014`): the same RTL,
-outline, pins, macro placement and constraints, with the layout's repair cut
-back, 7.7% fewer cells, 5.4% less cell area and 7.0% less standard-cell
-power. From a clean checkout, `make signoff` rebuilds the 1.1 layout and
+(`runs/010`). Release 1.1 is commit e0bd9bc, whose layout sources are those
+of 6f5ad58 (`runs/014`): the same RTL, outline, pins, macro placement and
+constraints, with the layout's repair cut back, 7.7% fewer cells, 5.4% less
+cell area and 7.0% less standard-cell power. From a clean checkout, `make signoff` rebuilds the 1.1 layout and
 ends with SIGNOFF PASS in both modes and at all three corners, every locked
 goal met and every own check passing, and the release run on that build
 passes too. `signoff/pending` is empty.
@@ -73,8 +73,8 @@ layouts by the same committed script (`runs/011`, `runs/014`):
 
 | Release | Commit | Layout | Run record | Rebuild and release run |
 | --- | --- | --- | --- | --- |
-| 1.0 | 1356d75 | the flow of run 008 | `runs/010` | `make signoff` in 31 minutes on 15 cores, `make release` in 23 minutes, both SIGNOFF PASS |
-| 1.1 | @REL11@ | the same sources as 6f5ad58 | `runs/014` | `make signoff` in 31 minutes on 15 cores, with `--record` and the lock compared, and `make release` in 20 minutes, both SIGNOFF PASS |
+| 1.0 | 1356d75 | the flow of 09d55eb (run 008) | `runs/010` | `make signoff` in 31 minutes on 15 cores, `make release` in 23 minutes, both SIGNOFF PASS |
+| 1.1 | e0bd9bc | the flow of 6f5ad58 | `runs/014` | `make signoff` in 31 minutes on 15 cores, with `--record` and the lock compared, and `make release` in 20 minutes, both SIGNOFF PASS |
 
 Release 1.0 stays buildable from its commit. Release 1.1 keeps the RTL, the
 SDC, the outline, the pins and the macro placement of 1.0, and changes the
