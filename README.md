@@ -44,7 +44,7 @@ are recorded in `runs/`.
 | Scan | 16 balanced chains, shift at 100 MHz | 16 chains of 642 or 643 flops (chain 0 with 67 hclk flops and a lockup latch) | the same chains in length, ordered clock gate by clock gate, 12 hops between gates' subtrees in place of 1,482 | scan check and shift simulation on the placed and routed netlists |
 | SLVT | at most 25% of cells | 19.0% synthesized, 21.5% in the layout | 19.0% synthesized, 7.7% in the layout | share script (CI), layout account |
 | Clock-gated flops | at least 92% | 99.45% of 10,285 | 99.45% of 10,285 | share script, CI |
-| Power | reported | 67.1 mW at TT on the workload; 33.35 mW of standard cells at full load | 65.0 mW at TT on the workload; 31.03 mW of standard cells at full load | sign-off power; power report (`doc/power.rst`) |
+| Power | reported | 67.1 mW at TT on the workload; 33.35 mW of standard cells at full load | 65.0 mW at TT on the workload; 31.03 mW of standard cells at full load | sign-off power; Matlock-NCE power report |
 | Idle power | at most 15% of full load | 1.82% (0.607 mW) | 1.30% (0.403 mW), after reset and after traffic has drained, worst of three seeds | own power check (`make -f tools/power.mk power`) |
 | Static IR drop | at most 3% per rail | 1.53% VDD, 1.36% VSS | 1.52% VDD, 1.39% VSS | sign-off ir |
 | Routing | signals M1 to M7, no violations | 0 router violations, 380 mm of wire | 0 router violations, no signal above M7, 384 mm of wire | sign-off routing |
@@ -79,8 +79,8 @@ layouts by the same committed script (`runs/011`, `runs/014`):
 Release 1.0 stays buildable from its commit. Release 1.1 keeps the RTL, the
 SDC, the outline, the pins and the macro placement of 1.0, and changes the
 layout flow only. Its scan chains hold different flops in a different order,
-so patterns written for 1.0 do not apply (`doc/integration.rst`, section
-Scan).
+so patterns written for 1.0 do not apply (Matlock-NCE integration notes,
+section Scan).
 
 ## Status
 
