@@ -54,10 +54,18 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 $(STAMPS)/floorplan: $(NETLIST) FORCE
 	$(call stamp,$(NETLIST) $(CONSTRAINTS) flow/config.mk flow/cells.mk flow/pre_floorplan.tcl flow/scan_swap.tcl \
+	    scripts/fold_fast_arcs.py \
 	    flow/macros.tcl flow/pdn.tcl flow/layer_rc.tcl flow/scan_enable.tcl flow/pin_map.tcl flow/pin_map.tsv \
 	    tools/tools.mk)
 
-$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
+# The fast corner's copy of the RVT simple cells (flow/config.mk)
+FAST_FOLDED_LIBRARY = $(BUILD)/objects/asap7sc7p5t_SIMPLE_RVT_FF_folded.lib
+$(FAST_FOLDED_LIBRARY): scripts/fold_fast_arcs.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/fold_fast_arcs.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz \
+	    $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz $@
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan $(FAST_FOLDED_LIBRARY)
 	$(ORFS) do-yosys do-1_synth do-floorplan
 
 # PLACEMENT
@@ -160,7 +168,7 @@ $(VIEWS)/matlock_nce_ff.lib: $(RESULTS)/6_final.gds flow/views.tcl $(CONSTRAINTS
 	VIEW_STEP=model VIEW_MODEL_SDC=$(BUILD)/objects/views_model.sdc VIEWS_DIR=$(VIEWS) $(ORFS) run \
 	    RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_ss CORNERS=slow
 	VIEW_STEP=model VIEW_MODEL_SDC=$(BUILD)/objects/views_model.sdc VIEWS_DIR=$(VIEWS) $(ORFS) run \
-	    RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_ff CORNERS=fast
+	    RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_ff CORNERS=fast FLOW_FOLD_FAST=0
 	@ls $(VIEWS)
 
 # READ-BACK

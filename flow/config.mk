@@ -20,7 +20,17 @@ export SKIP_REPORT_METRICS = 1
 # Setup and hold are timed and repaired at SS and FF. The SRAMs have a typical view only, which both corners read.
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The kit's RVT FF library of the simple cells gives XOR2, XNOR2 and HAxp5 an unconditional arc beside the two
+# conditional ones that the SS library has. With both corners loaded the timer links the SS cells and drops that arc
+# at FF, though it holds the shortest delays, so the flow read hold through these cells up to 5 ps longer than a
+# session with the FF library alone. The flow reads a copy with the arc folded into its conditional twins
+# (scripts/fold_fast_arcs.py). Sessions with FF alone, such as the FF timing model, take the kit's file.
+FAST_KIT_LIBRARY = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz
+FAST_SLOW_TWIN = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz
+FAST_FOLDED_LIBRARY = $(OBJECTS_DIR)/asap7sc7p5t_SIMPLE_RVT_FF_folded.lib
+FLOW_FOLD_FAST ?= 1
+export FAST_LIB_FILES = $(if $(filter 1,$(FLOW_FOLD_FAST)),$(filter-out $(FAST_KIT_LIBRARY),$(BC_NLDM_LIB_FILES)) \
+    $(FAST_FOLDED_LIBRARY),$(BC_NLDM_LIB_FILES)) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
 # The outline is frozen at RTL freeze. The first synthesis filled this core to 53% with an aspect of 1.25, and later
