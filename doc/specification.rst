@@ -641,6 +641,108 @@ are the only flops with an asynchronous reset, and they are not scanned. No
 chain ends on a synchronizer's first stage. The scan ports are declared in
 the RTL with ``scan_out`` tied low.
 
+ECO provisions
+--------------
+
+A fix after tape-out must be possible on metal and via layers alone. The
+layout therefore carries spare cells spread over the core, and the ID
+register holds a revision field that a metal change can set.
+
+Spare cells
+~~~~~~~~~~~
+
+Spares come in identical groups. One group holds what a late fix of control
+logic needs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 36 34
+
+   * - Cell
+     - Count
+     - Use
+     - Vt
+   * - INVx2
+     - 2
+     - inversion, a mux select
+     - LVT
+   * - NAND2x1
+     - 2
+     - a changed compare or term
+     - LVT
+   * - NOR2x1
+     - 2
+     - a changed compare or term
+     - LVT
+   * - AO21x1
+     - 1
+     - an added term in a status bit
+     - LVT
+   * - OA21x2
+     - 1
+     - a qualified enable
+     - LVT
+   * - AO22x1
+     - 1
+     - a 2:1 mux with one of the inverters on its select, since the kit
+       has no mux cell
+     - LVT
+   * - XOR2x1
+     - 1
+     - a polarity or parity fix
+     - LVT
+   * - BUFx2
+     - 1
+     - a repeater of the port buffers' drive
+     - LVT
+   * - HB4xp67
+     - 1
+     - a hold fix, as hold repair uses it
+     - RVT
+   * - DFFHQNx1
+     - 2
+     - a pipeline stage or a sticky bit
+     - LVT
+
+The logic and the flops are LVT, the base Vt that the flow starts every
+path in, so that a spare on a path timed at 904 ps has the delays of the
+cells around it. The delay cell is the RVT cell that hold repair inserts.
+The group's inputs are tied low through a tie cell of the group, and its
+outputs are left open.
+
+* Count: 1.0 to 2.0% of the layout's cells. We plan about 65 groups of 14,
+  about 910 spares or 1.3% of some 73,000 cells, which leaves margin on both
+  sides when repair moves the total.
+* Pitch: every register lies within 20 um (Manhattan) of a group, so that a
+  fix routes a short detour on M2 to M4. The groups stand on a centred
+  lattice over the standard-cell area, which gives a worst distance of half
+  the lattice pitch; with the group count above the pitch is about 26 um.
+  Points inside an SRAM or its 2 um halo are dropped.
+* Placement: the groups are created after global placement, each in one or
+  two adjacent rows, and legalized with the logic. Every spare instance and
+  net begins with ``spare_``.
+* Protection: spare gates and their ties are dont_touch from their creation.
+  Spare flops stay free until the clock tree is built, because the tree
+  builder cannot take a dont_touch flop, and are dont_touch from then on.
+  Repair and recovery leave every spare alone.
+* Spare flops are plain flops on clk, outside the scan chains. They hang on
+  the clock tree below a gate that is closed while the block is idle, so
+  they cost only leakage then. A change that uses one also decides whether
+  its flop needs reset and scan, which a spare lacks.
+
+A metal change uses a spare by cutting its input from the tie net, routing
+the new connections to its pins and to the loads of its output on metal and
+via layers, and leaving every cell, tie and well where it stands.
+
+Revision field
+~~~~~~~~~~~~~~
+
+ID bits 7:0 are the revision, 0x01 in release 1.2. Each bit is driven by a
+buffer of its own (``u_regs.g_revision[k].u_bit.u_drive``) whose input is
+wired to a tie-high or a tie-low cell beside it, both placed near the AHB
+slave. A metal revision moves the input of each changed bit to the other tie.
+Bits 31:8 are a constant of the read logic.
+
 Floorplan
 ---------
 
