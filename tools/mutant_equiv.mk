@@ -7,7 +7,10 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 MUTANT_EQUIV_WALL_S ?= 600
 MUTANT_EQUIV_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# The clock gate, the tie cells and buffers of the ID revision, then the SRAMs, which come last for their units.
 MUTANT_EQUIV_CELLS = $(wildcard $(MUTANT_EQUIV_LIBS)/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib) \
+    $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(MUTANT_EQUIV_LIBS)/asap7sc7p5t_$(group)_RVT_SS_nldm_*.lib*)) \
     $(foreach macro,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))'), \
     $(MUTANT_EQUIV_LIBS)/$(macro).lib)
 MUTANT_EQUIV_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

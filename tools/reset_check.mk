@@ -17,10 +17,11 @@ RESET_INCLUDES = $(addprefix -I ,$(call reset_field,inc))
 RESET_SRAM_MODELS = $(wildcard model/sram/*.sv)
 
 # CELL MODELS
-# The kit has models of the RVT cells only. The LVT and SLVT cells of the netlist behave alike, so copies renamed
-# to their suffixes are made in the build folder.
+# The RTL instantiates the kit's clock gate and the tie and buffer cells of the ID revision, so both runs read the
+# kit's models as libraries. The kit has models of the RVT cells only. The LVT and SLVT cells of the netlist behave
+# alike, so copies renamed to their suffixes are made in the build folder.
 RESET_KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-RESET_CLOCK_GATE_MODEL = $(wildcard $(RESET_KIT_MODELS)/*SEQ*.v)
+RESET_RTL_CELL_MODELS = $(wildcard $(RESET_KIT_MODELS)/asap7sc7p5t_*.v)
 RESET_CELL_COPIES = $(foreach vt,L SL,$(foreach model,$(wildcard $(RESET_KIT_MODELS)/asap7sc7p5t_*.v), \
     $(RESET_DIR)/cells/$(basename $(notdir $(model)))_$(vt).v))
 
@@ -41,8 +42,8 @@ reset-check: reset-check-rtl reset-check-netlist
 
 reset-check-rtl:
 	@test -f $(RESET_DESIGN) || { echo "reset check: $(RESET_DESIGN) is missing"; exit 1; }
-	@test -n "$(RESET_CLOCK_GATE_MODEL)" || { echo "reset check: no SEQ cell models in $(RESET_KIT_MODELS)"; exit 1; }
-	$(call reset_run,$(RESET_FILES) $(RESET_SRAM_MODELS) $(addprefix -v ,$(RESET_CLOCK_GATE_MODEL)),$(RESET_DIR)/rtl.log,rtl)
+	@test -n "$(RESET_RTL_CELL_MODELS)" || { echo "reset check: no cell models in $(RESET_KIT_MODELS)"; exit 1; }
+	$(call reset_run,$(RESET_FILES) $(RESET_SRAM_MODELS) $(addprefix -v ,$(RESET_RTL_CELL_MODELS)),$(RESET_DIR)/rtl.log,rtl)
 
 reset-check-netlist: $(RESET_CELL_COPIES)
 	@test -f $(RESET_NETLIST) || { echo "reset check: $(RESET_NETLIST) is missing, run synthesis first"; exit 1; }
@@ -88,7 +89,7 @@ $(RESET_MUTANTS): reset-mutant-%:
 	    assert text.count(old) == 1, f"{path}: the text to change is not there exactly once: {old}"; \
 	    open(path, "w").write(text.replace(old, os.environ["RESET_EDIT_NEW"]))'
 	@status=0; $(RESET_SIM) $(addprefix $(RESET_DIR)/mutant_$*/,$(RESET_FILES)) $(RESET_SRAM_MODELS) \
-	    $(addprefix -v ,$(RESET_CLOCK_GATE_MODEL)) $(RESET_BENCH) > $(RESET_DIR)/mutant_$*.log 2>&1 || status=$$?; \
+	    $(addprefix -v ,$(RESET_RTL_CELL_MODELS)) $(RESET_BENCH) > $(RESET_DIR)/mutant_$*.log 2>&1 || status=$$?; \
 	grep -E '^ *[0-9.]+ ns' $(RESET_DIR)/mutant_$*.log | head -3; \
 	if [ $$status -ne 0 ] && grep -q '^0 passed, 1 failed' $(RESET_DIR)/mutant_$*.log; then \
 	    echo "reset check mutant $*: caught"; \

@@ -7,5 +7,5 @@ LAYOUT_EXE = /usr/local/bin/laypnr
 LAYOUT_RUN = $(LAYOUT_EXE) -exit
 
 # SIMULATION
-# The mutant proofs replay a counterexample on the RTL, four-state, with the kit's clock gate model.
+# The mutant proofs replay a counterexample on the RTL, four-state, with the kit's cell models.
 MUTANT_SIMULATOR = poppy sim --timescale 1ns/1ps --threads 2
