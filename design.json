@@ -17,6 +17,7 @@
     "rtl/bundle_buffer.sv",
     "rtl/issue_ctrl.sv",
     "rtl/result_out.sv",
+    "rtl/revision_bit.sv",
     "rtl/ahb_regs.sv",
     "rtl/matlock_nce.sv"
   ],

@@ -45,6 +45,7 @@ latency-cases:
 # MUTANT PROOFS
 # Each patch in tests/mutants makes one mutant of the RTL. The proof compares the RTL with and without it at the
 # top's ports, from reset, in the functional mode, and a counterexample is replayed on the RTL in the simulator.
+# The clock gate and the SRAMs are cut at their pins, and the kit's logic cells in the RTL keep their functions.
 # cases.tsv gives each patch its cut nets, its expected exit (0 proved, 1 different at the ports, 2 open) and a
 # text that the summary line must hold. Noglob keeps the shell off the brackets of generate scopes.
 MUTANT_CASES = tests/mutants/cases.tsv
@@ -52,9 +53,11 @@ MUTANT_TIME ?= 1800
 MUTANT_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MUTANT_BOXES = $(wildcard $(MUTANT_LIBS)/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib) \
     $(foreach macro,$(call design_list,macros),$(MUTANT_LIBS)/$(macro).lib)
-MUTANT_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*SEQ*.v) $(wildcard model/sram/*.sv)
+MUTANT_CELLS = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(MUTANT_LIBS)/asap7sc7p5t_$(group)_RVT_SS_nldm_*.lib*))
+MUTANT_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) $(wildcard model/sram/*.sv)
 MUTANT_PROVE = $(PYTHON) scripts/prove_mutant.py --design $(DESIGN_JSON) --time $(MUTANT_TIME) \
-    $(addprefix --boxes ,$(MUTANT_BOXES)) $(addprefix --models ,$(MUTANT_MODELS)) --simulator "$(MUTANT_SIMULATOR)"
+    $(addprefix --boxes ,$(MUTANT_BOXES)) $(addprefix --cells ,$(MUTANT_CELLS)) $(addprefix --models ,$(MUTANT_MODELS)) \
+    --simulator "$(MUTANT_SIMULATOR)"
 
 .PHONY: mutant-proofs mutant-proof
 

@@ -37,6 +37,16 @@ module ahb_regs #(
 );
 
   localparam logic [31:0] ID = 32'h4E43_4501;
+  localparam logic [7:0] REVISION = 8'h01;   // revision field, set on metal
+
+  // REVISION
+  // Each bit of the field has tie cells of its own, so that a revision made on
+  // metal alone reads its new value. ID bits 31:8 stay a constant.
+  logic [7:0] revision;
+
+  for (genvar k = 0; k < 8; k++) begin : g_revision
+    revision_bit #(.VALUE(REVISION[k])) u_bit (.value(revision[k]));
+  end
 
   // core registers
   localparam logic [1:0] STATUS = 2'd0;
@@ -172,7 +182,7 @@ module ahb_regs #(
   // ADDRESS AND DATA
   always_ff @(posedge hclk_gated) begin
     if (open && select && !refused) begin
-      hrdata <= is_id ? ID : 32'(LANES);
+      hrdata <= is_id ? {ID[31:8], revision} : 32'(LANES);
       phase_kind <= kind;
       phase_index <= word[4:0];
       phase_write <= hwrite;

@@ -131,6 +131,8 @@ def build_copy():
     root = job["root"]
     for library in job.get("boxes", []):
         run(f"read_liberty -lib {library}")
+    for library in job.get("cells", []):
+        run(f"read_liberty {library}")
     options = " ".join([f"-I {root}/{path}" for path in job.get("includes", [])]
                        + [f"-D {key}={value}" for key, value in job.get("defines", {}).items()])
     sources = " ".join(f"{root}/{path}" for path in job["files"])

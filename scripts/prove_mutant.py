@@ -88,6 +88,8 @@ def changed_files(original, mutated):
 # - SRAM macros are cut at their pins. Their read data is one free value that both designs share, and their pins
 #   are compared wherever the macro acts on them. The models' unknown read data after an idle cycle and their
 #   corruption on an unknown address are not modelled.
+# - The kit's logic cells that the RTL instantiates, such as the tie cells and buffers of the ID revision, take
+#   their functions from the kit's Liberty.
 # - Every register starts from one free state that both designs share. rst_n and hresetn are held low and both
 #   clocks tick for the first reset cycles, after which every input is free, resets included. Outputs are
 #   compared in every step after the reset cycles.
@@ -103,6 +105,7 @@ def build_models(args, design, out, original, mutated, clocks, resets):
         "includes": design.get("inc") or [],
         "defines": design.get("defines") or {},
         "boxes": [str(Path(path).resolve()) for path in args.boxes],
+        "cells": [str(Path(path).resolve()) for path in args.cells],
         "clock_gate": CLOCK_GATE,
         "sram_pins": SRAM_PINS,
         "clocks": clocks,
@@ -316,7 +319,8 @@ def trace_table(stimulus, ports, window):
 
 # REPLAY
 # The inputs of the counterexample drive the original and the mutated RTL in the simulator, with the SRAM
-# models and the kit's clock gate, and only a difference at the ports there counts as a counterexample.
+# models and the kit's models of the cells that the RTL instantiates, and only a difference at the ports there
+# counts as a counterexample.
 def replay_bench(ports, clocks, top, order):
     inputs = [name for name in order if not name.startswith("tick::")]
     ticks = [name for name in order if name.startswith("tick::")]
@@ -481,8 +485,10 @@ def main():
     parser.add_argument("--design", type=Path, default=Path("design.json"))
     parser.add_argument("--out", type=Path, help="work folder (default build/mutants/NAME)")
     parser.add_argument("--boxes", action="append", default=[], help="Liberty of the clock gate and the macros")
+    parser.add_argument("--cells", action="append", default=[],
+                        help="Liberty of the logic cells that the RTL instantiates, read with their functions")
     parser.add_argument("--models", action="append", default=[],
-                        help="simulation models of the clock gate and the macros, for the replay")
+                        help="simulation models of the cells and the macros, for the replay")
     parser.add_argument("--point", action="append", default=[], help="net cut and compared in both designs")
     parser.add_argument("--free", action="append", default=[], help="net replaced by one input of both designs")
     parser.add_argument("--time", type=int, default=900, help="seconds for the whole run")
