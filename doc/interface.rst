@@ -243,7 +243,8 @@ cycles, then ends OKAY or ERROR.
      - ``ID``
      - fabric
      - RO
-     - 0x4E43_4501
+     - ``[31:8]`` 0x4E_4345, fixed; ``[7:0]`` REVISION, 0x01 in release 1.2,
+       set by metal
    * - 0x004
      - ``CONFIG``
      - fabric
@@ -268,6 +269,12 @@ cycles, then ends OKAY or ERROR.
 
 Unused bits read 0 and writes to them are ignored. Any other address answers
 ERROR.
+
+``ID`` reads 0x4E43_4501 in release 1.2. Each REVISION bit has a tie-high
+and a tie-low cell of its own in the layout, and only the metal and via
+layers decide which of the two it reads. A revision of the chip that changes
+those layers alone can therefore give REVISION a new value. Bits 31:8 are
+fixed.
 
 Outcomes where requests meet
 ----------------------------
