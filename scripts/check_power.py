@@ -103,6 +103,10 @@ def parse_report(path, scenario, seed):
     if len(drivers) != 1 or not drivers[0].isdigit():
         raise ParseError(f"{path}: driver pins line missing or not a count")
     report["drivers"] = int(drivers[0])
+    spare_open = report["fields"].get("spare open outputs", [])
+    if len(spare_open) != 1 or not spare_open[0].isdigit():
+        raise ParseError(f"{path}: spare open outputs line missing or not a count")
+    report["spare_open"] = int(spare_open[0])
     if "unannotated" not in report["activity"]:
         raise ParseError(f"{path}: activity annotation section missing")
     if "unannotated_drivers" not in report or "partial_drivers" not in report:
@@ -210,8 +214,12 @@ def main():
         name = f"{scenario}_{seed}"
         annotated, pins = activity_share(report)
         annotated_pct = 100.0 * annotated / pins if pins else 0.0
-        drivers = report["drivers"]
-        unannotated_drivers = report["unannotated_drivers"] + report["partial_drivers"]
+        # The spares' open outputs have no net to annotate, and they count neither way.
+        spare_open = report["spare_open"]
+        check(spare_open <= report["unannotated_drivers"],
+              f"{name}: {spare_open} open spare outputs, but only {report['unannotated_drivers']} unannotated drivers")
+        drivers = report["drivers"] - spare_open
+        unannotated_drivers = report["unannotated_drivers"] - spare_open + report["partial_drivers"]
         drivers_pct = 100.0 * unannotated_drivers / drivers if drivers else 100.0
         logic, clock = cell_split(report)
         print(f"FIGURE {name}_cell_mw {1e3 * run['cells']:.4f}")
@@ -221,7 +229,8 @@ def main():
               f"leakage {1e3 * clock[2]:.4f}")
         print(f"FIGURE {name}_macro_mw {1e3 * report['power']['Macro'][3]:.4f}")
         print(f"FIGURE {name}_annotated_pins {annotated} of {pins}")
-        print(f"FIGURE {name}_drivers_without_parasitics {unannotated_drivers} of {drivers}")
+        print(f"FIGURE {name}_drivers_without_parasitics {unannotated_drivers} of {drivers}, "
+              f"besides {spare_open} open spare outputs")
         print(f"FIGURE {name}_window {log['cycles']} cycles from {log['start_ps']} ps, {log['elements']} elements, "
               f"{log['beats']} result beats")
         check(log["passed"], f"{name}: the simulation log has no pass line")
