@@ -71,7 +71,8 @@ $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place $(RESULTS)/2_floorplan.odb
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(STAMPS)/detail_place: $(STAMPS)/global_place FORCE
-	$(call stamp,$(STAMPS)/global_place flow/scan_stitch.tcl flow/post_resize.tcl flow/post_detail_place.tcl)
+	$(call stamp,$(STAMPS)/global_place flow/scan_stitch.tcl flow/post_resize.tcl flow/spares.tcl \
+	    flow/post_detail_place.tcl)
 
 $(RESULTS)/3_place.odb: $(STAMPS)/detail_place $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc

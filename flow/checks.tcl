@@ -116,6 +116,140 @@ foreach supply {VDD VSS} {
     }
 }
 
+# SPARE CELLS
+# Spares are added after global placement, so they are checked on the legal placement only. Every group holds its
+# cells on their masters, every input but a clock or test enable on the group's tie and every output open, no spare
+# lies in a macro's halo, spares are 1% to 2% of the cells, and every register lies within 20 um (Manhattan, centre
+# to centre) of a spare cell.
+if {$grid_options eq ""} {
+    set spare_masters {
+        inv0 INVx2_ASAP7_75t_L inv1 INVx2_ASAP7_75t_L nand0 NAND2x1_ASAP7_75t_L nand1 NAND2x1_ASAP7_75t_L
+        nor0 NOR2x1_ASAP7_75t_L nor1 NOR2x1_ASAP7_75t_L ao21 AO21x1_ASAP7_75t_L oa21 OA21x2_ASAP7_75t_L
+        mux AO22x1_ASAP7_75t_L xor XOR2x1_ASAP7_75t_L buf BUFx2_ASAP7_75t_L dly HB4xp67_ASAP7_75t_R
+        dff0 DFFHQNx1_ASAP7_75t_L dff1 DFFHQNx1_ASAP7_75t_L tielo TIELOx1_ASAP7_75t_R
+    }
+    if {$::env(SPARE_CLOCK) eq "gate"} {
+        lappend spare_masters icg ICGx1_ASAP7_75t_L
+    }
+    set groups {}
+    set registers {}
+    set spare_centres {}
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set name [$inst getName]
+        set box [$inst getBBox]
+        set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {[regexp {^(spare_g[0-9]+)_(.*)$} $name -> group kind]} {
+            dict set groups $group $kind $inst
+            if {$kind ne "tielo"} {
+                dict lappend spare_centres $group $centre
+            }
+        } elseif {![$master isBlock] && [regexp {^(SDF|DFF|DLL|DHL|ASYNC)} [$master getName]]} {
+            lappend registers $centre
+        }
+        if {[$master getType] eq "CORE" && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            incr cells
+        }
+    }
+
+    dict for {group members} $groups {
+        if {[lsort [dict keys $members]] ne [lsort [dict keys $spare_masters]]} {
+            lappend faults "spare group $group holds [lsort [dict keys $members]]"
+            continue
+        }
+        set low [$block findNet ${group}_low]
+        if {$low eq "NULL" || ![$low isDoNotTouch]} {
+            lappend faults "spare group $group has no dont_touch tie net ${group}_low"
+            continue
+        }
+        dict for {kind inst} $members {
+            set name [$inst getName]
+            if {[[$inst getMaster] getName] ne [dict get $spare_masters $kind]} {
+                lappend faults "spare $name is [[$inst getMaster] getName], not [dict get $spare_masters $kind]"
+            }
+            if {$kind ni {dff0 dff1 icg} && ![$inst isDoNotTouch]} {
+                lappend faults "spare $name is not dont_touch"
+            }
+            foreach pin [$inst getITerms] {
+                set term [$pin getMTerm]
+                set port [$term getName]
+                set net [$pin getNet]
+                if {[$term getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                if {$port eq "CLK" || ($kind eq "icg" && $port in {SE GCLK})} {
+                    if {$net eq "NULL"} {
+                        lappend faults "spare $name/$port is open"
+                    }
+                } elseif {[$term getIoType] eq "INPUT" || $kind eq "tielo"} {
+                    if {$net ne $low} {
+                        lappend faults "spare $name/$port is not on ${group}_low"
+                    }
+                } elseif {$net ne "NULL"} {
+                    lappend faults "spare output $name/$port drives [$net getName]"
+                }
+            }
+            set box [$inst getBBox]
+            foreach macro $macros {
+                set outer [$macro getBBox]
+                set halo [$macro getHalo]
+                if {$halo ne "NULL" &&
+                    [$box xMin] < [$outer xMax] + [$halo xMax] && [$outer xMin] - [$halo xMin] < [$box xMax] &&
+                    [$box yMin] < [$outer yMax] + [$halo yMax] && [$outer yMin] - [$halo yMin] < [$box yMax]} {
+                    lappend faults "spare $name lies in the halo of [$macro getName]"
+                }
+            }
+        }
+        set driver [$low getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] getName] ne "${group}_tielo"} {
+            lappend faults "spare tie net ${group}_low is not driven by ${group}_tielo"
+        }
+        foreach pin [$low getITerms] {
+            if {![string match ${group}_* [[$pin getInst] getName]]} {
+                lappend faults "spare tie net ${group}_low reaches [[$pin getInst] getName]"
+            }
+        }
+    }
+
+    set spare_count 0
+    set boxes {}
+    foreach centres [dict values $spare_centres] {
+        incr spare_count [llength $centres]
+        set xs [lmap centre $centres {lindex $centre 0}]
+        set ys [lmap centre $centres {lindex $centre 1}]
+        lappend boxes [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] \
+                           [tcl::mathfunc::max {*}$ys] $centres]
+    }
+    set share [expr {$cells ? 100.0 * $spare_count / $cells : 0}]
+    if {$share < 1.0 || $share > 2.0} {
+        lappend faults [format "spares are %.2f%% of the cells (%d of %d), not 1%% to 2%%" $share $spare_count $cells]
+    }
+
+    # A group's box bounds the distance to its cells from below, which spares most of the search.
+    set worst 0
+    foreach register $registers {
+        lassign $register x y
+        set nearest Inf
+        foreach box $boxes {
+            lassign $box left bottom right top centres
+            if {max(0, $left - $x, $x - $right) + max(0, $bottom - $y, $y - $top) >= $nearest} {
+                continue
+            }
+            foreach centre $centres {
+                set nearest [expr {min($nearest, abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y))}]
+            }
+        }
+        set worst [expr {max($worst, $nearest)}]
+    }
+    set worst [expr {double($worst) / $micron}]
+    if {$worst > 20.0} {
+        lappend faults [format "a register lies %.1f um from the nearest spare cell" $worst]
+    }
+    puts [format "checks: %d spare groups, %d spare cells (%.2f%% of %d), worst register to spare %.1f um" \
+              [dict size $groups] $spare_count $share $cells $worst]
+}
+
 if {[llength $faults]} {
     foreach fault $faults {
         puts "FAULT $fault"

@@ -1,5 +1,6 @@
 # CLOCK TREE
-export PRE_CTS_TCL = $(FLOW_DIR)pre_cts.tcl
+# With spare clock gates, flow/spares.tcl holds them off clk while it runs flow/pre_cts.tcl.
+export PRE_CTS_TCL = $(FLOW_DIR)$(if $(filter gate,$(SPARE_CLOCK)),spares.tcl,pre_cts.tcl)
 export POST_CTS_TCL = $(FLOW_DIR)post_cts.tcl
 # Timing is repaired in the hook, once the SDC has been read again on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,5 +1,20 @@
 set block [ord::get_db_block]
 
+# SPARE FLOPS AND GATES
+# They stay free until the tree stands, because the tree builder stops at a dont_touch flop. From here on they are
+# held like the rest of the spares.
+set held 0
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_g[0-9]+_(dff[01]|icg)$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr held
+    }
+}
+if {!$held} {
+    error "post cts: no spare flop found"
+}
+puts "post cts: $held spare flops and clock gates held"
+
 # SRAM CLOCK PINS
 # Each SRAM goes back on the tree below its own clock gate, as a sibling of the register leaf nearest to its clock
 # pin: a buffer of the leaf driver's size, beside the pin, takes the leaf driver's input. The SRAM is then clocked
@@ -19,6 +34,9 @@ proc clock_leaf_nets {root} {
             set inst [$pin getInst]
             set input [[$pin getMTerm] getName]
             set output [$inst findITerm Y]
+            if {[string match spare_* [$inst getName]]} {
+                continue
+            }
             if {$input eq "CLK" && [$inst findITerm GCLK] eq "NULL"} {
                 incr registers
             } elseif {$input eq "A" && $output ne "NULL" && [$output getNet] ne "NULL"} {

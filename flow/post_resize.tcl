@@ -25,3 +25,7 @@ foreach port [[ord::get_db_block] getBTerms] {
 # are sized here, before legalization, so that the placed timing shows the logic and not the buffering. Pins
 # are not swapped and no logic is rebuilt, which keeps the netlist's form for the equivalence check.
 repair_timing -setup -skip_last_gasp -skip_pin_swap
+
+# SPARE CELLS
+# Added after setup repair and before legalization, so that detailed placement legalizes them with the rest.
+source $::env(FLOW_DIR)spares.tcl
