@@ -51,9 +51,13 @@ if {[lindex $before_setup 2] + [lindex $before_hold 2] == 0} {
 }
 
 # SNAPSHOT
+# The spare and revision cells must be dont_touch, so that the repairs pass them by.
 set placed {}
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[regexp {^(spare_|u_regs\.g_revision)} [$inst getName]] && ![$inst isDoNotTouch]} {
+        error "eco: [$inst getName] is not dont_touch"
+    }
 }
 
 # REPAIR
@@ -89,6 +93,10 @@ foreach inst [$block getInsts] {
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     if {![dict exists $placed $name] || [dict get $placed $name] ne $now} {
         lappend changed $inst
+    }
+    if {[regexp {^(spare_|u_regs\.g_revision)} $name] &&
+        (![dict exists $placed $name] || [lindex [dict get $placed $name] 0] ne [lindex $now 0])} {
+        error "eco: $name was added or changed its master"
     }
 }
 set rerouted {}

@@ -12,7 +12,8 @@ proc repair_hold {} {
         }
         foreach pin [$net getITerms] {
             set inst [$pin getInst]
-            if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+            if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch] &&
+                ![regexp {^(spare_|u_regs\.g_revision)} [$inst getName]]} {
                 $inst setDoNotTouch 1
                 lappend held $inst
             }

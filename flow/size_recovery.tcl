@@ -125,10 +125,11 @@ foreach members [dict values $families] {
 
 # CANDIDATES
 # Data-path cells only. Every cell with a pin on a clock net or on a port's net is left out, the tree and the port
-# buffers among them, and so are hold buffers and dont-touch cells. The scan_en tree and the drivers of SRAM pins
-# are left out too, since their long nets read slews well above the global-route estimate: one scan_en inverter
-# taken from INVx3 to INVx1 here read 322 ps at sign-off against 320, and an inverter into three SRAM address pins
-# taken from INVx5 to INVx2 read 324.7 ps where the estimate was under 304.
+# buffers among them, and so are hold buffers, dont-touch cells, the spare cells and the revision cells. The
+# scan_en tree and the drivers of SRAM pins are left out too, since their long nets read slews well above the
+# global-route estimate: one scan_en inverter taken from INVx3 to INVx1 here read 322 ps at sign-off against 320,
+# and an inverter into three SRAM address pins taken from INVx5 to INVx2 read 324.7 ps where the estimate was under
+# 304.
 set clock_nets {}
 foreach net [sta::find_all_clk_nets] {
     dict set clock_nets [get_full_name $net] 1
@@ -157,7 +158,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$inst getName]
     if {[$master getType] ne "CORE" || [$master isSequential] || [$inst isDoNotTouch] || [string match hold* $name] ||
-        [dict exists $enable_tree $name] ||
+        [regexp {^(spare_|u_regs\.g_revision)} $name] || [dict exists $enable_tree $name] ||
         [regexp {^(ICG|DLL|DHL|DFF|SDF|ASYNC|TIE|TAPCELL|FILLER|DECAP)} [$master getName]]} {
         continue
     }

@@ -89,7 +89,8 @@ set hold_floor [lindex [dict get $before hold] 0]
 
 # CANDIDATES
 # Data path cells only. Sequential cells, clock gates, tie cells, taps, fill and macros are left out by their master,
-# and every cell with a pin on a clock net, the tree's buffers and inverters among them, by its nets.
+# the spare and revision cells by their names, and every cell with a pin on a clock net, the tree's buffers and
+# inverters among them, by its nets.
 set clock_nets {}
 foreach net [sta::find_all_clk_nets] {
     dict set clock_nets [get_full_name $net] 1
@@ -99,6 +100,7 @@ set counted {SL 0 L 0}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE" || [$master isSequential] || [$inst isDoNotTouch] ||
+        [regexp {^(spare_|u_regs\.g_revision)} [$inst getName]] ||
         ![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> base vt] ||
         [regexp {^(ICG|DLL|DHL|DFF|SDF|TIE)} [$master getName]]} {
         continue
