@@ -233,26 +233,33 @@ views-cases:
 
 # LAYOUT ACCOUNT
 # Cells and area as sign-off counts them, the buffers that each step added, Vt shares and standard-cell leakage of
-# one database. Its cell listing, given to a later account as ACCOUNT_REFERENCE, counts the cells changed since.
+# one database, and the checks of its spare cells. Its cell listing, given to a later account as ACCOUNT_REFERENCE,
+# counts the cells changed since. The report ends with its checks, and the account fails unless every one passed.
 ACCOUNT_STAGE ?= 6_final
+ACCOUNT_DB ?= $(RESULTS)/$(ACCOUNT_STAGE).odb
 ACCOUNT_REFERENCE ?=
 ACCOUNT_THREADS ?= 4
 ACCOUNT_REPORT = $(REPORTS)/$(ACCOUNT_STAGE)_account.txt
 ACCOUNT_LISTING = $(REPORTS)/$(ACCOUNT_STAGE)_cells.tsv
 ACCOUNT_LOG = $(BUILD)/logs/$(ACCOUNT_STAGE)_account.log
+ACCOUNT_SPARE_SHARE = 1.0 2.0
+ACCOUNT_SPARE_REACH_UM = 20
 
-.PHONY: account
+.PHONY: account account-cases
 account:
-	@mkdir -p $(REPORTS) $(BUILD)/logs
+	@mkdir -p $(dir $(ACCOUNT_REPORT)) $(dir $(ACCOUNT_LISTING)) $(dir $(ACCOUNT_LOG))
 	@rm -f $(ACCOUNT_REPORT)
-	@echo "account: $(RESULTS)/$(ACCOUNT_STAGE).odb, log $(ACCOUNT_LOG)"
-	@ACCOUNT_DB=$(RESULTS)/$(ACCOUNT_STAGE).odb ACCOUNT_REPORT=$(ACCOUNT_REPORT) ACCOUNT_LISTING=$(ACCOUNT_LISTING) \
+	@echo "account: $(ACCOUNT_DB), log $(ACCOUNT_LOG)"
+	@status=0; ACCOUNT_DB=$(ACCOUNT_DB) ACCOUNT_REPORT=$(ACCOUNT_REPORT) ACCOUNT_LISTING=$(ACCOUNT_LISTING) \
 	ACCOUNT_REFERENCE=$(ACCOUNT_REFERENCE) ACCOUNT_THREADS=$(ACCOUNT_THREADS) \
 	ACCOUNT_LIBERTY_SS="$(call view_cells,SS)" ACCOUNT_LIBERTY_TT="$(call view_cells,TT)" \
 	ACCOUNT_LIBERTY_FF="$(call view_cells,FF)" \
 	ACCOUNT_LIBERTY_SRAM="$(foreach macro,$(VIEW_MACROS),$(VIEW_KIT)/lib/NLDM/$(macro).lib)" \
-	$(LAYOUT_RUN) scripts/account_layout.tcl > $(ACCOUNT_LOG) 2>&1 || { tail -5 $(ACCOUNT_LOG); rm -f $(ACCOUNT_REPORT); exit 1; }
-	@cat $(ACCOUNT_REPORT)
+	ACCOUNT_SPARE_SHARE="$(ACCOUNT_SPARE_SHARE)" ACCOUNT_SPARE_REACH_UM=$(ACCOUNT_SPARE_REACH_UM) \
+	$(LAYOUT_RUN) scripts/account_layout.tcl > $(ACCOUNT_LOG) 2>&1 || status=$$?; \
+	if [ ! -f $(ACCOUNT_REPORT) ]; then tail -5 $(ACCOUNT_LOG); exit 1; fi; \
+	cat $(ACCOUNT_REPORT); \
+	[ $$status -eq 0 ] && tail -1 $(ACCOUNT_REPORT) | grep -q '^checks: [0-9]* passed, [0-9]* not applicable, 0 failed$$'
 
 include verify.mk
 

@@ -25,6 +25,16 @@ if {$reference_file ne ""} {
     present $reference_file "reference listing"
 }
 
+set spare_share [setting ACCOUNT_SPARE_SHARE]
+if {[llength $spare_share] != 2 || ![string is double -strict [lindex $spare_share 0]]
+        || ![string is double -strict [lindex $spare_share 1]]} {
+    error "account: ACCOUNT_SPARE_SHARE is not a lowest and a highest percentage: $spare_share"
+}
+set spare_reach [setting ACCOUNT_SPARE_REACH_UM]
+if {![string is double -strict $spare_reach]} {
+    error "account: ACCOUNT_SPARE_REACH_UM is not a distance: $spare_reach"
+}
+
 set corners {ss tt ff}
 set liberty {}
 foreach corner $corners {
@@ -107,6 +117,8 @@ proc area {inst} {
 # Names that the flow's steps give, tried in this order. Registers and clock gates keep the names of the RTL. Any
 # other cell that no pattern names is counted as other, so that cells of a new step do not pass for synthesis.
 set origins {
+    {^spare_g[0-9]+_tielo}          spare_tie
+    {^spare_}                       spare
     {^hold[0-9]+$}                  hold
     {^(clkbuf|clkload)_}            clock_tree
     {^sram_clock_buffer}            clock_tree
@@ -364,6 +376,9 @@ proc add {table key {amount 1}} {
 
 set figures {}
 set rows {}
+set spare_cells {}
+set spare_ties {}
+set registers {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -391,6 +406,15 @@ foreach inst [$block getInsts] {
     add figures origin.$label.$kind
     add figures origin.$label.vt.$vt
     set row [list $name $master $kind $label $vt]
+    switch -- $label {
+        spare { lappend spare_cells $inst }
+        spare_tie { lappend spare_ties $inst }
+        default {
+            if {$kind eq "register"} {
+                lappend registers $inst
+            }
+        }
+    }
     foreach corner $corners {
         set value [dict get $leakage $corner $name]
         if {$value <= 0} {
@@ -467,6 +491,11 @@ foreach inst [$block getInsts] {
     }
 }
 
+proc figure {name {default 0}} {
+    global figures
+    expr {[dict exists $figures $name] ? [dict get $figures $name] : $default}
+}
+
 if {[dict size $reference]} {
     dict for {name master} $reference {
         if {[$block findInst $name] eq "NULL"} {
@@ -475,12 +504,476 @@ if {[dict size $reference]} {
     }
 }
 
-# REPORT
-# One figure a line, its label and then its value. Areas are in um2, leakage in mW.
-proc figure {name {default 0}} {
-    global figures
-    expr {[dict exists $figures $name] ? [dict get $figures $name] : $default}
+if {[figure cells] == 0} {
+    error "account: no placed standard cell in $database"
 }
+
+# SPARE CELLS
+# Spares are known by name alone: spare_gNN_KIND is a spare of group NN, and spare_gNN_tielo* one of the group's
+# tie cells, which are not spares themselves. Every finding below is a check line of the report, and a check that
+# finds nothing to judge fails.
+set checks {}
+proc verdict {passed name text} {
+    global checks
+    lappend checks [list [expr {$passed ? "PASS" : "FAIL"}] $name $text]
+}
+
+proc named {items} {
+    set text [join [lrange $items 0 2] ", "]
+    if {[llength $items] > 3} {
+        append text " and [expr {[llength $items] - 3}] more"
+    }
+    return $text
+}
+
+set spare_kinds {inv0 inv1 nand0 nand1 nor0 nor1 ao21 oa21 mux xor buf dly dff0 dff1}
+set spare_groups {}
+set misnamed {}
+set spare_kind {}
+set spare_group {}
+foreach inst $spare_cells {
+    set name [$inst getName]
+    if {![regexp {^spare_g([0-9]+)_([a-z0-9]+)$} $name -> label kind] || $kind ni [concat $spare_kinds icg]} {
+        lappend misnamed $name
+        continue
+    }
+    set number [scan $label %d]
+    dict set spare_groups $number label g$label
+    dict set spare_groups $number members $kind [[$inst getMaster] getName]
+    dict set spare_kind $name $kind
+    dict set spare_group $name $number
+    add figures spares.kind.$kind
+    add figures spares.master.[[$inst getMaster] getName]
+    add figures spares.vt.[threshold $inst]
+    add figures spares.area [area $inst]
+}
+set tie_group {}
+set loose_ties {}
+foreach inst $spare_ties {
+    regexp {^spare_g([0-9]+)_tielo} [$inst getName] -> label
+    set number [scan $label %d]
+    add figures spare_ties.area [area $inst]
+    if {[kind $inst] ne "tie" || ![string match TIELO* [[$inst getMaster] getName]]} {
+        lappend misnamed [$inst getName]
+    } elseif {![dict exists $spare_groups $number]} {
+        lappend loose_ties [$inst getName]
+    } else {
+        dict set tie_group [$inst getName] $number
+        set ties [expr {[dict exists $spare_groups $number ties] ? [dict get $spare_groups $number ties] : {}}]
+        dict set spare_groups $number ties [linsert $ties end $inst]
+    }
+}
+
+verdict [llength $spare_cells] spares.found "[llength $spare_cells] spare cells and [llength $spare_ties] spare tie cells"
+verdict [expr {![llength $misnamed]}] spares.names \
+    "[llength $misnamed] cells named spare_ but neither spare_gNN_KIND nor a TIELO cell spare_gNN_tielo*[expr {[llength $misnamed] ? " ([named $misnamed])" : ""}]"
+
+# GROUPS
+# Group numbers run without a gap, and every group holds the same kinds on the same masters, with a tie cell.
+set numbers [lsort -integer [dict keys $spare_groups]]
+set gaps {}
+if {[llength $numbers]} {
+    for {set number [lindex $numbers 0]} {$number < [lindex $numbers end]} {incr number} {
+        if {![dict exists $spare_groups $number]} {
+            lappend gaps $number
+        }
+    }
+}
+verdict [expr {[llength $numbers] && ![llength $gaps]}] spares.group_numbers \
+    "[llength $numbers] groups[expr {[llength $numbers] ? " from [dict get $spare_groups [lindex $numbers 0] label] to [dict get $spare_groups [lindex $numbers end] label]" : ""}], [llength $gaps] numbers missing[expr {[llength $gaps] ? " ([named $gaps])" : ""}]"
+
+set signatures {}
+dict for {number group} $spare_groups {
+    set members [dict get $group members]
+    set signature {}
+    foreach kind [concat $spare_kinds icg] {
+        if {[dict exists $members $kind]} {
+            lappend signature $kind=[dict get $members $kind]
+        }
+    }
+    dict set spare_groups $number signature $signature
+    add signatures $signature
+}
+set common {}
+set most 0
+dict for {signature count} $signatures {
+    if {$count > $most} {
+        set common $signature
+        set most $count
+    }
+}
+set incomplete {}
+set different {}
+set tieless {}
+set tie_counts {}
+foreach number $numbers {
+    set group [dict get $spare_groups $number]
+    set missing {}
+    foreach kind $spare_kinds {
+        if {![dict exists $group members $kind]} {
+            lappend missing $kind
+        }
+    }
+    if {[llength $missing]} {
+        lappend incomplete "[dict get $group label] without [join $missing " "]"
+    }
+    if {[dict get $group signature] ne $common} {
+        set extra {}
+        foreach member [dict get $group signature] {
+            if {$member ni $common} {
+                lappend extra $member
+            }
+        }
+        lappend different "[dict get $group label] ([expr {[llength $extra] ? [join $extra " "] : "fewer members"}])"
+    }
+    set ties [expr {[dict exists $group ties] ? [llength [dict get $group ties]] : 0}]
+    lappend tie_counts $ties
+    if {!$ties} {
+        lappend tieless [dict get $group label]
+    }
+}
+verdict [expr {[llength $numbers] && ![llength $incomplete]}] spares.groups_complete \
+    "[expr {[llength $numbers] - [llength $incomplete]}] of [llength $numbers] groups hold every kind ([join $spare_kinds " "])[expr {[llength $incomplete] ? ": [named $incomplete]" : ""}]"
+verdict [expr {[llength $numbers] && ![llength $different]}] spares.groups_identical \
+    "[expr {[llength $numbers] - [llength $different]}] of [llength $numbers] groups hold the same members on the same masters[expr {[llength $different] ? ", not [named $different]" : ""}]"
+verdict [expr {[llength $numbers] && ![llength $tieless] && ![llength $loose_ties]}] spares.group_ties \
+    "[expr {[llength $numbers] - [llength $tieless]}] of [llength $numbers] groups have a tie cell[expr {[llength $tieless] ? ", not [named $tieless]" : ""}], [llength $loose_ties] tie cells of no group[expr {[llength $loose_ties] ? " ([named $loose_ties])" : ""}]"
+
+# SHARE
+set spare_count [llength $spare_cells]
+set spare_pct [expr {100.0 * $spare_count / [figure cells]}]
+lassign $spare_share share_low share_high
+verdict [expr {$spare_count && $spare_pct >= $share_low && $spare_pct <= $share_high}] spares.share \
+    "[format %.2f $spare_pct]% of the layout's [figure cells] cells are spares ($spare_count), limits $share_low% to $share_high%"
+
+# REACH
+# Every register, spares excluded, to the nearest spare cell, Manhattan between cell-box centres. Spares are
+# binned on a grid of the reach. A spare in a bin k rings out is at least (k - 1) bins away, so the search stops
+# once the nearest found is within the rings already searched.
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+set bin [expr {$spare_reach * $dbu}]
+set bins {}
+foreach inst $spare_cells {
+    lassign [centre $inst] x y
+    dict lappend bins [expr {int(floor($x / $bin))}],[expr {int(floor($y / $bin))}] [list $x $y $inst]
+}
+set die [$block getDieArea]
+set rings [expr {int(ceil(max([$die dx], [$die dy]) / $bin)) + 1}]
+set reach_worst -1
+set reach_register ""
+set reach_spare ""
+set beyond {}
+foreach register $registers {
+    lassign [centre $register] x y
+    set column [expr {int(floor($x / $bin))}]
+    set row [expr {int(floor($y / $bin))}]
+    set best Inf
+    set nearest ""
+    for {set ring 0} {$ring <= $rings} {incr ring} {
+        for {set i [expr {$column - $ring}]} {$i <= $column + $ring} {incr i} {
+            for {set j [expr {$row - $ring}]} {$j <= $row + $ring} {incr j} {
+                if {max(abs($i - $column), abs($j - $row)) != $ring || ![dict exists $bins $i,$j]} {
+                    continue
+                }
+                foreach candidate [dict get $bins $i,$j] {
+                    lassign $candidate spare_x spare_y spare
+                    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+                    if {$distance < $best} {
+                        set best $distance
+                        set nearest $spare
+                    }
+                }
+            }
+        }
+        if {$best <= $ring * $bin} {
+            break
+        }
+    }
+    if {$nearest eq ""} {
+        break
+    }
+    set best [expr {$best / $dbu}]
+    if {$best > $spare_reach} {
+        lappend beyond [$register getName]
+    }
+    if {$best > $reach_worst} {
+        set reach_worst $best
+        set reach_register [$register getName]
+        set reach_spare [$nearest getName]
+    }
+}
+if {![llength $registers]} {
+    verdict 0 spares.register_reach "no register found"
+} elseif {$reach_spare eq ""} {
+    verdict 0 spares.register_reach "no spare cell to measure [llength $registers] registers against"
+} else {
+    verdict [expr {$reach_worst <= $spare_reach}] spares.register_reach \
+        "register $reach_register is [format %.2f $reach_worst] um from the nearest spare ($reach_spare), limit $spare_reach um, [llength $beyond] of [llength $registers] registers beyond it"
+}
+
+# TIES
+# Every spare input but a clock pin and a clock gate's test enable takes a tie net of its own group, and a tie net
+# feeds nothing else.
+set spare_inputs 0
+set floating {}
+set foreign {}
+set clock_pins {}
+set enable_pins {}
+foreach inst $spare_cells {
+    set name [$inst getName]
+    if {![dict exists $spare_kind $name]} {
+        continue
+    }
+    foreach pin [$inst getITerms] {
+        if {![$pin isInputSignal]} {
+            continue
+        }
+        set mterm [$pin getMTerm]
+        if {[$mterm getSigType] eq "CLOCK"} {
+            lappend clock_pins $pin
+            continue
+        }
+        if {[dict get $spare_kind $name] eq "icg" && [$mterm getName] eq "SE"} {
+            lappend enable_pins $pin
+            continue
+        }
+        incr spare_inputs
+        set net [$pin getNet]
+        if {$net eq "NULL"} {
+            lappend floating $name/[$mterm getName]
+            continue
+        }
+        lassign [driver $net] type object
+        if {$type ne "cell"} {
+            lappend foreign "$name/[$mterm getName] from [expr {$type eq "port" ? "port $object" : "no driver"}]"
+        } elseif {![dict exists $tie_group [$object getName]]
+                || [dict get $tie_group [$object getName]] != [dict get $spare_group $name]} {
+            lappend foreign "$name/[$mterm getName] from [$object getName]"
+        }
+    }
+}
+verdict [expr {$spare_inputs && ![llength $floating] && ![llength $foreign]}] spares.inputs_tied \
+    "[expr {$spare_inputs - [llength $floating] - [llength $foreign]}] of $spare_inputs spare inputs on a tie net of their group, [llength $floating] unconnected[expr {[llength $floating] ? " ([named $floating])" : ""}], [llength $foreign] driven otherwise[expr {[llength $foreign] ? " ([named $foreign])" : ""}]"
+
+set tie_nets {}
+set stray_loads {}
+foreach inst $spare_ties {
+    if {![dict exists $tie_group [$inst getName]]} {
+        continue
+    }
+    set number [dict get $tie_group [$inst getName]]
+    foreach pin [$inst getITerms] {
+        if {![$pin isOutputSignal] || [set net [$pin getNet]] eq "NULL"} {
+            continue
+        }
+        lappend tie_nets $net
+        if {![string match spare_* [$net getName]]} {
+            lappend stray_loads "net [$net getName] not named spare_"
+        }
+        foreach bterm [$net getBTerms] {
+            lappend stray_loads "port [$bterm getName] on [$net getName]"
+        }
+        foreach load [$net getITerms] {
+            if {$load eq $pin} {
+                continue
+            }
+            set other [[$load getInst] getName]
+            if {![dict exists $spare_group $other] || [dict get $spare_group $other] != $number} {
+                lappend stray_loads "$other/[[$load getMTerm] getName] on [$net getName]"
+            }
+        }
+    }
+}
+verdict [expr {[llength $tie_nets] && ![llength $stray_loads]}] spares.tie_nets \
+    "[llength $tie_nets] tie nets, named spare_ and feeding only spare inputs of their group[expr {[llength $stray_loads] ? ", not [named $stray_loads]" : ""}]"
+
+# OPEN OUTPUTS
+set spare_outputs 0
+set open_outputs 0
+set unloaded_outputs 0
+set loaded {}
+foreach inst $spare_cells {
+    foreach pin [$inst getITerms] {
+        if {![$pin isOutputSignal]} {
+            continue
+        }
+        incr spare_outputs
+        set net [$pin getNet]
+        if {$net eq "NULL"} {
+            incr open_outputs
+            continue
+        }
+        set loads [llength [$net getBTerms]]
+        foreach load [$net getITerms] {
+            if {$load ne $pin && [$load isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads} {
+            lappend loaded "[$inst getName]/[[$pin getMTerm] getName] with $loads loads on [$net getName]"
+        } else {
+            incr unloaded_outputs
+        }
+    }
+}
+verdict [expr {$spare_outputs && ![llength $loaded]}] spares.outputs_open \
+    "$spare_outputs spare outputs, $open_outputs without a net, $unloaded_outputs on a net without a load, [llength $loaded] with a load[expr {[llength $loaded] ? " ([named $loaded])" : ""}]"
+
+# CLOCK PINS
+# A spare flop or clock gate hangs on the clk tree, reached back through buffers, inverters and clock gates, and a
+# spare flop has no scan input, so it can be in no chain. A spare gate's test enable comes from the scan_en tree.
+proc clock_source {net} {
+    for {set step 0} {$step < 64} {incr step} {
+        lassign [driver $net] type object
+        if {$type ne "cell"} {
+            return $type:$object
+        }
+        if {[kind $object] eq "clock_gate"} {
+            set net [[$object findITerm CLK] getNet]
+        } elseif {[is_buffer $object]} {
+            set net [input_net $object]
+        } else {
+            return cell:[$object getName]
+        }
+        if {$net eq "NULL"} {
+            return none:
+        }
+    }
+    return loop:
+}
+
+set unclocked {}
+foreach pin $clock_pins {
+    set net [$pin getNet]
+    set where "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    if {$net eq "NULL"} {
+        lappend unclocked "$where unconnected"
+    } elseif {[$net getSigType] ne "CLOCK"} {
+        lappend unclocked "$where on [$net getName], not a clock net"
+    } elseif {[set source [clock_source $net]] ne "port:clk"} {
+        lappend unclocked "$where traced to $source"
+    }
+}
+set spare_flops {}
+set scan_spares {}
+set clocked_spares {}
+foreach inst $spare_cells {
+    set name [$inst getName]
+    if {[dict exists $spare_kind $name] && [dict get $spare_kind $name] in {dff0 dff1 icg}} {
+        lappend clocked_spares $name
+    }
+    if {[kind $inst] eq "register"} {
+        lappend spare_flops $name
+        if {[$inst findITerm SI] ne "NULL" || [regexp {^SDF} [[$inst getMaster] getName]]} {
+            lappend scan_spares $name
+        }
+    }
+}
+verdict [expr {[llength $clock_pins] && ![llength $unclocked] && [llength $clock_pins] == [llength $clocked_spares]}] \
+    spares.clocked "[llength $clock_pins] clock pins of [llength $clocked_spares] spare flops and clock gates, [llength $unclocked] off the clk tree[expr {[llength $unclocked] ? " ([named $unclocked])" : ""}]"
+verdict [expr {[llength $spare_flops] && ![llength $scan_spares]}] spares.flops_unscanned \
+    "[llength $spare_flops] spare flops, [llength $scan_spares] with a scan input[expr {[llength $scan_spares] ? " ([named $scan_spares])" : ""}]"
+
+set enable_faults {}
+foreach pin $enable_pins {
+    set net [$pin getNet]
+    set where [[$pin getInst] getName]/SE
+    if {$net eq "NULL"} {
+        lappend enable_faults "$where unconnected"
+        continue
+    }
+    lassign [driver $net] type object
+    if {!(($type eq "port" && $object eq "scan_en") || ($type eq "cell" && [dict exists $scan_tree [$object getName]]))} {
+        lappend enable_faults "$where on [$net getName], off the scan_en tree"
+    }
+}
+if {[llength $enable_pins]} {
+    verdict [expr {![llength $enable_faults]}] spares.gate_enables \
+        "[llength $enable_pins] spare clock gates, [llength $enable_faults] with a test enable off the scan_en tree[expr {[llength $enable_faults] ? " ([named $enable_faults])" : ""}]"
+}
+
+# DONT TOUCH
+# Spares are fixed once the layout is routed, and before that the clock tree builder must be free to reach them.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+set touchable {}
+foreach inst [concat $spare_cells $spare_ties] {
+    if {![$inst isDoNotTouch]} {
+        lappend touchable [$inst getName]
+    }
+}
+foreach net $tie_nets {
+    if {![$net isDoNotTouch]} {
+        lappend touchable "net [$net getName]"
+    }
+}
+set protected [expr {[llength $spare_cells] + [llength $spare_ties] + [llength $tie_nets]}]
+if {$routed} {
+    verdict [expr {$protected && ![llength $touchable]}] spares.dont_touch \
+        "[expr {$protected - [llength $touchable]}] of $protected spares, spare tie cells and tie nets are dont_touch[expr {[llength $touchable] ? ", not [named $touchable]" : ""}]"
+} else {
+    lappend checks [list "N/A" spares.dont_touch "the database has no detailed routing, so spares need not be dont_touch yet ([expr {$protected - [llength $touchable]}] of $protected are)"]
+}
+
+# REVISION CELLS
+# Bit k of the revision field is a tie-high, a tie-low and a buffer whose input takes one of the two, so that a
+# metal change can flip it.
+set revision {}
+set revision_strays {}
+foreach inst [$block getInsts] {
+    set plain [string map {\\ ""} [$inst getName]]
+    if {![string match u_regs.g_revision* $plain]} {
+        continue
+    }
+    if {[regexp {^u_regs\.g_revision\[([0-7])\]\.u_bit\.(u_tie_hi|u_tie_lo|u_drive)$} $plain -> bit part]} {
+        dict set revision $bit $part $inst
+    } else {
+        lappend revision_strays $plain
+    }
+}
+set revision_faults {}
+set revision_value 0
+set revision_cells 0
+for {set bit 0} {$bit < 8} {incr bit} {
+    foreach {part pattern} {u_tie_hi ^TIEHI u_tie_lo ^TIELO u_drive ^BUF} {
+        if {![dict exists $revision $bit $part]} {
+            lappend revision_faults "bit $bit without $part"
+            continue
+        }
+        incr revision_cells
+        set master [[[dict get $revision $bit $part] getMaster] getName]
+        if {![regexp $pattern $master]} {
+            lappend revision_faults "bit $bit $part is $master"
+        }
+    }
+    if {![dict exists $revision $bit u_drive]} {
+        continue
+    }
+    set pin [[dict get $revision $bit u_drive] findITerm A]
+    if {$pin eq "NULL" || [set net [$pin getNet]] eq "NULL"} {
+        lappend revision_faults "bit $bit drive input open"
+        continue
+    }
+    lassign [driver $net] type object
+    if {$type eq "cell" && [dict exists $revision $bit u_tie_hi] && $object eq [dict get $revision $bit u_tie_hi]} {
+        set revision_value [expr {$revision_value | (1 << $bit)}]
+    } elseif {!($type eq "cell" && [dict exists $revision $bit u_tie_lo] && $object eq [dict get $revision $bit u_tie_lo])} {
+        lappend revision_faults "bit $bit drive input from [expr {$type eq "cell" ? [$object getName] : "$type $object"}]"
+    }
+}
+verdict [expr {![llength $revision_faults] && ![llength $revision_strays]}] revision.cells \
+    "$revision_cells of 24 revision cells, tie-high, tie-low and buffer of each bit with the buffer on its own ties[expr {[llength $revision_faults] ? ", not [named $revision_faults]" : ""}][expr {[llength $revision_strays] ? ", [llength $revision_strays] stray ([named $revision_strays])" : ""}]"
+
+# REPORT
+# One figure a line, its label and then its value. Areas are in um2, leakage in mW. The checks close the report.
 proc um2 {value} {
     global dbu
     format %.2f [expr {double($value) / $dbu / $dbu}]
@@ -493,9 +986,6 @@ proc percent {part whole} {
 }
 
 set cells [figure cells]
-if {$cells == 0} {
-    error "account: no placed standard cell in $database"
-}
 set lines [list "database $database"]
 lappend lines "cells $cells"
 lappend lines "cell_area_um2 [um2 [figure area]]"
@@ -511,6 +1001,40 @@ foreach vt {L R SL} {
     lappend lines "vt.$vt.area_pct [percent [figure vt.$vt.area] [figure area]]"
 }
 lappend lines "slvt_share_pct [percent [figure vt.SL] $cells]"
+
+set spare_area [figure spares.area]
+set tie_area [figure spare_ties.area]
+lappend lines "spares $spare_count"
+lappend lines "spares.share_pct [percent $spare_count $cells]"
+lappend lines "spares.area_um2 [um2 $spare_area]"
+lappend lines "spare_ties [llength $spare_ties]"
+lappend lines "spare_ties.area_um2 [um2 $tie_area]"
+lappend lines "cells_without_spares_and_ties [expr {$cells - $spare_count - [llength $spare_ties]}]"
+lappend lines "cell_area_without_spares_and_ties_um2 [um2 [expr {[figure area] - $spare_area - $tie_area}]]"
+lappend lines "spares.groups [llength $numbers]"
+lappend lines "spares.group_members [join $common " "]"
+lappend lines "spares.group_ties [expr {[llength $tie_counts] ? "[tcl::mathfunc::min {*}$tie_counts] to [tcl::mathfunc::max {*}$tie_counts]" : 0}]"
+foreach kind [concat $spare_kinds icg] {
+    lappend lines "spares.kind.$kind [figure spares.kind.$kind]"
+}
+foreach key [lsort [dict keys $figures spares.master.*]] {
+    lappend lines "$key [figure $key]"
+}
+foreach vt {L R SL} {
+    lappend lines "spares.vt.$vt [figure spares.vt.$vt]"
+}
+lappend lines "spares.flops [llength $spare_flops]"
+lappend lines "spares.clock_gates [llength $enable_pins]"
+lappend lines "spares.inputs $spare_inputs"
+lappend lines "spares.tie_nets [llength $tie_nets]"
+lappend lines "spares.outputs $spare_outputs"
+lappend lines "spares.outputs_without_net $open_outputs"
+lappend lines "spares.registers [llength $registers]"
+lappend lines "spares.register_reach_worst_um [expr {$reach_spare eq "" ? "none" : [format %.2f $reach_worst]}]"
+lappend lines "spares.register_reach_worst_register [expr {$reach_spare eq "" ? "none" : $reach_register}]"
+lappend lines "spares.registers_beyond_reach [llength $beyond]"
+lappend lines "revision.cells $revision_cells"
+lappend lines "revision.value [format 0x%02x $revision_value]"
 
 set listed {}
 foreach key [lsort [dict keys $figures]] {
@@ -558,9 +1082,12 @@ foreach corner $corners {
     foreach vt {L R SL} {
         lappend lines "leakage.$corner.vt.${vt}_mw [mw [figure leakage.$corner.vt.$vt]]"
     }
-    foreach label {synthesis hold repair port_buffer clock_tree scan_enable_tree scan_lockup tie other} {
+    foreach label {synthesis hold repair port_buffer clock_tree scan_enable_tree scan_lockup tie spare spare_tie other} {
         lappend lines "leakage.$corner.origin.${label}_mw [mw [figure leakage.$corner.origin.$label]]"
     }
+    set spare_leakage [expr {[figure leakage.$corner.origin.spare] + [figure leakage.$corner.origin.spare_tie]}]
+    lappend lines "leakage.$corner.spares_and_ties_mw [mw $spare_leakage]"
+    lappend lines "leakage.$corner.spares_and_ties_pct [percent $spare_leakage $total]"
 }
 lappend lines "leakage.tt.srams_mw [mw [figure others.macro.leakage.tt]]"
 
@@ -569,6 +1096,18 @@ puts $channel "# name\tmaster\tkind\torigin\tvt\tleakage_ss_nw\tleakage_tt_nw\tl
 puts $channel [join [lsort $rows] \n]
 close $channel
 
+set tally {PASS 0 FAIL 0 N/A 0}
+foreach check $checks {
+    lassign $check status name text
+    lappend lines "$status $name $text"
+    dict incr tally $status
+}
+lappend lines "checks: [dict get $tally PASS] passed, [dict get $tally N/A] not applicable, [dict get $tally FAIL] failed"
+set failed [dict get $tally FAIL]
+
 set channel [open $report_file w]
 puts $channel [join $lines \n]
 close $channel
+if {$failed} {
+    exit 1
+}
