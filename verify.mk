@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG = signoff/matlock_nce.toml
 SIGNOFF_THREADS ?= 8
 
-.PHONY: function shares scan-check verify
+.PHONY: function shares scan-check shares-cases verify
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/function
@@ -17,8 +17,20 @@ shares: $(NETLIST)
 scan-check: $(RESULTS)/3_place.odb
 	$(PYTHON) scripts/check_scan.py $(RESULTS)/3_place.def --chains $(RESULTS)/scan_chains.txt
 
-# Equivalence, the four-state reset check and the scan shift simulation, after placement.
-verify: scan-check shares
+# Each line of a cases.tsv names a case, the exit the check must give and a line that its output must hold.
+SHARES_CASES = tests/cases/netlist_shares
+
+shares-cases:
+	@failures=0; while IFS="$$(printf '\t')" read -r name want expect; do \
+	    status=0; output=$$($(PYTHON) scripts/netlist_shares.py $(SHARES_CASES)/$$name 2>&1) || status=$$?; \
+	    if [ $$status -eq $$want ] && echo "$$output" | grep -qF "$$expect"; then \
+	        echo "shares case $$name: exit $$status as expected"; echo "$$output" | grep '^FAIL' | sed 's/^/    /'; \
+	    else echo "shares case $$name: WRONG (exit $$status)"; echo "$$output"; failures=$$((failures + 1)); fi; \
+	done < $(SHARES_CASES)/cases.tsv; [ $$failures -eq 0 ]
+
+# Equivalence, the four-state reset check and the scan shift simulation, after placement, with the cases of the
+# share check.
+verify: scan-check shares shares-cases
 	$(MAKE) --no-print-directory -f tools/equiv.mk equiv
 	$(MAKE) --no-print-directory -f tools/reset_check.mk reset-check
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift

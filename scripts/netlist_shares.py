@@ -11,6 +11,9 @@ INVERTER = re.compile(r"^(INV|CKINV)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP)")
 CLOCK_PINS = ("CLK",)
 OUTPUT_PINS = ("Y", "GCLK", "Q", "QN", "SUM", "CON", "SN", "H", "L")
+# Spare cells are known by their prefix. Spare flops count in the gated share as they hang in the clock tree,
+# because a spare flop's clock pin toggles like any other and costs the same idle power.
+SPARE = "spare_"
 
 
 class ParseError(Exception):
@@ -75,6 +78,10 @@ def parse_module(text, top):
     return cells, aliases
 
 
+def is_spare(name):
+    return name.lstrip("\\").startswith(SPARE)
+
+
 def resolve(net, aliases):
     seen = set()
     while net in aliases and net not in seen:
@@ -95,6 +102,8 @@ def gated_share(cells, aliases):
     flops = 0
     gated = 0
     ungated = []
+    spares = 0
+    spares_gated = 0
     for master, name, pins in cells:
         if not FLOP.match(master):
             continue
@@ -120,13 +129,18 @@ def gated_share(cells, aliases):
             gated += 1
         else:
             ungated.append(name)
-    return flops, gated, ungated
+        if is_spare(name):
+            spares += 1
+            spares_gated += found
+    return flops, gated, ungated, spares, spares_gated
 
 
 def slvt_share(cells):
-    counted = [master for master, _, _ in cells if not PHYSICAL.match(master)]
-    slvt = [master for master in counted if master.endswith("_SL")]
-    return len(counted), len(slvt)
+    counted = [(master, name) for master, name, _ in cells if not PHYSICAL.match(master)]
+    slvt = [(master, name) for master, name in counted if master.endswith("_SL")]
+    spares = [name for _, name in counted if is_spare(name)]
+    spare_slvt = [name for _, name in slvt if is_spare(name)]
+    return len(counted), len(slvt), len(spares), len(spare_slvt)
 
 
 def main():
@@ -141,8 +155,8 @@ def main():
     try:
         with open(args.netlist) as handle:
             cells, aliases = parse_module(handle.read(), args.top)
-        flops, gated, ungated = gated_share(cells, aliases)
-        total, slvt = slvt_share(cells)
+        flops, gated, ungated, spare_flops, spare_flops_gated = gated_share(cells, aliases)
+        total, slvt, spare_cells, spare_slvt = slvt_share(cells)
     except (OSError, ParseError) as error:
         print(f"FAIL netlist_shares: {error}")
         return 1
@@ -158,6 +172,12 @@ def main():
     print(f"FIGURE cells {total}")
     print(f"FIGURE slvt_cells {slvt}")
     print(f"FIGURE slvt_pct {slvt_pct:.2f}")
+    print(f"FIGURE spare_and_tie_cells {spare_cells}")
+    print(f"FIGURE spare_and_tie_slvt_cells {spare_slvt}")
+    print(f"FIGURE spare_flops {spare_flops}")
+    print(f"FIGURE spare_flops_gated {spare_flops_gated}")
+    if flops > spare_flops:
+        print(f"FIGURE gated_pct_without_spares {100.0 * (gated - spare_flops_gated) / (flops - spare_flops):.2f}")
     if args.list_ungated:
         for name in ungated:
             print(f"ungated {name}")

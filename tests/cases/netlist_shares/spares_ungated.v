@@ -1,0 +1,25 @@
+module top (clk, en, d, q);
+  input clk;
+  input en;
+  input [10:0] d;
+  output [10:0] q;
+  wire gclk;
+  wire spare_g00_tie;
+  ICGx1_ASAP7_75t_R u_gate (.GCLK(gclk), .ENA(en), .SE(1'b0), .CLK(clk));
+  SDFHx1_ASAP7_75t_L \q_reg[0] (.CLK(gclk), .D(d[0]), .SE(1'b0), .SI(1'b0), .QN(q[0]));
+  SDFHx1_ASAP7_75t_L \q_reg[1] (.CLK(gclk), .D(d[1]), .SE(1'b0), .SI(1'b0), .QN(q[1]));
+  SDFHx1_ASAP7_75t_L \q_reg[2] (.CLK(gclk), .D(d[2]), .SE(1'b0), .SI(1'b0), .QN(q[2]));
+  SDFHx1_ASAP7_75t_L \q_reg[3] (.CLK(gclk), .D(d[3]), .SE(1'b0), .SI(1'b0), .QN(q[3]));
+  SDFHx1_ASAP7_75t_L \q_reg[4] (.CLK(gclk), .D(d[4]), .SE(1'b0), .SI(1'b0), .QN(q[4]));
+  SDFHx1_ASAP7_75t_L \q_reg[5] (.CLK(gclk), .D(d[5]), .SE(1'b0), .SI(1'b0), .QN(q[5]));
+  SDFHx1_ASAP7_75t_L \q_reg[6] (.CLK(gclk), .D(d[6]), .SE(1'b0), .SI(1'b0), .QN(q[6]));
+  SDFHx1_ASAP7_75t_L \q_reg[7] (.CLK(gclk), .D(d[7]), .SE(1'b0), .SI(1'b0), .QN(q[7]));
+  SDFHx1_ASAP7_75t_L \q_reg[8] (.CLK(gclk), .D(d[8]), .SE(1'b0), .SI(1'b0), .QN(q[8]));
+  SDFHx1_ASAP7_75t_L \q_reg[9] (.CLK(gclk), .D(d[9]), .SE(1'b0), .SI(1'b0), .QN(q[9]));
+  SDFHx1_ASAP7_75t_L \q_reg[10] (.CLK(gclk), .D(d[10]), .SE(1'b0), .SI(1'b0), .QN(q[10]));
+  TIELOx1_ASAP7_75t_R spare_g00_tielo (.L(spare_g00_tie));
+  DFFHQNx1_ASAP7_75t_L spare_g00_dff0 (.CLK(clk), .D(spare_g00_tie), .QN());
+  DFFHQNx1_ASAP7_75t_L spare_g00_dff1 (.CLK(clk), .D(spare_g00_tie), .QN());
+  ICGx1_ASAP7_75t_R spare_g00_icg (.GCLK(), .ENA(spare_g00_tie), .SE(1'b0), .CLK(clk));
+  INVx1_ASAP7_75t_SL spare_g00_inv0 (.A(spare_g00_tie), .Y());
+endmodule
