@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG = signoff/matlock_nce.toml
 SIGNOFF_THREADS ?= 8
 
-.PHONY: function shares scan-check shares-cases verify
+.PHONY: function shares scan-check shares-cases scan-cases verify
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/function
@@ -17,8 +17,10 @@ shares: $(NETLIST)
 scan-check: $(RESULTS)/3_place.odb
 	$(PYTHON) scripts/check_scan.py $(RESULTS)/3_place.def --chains $(RESULTS)/scan_chains.txt
 
-# Each line of a cases.tsv names a case, the exit the check must give and a line that its output must hold.
+# Each line of a cases.tsv names a case, the exit the check must give and a line that its output must hold. The
+# scan cases are small placed DEFs with their chain files, written by write_cases.py in their folder.
 SHARES_CASES = tests/cases/netlist_shares
+SCAN_CASES = tests/cases/check_scan
 
 shares-cases:
 	@failures=0; while IFS="$$(printf '\t')" read -r name want expect; do \
@@ -28,9 +30,18 @@ shares-cases:
 	    else echo "shares case $$name: WRONG (exit $$status)"; echo "$$output"; failures=$$((failures + 1)); fi; \
 	done < $(SHARES_CASES)/cases.tsv; [ $$failures -eq 0 ]
 
+scan-cases:
+	@failures=0; while IFS="$$(printf '\t')" read -r name want expect; do \
+	    status=0; output=$$($(PYTHON) scripts/check_scan.py $(SCAN_CASES)/$$name/layout.def \
+	        --chains $(SCAN_CASES)/$$name/scan_chains.txt 2>&1) || status=$$?; \
+	    if [ $$status -eq $$want ] && echo "$$output" | grep -qF "$$expect"; then \
+	        echo "scan case $$name: exit $$status as expected"; echo "$$output" | grep '^FAIL' | sed 's/^/    /'; \
+	    else echo "scan case $$name: WRONG (exit $$status)"; echo "$$output"; failures=$$((failures + 1)); fi; \
+	done < $(SCAN_CASES)/cases.tsv; [ $$failures -eq 0 ]
+
 # Equivalence, the four-state reset check and the scan shift simulation, after placement, with the cases of the
-# share check.
-verify: scan-check shares shares-cases
+# scan and share checks.
+verify: scan-check shares shares-cases scan-cases
 	$(MAKE) --no-print-directory -f tools/equiv.mk equiv
 	$(MAKE) --no-print-directory -f tools/reset_check.mk reset-check
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift

@@ -13,6 +13,9 @@ CHAINS = 16
 SCAN_FLOP = "SDFH"
 LOCKUP = "DLLx"   # any drive, since placement repair may size the latch
 SYNCHRONIZER = "DFFASRHQN"
+REGISTERS = ("DFF", "SDF", "DHL", "DLL", "ASYNC")
+# Spare cells are known by their prefix. Spare flops are plain flops outside the chains.
+SPARE = "spare_"
 REPEATERS = ("BUF", "INV", "CKINV", "HB")
 CLOCK_GATE = "ICG"
 # No scan_en net may load more than a repaired tree gives, so an unbuffered enable fails.
@@ -151,10 +154,12 @@ def main():
 
     flops = [[name for name in item["members"] if master(name).startswith(SCAN_FLOP)] for item in chains]
     lengths = [len(members) for members in flops]
-    scan_flops = {name for name, item in components.items() if item["master"].startswith(SCAN_FLOP)}
+    scan_flops = {name for name, item in components.items()
+                  if item["master"].startswith(SCAN_FLOP) and not name.startswith(SPARE)}
     stitched = [name for members in flops for name in members]
-    check(len(stitched) == len(set(stitched)) and set(stitched) == scan_flops,
-          f"{len(set(stitched))} of {len(scan_flops)} scan flops in the chains, {len(stitched) - len(set(stitched))} twice")
+    chained = [name for name in stitched if not name.startswith(SPARE)]
+    check(len(chained) == len(set(chained)) and set(chained) == scan_flops,
+          f"{len(set(chained))} of {len(scan_flops)} scan flops in the chains, {len(chained) - len(set(chained))} twice")
     check(max(lengths) - min(lengths) <= 1, f"chain lengths {min(lengths)} to {max(lengths)} flops")
 
     # DOMAINS AND LOCKUP
@@ -196,6 +201,21 @@ def main():
     bad_ends = [owner for owner in ends if owner in first_stages or not master(owner).startswith(SCAN_FLOP)]
     check(not bad_ends, f"every scan output is driven by a scan flop, none by a synchronizer ({len(bad_ends)} are not)")
     check(not synchronizers & set(stitched), "no synchronizer flop in a chain")
+
+    # UNSCANNED REGISTERS
+    # Apart from the lockup latch and the synchronizers, only a spare flop may stay out of the chains, and a spare is
+    # never a scan flop nor a chain member.
+    in_chains = {name for item in chains for name in item["members"]}
+    registers = {name for name, item in components.items() if item["master"].startswith(REGISTERS)}
+    spares = {name for name in registers if name.startswith(SPARE)}
+    unscanned = sorted(name for name in registers - spares - in_chains - synchronizers)
+    check(not unscanned, f"{len(unscanned)} registers outside the chains, spares and synchronizers apart"
+                         + (f", first {unscanned[0]} ({master(unscanned[0])})" if unscanned else ""))
+    chained_spares = sorted(spares & in_chains)
+    scan_spares = sorted(name for name in spares if master(name).startswith(SCAN_FLOP))
+    check(not chained_spares and not scan_spares,
+          f"{len(spares)} spare flops, {len(chained_spares)} in a chain, {len(scan_spares)} scan flops"
+          + (f", first {(chained_spares or scan_spares)[0]}" if chained_spares or scan_spares else ""))
 
     # SCAN ENABLE
     enables = [(name, "SE") for name, item in components.items() if item["master"].startswith((SCAN_FLOP, CLOCK_GATE))]
