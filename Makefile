@@ -261,6 +261,36 @@ account:
 	cat $(ACCOUNT_REPORT); \
 	[ $$status -eq 0 ] && tail -1 $(ACCOUNT_REPORT) | grep -q '^checks: [0-9]* passed, [0-9]* not applicable, 0 failed$$'
 
+# FAILURE CASES
+# Each line of cases.tsv names a case, the edit that makes its layout from the account's database (none for the
+# database as it is), whether the account must pass or fail, and a line that its report must hold. The edited
+# databases are written under build/ and never committed.
+ACCOUNT_CASES = tests/cases/account_layout
+ACCOUNT_CASES_DIR = $(BUILD)/account_cases
+
+account-cases:
+	@mkdir -p $(ACCOUNT_CASES_DIR)
+	@failures=0; while IFS="$$(printf '\t')" read -r name edit want expect; do \
+	    database=$(ACCOUNT_DB); \
+	    if [ "$$edit" != none ]; then \
+	        database=$(ACCOUNT_CASES_DIR)/$$name.odb; \
+	        CASE_SOURCE=$(ACCOUNT_DB) CASE_EDIT=$$edit CASE_DB=$$database \
+	        $(LAYOUT_RUN) $(ACCOUNT_CASES)/edit.tcl > $(ACCOUNT_CASES_DIR)/$$name.edit.log 2>&1 < /dev/null || { \
+	            echo "account case $$name: WRONG (the edit failed)"; tail -5 $(ACCOUNT_CASES_DIR)/$$name.edit.log; \
+	            failures=$$((failures + 1)); continue; }; \
+	        grep '^case: ' $(ACCOUNT_CASES_DIR)/$$name.edit.log | sed 's/^/    /'; \
+	    fi; \
+	    report=$(ACCOUNT_CASES_DIR)/$$name.txt; status=0; \
+	    $(MAKE) --no-print-directory account ACCOUNT_DB=$$database ACCOUNT_REPORT=$$report \
+	        ACCOUNT_LISTING=$(ACCOUNT_CASES_DIR)/$$name.tsv ACCOUNT_LOG=$(ACCOUNT_CASES_DIR)/$$name.log \
+	        > /dev/null 2>&1 < /dev/null || status=fail; \
+	    [ $$status = 0 ] && status=pass; \
+	    if [ -f $$report ] && [ $$status = $$want ] && grep -qF "$$expect" $$report; then \
+	        echo "account case $$name: $$status as expected"; grep -E '^(FAIL|checks:)' $$report | sed 's/^/    /'; \
+	    else echo "account case $$name: WRONG ($$status, report $$report)"; failures=$$((failures + 1)); fi; \
+	    if [ "$$edit" != none ]; then rm -f $$database; fi; \
+	done < $(ACCOUNT_CASES)/cases.tsv; [ $$failures -eq 0 ]
+
 include verify.mk
 
 # CI

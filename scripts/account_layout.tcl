@@ -573,14 +573,15 @@ verdict [expr {![llength $misnamed]}] spares.names \
 set numbers [lsort -integer [dict keys $spare_groups]]
 set gaps {}
 if {[llength $numbers]} {
+    set digits [expr {[string length [dict get $spare_groups [lindex $numbers 0] label]] - 1}]
     for {set number [lindex $numbers 0]} {$number < [lindex $numbers end]} {incr number} {
         if {![dict exists $spare_groups $number]} {
-            lappend gaps $number
+            lappend gaps [format g%0*d $digits $number]
         }
     }
 }
 verdict [expr {[llength $numbers] && ![llength $gaps]}] spares.group_numbers \
-    "[llength $numbers] groups[expr {[llength $numbers] ? " from [dict get $spare_groups [lindex $numbers 0] label] to [dict get $spare_groups [lindex $numbers end] label]" : ""}], [llength $gaps] numbers missing[expr {[llength $gaps] ? " ([named $gaps])" : ""}]"
+    "[llength $numbers] groups[expr {[llength $numbers] ? " from [dict get $spare_groups [lindex $numbers 0] label] to [dict get $spare_groups [lindex $numbers end] label]" : ""}], [llength $gaps] missing[expr {[llength $gaps] ? " ([named $gaps])" : ""}]"
 
 set signatures {}
 dict for {number group} $spare_groups {
