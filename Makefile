@@ -242,7 +242,8 @@ ACCOUNT_THREADS ?= 4
 ACCOUNT_REPORT = $(REPORTS)/$(ACCOUNT_STAGE)_account.txt
 ACCOUNT_LISTING = $(REPORTS)/$(ACCOUNT_STAGE)_cells.tsv
 ACCOUNT_LOG = $(BUILD)/logs/$(ACCOUNT_STAGE)_account.log
-ACCOUNT_SPARE_SHARE = 1.0 2.0
+ACCOUNT_SPARE_SHARE_MIN = 1.0
+ACCOUNT_SPARE_SHARE_MAX = 2.0
 ACCOUNT_SPARE_REACH_UM = 20
 
 .PHONY: account account-cases
@@ -255,7 +256,8 @@ account:
 	ACCOUNT_LIBERTY_SS="$(call view_cells,SS)" ACCOUNT_LIBERTY_TT="$(call view_cells,TT)" \
 	ACCOUNT_LIBERTY_FF="$(call view_cells,FF)" \
 	ACCOUNT_LIBERTY_SRAM="$(foreach macro,$(VIEW_MACROS),$(VIEW_KIT)/lib/NLDM/$(macro).lib)" \
-	ACCOUNT_SPARE_SHARE="$(ACCOUNT_SPARE_SHARE)" ACCOUNT_SPARE_REACH_UM=$(ACCOUNT_SPARE_REACH_UM) \
+	ACCOUNT_SPARE_SHARE_MIN=$(ACCOUNT_SPARE_SHARE_MIN) ACCOUNT_SPARE_SHARE_MAX=$(ACCOUNT_SPARE_SHARE_MAX) \
+	ACCOUNT_SPARE_REACH_UM=$(ACCOUNT_SPARE_REACH_UM) \
 	$(LAYOUT_RUN) scripts/account_layout.tcl > $(ACCOUNT_LOG) 2>&1 || status=$$?; \
 	if [ ! -f $(ACCOUNT_REPORT) ]; then tail -5 $(ACCOUNT_LOG); exit 1; fi; \
 	cat $(ACCOUNT_REPORT); \
@@ -263,14 +265,14 @@ account:
 
 # FAILURE CASES
 # Each line of cases.tsv names a case, the edit that makes its layout from the account's database (none for the
-# database as it is), whether the account must pass or fail, and a line that its report must hold. The edited
-# databases are written under build/ and never committed.
+# database as it is), whether the account must pass or fail, a line that its report must hold and any settings of
+# the account that differ. The edited databases are written under build/ and never committed.
 ACCOUNT_CASES = tests/cases/account_layout
 ACCOUNT_CASES_DIR = $(BUILD)/account_cases
 
 account-cases:
 	@mkdir -p $(ACCOUNT_CASES_DIR)
-	@failures=0; while IFS="$$(printf '\t')" read -r name edit want expect; do \
+	@failures=0; while IFS="$$(printf '\t')" read -r name edit want expect settings; do \
 	    database=$(ACCOUNT_DB); \
 	    if [ "$$edit" != none ]; then \
 	        database=$(ACCOUNT_CASES_DIR)/$$name.odb; \
@@ -282,7 +284,7 @@ account-cases:
 	    fi; \
 	    report=$(ACCOUNT_CASES_DIR)/$$name.txt; status=0; \
 	    $(MAKE) --no-print-directory account ACCOUNT_DB=$$database ACCOUNT_REPORT=$$report \
-	        ACCOUNT_LISTING=$(ACCOUNT_CASES_DIR)/$$name.tsv ACCOUNT_LOG=$(ACCOUNT_CASES_DIR)/$$name.log \
+	        ACCOUNT_LISTING=$(ACCOUNT_CASES_DIR)/$$name.tsv ACCOUNT_LOG=$(ACCOUNT_CASES_DIR)/$$name.log $$settings \
 	        > /dev/null 2>&1 < /dev/null || status=fail; \
 	    [ $$status = 0 ] && status=pass; \
 	    if [ -f $$report ] && [ $$status = $$want ] && grep -qF "$$expect" $$report; then \

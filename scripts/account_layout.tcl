@@ -25,14 +25,12 @@ if {$reference_file ne ""} {
     present $reference_file "reference listing"
 }
 
-set spare_share [setting ACCOUNT_SPARE_SHARE]
-if {[llength $spare_share] != 2 || ![string is double -strict [lindex $spare_share 0]]
-        || ![string is double -strict [lindex $spare_share 1]]} {
-    error "account: ACCOUNT_SPARE_SHARE is not a lowest and a highest percentage: $spare_share"
-}
-set spare_reach [setting ACCOUNT_SPARE_REACH_UM]
-if {![string is double -strict $spare_reach]} {
-    error "account: ACCOUNT_SPARE_REACH_UM is not a distance: $spare_reach"
+foreach {name variable} {ACCOUNT_SPARE_SHARE_MIN share_low ACCOUNT_SPARE_SHARE_MAX share_high
+        ACCOUNT_SPARE_REACH_UM spare_reach} {
+    set $variable [setting $name]
+    if {![string is double -strict [set $variable]]} {
+        error "account: $name is not a number: [set $variable]"
+    }
 }
 
 set corners {ss tt ff}
@@ -643,7 +641,6 @@ verdict [expr {[llength $numbers] && ![llength $tieless] && ![llength $loose_tie
 # SHARE
 set spare_count [llength $spare_cells]
 set spare_pct [expr {100.0 * $spare_count / [figure cells]}]
-lassign $spare_share share_low share_high
 verdict [expr {$spare_count && $spare_pct >= $share_low && $spare_pct <= $share_high}] spares.share \
     "[format %.2f $spare_pct]% of the layout's [figure cells] cells are spares ($spare_count), limits $share_low% to $share_high%"
 

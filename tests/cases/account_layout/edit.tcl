@@ -14,6 +14,15 @@ if {![dict size $groups]} {
 }
 set labels [lsort -dictionary [dict keys $groups]]
 set first [lindex $labels 0]
+set first_tie ""
+foreach inst [dict get $groups $first] {
+    if {[string match spare_g${first}_tielo* [$inst getName]]} {
+        set first_tie $inst
+    }
+}
+if {$first_tie eq ""} {
+    error "case: group g$first has no tie cell"
+}
 
 proc spare {name} {
     set inst [$::block findInst $name]
@@ -146,6 +155,110 @@ switch -- $edit {
         [$inst findITerm CLK] disconnect
         fasten $inst
         puts "case: spare_g${first}_dff0/CLK disconnected"
+    }
+    misnamed {
+        set inst [spare spare_g${first}_inv0]
+        $inst rename spare_g${first}_inverter
+        puts "case: spare_g${first}_inv0 renamed spare_g${first}_inverter"
+    }
+    missing_member {
+        set inst [spare spare_g${first}_mux]
+        loosen $inst
+        foreach pin [$inst getITerms] {
+            if {[$pin getNet] ne "NULL" && [$pin getSigType] ni {POWER GROUND}} {
+                $pin disconnect
+            }
+        }
+        odb::dbInst_destroy $inst
+        fasten $first_tie
+        puts "case: spare_g${first}_mux removed"
+    }
+    other_master {
+        set inst [spare spare_g${first}_inv0]
+        set master [[$inst getMaster] getName]
+        regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+        set other [expr {[string match *_R $master] ? "${base}_ASAP7_75t_L" : "${base}_ASAP7_75t_R"}]
+        loosen $inst
+        $inst swapMaster [[ord::get_db] findMaster $other]
+        fasten $inst
+        puts "case: spare_g${first}_inv0 from $master to $other"
+    }
+    no_tie {
+        set tie $first_tie
+        set name [$tie getName]
+        loosen $tie
+        foreach pin [$tie getITerms] {
+            if {[$pin isOutputSignal] && [set net [$pin getNet]] ne "NULL"} {
+                foreach load [$net getITerms] {
+                    [$load getInst] setDoNotTouch 0
+                    $load disconnect
+                }
+                odb::dbNet_destroy $net
+            }
+        }
+        odb::dbInst_destroy $tie
+        foreach cell [dict get $groups $first] {
+            if {$cell ne $tie} {
+                $cell setDoNotTouch 1
+            }
+        }
+        puts "case: $name and its net removed"
+    }
+    tie_net_load {
+        set second [lindex $labels 1]
+        set load [spare spare_g${second}_nand0]
+        set tie_net [[[spare spare_g${first}_nand0] findITerm A] getNet]
+        loosen $load
+        $tie_net setDoNotTouch 0
+        [$load findITerm B] disconnect
+        [$load findITerm B] connect $tie_net
+        fasten $load
+        $tie_net setDoNotTouch 1
+        puts "case: spare_g${second}_nand0/B on [$tie_net getName]"
+    }
+    scan_spare {
+        set flop [spare spare_g${first}_dff0]
+        set clock [[$flop findITerm CLK] getNet]
+        set tie_net [[$flop findITerm D] getNet]
+        set location [$flop getLocation]
+        loosen $flop
+        foreach pin [$flop getITerms] {
+            if {[$pin getNet] ne "NULL" && [$pin getSigType] ni {POWER GROUND}} {
+                $pin disconnect
+            }
+        }
+        odb::dbInst_destroy $flop
+        set flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] spare_g${first}_dff0]
+        $flop setLocation {*}$location
+        $flop setPlacementStatus PLACED
+        [$flop findITerm CLK] connect $clock
+        foreach pin {D SI SE} {
+            [$flop findITerm $pin] connect $tie_net
+        }
+        fasten $flop
+        puts "case: spare_g${first}_dff0 made a scan flop with D, SI and SE tied"
+    }
+    gate_enable_tied {
+        set gate [spare spare_g${first}_icg]
+        set tie_net [[$gate findITerm ENA] getNet]
+        loosen $gate
+        [$gate findITerm SE] disconnect
+        [$gate findITerm SE] connect $tie_net
+        fasten $gate
+        puts "case: spare_g${first}_icg/SE on [$tie_net getName]"
+    }
+    revision_open {
+        set drive ""
+        foreach inst [$block getInsts] {
+            if {[string map {\\ ""} [$inst getName]] eq {u_regs.g_revision[0].u_bit.u_drive}} {
+                set drive $inst
+            }
+        }
+        if {$drive eq ""} {
+            error "case: no revision cell u_regs.g_revision\[0\].u_bit.u_drive"
+        }
+        [$drive findITerm A] disconnect
+        puts "case: [$drive getName]/A disconnected"
     }
     default {
         error "case: no edit $edit"
