@@ -266,13 +266,16 @@ account:
 # FAILURE CASES
 # Each line of cases.tsv names a case, the edit that makes its layout from the account's database (none for the
 # database as it is), whether the account must pass or fail, a line that its report must hold and any settings of
-# the account that differ. The edited databases are written under build/ and never committed.
+# the account that differ. The edited databases are written under build/ and never committed. An edit that the
+# layout has nothing for (spare clock gates) is listed as not applicable. ACCOUNT_CASE_NAMES picks cases by name.
 ACCOUNT_CASES = tests/cases/account_layout
 ACCOUNT_CASES_DIR = $(BUILD)/account_cases
+ACCOUNT_CASE_NAMES ?=
 
 account-cases:
 	@mkdir -p $(ACCOUNT_CASES_DIR)
 	@failures=0; while IFS="$$(printf '\t')" read -r name edit want expect settings; do \
+	    if [ -n "$(ACCOUNT_CASE_NAMES)" ] && ! echo " $(ACCOUNT_CASE_NAMES) " | grep -qF " $$name "; then continue; fi; \
 	    database=$(ACCOUNT_DB); \
 	    if [ "$$edit" != none ]; then \
 	        database=$(ACCOUNT_CASES_DIR)/$$name.odb; \
@@ -281,6 +284,8 @@ account-cases:
 	            echo "account case $$name: WRONG (the edit failed)"; tail -5 $(ACCOUNT_CASES_DIR)/$$name.edit.log; \
 	            failures=$$((failures + 1)); continue; }; \
 	        grep '^case: ' $(ACCOUNT_CASES_DIR)/$$name.edit.log | sed 's/^/    /'; \
+	        if grep -q '^case: not applicable' $(ACCOUNT_CASES_DIR)/$$name.edit.log; then \
+	            echo "account case $$name: not applicable to this layout"; continue; fi; \
 	    fi; \
 	    report=$(ACCOUNT_CASES_DIR)/$$name.txt; status=0; \
 	    $(MAKE) --no-print-directory account ACCOUNT_DB=$$database ACCOUNT_REPORT=$$report \

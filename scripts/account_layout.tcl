@@ -789,11 +789,15 @@ verdict [expr {[llength $tie_nets] && ![llength $stray_loads]}] spares.tie_nets 
     "[llength $tie_nets] tie nets, named spare_ and feeding only spare inputs of their group[expr {[llength $stray_loads] ? ", not [named $stray_loads]" : ""}]"
 
 # OPEN OUTPUTS
+# The one output allowed a load is a spare clock gate's, where it clocks the spare flops of its own group and
+# nothing else. That is where a group may hang its flops in the clock tree.
 set spare_outputs 0
 set open_outputs 0
 set unloaded_outputs 0
+set gate_outputs 0
 set loaded {}
 foreach inst $spare_cells {
+    set name [$inst getName]
     foreach pin [$inst getITerms] {
         if {![$pin isOutputSignal]} {
             continue
@@ -805,20 +809,30 @@ foreach inst $spare_cells {
             continue
         }
         set loads [llength [$net getBTerms]]
+        set own_flops 0
         foreach load [$net getITerms] {
-            if {$load ne $pin && [$load isInputSignal]} {
-                incr loads
+            if {$load eq $pin || ![$load isInputSignal]} {
+                continue
+            }
+            incr loads
+            set other [[$load getInst] getName]
+            if {[dict exists $spare_kind $other] && [dict get $spare_kind $other] in {dff0 dff1}
+                    && [dict get $spare_group $other] == [dict get $spare_group $name]
+                    && [[$load getMTerm] getSigType] eq "CLOCK"} {
+                incr own_flops
             }
         }
-        if {$loads} {
-            lappend loaded "[$inst getName]/[[$pin getMTerm] getName] with $loads loads on [$net getName]"
-        } else {
+        if {!$loads} {
             incr unloaded_outputs
+        } elseif {[dict exists $spare_kind $name] && [dict get $spare_kind $name] eq "icg" && $loads == $own_flops} {
+            incr gate_outputs
+        } else {
+            lappend loaded "$name/[[$pin getMTerm] getName] with $loads loads on [$net getName]"
         }
     }
 }
 verdict [expr {$spare_outputs && ![llength $loaded]}] spares.outputs_open \
-    "$spare_outputs spare outputs, $open_outputs without a net, $unloaded_outputs on a net without a load, [llength $loaded] with a load[expr {[llength $loaded] ? " ([named $loaded])" : ""}]"
+    "$spare_outputs spare outputs, $open_outputs without a net, $unloaded_outputs on a net without a load, $gate_outputs spare clock gates clocking their own group's spare flops, [llength $loaded] with another load[expr {[llength $loaded] ? " ([named $loaded])" : ""}]"
 
 # CLOCK PINS
 # A spare flop or clock gate hangs on the clk tree, reached back through buffers, inverters and clock gates, and a
@@ -1027,6 +1041,7 @@ lappend lines "spares.inputs $spare_inputs"
 lappend lines "spares.tie_nets [llength $tie_nets]"
 lappend lines "spares.outputs $spare_outputs"
 lappend lines "spares.outputs_without_net $open_outputs"
+lappend lines "spares.outputs_clocking_own_flops $gate_outputs"
 lappend lines "spares.registers [llength $registers]"
 lappend lines "spares.register_reach_worst_um [expr {$reach_spare eq "" ? "none" : [format %.2f $reach_worst]}]"
 lappend lines "spares.register_reach_worst_register [expr {$reach_spare eq "" ? "none" : $reach_register}]"

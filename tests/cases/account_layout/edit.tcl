@@ -32,6 +32,16 @@ proc spare {name} {
     return $inst
 }
 
+# A layout without spare clock gates has no case on them, and says so instead of writing a database.
+proc spare_gate {label} {
+    set inst [$::block findInst spare_g${label}_icg]
+    if {$inst eq "NULL"} {
+        puts "case: not applicable, the layout has no spare clock gate spare_g${label}_icg"
+        exit 0
+    }
+    return $inst
+}
+
 # A dont_touch cell or net refuses any change, so an edit lifts it from what it changes and sets it back after.
 proc loosen {inst} {
     $inst setDoNotTouch 0
@@ -239,13 +249,34 @@ switch -- $edit {
         puts "case: spare_g${first}_dff0 made a scan flop with D, SI and SE tied"
     }
     gate_enable_tied {
-        set gate [spare spare_g${first}_icg]
+        set gate [spare_gate $first]
         set tie_net [[$gate findITerm ENA] getNet]
         loosen $gate
         [$gate findITerm SE] disconnect
         [$gate findITerm SE] connect $tie_net
         fasten $gate
         puts "case: spare_g${first}_icg/SE on [$tie_net getName]"
+    }
+    gate_clocks_own_flops - gate_clocks_other_flop {
+        set gate [spare_gate $first]
+        set flops [list [spare spare_g${first}_dff0] [spare spare_g${first}_dff1]]
+        if {$edit eq "gate_clocks_other_flop"} {
+            set flops [list [spare spare_g[lindex $labels 1]_dff0]]
+        }
+        set net [odb::dbNet_create $block spare_g${first}_case_clock]
+        $net setSigType CLOCK
+        foreach inst [linsert $flops 0 $gate] {
+            loosen $inst
+        }
+        [$gate findITerm GCLK] connect $net
+        foreach flop $flops {
+            [$flop findITerm CLK] disconnect
+            [$flop findITerm CLK] connect $net
+        }
+        foreach inst [linsert $flops 0 $gate] {
+            fasten $inst
+        }
+        puts "case: spare_g${first}_icg/GCLK clocks [join [lmap flop $flops {$flop getName}] {, }]"
     }
     revision_open {
         set drive ""
