@@ -242,26 +242,70 @@ views-cases:
 
 # LAYOUT ACCOUNT
 # Cells and area as sign-off counts them, the buffers that each step added, Vt shares and standard-cell leakage of
-# one database. Its cell listing, given to a later account as ACCOUNT_REFERENCE, counts the cells changed since.
+# one database, and the checks of its spare cells. Its cell listing, given to a later account as ACCOUNT_REFERENCE,
+# counts the cells changed since. The report ends with its checks, and the account fails unless every one passed.
 ACCOUNT_STAGE ?= 6_final
+ACCOUNT_DB ?= $(RESULTS)/$(ACCOUNT_STAGE).odb
 ACCOUNT_REFERENCE ?=
 ACCOUNT_THREADS ?= 4
 ACCOUNT_REPORT = $(REPORTS)/$(ACCOUNT_STAGE)_account.txt
 ACCOUNT_LISTING = $(REPORTS)/$(ACCOUNT_STAGE)_cells.tsv
 ACCOUNT_LOG = $(BUILD)/logs/$(ACCOUNT_STAGE)_account.log
+ACCOUNT_SPARE_SHARE_MIN = 1.0
+ACCOUNT_SPARE_SHARE_MAX = 2.0
+ACCOUNT_SPARE_REACH_UM = 20
 
-.PHONY: account
+.PHONY: account account-cases
 account:
-	@mkdir -p $(REPORTS) $(BUILD)/logs
+	@mkdir -p $(dir $(ACCOUNT_REPORT)) $(dir $(ACCOUNT_LISTING)) $(dir $(ACCOUNT_LOG))
 	@rm -f $(ACCOUNT_REPORT)
-	@echo "account: $(RESULTS)/$(ACCOUNT_STAGE).odb, log $(ACCOUNT_LOG)"
-	@ACCOUNT_DB=$(RESULTS)/$(ACCOUNT_STAGE).odb ACCOUNT_REPORT=$(ACCOUNT_REPORT) ACCOUNT_LISTING=$(ACCOUNT_LISTING) \
+	@echo "account: $(ACCOUNT_DB), log $(ACCOUNT_LOG)"
+	@status=0; ACCOUNT_DB=$(ACCOUNT_DB) ACCOUNT_REPORT=$(ACCOUNT_REPORT) ACCOUNT_LISTING=$(ACCOUNT_LISTING) \
 	ACCOUNT_REFERENCE=$(ACCOUNT_REFERENCE) ACCOUNT_THREADS=$(ACCOUNT_THREADS) \
 	ACCOUNT_LIBERTY_SS="$(call view_cells,SS)" ACCOUNT_LIBERTY_TT="$(call view_cells,TT)" \
 	ACCOUNT_LIBERTY_FF="$(call view_cells,FF)" \
 	ACCOUNT_LIBERTY_SRAM="$(foreach macro,$(VIEW_MACROS),$(VIEW_KIT)/lib/NLDM/$(macro).lib)" \
-	$(LAYOUT_RUN) scripts/account_layout.tcl > $(ACCOUNT_LOG) 2>&1 || { tail -5 $(ACCOUNT_LOG); rm -f $(ACCOUNT_REPORT); exit 1; }
-	@cat $(ACCOUNT_REPORT)
+	ACCOUNT_SPARE_SHARE_MIN=$(ACCOUNT_SPARE_SHARE_MIN) ACCOUNT_SPARE_SHARE_MAX=$(ACCOUNT_SPARE_SHARE_MAX) \
+	ACCOUNT_SPARE_REACH_UM=$(ACCOUNT_SPARE_REACH_UM) \
+	$(LAYOUT_RUN) scripts/account_layout.tcl > $(ACCOUNT_LOG) 2>&1 || status=$$?; \
+	if [ ! -f $(ACCOUNT_REPORT) ]; then tail -5 $(ACCOUNT_LOG); exit 1; fi; \
+	cat $(ACCOUNT_REPORT); \
+	[ $$status -eq 0 ] && tail -1 $(ACCOUNT_REPORT) | grep -q '^checks: [0-9]* passed, [0-9]* not applicable, 0 failed$$'
+
+# FAILURE CASES
+# Each line of cases.tsv names a case, the edit that makes its layout from the account's database (none for the
+# database as it is), whether the account must pass or fail, a line that its report must hold and any settings of
+# the account that differ. The edited databases are written under build/ and never committed. An edit that the
+# layout has nothing for (spare clock gates) is listed as not applicable. ACCOUNT_CASE_NAMES picks cases by name.
+ACCOUNT_CASES = tests/cases/account_layout
+ACCOUNT_CASES_DIR = $(BUILD)/account_cases
+ACCOUNT_CASE_NAMES ?=
+
+account-cases:
+	@mkdir -p $(ACCOUNT_CASES_DIR)
+	@failures=0; while IFS="$$(printf '\t')" read -r name edit want expect settings; do \
+	    if [ -n "$(ACCOUNT_CASE_NAMES)" ] && ! echo " $(ACCOUNT_CASE_NAMES) " | grep -qF " $$name "; then continue; fi; \
+	    database=$(ACCOUNT_DB); \
+	    if [ "$$edit" != none ]; then \
+	        database=$(ACCOUNT_CASES_DIR)/$$name.odb; \
+	        CASE_SOURCE=$(ACCOUNT_DB) CASE_EDIT=$$edit CASE_DB=$$database \
+	        $(LAYOUT_RUN) $(ACCOUNT_CASES)/edit.tcl > $(ACCOUNT_CASES_DIR)/$$name.edit.log 2>&1 < /dev/null || { \
+	            echo "account case $$name: WRONG (the edit failed)"; tail -5 $(ACCOUNT_CASES_DIR)/$$name.edit.log; \
+	            failures=$$((failures + 1)); continue; }; \
+	        grep '^case: ' $(ACCOUNT_CASES_DIR)/$$name.edit.log | sed 's/^/    /'; \
+	        if grep -q '^case: not applicable' $(ACCOUNT_CASES_DIR)/$$name.edit.log; then \
+	            echo "account case $$name: not applicable to this layout"; continue; fi; \
+	    fi; \
+	    report=$(ACCOUNT_CASES_DIR)/$$name.txt; status=0; \
+	    $(MAKE) --no-print-directory account ACCOUNT_DB=$$database ACCOUNT_REPORT=$$report \
+	        ACCOUNT_LISTING=$(ACCOUNT_CASES_DIR)/$$name.tsv ACCOUNT_LOG=$(ACCOUNT_CASES_DIR)/$$name.log $$settings \
+	        > /dev/null 2>&1 < /dev/null || status=fail; \
+	    [ $$status = 0 ] && status=pass; \
+	    if [ -f $$report ] && [ $$status = $$want ] && grep -qF "$$expect" $$report; then \
+	        echo "account case $$name: $$status as expected"; grep -E '^(FAIL|checks:)' $$report | sed 's/^/    /'; \
+	    else echo "account case $$name: WRONG ($$status, report $$report)"; failures=$$((failures + 1)); fi; \
+	    if [ "$$edit" != none ]; then rm -f $$database; fi; \
+	done < $(ACCOUNT_CASES)/cases.tsv; [ $$failures -eq 0 ]
 
 include verify.mk
 
