@@ -227,7 +227,9 @@ def main():
     repeaters = 0
     while tree:
         net = tree.pop()
-        widest = max(widest, len(loads_of.get(net, [])))
+        loads = [(owner, pin) for owner, pin in loads_of.get(net, [])
+                 if owner != "PIN" and pin != output_pin(owner) or owner == "PIN" and pin != "scan_en"]
+        widest = max(widest, len(loads))
         for owner, pin in loads_of.get(net, []):
             if owner != "PIN" and master(owner).startswith(REPEATERS) and pin == "A":
                 repeaters += 1
