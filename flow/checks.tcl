@@ -250,6 +250,45 @@ if {$grid_options eq ""} {
               [dict size $groups] $spare_count $share $cells $worst]
 }
 
+# REVISION CELLS
+# On the legal placement every revision bit keeps its tie-high, tie-low and buffer, held, with the buffer's input on
+# one of its own ties and the pin of the other tie within 2 um of that input.
+if {$grid_options eq ""} {
+    set revision {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^u_regs\.g_revision\\\[([0-7])\\\]\.u_bit\.u_(tie_hi|tie_lo|drive)$} [$inst getName] -> bit kind]} {
+            dict set revision $bit $kind $inst
+            if {![$inst isDoNotTouch]} {
+                lappend faults "revision cell [$inst getName] is not dont_touch"
+            }
+        }
+    }
+    set farthest 0.0
+    for {set bit 0} {$bit < 8} {incr bit} {
+        if {![dict exists $revision $bit] || [dict size [dict get $revision $bit]] != 3} {
+            lappend faults "revision bit $bit does not have its three cells"
+            continue
+        }
+        set input [[dict get $revision $bit drive] findITerm A]
+        set high [[dict get $revision $bit tie_hi] findITerm H]
+        set low [[dict get $revision $bit tie_lo] findITerm L]
+        if {[$input getNet] eq "NULL" || [$input getNet] ni [list [$high getNet] [$low getNet]]} {
+            lappend faults "revision bit $bit: the buffer's input is on neither of its ties"
+            continue
+        }
+        set other [expr {[$input getNet] eq [$high getNet] ? $low : $high}]
+        lassign [$input getAvgXY] - input_x input_y
+        lassign [$other getAvgXY] - other_x other_y
+        set distance [expr {double(abs($input_x - $other_x) + abs($input_y - $other_y)) / $micron}]
+        set farthest [expr {max($farthest, $distance)}]
+        if {$distance > 2.0} {
+            lappend faults [format "revision bit %d: the unused tie is %.2f um from the buffer's input" $bit $distance]
+        }
+    }
+    puts [format "checks: %d revision bits, unused tie at most %.2f um from the buffer's input" [dict size $revision] \
+              $farthest]
+}
+
 if {[llength $faults]} {
     foreach fault $faults {
         puts "FAULT $fault"
