@@ -202,8 +202,8 @@ proc sizing_slack {outputs} {
 }
 
 # TIMER CHECK
-# A downsized cell on one of the worst paths must lower its end's slack, and the swap back must restore it, or the
-# timer has not seen the new master.
+# A downsized cell on one of the worst paths must change its end's slack, and the swap back must restore it, or the
+# timer has not seen the new master. The slack can rise, since the smaller input speeds up the cell's driver.
 set probe ""
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1] {
     foreach point [get_property $path points] {
@@ -232,7 +232,7 @@ lappend probe_slacks [sizing_end_slack $probe_end]
 $probe swapMaster $probe_master
 lappend probe_slacks [sizing_end_slack $probe_end]
 lassign $probe_slacks probe_before probe_swapped probe_back
-if {!($probe_swapped < $probe_before - 0.001) || abs($probe_back - $probe_before) > 0.001} {
+if {abs($probe_swapped - $probe_before) <= 0.001 || abs($probe_back - $probe_before) > 0.001} {
     error "size recovery: the timer did not follow a swap of [$probe getName] (slack $probe_slacks)"
 }
 
