@@ -32,9 +32,14 @@ foreach clock [all_clocks] {
 puts $fields "driver pins: [llength [get_pins -hierarchical * -filter {direction == output}]]"
 # Spare cells leave their outputs open, so those drivers have no net and no parasitics.
 set spare_open 0
-foreach pin [get_pins -quiet -of_objects [get_cells -quiet spare_*] -filter {direction == output}] {
-    if {[llength [get_nets -quiet -of_objects $pin]] == 0} {
-        incr spare_open
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+        continue
+    }
+    foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] eq "NULL"} {
+            incr spare_open
+        }
     }
 }
 puts $fields "spare open outputs: $spare_open"
