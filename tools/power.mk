@@ -74,6 +74,18 @@ $(POWER_DIR)/%.rpt: $(POWER_DIR)/%.vcd $(POWER_SESSION) $(POWER_RESULTS)/$(POWER
 	POWER_SPEF=$(POWER_RESULTS)/$(POWER_STAGE).spef POWER_SDC=$(POWER_SDC) POWER_LIBERTY="$(POWER_LIBERTY)" \
 	laypnr -exit $(POWER_SESSION) > $(POWER_DIR)/$*.session.log 2>&1 || { tail -20 $(POWER_DIR)/$*.session.log; rm -f $@; exit 1; }
 
+# SPARES' PART
+# laypnr prices the spare cells and their ties, and the spare flops alone, on the first seed of each scenario.
+.PHONY: power-spares
+power-spares: $(foreach scenario,$(POWER_SCENARIOS),$(POWER_DIR)/$(scenario)_1.rpt)
+	@for scenario in $(POWER_SCENARIOS); do \
+	    POWER_VCD=$(POWER_DIR)/$${scenario}_1.vcd POWER_SCOPE=power_tb/dut POWER_THREADS=$(POWER_THREADS) \
+	    POWER_ODB=$(POWER_RESULTS)/$(POWER_STAGE).odb POWER_SPEF=$(POWER_RESULTS)/$(POWER_STAGE).spef \
+	    POWER_SDC=$(POWER_SDC) POWER_LIBERTY="$(POWER_LIBERTY)" laypnr -exit tests/power/spare_power.tcl \
+	        > $(POWER_DIR)/$${scenario}_1.spares.log 2>&1 || { tail -5 $(POWER_DIR)/$${scenario}_1.spares.log; exit 1; }; \
+	    grep '^spare power:' $(POWER_DIR)/$${scenario}_1.spares.log; \
+	done
+
 # FAILURE CASES
 # Each line of cases.tsv names a case, the exit the checker must give, a line that its output must hold, and the
 # runs as scenario, seed, report and simulation log.
