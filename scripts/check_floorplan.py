@@ -293,7 +293,9 @@ def main():
     check(not high, f"no signal pin above {TOP_SIGNAL_LAYER} ({len(high)} found)")
 
     # SCAN
-    plain = [name for name, item in components.items() if item["master"].startswith("DFFHQN")]
+    # Spare flops are plain flops by design, outside the chains.
+    plain = [name for name, item in components.items()
+             if item["master"].startswith("DFFHQN") and not name.startswith("spare_")]
     scan = [name for name, item in components.items() if item["master"].startswith("SDFH")]
     check(not plain and scan, f"scan swap: {len(scan)} SDFH flops, {len(plain)} DFFHQN left")
     drivers = {}
