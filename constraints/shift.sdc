@@ -1,12 +1,10 @@
-# The tester holds test mode through scan shift.
+# The tester holds test mode through scan shift and capture.
 set_case_analysis 1 [get_ports test_mode]
-# The scan enable stays high while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
-# The tester holds rst_n high through scan shift. With scan_en high every scan flop takes its scan input, so only the
-# unscanned synchronizers could see the reset.
+# The tester holds rst_n high through shift and capture, and the patterns keep it at 1. With test_mode set it passes
+# the synchronizers to the core's synchronous resets, so a pulse on it in capture would clear the core.
 set_case_analysis 1 [get_ports rst_n]
-# The tester holds hresetn high through scan shift. It reaches only functional inputs of scan flops, which scan_en
-# deselects, and the unscanned core synchronizer.
+# The tester holds hresetn high through shift and capture, and the patterns keep it at 1. It reaches the AHB slave's
+# synchronous reset and the unscanned core synchronizer.
 set_case_analysis 1 [get_ports hresetn]
 
 set constraint_mode shift
