@@ -76,14 +76,13 @@ set test_inputs [get_ports {test_mode scan_en scan_in[1] scan_in[2] scan_in[3] s
                              scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set_input_delay {*}$core -max [expr {$test_share * $core_period}] $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
-# scan_en also drives the SE pins of the hclk flops and the AHB slave's clock gate. Their hold against a launch on clk
-# is cut with the other paths from clk to hclk, so scan_en is launched on hclk too, within the same test budget.
-set_input_delay {*}$fabric -max [expr {$test_share * $fabric_period}] -add_delay [get_ports scan_en]
-set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
-# Each launch of scan_en counts from the mean arrival of its own clock, and hclk's short tree arrives well ahead of
-# clk's. The launch on hclk stands for the hclk loads alone, so its hold to clk is cut, and the clk loads keep the
-# hold check of the launch on clk.
-set_false_path -hold -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+# scan_en also drives the SE pins of the hclk flops and the AHB slave's clock gate. In func, where the flow repairs
+# hold, a launch on hclk within the same test budget gives them the hold check that the cut from clk to hclk takes
+# from the launch on clk. Shift narrows that cut to registers and times them from the launch on clk.
+if {!$shift} {
+    set_input_delay {*}$fabric -max [expr {$test_share * $fabric_period}] -add_delay [get_ports scan_en]
+    set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+}
 # Chain 0 starts on the hclk flops.
 set_input_delay {*}$fabric -max [expr {$test_share * $fabric_period}] [get_ports {scan_in[0]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[0]}]
@@ -124,7 +123,7 @@ if {!$shift} {
     # which ends on a synchronizer or on held data behind a synchronized toggle and is live only in capture. Its hold
     # is cut as in func, so the patterns mask the clk registers that it reaches (integration notes, section Scan).
     set_false_path -hold -from [all_registers -clock hclk -edge_triggered] -to [get_clocks clk]
-    # Status crosses back the same way, and no chain passes from clk to hclk. The cut also takes scan_en's launch on
-    # clk, and its own launch on hclk keeps the hold check of the hclk loads.
-    set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+    # Status crosses back the same way, and no chain passes from clk to hclk. The cut starts on the clk flops alone, so
+    # scan_en keeps its hold check at the hclk flops and the AHB slave's clock gate.
+    set_false_path -hold -from [all_registers -clock clk -edge_triggered] -to [get_clocks hclk]
 }
