@@ -114,7 +114,9 @@ def parse_model(path, corner, mode, step):
             port, direction, clock = fields[:3]
             late = None if fields[4] == "none" else number(fields[4], where)
             early = None if fields[6] == "none" else number(fields[6], where)
-            report["figures"][port] = {"direction": direction, "clock": clock, "late": late, "early": early}
+            if (port, clock) in report["figures"]:
+                raise ParseError(f"{where}: a second figure of {port} on {clock}")
+            report["figures"][(port, clock)] = {"direction": direction, "clock": clock, "late": late, "early": early}
         elif re.fullmatch(r"(min|max)_delay/(hold|setup) group .+", stripped):
             group = stripped
         elif group and (re.fullmatch(r"Required\s+Actual", stripped) or re.fullmatch(r"Endpoint\s+Delay\s+Delay\s+Slack",
@@ -454,10 +456,11 @@ def main():
         held_layout = layouts.get((corner, args.held_mode))
         held_arrival = {} if held_layout is None else \
             {name: value for name, (_, value) in held_layout["clocks"].items()}
-        check(set(report["figures"]) | set(clock_ports) == set(ports),
-              f"{corner}: figures for {len(report['figures'])} ports, {len(ports) - len(clock_ports)} expected")
+        figured = {port for port, _ in report["figures"]}
+        check(figured | set(clock_ports) == set(ports),
+              f"{corner}: figures for {len(figured)} ports, {len(ports) - len(clock_ports)} expected")
         rows = {}
-        for port, figure in sorted(report["figures"].items()):
+        for (port, _), figure in sorted(report["figures"].items()):
             mode = args.held_mode if port in held else args.budget_mode
             mode_clocks, mode_entries, mode_arrival = (held_clocks, held_entries, held_arrival) if port in held \
                 else (clocks, entries, arrival)

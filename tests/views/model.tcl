@@ -66,7 +66,7 @@ foreach line [split $text "\n"] {
     }
     if {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\w+)\}\] (.*)\[get_ports \{([^\}]+)\}\]$} \
             $line -> direction delay clock options port]} {
-        dict set clock_of $port $clock
+        dict lappend clock_of $port $clock
         if {$step eq "figures"} {
             set line "set_${direction}_delay 0 -clock \[get_clocks {$clock}\] $options\[get_ports {$port}\]"
         } else {
@@ -75,6 +75,10 @@ foreach line [split $text "\n"] {
     } elseif {$step eq "figures" && ![regexp {^(set_driving_cell|set_load|set_timing_derate) } $line]} {
         incr dropped
         continue
+    } elseif {[regexp {^set_(false_path|multicycle_path|max_delay|min_delay) } $line]} {
+        # A port's delay moves to the virtual copy of its clock, so an exception that names the clock names the copy
+        # too, such as the hold cut of scan_en's launch on hclk towards clk.
+        set line [regsub -all {\[get_clocks \{(\w+)\}\]} $line {[get_clocks {\1 \1_io}]}]
     }
     lappend other_lines $line
 }
@@ -104,6 +108,18 @@ set kept [expr {[llength $clock_lines] + [llength $other_lines]}]
 read_sdc $env(VIEW_BOUNDARY_SDC)
 puts $report "boundary constraints: $kept kept, $dropped left out"
 
+# Each figure holds a port against one clock. A port with delays on two clocks would otherwise be launched on one and
+# captured on the other, at whatever spacing the two periods give.
+if {$step eq "figures"} {
+    foreach launch [all_clocks] {
+        foreach capture [all_clocks] {
+            if {[get_name $launch] ne [get_name $capture]} {
+                set_false_path -from $launch -to $capture
+            }
+        }
+    }
+}
+
 if {$step eq "apply"} {
     # CHECKS
     with_output_to_variable text {check_setup -verbose}
@@ -113,31 +129,33 @@ if {$step eq "apply"} {
 } else {
     # PORT FIGURES
     # With zero external delay and no uncertainty, the slack gives the model's setup, hold and clock-to-output
-    # times against the clock edge at the clock port.
+    # times against the clock edge at the clock port. A port with delays on two clocks gets figures on each.
     foreach port [lsort [dict keys $clock_of]] {
-        set clock [get_clocks [dict get $clock_of $port]]
-        set period [get_property $clock period]
-        set direction [get_property [get_ports $port] direction]
-        set figures {}
-        foreach {delay kind} {max late min early} {
-            if {$direction eq "input"} {
-                set ends [find_timing_paths -from [get_ports $port] -to $clock -path_delay $delay]
-            } else {
-                set ends [find_timing_paths -from $clock -to [get_ports $port] -path_delay $delay]
+        foreach name [lsort -unique [dict get $clock_of $port]] {
+            set clock [get_clocks $name]
+            set period [get_property $clock period]
+            set direction [get_property [get_ports $port] direction]
+            set figures {}
+            foreach {delay kind} {max late min early} {
+                if {$direction eq "input"} {
+                    set ends [find_timing_paths -from [get_ports $port] -to $clock -path_delay $delay]
+                } else {
+                    set ends [find_timing_paths -from $clock -to [get_ports $port] -path_delay $delay]
+                }
+                if {[llength $ends] == 0} {
+                    lappend figures $kind none
+                    continue
+                }
+                set slack [get_property [lindex $ends 0] slack]
+                if {$direction eq "input"} {
+                    set figure [expr {$delay eq "max" ? $period - $slack : -$slack}]
+                } else {
+                    set figure [expr {$delay eq "max" ? $period - $slack : $slack}]
+                }
+                lappend figures $kind [format %.2f $figure]
             }
-            if {[llength $ends] == 0} {
-                lappend figures $kind none
-                continue
-            }
-            set slack [get_property [lindex $ends 0] slack]
-            if {$direction eq "input"} {
-                set figure [expr {$delay eq "max" ? $period - $slack : -$slack}]
-            } else {
-                set figure [expr {$delay eq "max" ? $period - $slack : $slack}]
-            }
-            lappend figures $kind [format %.2f $figure]
+            puts $report "figure: $port $direction [get_name $clock] $figures"
         }
-        puts $report "figure: $port $direction [get_name $clock] $figures"
     }
 }
 puts $report "end"
