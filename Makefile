@@ -333,6 +333,15 @@ signoff: finish
 release:
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS) --out build/signoff/release
 
+# CAPTURE MASK
+# The registers that capture across hclk and clk in shift mode with scan_en low, whose hold sign-off cuts, from the
+# timing folder of the last whole sign-off run. The list is committed as signoff/capture_mask.tsv.
+.PHONY: capture-mask
+capture-mask:
+	SIGNOFF_DIR=build/signoff/matlock_nce CORNER=SS SCAN_CHAINS=$(RESULTS)/scan_chains.txt \
+	MASK_LIST=signoff/capture_mask.tsv LAYOUT="$(CAPTURE_LAYOUT)" \
+	openroad -no_splash -no_init -threads $(THREADS) -exit scripts/capture_mask.tcl
+
 # PICTURE
 # doc/layout.png is drawn from the final DEF.
 picture: $(RESULTS)/6_final.gds
