@@ -342,6 +342,14 @@ capture-mask:
 	MASK_LIST=signoff/capture_mask.tsv LAYOUT="$(CAPTURE_LAYOUT)" \
 	openroad -no_splash -no_init -threads $(THREADS) -exit scripts/capture_mask.tcl
 
+# SCAN ENABLE TIMING
+# The worst setup and hold of scan_en to the SE pins of each clock in shift mode, at SS and FF, from the timing
+# folder of the last whole sign-off run.
+.PHONY: scan-enable-timing
+scan-enable-timing:
+	for corner in SS FF; do SIGNOFF_DIR=build/signoff/matlock_nce CORNER=$$corner \
+	    openroad -no_splash -no_init -threads $(THREADS) -exit scripts/scan_enable_timing.tcl || exit 1; done
+
 # PICTURE
 # doc/layout.png is drawn from the final DEF.
 picture: $(RESULTS)/6_final.gds

@@ -154,7 +154,9 @@ foreach {launch capture} {hclk clk clk hclk} {
             dict set rows $name [list $name $capture $launch $start scanned $chain $position $slack]
         } elseif {[regexp {^ICG} $cell] && $pin_name eq "ENA"} {
             dict set rows $name [list $name $capture $launch $start "clock gate" - - $slack]
-            foreach flop [gated_flops $name] {
+            set gated [gated_flops $name]
+            puts "capture mask: clock gate $name enabled from $launch, [llength $gated] flops behind it"
+            foreach flop $gated {
                 if {[dict exists $rows $flop]} {
                     continue
                 }

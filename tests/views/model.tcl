@@ -75,10 +75,6 @@ foreach line [split $text "\n"] {
     } elseif {$step eq "figures" && ![regexp {^(set_driving_cell|set_load|set_timing_derate) } $line]} {
         incr dropped
         continue
-    } elseif {[regexp {^set_(false_path|multicycle_path|max_delay|min_delay) } $line]} {
-        # A port's delay moves to the virtual copy of its clock, so an exception that names the clock names the copy
-        # too, such as the hold cut of scan_en's launch on hclk towards clk.
-        set line [regsub -all {\[get_clocks \{(\w+)\}\]} $line {[get_clocks {\1 \1_io}]}]
     }
     lappend other_lines $line
 }
