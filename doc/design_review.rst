@@ -7,7 +7,8 @@ A second reading of the plan and the requirements added cases S1 to S5.
 Case T1 was found later by the testbench's latency measurement. Its fix, an
 admission rule at the input streams, was reviewed in the same way by a
 reviewer who saw only the statement of work and the changed specification,
-which added cases T2 to T7. The runs
+which added cases T2 to T7. Cases H1 to H3 come from the reading of the
+block for its hand-off to chip integration after release 1.1. The runs
 named are those of the top-level testbench (``+test=NAME``) and of the
 flow.
 
@@ -241,6 +242,40 @@ Findings
        setup at SS and hold at FF on those parasitics.
      - ``scripts/compare_endpoints.py`` against a sign-off timing folder,
        run record 006
+   * - H1
+     - The layout has no spare cells, so any logic fix after tape-out (a
+       changed compare, an added term in a status bit) needs new base
+       layers.
+     - high
+     - Groups of spare gates, a delay cell and two plain flops, tied off and
+       dont_touch, within 20 um of every register (specification, ECO
+       provisions). The spare flops hang below the nearest unit clock gate.
+     - placement checks and layout account with their failing cases
+       (``make account-cases``), scan, floorplan, share and power checks
+       with their spare cases, runs 016 and 018
+   * - H2
+     - ID is one constant folded into the read logic, and no field of it is
+       a revision, so a metal revision of the chip cannot make ID read
+       differently.
+     - medium
+     - ID bits 7:0 are the revision field, each bit driven by its own buffer
+       whose input is wired to a tie-high or a tie-low cell beside it, placed
+       near the AHB slave.
+     - the testbench's ID read on the RTL and both netlists (a build with
+       revision 0x02 failed all 12 runs), equivalence, placement checks and
+       layout account (revision cells), runs 015 and 018
+   * - H3
+     - No sign-off mode times ``scan_en`` switching: func holds it at 0 and
+       shift at 1, so a ``scan_en`` tree that misses its 10 ns cycle at one
+       SE pin or gate test enable would fail every pattern unseen.
+     - high
+     - Shift mode leaves ``scan_en`` free, with a port delay on ``hclk`` as
+       well as on ``clk``, so its paths to every SE pin and gate test enable
+       are timed for setup and hold at SS and FF. Capture paths between
+       ``hclk`` and ``clk`` are masked by the pattern generator (integration
+       notes, section Scan).
+     - sign-off timing and crossings in ``shift`` at SS, TT and FF, runs 017
+       and 018
 
 Lesser points
 -------------

@@ -9,11 +9,13 @@ reaches its weight table and status over AHB-Lite. It is one flat hard macro
 on ASAP7 with six SRAMs, closed at 904 ps at SS.
 
 These notes are for the chip team. They say what the block delivers, what it
-needs from the chip around it, and what is still open. The figures come from
-the layout of release 1.1 (run 014, built from commit 6f5ad58), unless a
-figure names another run. Release 1.0 (run 010, commit 1356d75) has the same
-RTL, constraints, outline, pins and supply straps, and the tables give its
-figures where they differ.
+needs from the chip around it, and what is still open. The sections ECO
+provisions and Scan describe release 1.2 (run 018). The other figures come
+from the layout of release 1.1 (run 014, built from commit 6f5ad58), unless a
+figure names another run; they have not yet been measured again on 1.2,
+whose views passed the same read-back with every port arc within its budget
+(run 018). Release 1.2 keeps the outline, pins, supply straps and functional
+constraints of 1.1 and 1.0.
 
 Deliverables
 ------------
@@ -342,7 +344,8 @@ core, about 4 ``clk`` and 3 ``hclk`` cycles, then ends OKAY or ERROR.
      - ``ID``
      - fabric
      - RO
-     - 0x4E43_4501
+     - ``[31:8]`` 0x4E_4345; ``[7:0]`` REVISION, 0x01 in release 1.2, set
+       on metal (section ECO provisions)
    * - 0x004
      - ``CONFIG``
      - fabric
@@ -381,14 +384,84 @@ gate, so that a chain seldom passes from one gate's subtree to another's,
 and each chain runs between its scan pins wherever its flops lie. The scan
 pins are where 1.0 had them, but the order of the flops in each chain, and
 the flops that each chain holds, differ from 1.0's. A pattern set written for
-1.0 does not apply to 1.1. In shift mode ``test_mode`` and ``scan_en`` are 1 and both clock
-pins carry the tester clock at 100 MHz. ``test_mode`` also bypasses the reset
+1.0 does not apply to 1.1. In shift mode ``test_mode`` is 1, ``scan_en`` is 1 while the chains
+shift and 0 for capture, and both clock pins carry the tester clock at
+100 MHz. ``test_mode`` also bypasses the reset
 synchronizers, so ``rst_n`` drives the core reset directly. Reset and crossing
 synchronizers are not scanned. In functional mode ``test_mode`` and
 ``scan_en`` must be held at 0.
 
 The chain order of a layout is in ``build/flow/results/scan_chains.txt`` of
-that build and changes with each layout.
+that build and changes with each layout. The 140 spare flops are plain
+flops outside the chains.
+
+From release 1.2, sign-off times ``scan_en`` switching in shift mode, where
+it is no longer held. Its paths to every SE pin and clock gate test enable,
+on ``clk`` and on ``hclk``, are timed for setup and hold at SS, TT and FF
+against the shift budget of 0 to 4 ns after the mean clock arrival. In the
+1.2 layout ``scan_en`` settles 4.9 ns before the next tester edge at SS, and
+its hold is at least 62 ps at FF (runs 017 and 018). In shift it is timed
+from ``clk`` alone; the functional constraints give it a launch on ``hclk``
+as well, so that the flow repairs its hold at the ``hclk`` loads. The tester may therefore switch
+``scan_en`` anywhere in that budget, once per cycle.
+
+With ``scan_en`` low both clock pins still carry the tester clock, so the
+functional paths between ``hclk`` and ``clk`` become capture paths. They
+are timed for setup, but their hold is cut as in functional mode, because
+the two trees are not balanced against each other, so under one tester
+clock these paths can fail hold. The pattern generator must
+therefore mask, in every capture cycle, the registers that capture data
+launched on the other clock. ``signoff/capture_mask.tsv`` lists them with
+their chain and position (``make capture-mask``, from the timing folder of
+the last sign-off run). In 1.2 they are 300 endpoints: the 256 bits of the
+weight table and its gate, the 16 response and 16 read data bits and the
+handshake and status registers of the AHB slave, and the two crossing
+synchronizers' first stages, which are not scanned. Four spare flops behind
+the weight table's gate appear there too; they are outside the chains.
+Functional mode is not affected.
+
+ECO provisions
+--------------
+
+From release 1.2 the layout carries spare cells and a revision field that a
+change on metal and via layers alone can use.
+
+Spare cells stand in 70 identical groups spread over the standard-cell
+area, outside the SRAMs and their halos, so that every register lies within
+about 14 um of a group (at most 20 um). Each group holds two INVx2, two
+NAND2x1, two NOR2x1, AO21x1, OA21x2, AO22x1, XOR2x1, BUFx2 and two
+DFFHQNx1 in LVT, and the RVT delay cell HB4xp67. The kit has no 2:1 mux
+cell, so AO22x1 with one of the group's inverters on its select serves as
+one. Every instance and net of a spare begins with ``spare_`` and is named
+``spare_gNN_KIND`` (``inv0``, ``nand1``, ``dff0``, ``dly`` and so on), with
+the group's tie cell ``spare_gNN_tielo``. Every spare input is tied low
+through that tie and every output is open. All spares are dont_touch in the
+database that the views come from. The layout account lists the groups,
+their members and places (``make account``).
+
+A change that uses a spare must:
+
+* cut the spare's inputs from the group's tie net and connect them to the
+  new drivers, and connect its output to the new loads;
+* for a spare flop, keep its clock pin where it is. It is clocked below the
+  unit gate of the nearest unit, so it runs only while that unit's gate is
+  open. A flop that must run at other times takes the clock of a leaf net of
+  the unit that it serves instead. Spare flops have no reset and no scan, so
+  the change decides how its flop starts and whether the patterns mask it;
+* be timed again in both modes at SS and FF, and pass the equivalence check
+  against the changed RTL.
+
+The revision field is ID bits 7:0. Bit k is driven by
+``u_regs.g_revision[k].u_bit.u_drive`` (BUFx2, A to Y), whose input is wired
+to ``u_regs.g_revision[k].u_bit.u_tie_hi`` (TIEHIx1, pin H) for a 1 or to
+``u_regs.g_revision[k].u_bit.u_tie_lo`` (TIELOx1, pin L) for a 0. In the DEF
+and the database the brackets are escaped (``g_revision\[k\]``). The 24
+cells stand in one block near the AHB slave's read logic, each bit's three
+cells side by side, so that the unused tie's pin lies within a micron of the
+buffer's input. Release 1.2 wires bit 0 to its tie-high and bits 1 to 7 to
+their tie-lows. A metal revision moves the buffer input of each bit that
+changes to the other tie, a wire of about a micron on the lowest metal
+layers and their vias.
 
 Timing models
 -------------
@@ -438,7 +511,11 @@ Open items
 ----------
 
 * The latency bound of 40 cycles is met with no margin, and hold at FF has
-  6.4 ps (12.1 ps in 1.0).
+  6.8 ps in 1.2 (6.4 ps in 1.1).
+* Capture paths between ``hclk`` and ``clk`` are not timed for hold, and the
+  300 registers of ``signoff/capture_mask.tsv`` must be masked in capture.
+* Spare flops have no reset and no scan and run only while their unit's
+  gate is open.
 * Two mutants of the sign-off draw are not proved equivalent (verification
   plan, section Weaknesses). They concern an internal compare and the
   accumulator's slot match, not the ports' protocol.

@@ -9,11 +9,10 @@ the root of the tree, the free-running frame counter, the synchronizers and
 leakage remain. Idle standard-cell power must stay within 15% of full load,
 with at least 92% of flops behind clock gates.
 
-The figures of release 1.1 come from its rebuild in run 014 (commit
-6f5ad58), and those of release 1.0 from its layout (run 008, sources at
-commit 09d55eb), priced again by the same committed check
-``make -f tools/power.mk power`` in run 011, which gave the figures of run
-008 to the last digit.
+The figures of release 1.2 come from its rebuild in run 018, and those of
+release 1.1 from its rebuild in run 014 (commit 6f5ad58), both priced by the
+same committed check ``make -f tools/power.mk power``. Release 1.0's figures
+are in run 011.
 
 Method
 ------
@@ -23,8 +22,9 @@ every cell pin over a window of 1,024 ``clk`` cycles. The layout tool's power
 analysis then prices each dump with the final database, its extracted
 parasitics, the functional constraints and the Liberty of every Vt at TT,
 0.7 V, 25 C. TT is the corner that the sign-off power check uses. Every pin of
-the netlist is annotated from the dump, and 65 of 83,206 drivers have no
-parasitics, all of them unused carry and sum outputs of adder cells.
+the netlist is annotated from the dump. On 1.2, 96 of 77,685 drivers have no
+parasitics, all of them unused outputs of adder cells, besides the 980 open
+outputs of the spare cells, which the check counts apart.
 
 The kit's SRAM views are abstract and typical only. The SRAMs are therefore
 counted at 5 mW for each 256x128 macro and 3 mW for each smaller one, the
@@ -81,92 +81,97 @@ Results
    :header-rows: 1
 
    * - Part
-     - 1.0 full load
-     - 1.0 idle after reset
-     - 1.0 idle after traffic
      - 1.1 full load
      - 1.1 idle after reset
      - 1.1 idle after traffic
+     - 1.2 full load
+     - 1.2 idle after reset
+     - 1.2 idle after traffic
    * - logic, internal
-     - 17.883
-     - 0.078
-     - 0.078
      - 16.801
      - 0.077
      - 0.077
+     - 17.068
+     - 0.077
+     - 0.077
    * - logic, switching
-     - 9.920
-     - 0.004
-     - 0.004
      - 9.503
      - 0.004
      - 0.004
+     - 9.600
+     - 0.004
+     - 0.004
    * - logic, leakage
-     - 0.174
-     - 0.265
-     - 0.264
      - 0.085
      - 0.130
      - 0.129
+     - 0.091
+     - 0.140
+     - 0.139
    * - clock tree, internal
-     - 2.029
-     - 0.157
-     - 0.157
      - 1.374
      - 0.092
      - 0.092
+     - 1.521
+     - 0.097
+     - 0.097
    * - clock tree, switching
-     - 3.339
-     - 0.100
-     - 0.100
      - 3.267
      - 0.099
      - 0.099
+     - 3.326
+     - 0.095
+     - 0.095
    * - clock tree, leakage
+     - 0.001
      - 0.002
-     - 0.003
-     - 0.003
+     - 0.002
      - 0.001
      - 0.002
      - 0.002
    * - standard cells
-     - 33.347
-     - 0.607
-     - 0.606
      - 31.031
      - 0.403
      - 0.403
+     - 31.608
+     - 0.416
+     - 0.416
    * - SRAMs, counted
      - 26.000
      -
      -
-     - 26.000
-     -
-     -
    * - SRAMs, Liberty (reference)
-     - 14.270
-     - 0.773
-     - 0.773
      - 14.268
+     - 0.773
+     - 0.773
+     - 14.269
      - 0.773
      - 0.773
 
 Logic is the sequential and combinational cells together, and the clock tree
 is the tree's buffers and the clock gates. With the counted SRAMs the block
-takes 57.0 mW at full load in 1.1 (59.3 mW in 1.0). In 1.1 the full-load
-figure lies between 31.010 and 31.059 mW over the seeds, and idle after reset
-and after traffic between 0.4030 and 0.4034 mW.
+takes 57.6 mW at full load in 1.2 (57.0 mW in 1.1). In 1.2 the full-load
+figure lies between 31.590 and 31.634 mW over the seeds, and idle after reset
+and after traffic between 0.4154 and 0.4159 mW.
 
-Release 1.1 takes 7.0% less standard-cell power at full load and 34% less in
-idle. The layout changes behind it are in runs 012 and 013:
+Release 1.2 takes 1.9% more standard-cell power than 1.1 at full load and
+3.2% more in idle:
 
-- fewer and slower hold buffers (2,036 delay cells in place of 7,157 BUFx2
-  and BUFx4), most of them no longer on the scan hops that toggle with every
-  flop;
-- a clock tree without BUFx16f and BUFx24, whose internal power fell by a
-  third;
-- 3,182 cells downsized and 14,432 moved to a slower Vt, which halves
-  leakage at TT and lowers the internal power of the cells that moved.
+- the revision field changed the RTL, and synthesis gave another netlist
+  (66,304 cells in place of 65,870). A layout of it without spares took
+  31.34 mW at full load (run 015);
+- the 140 spare flops hang below the nearest unit gate, so their clock pins
+  switch while that unit runs: 0.156 mW at full load and nothing in idle
+  (``make -f tools/power.mk power-spares``). The 980 spares and 70 ties add
+  1.1 uW of leakage;
+- the clock tree holds 378 buffers against 463 in 1.1, but its internal
+  power rose to 1.521 mW from 1.374. The spare flops' pins and wires load the
+  gated branches; we have not measured how much of the rise is theirs.
+
+The 1.2 limit of 31.34 mW (1.1 plus 1%) is missed by 0.27 mW. Run 016 gives
+the three ways of clocking the spare flops that were tried. A spare clock
+gate in every group would cost 0.46 mW more in idle, since its clock pin and
+the tree to it never stop.
 
 The layout account (``make account``, default activity, no SDC) gives the
 standard-cell leakage of each corner:
@@ -175,17 +180,17 @@ standard-cell leakage of each corner:
    :header-rows: 1
 
    * - Corner
-     - 1.0 (run 011)
      - 1.1 (run 014)
+     - 1.2 (run 018)
+     - spares and ties in 1.2
    * - SS, 0.63 V, 100 C
-     - 1.171
      - 0.667
+     - 0.710
+     - 0.0096
    * - TT, 0.7 V, 25 C
-     - 0.166
      - 0.084
-   * - FF, 0.77 V, 0 C
-     - 0.103
-     - 0.051
+     - 0.091
+     - 0.0011
 
 .. list-table:: Targets
    :header-rows: 1
@@ -195,33 +200,34 @@ standard-cell leakage of each corner:
      - Measured
    * - Idle against full-load standard-cell power
      - at most 15%
-     - 1.30% in 1.1 (1.82% in 1.0), the highest idle figure of either kind
+     - 1.32% in 1.2 (1.30% in 1.1), the highest idle figure of either kind
        over the lowest full-load figure
-   * - Standard-cell power at full load, release 1.1
-     - at most 31.7 mW (5% below 1.0)
-     - 31.031 mW
-   * - Idle standard-cell power, release 1.1
-     - not above 1.0's 0.607 mW
-     - 0.403 mW
+   * - Standard-cell power at full load, release 1.2
+     - at most 31.34 mW (1.1 plus 1%)
+     - 31.608 mW, not met
+   * - Idle standard-cell power, release 1.2
+     - at most 0.443 mW (1.1 plus 10%)
+     - 0.416 mW, of which the spares take 1.1 uW of leakage
    * - Flops behind clock gates
      - at least 92%
      - 99.45%, 10,228 of 10,285 in the synthesized netlist
 
-In 1.1, per seed, idle after reset and idle after traffic come to 1.30% of
-the same seed's full load (1.81% or 1.82% in 1.0). In idle the clock tree
-above the gates takes 0.19 mW and leakage 0.13 mW (0.26 and 0.27 mW in 1.0),
+In 1.2, per seed, idle after reset and idle after traffic come to 1.31% to
+1.32% of the same seed's full load (1.30% in 1.1). In idle the clock tree
+above the gates takes 0.19 mW and leakage 0.14 mW (0.19 and 0.13 mW in 1.1),
 and the 57 flops outside the gates add the rest. They
 are the reset and crossing synchronizers, the frame counter and issue state
 of ``issue_ctrl``, and registers of the handshake between the AHB slave and
 the core. The gated share was counted by ``scripts/netlist_shares.py`` on
-the synthesized netlist of run 008, as in CI. On the routed netlist of
+the synthesized netlist of run 018, as in CI. On the routed netlist of
 run 005 it gave 99.38%, the same as that run's synthesized netlist.
 
 Sign-off power
 --------------
 
 The sign-off power check priced the ``workload`` run of the testbench at TT,
-over its whole 4,069 ns. On 1.1 (run 014) it found 65.02 mW, of which 38.53
+over its whole 4,069 ns. On 1.2 (run 018) it found 65.54 mW, 4.21 mW of it
+in the clock tree. On 1.1 (run 014) it found 65.02 mW, of which 38.53
 mW are the SRAMs (their Liberty figure with the counted figures added) and
 26.49 mW the standard cells, 4.03 mW of them in the clock tree. On 1.0 (run
 008) it found 67.10 mW, 28.56 mW of it in the standard cells and 4.66 mW in

@@ -710,25 +710,32 @@ cells around it. The delay cell is the RVT cell that hold repair inserts.
 The group's inputs are tied low through a tie cell of the group, and its
 outputs are left open.
 
-* Count: 1.0 to 2.0% of the layout's cells. We plan about 65 groups of 14,
-  about 910 spares or 1.3% of some 73,000 cells, which leaves margin on both
-  sides when repair moves the total.
+* Count: 1.0 to 2.0% of the layout's cells. About 70 groups of 14 give
+  about 980 spares, 1.3 to 1.4% of some 72,000 to 74,000 cells, which leaves
+  margin on both sides when repair moves the total.
 * Pitch: every register lies within 20 um (Manhattan) of a group, so that a
-  fix routes a short detour on M2 to M4. The groups stand on a centred
-  lattice over the standard-cell area, which gives a worst distance of half
-  the lattice pitch; with the group count above the pitch is about 26 um.
-  Points inside an SRAM or its 2 um halo are dropped.
-* Placement: the groups are created after global placement, each in one or
-  two adjacent rows, and legalized with the logic. Every spare instance and
-  net begins with ``spare_``.
+  fix routes a short detour on M2 to M4. The groups start from a centred
+  lattice (the points of a 14.5 um grid whose indices have an even sum, so
+  that every place lies within 14.5 um of a point). Points inside an SRAM,
+  its 2 um halo or a blockage are dropped, and where a register is then out
+  of reach a group is added beside it. We aim at 15 um, which leaves 5 um for
+  legalization and for the group's own extent.
+* Placement: the groups are created after global placement and setup repair,
+  each in two adjacent rows with its tie in the middle, and legalized with
+  the logic. Every spare instance and net begins with ``spare_``, and a
+  group's members are ``spare_gNN_KIND``.
 * Protection: spare gates and their ties are dont_touch from their creation.
   Spare flops stay free until the clock tree is built, because the tree
   builder cannot take a dont_touch flop, and are dont_touch from then on.
   Repair and recovery leave every spare alone.
-* Spare flops are plain flops on clk, outside the scan chains. They hang on
-  the clock tree below a gate that is closed while the block is idle, so
-  they cost only leakage then. A change that uses one also decides whether
-  its flop needs reset and scan, which a spare lacks.
+* Clock: spare flops are plain flops on clk, outside the scan chains. They
+  hang on the gated clock of the nearest unit, below its unit gate, which is
+  closed while the block is idle, so they cost only leakage then. A spare
+  clock gate of their own in every group, enable tied low and test enable on
+  ``scan_en``, was measured as well and cost 0.46 mW more when idle, because
+  its clock pin and the tree to it never stop (integration notes, section
+  ECO provisions). A change that uses a spare flop also decides whether it
+  needs reset and scan, which a spare lacks.
 
 A metal change uses a spare by cutting its input from the tie net, routing
 the new connections to its pins and to the loads of its output on metal and

@@ -12,3 +12,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 012,81b4e76 (layouts A to O),routed variants of the hold repair and wire estimates,+11.94 (layout E),0,+7.79 (layout E FF),0,not run,10235 cells area (O),71800 in the layout (O),012-hold-repair-and-wire-estimates.rst
 013,ca5cc5c to 6f5ad58,size and Vt recovery and the fixes found at sign-off,+7.1 (6f5ad58),0,+6.4 (6f5ad58 FF),0,0,10168 cells area,71861 in the layout,013-size-and-vt-recovery.rst
 014,6f5ad58,release 1.1 (clean rebuild with record and release run),+7.1,0,+6.4 (FF),0,0,10168 cells area,71861 in the layout,014-release-1.1.rst
+015,05bd2eb and 84db976,fast-corner arcs on the 1.1 netlist; first layout of the revision field,+6.2 (flow; -4.3 with the revision RTL),0,+6.4 (flow FF; +7.0 with the revision RTL),0,0,10168 cells area (1.1 netlist),71861 (73189 with the revision RTL),015-fast-corner-arcs-and-revision-field.rst
+016,8239059 to e0172e9,spare cells and three ways of clocking their flops; integration layout,+6.6 (sign-off),0,+6.8 (sign-off FF),0,0,10338 cells area (10215 without spares),73367 in the layout (72317 without spares and ties),016-spare-cells.rst
+017,1f4eba5 and 8f6ea3c,scan_en timed in shift mode at sign-off,+4.82 ns (shift SS),0,+6.8 (shift FF; scan_en at least +48),0,0,10338 cells area,73367 in the layout,017-scan-enable-at-sign-off.rst
+018,8c5183d,release 1.2 (clean rebuild with record),+6.6,0,+6.8 (FF),0,0,10338 cells area,73367 in the layout,018-release-1.2.rst
