@@ -12,7 +12,8 @@ with the lock compared and ``--record``, and the latency check. It took
 run; the flow to the GDS took 10 minutes of it, and the sign-off run
 about 51 minutes, most of it in the timing checks' audit of the exceptions. On the
 same build we ran ``make views`` and ``make views-check`` (13 min 48 s, 4
-threads) and ``make account``. ``make release`` was not run in this session.
+threads) and ``make account``, and then ``make release SIGNOFF_THREADS=8`` on the
+same build (53 min 7 s).
 
 .. code-block:: text
 
@@ -23,6 +24,8 @@ threads) and ``make account``. ``make release`` was not run in this session.
                    PASS  crossings    9 of 9 items passed
                    PASS  goals        5 of 5 items passed, 0 s
                    PASS latency: every bundle judged in 12 runs within 40 cycles
+   make release:   PASS  record       18 of 18 items passed, 0 s
+                   SIGNOFF PASS matlock_nce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    power:          FIGURE full_cell_mw_range 31.5900 31.6340 mean 31.6077 over seeds 1 2 3
                    FIGURE idle_cell_mw_range 0.4156 0.4159 mean 0.4157 over seeds 1 2 3
                    70 passed, 0 failed

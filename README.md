@@ -93,7 +93,7 @@ layouts by the same committed account script and power check (`runs/016`,
 | --- | --- | --- | --- | --- |
 | 1.0 | 1356d75 | the flow of 09d55eb (run 008) | `runs/010` | `make signoff` in 31 minutes on 15 cores, `make release` in 23 minutes, both SIGNOFF PASS |
 | 1.1 | e0bd9bc | the flow of 6f5ad58 | `runs/014` | `make signoff` in 31 minutes on 15 cores, with `--record` and the lock compared, and `make release` in 20 minutes, both SIGNOFF PASS |
-| 1.2 | this release's record commit | the sources of 8c5183d | `runs/018` | `make signoff` in 75 minutes on 15 cores, with `--record` and the lock compared, SIGNOFF PASS; `make release` not yet run |
+| 1.2 | this release's record commit | the sources of 8c5183d | `runs/018` | `make signoff` in 75 minutes on 15 cores, with `--record` and the lock compared, and `make release` in 53 minutes, both SIGNOFF PASS |
 
 Releases 1.0 and 1.1 stay buildable from their commits. Release 1.2 changes
 the RTL for the revision field, adds the spare cells and the revision cells
