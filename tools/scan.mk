@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 SCAN_RESULTS ?= build/flow/results
 SCAN_STAGE ?= 3_place
+SCAN_CHAINS ?= $(SCAN_RESULTS)/scan_chains.txt
 SCAN_DIR ?= build/scan/$(SCAN_STAGE)
 SCAN_SEED ?= 1
 SCAN_THREADS ?= 4
@@ -22,9 +23,9 @@ $(SCAN_DIR)/netlist.v: $(SCAN_RESULTS)/$(SCAN_STAGE).odb
 	laypnr -exit $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || { cat $(@D)/write_netlist.log; exit 1; }
 	sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(@D)/layout.v > $@
 
-$(SCAN_DIR)/scan_probes.svh: $(SCAN_RESULTS)/$(SCAN_STAGE).def $(SCAN_RESULTS)/scan_chains.txt scripts/check_scan.py
+$(SCAN_DIR)/scan_probes.svh: $(SCAN_RESULTS)/$(SCAN_STAGE).def $(SCAN_CHAINS) scripts/check_scan.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/check_scan.py $< --chains $(SCAN_RESULTS)/scan_chains.txt --probes $@
+	$(PYTHON) scripts/check_scan.py $< --chains $(SCAN_CHAINS) --probes $@
 
 scan-shift: $(SCAN_DIR)/netlist.v $(SCAN_DIR)/scan_probes.svh
 	poppy sim --threads $(SCAN_THREADS) -nospecify +incdir+$(SCAN_DIR) $(CELL_LIBRARIES) $(SRAM_MODELS) $(SCAN_DIR)/netlist.v \
