@@ -13,9 +13,11 @@ REPORTS = $(BUILD)/reports
 NETLIST = $(RESULTS)/1_synth.v
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(BUILD) \
-       RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) LOG_DIR=$(BUILD)/logs OBJECTS_DIR=$(BUILD)/objects \
+# Stock flow in a build folder
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(1) \
+       RESULTS_DIR=$(1)/results REPORTS_DIR=$(1)/reports LOG_DIR=$(1)/logs OBJECTS_DIR=$(1)/objects \
        NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE)
+ORFS = $(call orfs,$(BUILD))
 
 design_list = $(shell $(PYTHON) -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2]) or []; \
     print(" ".join(f"{k}={v}" for k, v in value.items()) if isinstance(value, dict) else " ".join(value))' $(DESIGN_JSON) $(1))
@@ -26,7 +28,7 @@ RTL_DEFINES = $(call design_list,defines)
 # A stage runs again when the content of its inputs changes. Each stamp holds a hash of those inputs and is
 # rewritten only when the hash differs, so make's dates follow content.
 define stamp
-	@mkdir -p $(STAMPS)
+	@mkdir -p $(@D)
 	@cat $(1) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
@@ -35,6 +37,7 @@ endef
 all: place
 
 # SYNTHESIS
+SYNTH_DIR = $(BUILD)/synth
 synth: $(NETLIST)
 
 $(STAMPS)/synth: FORCE
@@ -42,12 +45,12 @@ $(STAMPS)/synth: FORCE
 	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk flow/cells.mk)
 
 $(NETLIST): $(STAMPS)/synth
-	@mkdir -p $(@D) $(BUILD)/synth
-	SYNTH_TOP=matlock_nce SYNTH_NETLIST=$@ SYNTH_REPORTS=$(BUILD)/synth SYNTH_THREADS=$(THREADS) \
+	@mkdir -p $(@D) $(SYNTH_DIR)
+	SYNTH_TOP=matlock_nce SYNTH_NETLIST=$@ SYNTH_REPORTS=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
 	SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_DEFINES="$(RTL_DEFINES)" \
 	SYNTH_SDC=constraints/matlock_nce.sdc SYNTH_DONT_USE="$(FLOW_DONT_USE)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	$(SYNTHESIZE) > $(BUILD)/synth/synth.log 2>&1 || { tail -30 $(BUILD)/synth/synth.log; exit 1; }
-	@grep -E "^(cells|registers|area|worst slack)" $(BUILD)/synth/synth.log
+	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(SYNTH_DIR)/synth.log
 
 # FLOORPLAN
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -147,28 +150,31 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish $(RESULTS)/5_route.odb
 
 # HAND-OFF VIEWS
 # GDS, netlist and parasitics of the final layout, the constraints of both modes, an abstract LEF, and a timing model
-# at SS and at FF.
-VIEWS = $(BUILD)/views
+# at SS and at FF. VIEW_FLOW names the build folder of the layout.
+VIEW_FLOW = $(BUILD)
+VIEW_RESULTS = $(VIEW_FLOW)/results
+VIEWS = $(VIEW_FLOW)/views
+VIEW_ORFS = $(call orfs,$(VIEW_FLOW))
 VIEW_MODES = func shift
 views: $(VIEWS)/matlock_nce_ff.lib
 
-$(VIEWS)/matlock_nce_ff.lib: $(RESULTS)/6_final.gds flow/views.tcl $(CONSTRAINTS)
+$(VIEWS)/matlock_nce_ff.lib: $(VIEW_RESULTS)/6_final.gds flow/views.tcl $(CONSTRAINTS)
 	rm -rf $(VIEWS)
-	@mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/matlock_nce.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/matlock_nce.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/matlock_nce.spef
+	@mkdir -p $(VIEWS) $(VIEW_FLOW)/objects
+	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS)/matlock_nce.gds
+	cp $(VIEW_RESULTS)/6_final.v $(VIEWS)/matlock_nce.v
+	cp $(VIEW_RESULTS)/6_final.spef $(VIEWS)/matlock_nce.spef
 	for mode in $(VIEW_MODES); do \
-	    VIEW_STEP=constraints VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS) $(ORFS) run RUN_SCRIPT=flow/views.tcl \
+	    VIEW_STEP=constraints VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS) $(VIEW_ORFS) run RUN_SCRIPT=flow/views.tcl \
 	        RUN_LOG_NAME_STEM=7_views_$$mode CORNERS=slow || exit 1; \
 	done
 
 # The models leave scan_en and test_mode free, so that both carry arcs. The chip holds them in each mode.
 	grep -v -e '^set_driving_cell' -e '^set_case_analysis .*{\(scan_en\|test_mode\)}' $(VIEWS)/matlock_nce_func.sdc \
-	    > $(BUILD)/objects/views_model.sdc
-	VIEW_STEP=model VIEW_MODEL_SDC=$(BUILD)/objects/views_model.sdc VIEWS_DIR=$(VIEWS) $(ORFS) run \
+	    > $(VIEW_FLOW)/objects/views_model.sdc
+	VIEW_STEP=model VIEW_MODEL_SDC=$(VIEW_FLOW)/objects/views_model.sdc VIEWS_DIR=$(VIEWS) $(VIEW_ORFS) run \
 	    RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_ss CORNERS=slow
-	VIEW_STEP=model VIEW_MODEL_SDC=$(BUILD)/objects/views_model.sdc VIEWS_DIR=$(VIEWS) $(ORFS) run \
+	VIEW_STEP=model VIEW_MODEL_SDC=$(VIEW_FLOW)/objects/views_model.sdc VIEWS_DIR=$(VIEWS) $(VIEW_ORFS) run \
 	    RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_ff CORNERS=fast FLOW_FOLD_FAST=0
 	@ls $(VIEWS)
 
@@ -176,7 +182,7 @@ $(VIEWS)/matlock_nce_ff.lib: $(RESULTS)/6_final.gds flow/views.tcl $(CONSTRAINTS
 # Each view is read by the tool that chip integration would use: LEF, netlist, SPEF and constraints in a fresh layout
 # session, the timing models with the constraints in STA, and the GDS in KLayout. The checker then holds the models'
 # arcs to the port budgets of the limits.
-VIEWS_CHECK = $(BUILD)/views_check
+VIEWS_CHECK = $(VIEW_FLOW)/views_check
 VIEW_CORNERS = ss ff
 VIEW_LIMITS = signoff/matlock_nce.limits.toml
 VIEW_KIT = $(FLOW_HOME)/platforms/asap7
@@ -335,11 +341,14 @@ release:
 
 # CAPTURE MASK
 # The registers that capture across hclk and clk in shift mode with scan_en low, whose hold sign-off cuts, from the
-# timing folder of the last whole sign-off run. The list is committed as signoff/capture_mask.tsv.
+# timing folder of the last whole sign-off run. The list of 1.2 is committed as signoff/capture_mask.tsv.
+CAPTURE_SIGNOFF_DIR = build/signoff/matlock_nce
+CAPTURE_LIST = signoff/capture_mask.tsv
+
 .PHONY: capture-mask
 capture-mask:
-	SIGNOFF_DIR=build/signoff/matlock_nce CORNER=SS SCAN_CHAINS=$(RESULTS)/scan_chains.txt \
-	MASK_LIST=signoff/capture_mask.tsv LAYOUT="$(CAPTURE_LAYOUT)" \
+	SIGNOFF_DIR=$(CAPTURE_SIGNOFF_DIR) CORNER=SS SCAN_CHAINS=$(RESULTS)/scan_chains.txt \
+	MASK_LIST=$(CAPTURE_LIST) LAYOUT="$(CAPTURE_LAYOUT)" \
 	openroad -no_splash -no_init -threads $(THREADS) -exit scripts/capture_mask.tcl
 
 # SCAN ENABLE TIMING

@@ -5,17 +5,25 @@ SIGNOFF_THREADS ?= 8
 
 .PHONY: function shares scan-check shares-cases scan-cases verify
 
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+FUNCTION_OUT = build/signoff/function
+
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(SIGNOFF_THREADS) --out $(FUNCTION_OUT)
 
 # OWN CHECKS
 # Clock-gated flop share and SLVT share of the synthesized netlist.
 shares: $(NETLIST)
 	$(PYTHON) scripts/netlist_shares.py $(NETLIST)
 
-# Scan chains of the placed design against the chain file that the stitch wrote.
-scan-check: $(RESULTS)/3_place.odb
-	$(PYTHON) scripts/check_scan.py $(RESULTS)/3_place.def --chains $(RESULTS)/scan_chains.txt
+# Scan chains of the placed design against the chain file that the stitch wrote, or of another stage or layout
+# with the settings of the shift simulation (tools/scan.mk).
+SCAN_RESULTS = $(RESULTS)
+SCAN_STAGE = 3_place
+SCAN_CHAINS = $(SCAN_RESULTS)/scan_chains.txt
+
+scan-check: $(SCAN_RESULTS)/$(SCAN_STAGE).odb
+	$(PYTHON) scripts/check_scan.py $(SCAN_RESULTS)/$(SCAN_STAGE).def --chains $(SCAN_CHAINS)
 
 # Each line of a cases.tsv names a case, the exit the check must give and a line that its output must hold. The
 # scan cases are small placed DEFs with their chain files, written by write_cases.py in their folder.
@@ -49,12 +57,13 @@ verify: scan-check shares shares-cases scan-cases
 # Latency of every bench run without backpressure, from the run logs of the whole sign-off run, and the checker's
 # own cases.
 LATENCY_BENCH ?= build/signoff/matlock_nce/bench
+LATENCY_DESIGN ?= design.json
 LATENCY_CASES = tests/cases/check_latency
 
 .PHONY: latency latency-cases
 
 latency:
-	$(PYTHON) scripts/check_latency.py $(LATENCY_BENCH)
+	$(PYTHON) scripts/check_latency.py $(LATENCY_BENCH) --design $(LATENCY_DESIGN)
 
 latency-cases:
 	@failures=0; while IFS="$$(printf '\t')" read -r name want expect; do \
