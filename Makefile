@@ -314,6 +314,7 @@ account-cases:
 	done < $(ACCOUNT_CASES)/cases.tsv; [ $$failures -eq 0 ]
 
 include verify.mk
+include eco.mk
 
 # CI
 # Through placement, with the flow's own checks, the floorplan and scan targets and the early sign-off run on the
@@ -365,6 +366,6 @@ picture: $(RESULTS)/6_final.gds
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/6_final.def PICTURE=doc/layout.png openroad -exit -no_init flow/picture.tcl
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD)
 
 FORCE:
