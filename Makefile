@@ -33,7 +33,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts route finish views ci signoff picture clean FORCE
+.PHONY: all synth floorplan place cts route finish views ci signoff signoff-1.2 picture clean FORCE
 all: place
 
 # SYNTHESIS
@@ -325,20 +325,31 @@ ci: function place
 	$(MAKE) --no-print-directory latency-cases
 
 # SIGN-OFF
-# The project's own checks and the whole sign-off run on the routed layout, after a rebuild of every stage whose
-# inputs changed.
-signoff: finish
+# The project's own checks and the whole sign-off run on the routed layout of each release, after a rebuild of every
+# stage whose inputs changed. Each release runs alone as well, so that a failed run can restart from its own part.
+# SIGNOFF_FLAGS is added to every whole sign-off and release run (--record, say).
+SIGNOFF_FLAGS ?=
+
+signoff:
+	$(MAKE) --no-print-directory signoff-1.2
+	$(MAKE) --no-print-directory signoff-1.3
+
+signoff-1.2: finish
 	$(MAKE) --no-print-directory verify
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift SCAN_STAGE=6_final
 	$(MAKE) --no-print-directory -f tools/power.mk power
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory latency
 
 # RELEASE
-# The release bars on the build that make signoff left, in a folder of its own.
-.PHONY: release
+# The release bars on the build that make signoff left, each release in a folder of its own.
+.PHONY: release release-1.2
 release:
-	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS) --out build/signoff/release
+	$(MAKE) --no-print-directory release-1.2
+	$(MAKE) --no-print-directory release-1.3
+
+release-1.2:
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS) --out build/signoff/release $(SIGNOFF_FLAGS)
 
 # CAPTURE MASK
 # The registers that capture across hclk and clk in shift mode with scan_en low, whose hold sign-off cuts, from the
