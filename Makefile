@@ -318,11 +318,12 @@ include eco.mk
 
 # CI
 # Through placement, with the flow's own checks, the floorplan and scan targets and the early sign-off run on the
-# placed DEF.
+# placed DEF, and the bench of revision 0x02 on its patched sources.
 ci: function place
 	signoff run signoff/matlock_nce.toml --early $(RESULTS)/3_place.def --out build/signoff/early
 	$(MAKE) --no-print-directory verify
 	$(MAKE) --no-print-directory latency-cases
+	$(MAKE) --no-print-directory eco-function
 
 # SIGN-OFF
 # The project's own checks and the whole sign-off run on the routed layout of each release, after a rebuild of every

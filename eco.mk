@@ -15,7 +15,7 @@ ECO_SIGNOFF_OUT = build/signoff/matlock_nce-eco
 # The layout stage defines $(ECO_RESULTS)/6_final.gds and writes the DEF, netlist, parasitics and database beside it.
 -include eco/layout.mk
 
-.PHONY: eco-sources eco-synth eco-layout eco-checks eco-views eco-views-check eco-capture-mask \
+.PHONY: eco-sources eco-synth eco-layout eco-function eco-checks eco-views eco-views-check eco-capture-mask \
     signoff-1.3 release-1.3
 
 # SOURCES
@@ -56,6 +56,12 @@ $(ECO_PATCH_NETS): $(ECO_PATCH)
 	    END { if (!failed && !nets) print FILENAME ": no nets" > "/dev/stderr"; \
 	        if (failed || !nets) exit 1; print nets }' $< > $@ || { rm -f $@; exit 1; }
 	@echo "eco patch: $$(cat $@) nets in $<"
+
+# CI
+# The lock, design and bench checks on the patched sources.
+eco-function: eco-sources
+	$(MAKE) --no-print-directory function SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) FUNCTION_CHECKS=lock,design,bench \
+	    FUNCTION_OUT=build/signoff/eco-function
 
 # OWN CHECKS
 # No flop is moved or restitched by the ECO, so the scan check and the shift simulation hold the layout to the chain
