@@ -235,6 +235,22 @@ and the latency check on its bench logs. On 15 cores a rebuild from an empty
 `build/` to SIGNOFF PASS takes about 75 minutes (`runs/018`), an hour of it
 in the sign-off run.
 
+Release 1.3 is built in `build/eco/` on the final database of 1.2.
+`make eco-sources` copies the sources that `design.json` names to
+`build/eco/src/` and applies the patches in `eco/`, and writes the ECO's
+design file `build/eco/design.json`. `make eco-synth` synthesizes the patched
+RTL with the script and constraints of 1.2, and `make eco-layout` runs the
+metal-only ECO stage. `make signoff` runs `make signoff-1.2`, the part above,
+and then `make signoff-1.3`, which builds the ECO and runs the scan check,
+shift simulation, power check and layout account on its layout (`make
+eco-checks`), its whole sign-off run with `signoff/matlock_nce_eco.toml` and
+the latency check on that run's bench logs. Either part can be run alone.
+`make release` runs the release bars of both (`release-1.2`, `release-1.3`),
+and `SIGNOFF_FLAGS=--record` adds `--record` to each whole run.
+`make eco-views` and `make eco-views-check` write the hand-off views of 1.3
+to `build/eco/views/` and read them back, and `make eco-capture-mask` writes
+the ECO's capture mask list, `signoff/capture_mask_eco.tsv`.
+
 ## Test
 
 The test command, which CI runs from a clean clone:
@@ -245,8 +261,10 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the flow through detailed placement with its own checks, the early
 sign-off run on the placed DEF, the equivalence check, the four-state reset
 check, the scan check and shift simulation, the gated and SLVT shares, and the
-latency checker's own cases. It took 16 minutes on 15 cores beside a
-sign-off run.
+latency checker's own cases. It then runs the lock, design and bench checks of
+the ECO's configuration on the patched sources of revision 0x02
+(`make eco-function`). Before that part was added it took 16 minutes on 15
+cores beside a sign-off run.
 
 The project needs the installed sign-off command `signoff`, which it uses as
 it is and never copies, and the tools that `tools/README.rst` lists.
