@@ -243,8 +243,8 @@ cycles, then ends OKAY or ERROR.
      - ``ID``
      - fabric
      - RO
-     - ``[31:8]`` 0x4E_4345, fixed; ``[7:0]`` REVISION, 0x01 in release 1.2,
-       set by metal
+     - ``[31:8]`` 0x4E_4345, fixed; ``[7:0]`` REVISION, set by metal: 0x01
+       in release 1.2, 0x02 in release 1.3
    * - 0x004
      - ``CONFIG``
      - fabric
@@ -259,8 +259,11 @@ cycles, then ends OKAY or ERROR.
    * - 0x00C
      - ``BUNDLES``
      - core
-     - RO
-     - ``[15:0]`` bundles closed since the core's reset, wrapping
+     - RO in 0x01, RW from 0x02
+     - ``[15:0]`` bundles closed since the core's reset, wrapping. From
+       revision 0x02 a write of any value sets the count to 0, and the count
+       runs from the last such write. In revision 0x01 a write answers OKAY
+       and changes nothing.
    * - 0x100 + 4i
      - ``WEIGHT[i]``
      - core
@@ -270,11 +273,28 @@ cycles, then ends OKAY or ERROR.
 Unused bits read 0 and writes to them are ignored. Any other address answers
 ERROR.
 
-``ID`` reads 0x4E43_4501 in release 1.2. Each REVISION bit has a tie-high
-and a tie-low cell of its own in the layout, and only the metal and via
-layers decide which of the two it reads. A revision of the chip that changes
-those layers alone can therefore give REVISION a new value. Bits 31:8 are
-fixed.
+``ID`` reads 0x4E43_4501 in release 1.2 (revision 0x01) and 0x4E43_4502 in
+release 1.3 (revision 0x02). Each REVISION bit has a tie-high and a tie-low
+cell of its own in the layout, and only the metal and via layers decide
+which of the two it reads. A revision of the chip that changes those layers
+alone can therefore give REVISION a new value. Bits 31:8 are fixed.
+
+Software tells the revisions apart by ``ID[7:0]`` and must rely on the clear
+of ``BUNDLES`` only where REVISION is 0x02 or more. On revision 0x01 a count
+per frame is the difference of two reads, modulo 65,536.
+
+.. list-table:: Registers that differ between revisions
+   :header-rows: 1
+
+   * - Access
+     - Revision 0x01 (release 1.2)
+     - Revision 0x02 (release 1.3)
+   * - Read ``ID``
+     - 0x4E43_4501
+     - 0x4E43_4502
+   * - Word write to ``BUNDLES``
+     - OKAY, no effect
+     - OKAY, the count is set to 0
 
 Outcomes where requests meet
 ----------------------------
@@ -298,9 +318,29 @@ Outcomes where requests meet
        the reset then clears the core's registers.
    * - Write 1 to ``STATUS[0]`` in the same cycle as a bundle error
      - The error wins: the bit stays set.
+   * - Write to ``BUNDLES`` (revision 0x02) while the core is idle or busy
+     - OKAY. The count is set to 0 in every state of the core.
+   * - Write to ``BUNDLES`` (revision 0x02) in the same cycle as a bundle
+       closes
+     - The clear wins. That bundle is not counted, and the count reads 0
+       until the next bundle closes. The ports show the same as for a close
+       one cycle before the clear.
+   * - Write to ``BUNDLES`` and a read of ``BUNDLES``
+     - They never meet in the core, because the slave passes one core access
+       at a time in the order of the AHB transfers. A read returns the count
+       as it stands in the cycle in which its request reaches the core,
+       without a bundle that closes in that cycle. A read before a clear
+       therefore returns the count before it, and a read after returns the
+       bundles closed since the clear. Bundles that close from the read's
+       cycle up to the cycle of a following clear are counted in neither
+       value.
+   * - Write to ``BUNDLES`` while the core is in reset as seen from hclk
+     - ERROR, no effect, as for every core register. The reset has already
+       set the count to 0.
    * - ``hresetn`` during a core access
      - The access is abandoned. A weight write takes effect whole or not at
-       all, and the value can be read back.
+       all, and the value can be read back. A write to ``BUNDLES`` either
+       clears the count or leaves it.
    * - ``ID`` or ``CONFIG`` while the core is in reset
      - OKAY, answered in the fabric domain.
    * - Stream beat while the core is in reset
