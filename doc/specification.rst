@@ -739,16 +739,373 @@ outputs are left open.
 
 A metal change uses a spare by cutting its input from the tie net, routing
 the new connections to its pins and to the loads of its output on metal and
-via layers, and leaving every cell, tie and well where it stands.
+via layers, and leaving every cell, tie and well where it stands. Revision
+0x02 uses spares in this way (section Revision 0x02).
 
 Revision field
 ~~~~~~~~~~~~~~
 
-ID bits 7:0 are the revision, 0x01 in release 1.2. Each bit is driven by a
-buffer of its own (``u_regs.g_revision[k].u_bit.u_drive``) whose input is
-wired to a tie-high or a tie-low cell beside it, both placed near the AHB
-slave. A metal revision moves the input of each changed bit to the other tie.
-Bits 31:8 are a constant of the read logic.
+ID bits 7:0 are the revision, 0x01 in release 1.2 and 0x02 in release 1.3.
+Each bit is driven by a buffer of its own
+(``u_regs.g_revision[k].u_bit.u_drive``) whose input is wired to a tie-high
+or a tie-low cell beside it, both placed near the AHB slave. A metal
+revision moves the input of each changed bit to the other tie, as revision
+0x02 does for bits 0 and 1. Bits 31:8 are a constant of the read logic.
+
+Revision 0x02
+-------------
+
+Revision 0x02 is release 1.3, a change of the 1.2 layout on metal and via
+layers alone. Firmware reads ``BUNDLES`` once per frame and needs a count per
+frame without resetting the core. From revision 0x02 a word write of any
+value to ``BUNDLES`` therefore sets the count to 0 and answers OKAY. Reads
+and every other register are unchanged, and REVISION reads 0x02. In revision
+0x01 the same write answers OKAY and changes nothing.
+
+The RTL, constraints and layout scripts of 1.2 stay as they are, and the
+1.2 database is rebuilt from them cell for cell. The RTL of revision 0x02 is
+a patch applied to a copy of the RTL. The 1.3 layout starts from the 1.2
+final database, connects spare cells, moves two revision bits to their other
+ties and routes the changed nets alone. It has a sign-off configuration of
+its own, with the same limits and a frozen table that holds the base layers,
+the placement, the clock tree and the masks from V5 up.
+
+Clear
+~~~~~
+
+The clear is decoded on the core side of the register handshake, where the
+clear of ``STATUS[0]`` is decoded and in the same way:
+
+``bundles_clear = arrived && request_write && request_kind == BUNDLES``
+
+``arrived`` is high for one clk cycle when the synchronized request toggle
+differs from the one last acknowledged. It stays low while the core reset or
+the core's copy of the fabric reset holds the handshake. ``request_kind``
+(``BUNDLES`` is 1, ``STATUS`` 0 and ``WEIGHT`` 2) and ``request_write`` are
+held on hclk from the request toggle until the acknowledge returns.
+``request_data`` does not enter the decode, so any value clears. The write is
+answered after the acknowledge returns, like any other core write.
+
+At the end of the clear's cycle the counter takes 0. A bundle that closes in
+the same cycle is not counted, so the count reads 0 afterwards, and that
+bundle is taken as closed before the clear. The core reset keeps its priority.
+It sets the count to 0 in every state, and no clear is decoded while it holds
+the handshake.
+
+The counter's flops (``u_result.bundles[15:0]``) are clocked below the result
+unit's clock gate ``u_result_gate``, which is closed while the block is idle.
+The clear therefore also enters the unit's activity output, which opens the
+gate, so that the enable becomes ``rst | result_active | bundles_clear`` with
+``result_active`` as in 1.2, and the gate passes one edge for the clear in
+every state of the core. While the unit is idle its other registers keep their
+values on that edge, because their next state then equals their state.
+
+We chose the clear to win over a bundle close in the same cycle because the
+spare cells build that outcome from two-input ANDs alone. Each bit's new next
+state is its old next state ANDed with the inverted clear, so every bit takes
+the same shared signal and the ANDs fit the AO21x1, OA21x2 and AO22x1 of six
+groups. For the bundle to count, bit 0 would instead have to take the close
+condition in place of its old next state, which needs a 2:1 mux (AO22x1 and an
+inverter) and a connection into the counter's own enable logic. Each outcome
+reads back as a close one cycle away from the clear would, so the ports cannot
+show which one the layout implements. The rule rests on equivalence with the
+patched RTL, which states it.
+
+Changed registers and nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Register or net
+     - Revision 0x01
+     - Revision 0x02
+   * - ``u_regs`` core side
+     - no decode of a ``BUNDLES`` write
+     - ``bundles_clear`` from ``arrived``, ``request_write`` and
+       ``request_kind``
+   * - ``u_result.bundles[15:0]``, next state
+     - 0 in reset, ``bundles + 1`` when a bundle closes, else held
+     - 0 in reset or on a clear, else as in 0x01
+   * - ``u_result_gate``, enable
+     - ``rst | result_active``
+     - ``rst | result_active | bundles_clear``
+   * - REVISION
+     - 0x01, bit 0 on its tie-high
+     - 0x02, bit 1 on its tie-high
+
+REVISION bits 2 to 7 and ID bits 31:8 do not change.
+
+Patch in spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+The patch uses 27 spares of seven groups and moves inputs of 17 existing cells
+and of the two revision buffers. No cell is added, removed, moved or resized,
+fill and taps stay, and only M1 to M5 and V1 to V4 may change. Every input of
+a used spare that its function leaves free stays on its group's tie net
+(``spare_gNN_low``). With those inputs low, AO21x1, OA21x2 and AO22x1 each
+serve as a two-input AND. The SDFH flops give only QN, so an inverted field
+comes straight from its flop. New nets begin with ``eco_``.
+
+.. list-table:: Spares used
+   :header-rows: 1
+   :widths: 22 8 24 28 18
+
+   * - Spares
+     - Group
+     - Function
+     - Inputs
+     - Drives
+   * - ``nand0`` (NAND2x1)
+     - 61
+     - a request pending, low
+     - request toggle differs from the acknowledge, handshake out of reset
+       (``handshake_reset_c``, QN)
+     - ``eco_pending_n``
+   * - ``nand0`` (NAND2x1)
+     - 52
+     - ``request_kind[0]`` outside the fabric reset, low
+     - ``request_kind[0]``, fabric out of reset (``fabric_reset``, QN)
+     - ``eco_kind0_n``
+   * - ``nor0`` (NOR2x1)
+     - 52
+     - a write of kind 0 or 1
+     - ``request_write`` (QN), ``request_kind[1]``
+     - ``eco_write_low``
+   * - ``nor1`` (NOR2x1)
+     - 52
+     - a pending request of kind 1 or 3
+     - ``eco_pending_n``, ``eco_kind0_n``
+     - ``eco_pending_kind0``
+   * - ``nand1`` (NAND2x1)
+     - 52
+     - the clear, low
+     - ``eco_pending_kind0``, ``eco_write_low``
+     - ``eco_clear_n``
+   * - ``buf`` (BUFx2)
+     - 52
+     - repeater to the result gate
+     - ``eco_clear_n``
+     - ``eco_clear_n_gate``
+   * - ``buf`` (BUFx2)
+     - 47
+     - repeater to counter bits 0 to 7
+     - ``eco_clear_n``
+     - ``eco_clear_n_low``
+   * - ``buf`` (BUFx2)
+     - 57
+     - repeater to counter bits 8 to 15
+     - ``eco_clear_n``
+     - ``eco_clear_n_high``
+   * - ``ao21`` (AO21x1)
+     - 19
+     - AND, gate enable
+     - input A of the enable's AND5 in 1.2, ``eco_clear_n_gate``
+     - ``eco_result_enable_a``
+   * - ``ao21``, ``mux``
+     - 52
+     - AND, hold terms of bits 0 and 1
+     - ``bundles[0]``, ``bundles[1]``, each with ``eco_clear_n_low``
+     - ``eco_bundles_hold0``, ``eco_bundles_hold1``
+   * - ``oa21`` (OA21x2)
+     - 52
+     - AND, step term of bit 0
+     - ``bundles[0]`` (QN), ``eco_clear_n_low``
+     - ``eco_bundles_step0``
+   * - ``ao21``, ``oa21``, ``mux``
+     - 47
+     - AND, hold terms of bits 2 to 4
+     - ``bundles[2]`` to ``bundles[4]``, each with ``eco_clear_n_low``
+     - ``eco_bundles_hold2`` to ``eco_bundles_hold4``
+   * - ``ao21``, ``oa21``, ``mux``
+     - 43
+     - AND, hold terms of bits 5 to 7
+     - ``bundles[5]`` to ``bundles[7]``, each with ``eco_clear_n_low``
+     - ``eco_bundles_hold5`` to ``eco_bundles_hold7``
+   * - ``ao21``, ``oa21``, ``mux``
+     - 57
+     - AND, hold terms of bits 8 to 10
+     - ``bundles[8]`` to ``bundles[10]``, each with ``eco_clear_n_high``
+     - ``eco_bundles_hold8`` to ``eco_bundles_hold10``
+   * - ``ao21``, ``oa21``, ``mux``
+     - 61
+     - AND, hold terms of bits 11 to 13
+     - ``bundles[11]`` to ``bundles[13]``, each with ``eco_clear_n_high``
+     - ``eco_bundles_hold11`` to ``eco_bundles_hold13``
+   * - ``ao21``, ``oa21``
+     - 68
+     - AND, hold terms of bits 14 and 15
+     - ``bundles[14]``, ``bundles[15]``, each with ``eco_clear_n_high``
+     - ``eco_bundles_hold14``, ``eco_bundles_hold15``
+   * - ``mux`` (AO22x1)
+     - 68
+     - AND, step term of bit 15
+     - input A1 of bit 15's AO32 in 1.2, ``eco_clear_n_high``
+     - ``eco_bundles_step15``
+
+The decode gives ``eco_clear_n`` low for a pending write of kind 1 while the
+handshake and the fabric reset copy are out of reset. It leaves out the core
+reset itself, which already sets every counter bit's next state to 0 and
+opens the gate, so it agrees with the RTL's clear at every register.
+
+Besides the spares, the patch moves inputs of existing cells:
+
+.. list-table:: Inputs moved on existing cells
+   :header-rows: 1
+   :widths: 40 10 25 25
+
+   * - Cell
+     - Pin
+     - Revision 0x01
+     - Revision 0x02
+   * - AND5x1 of the result gate's enable (``_107170_``), which drives the
+       NAND2 in front of ``u_result_gate``
+     - A
+     - ``_043476_``
+     - ``eco_result_enable_a``
+   * - AO32x1 that drives the D pin of ``bundles[k]``, every bit
+     - B1
+     - ``bundles[k]``
+     - ``eco_bundles_holdK``
+   * - the same, bits 1 to 14
+     - A3
+     - the net of A2
+     - ``eco_clear_n_low`` (bits 1 to 7) or ``eco_clear_n_high``
+   * - the same, bit 0
+     - A3
+     - ``bundles[0]`` (QN)
+     - ``eco_bundles_step0``
+   * - the same, bit 15
+     - A1
+     - ``_040852_``
+     - ``eco_bundles_step15``
+   * - ``u_regs.g_revision[0].u_bit.u_drive``
+     - A
+     - ``u_tie_hi``
+     - ``u_tie_lo``
+   * - ``u_regs.g_revision[1].u_bit.u_drive``
+     - A
+     - ``u_tie_lo``
+     - ``u_tie_hi``
+
+Each counter bit's AO32x1 steps the count in its A term and holds it in its
+B term. With the hold term's B1 and one input of the step term ANDed with
+``eco_clear_n``, both terms are low during a clear, so the bit's next state
+is its old next state ANDed with ``eco_clear_n``. In bits 1 to 14 the step
+term's A3 repeated A2 and takes ``eco_clear_n`` directly. Bits 0 and 15 have
+no repeated input and take a second spare. The enable's AND5 output low
+makes the NAND2's output, the gate enable, high, so ANDing one AND5 input
+with ``eco_clear_n`` ORs the clear into the enable.
+
+The ECO netlist must be equivalent to the patched RTL and to its synthesis,
+as sign-off's equivalence checks judge it, and the project's own equivalence
+check must prove it against the patched RTL.
+
+Timing and crossings
+~~~~~~~~~~~~~~~~~~~~
+
+The patch adds paths of three kinds. The SDC does not change.
+
+* Request fields on hclk. ``request_write`` and ``request_kind`` now reach
+  the D pins of the 16 counter flops and the enable of ``u_result_gate``, as
+  they already reach the weight table's entries and its gate. These paths
+  cross the register handshake and fall under its existing
+  ``set_max_delay -ignore_clock_latency`` of one core period from hclk to
+  clk, with its hold false path. The fields and the request toggle leave on
+  the same hclk edge, and the clear is captured two clk edges after the
+  first synchronizer stage takes the toggle. Fields that settle within one
+  core period of their launch are therefore in place a period before they
+  are used. They change only at the next launch, which waits for the
+  acknowledge that the clear's own edge sets, so they need no hold check.
+* ``arrived`` on clk. It starts at the request synchronizer's second stage,
+  the acknowledge flop and the handshake's reset flops, and now reaches the
+  same D pins and the gate enable as single-cycle paths at 904 ps. The gate
+  enable is expected to be the tightest, because its path passes five
+  spares in three groups before the enable's AND5 and NAND2, and the gate
+  checks it at its own clock pin, which the clock reaches before the flops
+  below the gate. The enable's other inputs keep their paths, except the one that now
+  passes group 19.
+* Counter loops. The hold term of every bit and the step terms of bits 0
+  and 15 now pass a spare and the detour to its group.
+* Hold at FF, in func and shift, with 8 ps of uncertainty on the new clk
+  paths. No cell can be added, so a hold miss there is mended only with a
+  group's HB4xp67 in series or with a spare farther away.
+
+The pending request enters the decode on the same NOR as
+``request_kind[0]``. While no request is pending that NOR is low and
+``eco_clear_n`` high whatever the fields do, so a change of the fields
+between requests cannot reach the gate's latch. The crossing
+check must take the new endpoints as held data qualified by the request
+synchronizer, under the entry that already names the request fields or a
+new one with its reason.
+
+``rst`` stays in the gate enable and in the counter's old next state, so the
+core reset clears the count in every state. The gate's test enable stays on
+``scan_en``, and the patch changes only the D side of each counter flop,
+behind which the scan flop's own mux selects SI in shift, so the shift paths
+do not change.
+
+Scan capture
+~~~~~~~~~~~~
+
+With ``scan_en`` low in shift mode both clocks carry the tester clock, and
+the hold of paths between them is cut as in func. The clear now brings
+hclk-launched data to the counter flops and to the result gate's enable, so
+in capture the counter flops and every flop behind the result gate can take
+a wrong value. The pattern generator must mask them. The ECO therefore has a
+capture mask list of its own, written by the same script from the ECO's
+sign-off timing, which grows by the counter flops, the result gate and the
+flops behind it. The committed list of 1.2 stays as it is. Every register
+whose next state the patch changes must be in the ECO's list. ID read data
+bits 0 and 1, which the revision bits reach, are in 1.2's list already,
+because they also capture the response data launched on clk.
+
+Targets of 1.3
+~~~~~~~~~~~~~~
+
+Each figure is measured by the same committed scripts on 1.2 and on 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Figure
+     - Target of 1.3
+     - Measured by
+   * - Base layers
+     - the start database matches the committed digest of the 1.2 final
+       database; cells added, removed, resized and moved all 0
+     - the ECO stage; sign-off frozen (base_layers, placement, clock_tree)
+   * - Masks
+     - V5 and above unchanged, and the run record lists which of M1 to M5
+       and V1 to V4 changed
+     - sign-off frozen (layers)
+   * - Nets rerouted
+     - the nets that the patch changes, and no other
+     - sign-off ``nets_rerouted`` against the patch's net list
+   * - Spares
+     - every used spare named with the net it serves, and every unused one
+       tied, open and dont_touch
+     - layout account
+   * - Setup at SS in func
+     - at least +5 ps, with the worst new path's slack reported, the gate
+       enable of ``u_result_gate`` among them
+     - sign-off slack
+   * - Hold at FF in func and shift
+     - at least +5 ps, with the worst new path's slack reported
+     - sign-off slack
+   * - Standard-cell power at full load, TT, mean of three seeds
+     - at most 31.77 mW (1.2's 31.61 mW of run 018 plus 0.5%)
+     - own power check
+   * - Idle standard-cell power
+     - at most 0.443 mW (the limit of 1.2), and within 15% of full load
+     - own power check
+   * - REVISION, ID
+     - 0x02 and 0x4E43_4502
+     - testbench on the ECO netlist, layout account
+
+Every other target of 1.2 stays and must pass on 1.2 and on 1.3.
 
 Floorplan
 ---------
