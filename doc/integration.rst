@@ -10,7 +10,8 @@ on ASAP7 with six SRAMs, closed at 904 ps at SS.
 
 These notes are for the chip team. They say what the block delivers, what it
 needs from the chip around it, and what is still open. The sections ECO
-provisions and Scan describe release 1.2 (run 018). The other figures come
+provisions and Scan describe release 1.2 (run 018), and the section Release
+1.3 the metal-only revision made on that layout. The other figures come
 from the layout of release 1.1 (run 014, built from commit 6f5ad58), unless a
 figure names another run; they have not yet been measured again on 1.2,
 whose views passed the same read-back with every port arc within its budget
@@ -344,8 +345,8 @@ core, about 4 ``clk`` and 3 ``hclk`` cycles, then ends OKAY or ERROR.
      - ``ID``
      - fabric
      - RO
-     - ``[31:8]`` 0x4E_4345; ``[7:0]`` REVISION, 0x01 in release 1.2, set
-       on metal (section ECO provisions)
+     - ``[31:8]`` 0x4E_4345; ``[7:0]`` REVISION, set on metal (section ECO
+       provisions): 0x01 in release 1.2, 0x02 in release 1.3
    * - 0x004
      - ``CONFIG``
      - fabric
@@ -360,8 +361,9 @@ core, about 4 ``clk`` and 3 ``hclk`` cycles, then ends OKAY or ERROR.
    * - 0x00C
      - ``BUNDLES``
      - core
-     - RO
-     - ``[15:0]`` bundles closed since the core's reset, wrapping
+     - RO in 1.2, RW in 1.3
+     - ``[15:0]`` bundles closed since the core's reset, wrapping. In 1.3 a
+       word write of any value sets it to 0 (section Release 1.3)
    * - 0x100 + 4i
      - ``WEIGHT[i]``
      - core
@@ -418,7 +420,8 @@ weight table and its gate, the 16 response and 16 read data bits and the
 handshake and status registers of the AHB slave, and the two crossing
 synchronizers' first stages, which are not scanned. Four spare flops behind
 the weight table's gate appear there too; they are outside the chains.
-Functional mode is not affected.
+Functional mode is not affected. Release 1.3 has a list of its own (section
+Release 1.3).
 
 ECO provisions
 --------------
@@ -459,9 +462,149 @@ and the database the brackets are escaped (``g_revision\[k\]``). The 24
 cells stand in one block near the AHB slave's read logic, each bit's three
 cells side by side, so that the unused tie's pin lies within a micron of the
 buffer's input. Release 1.2 wires bit 0 to its tie-high and bits 1 to 7 to
-their tie-lows. A metal revision moves the buffer input of each bit that
+their tie-lows. Release 1.3 wires bit 1 to its tie-high and bits 0 and 2 to
+7 to their tie-lows. A metal revision moves the buffer input of each bit that
 changes to the other tie, a wire of about a micron on the lowest metal
 layers and their vias.
+
+Release 1.3
+-----------
+
+Release 1.3 is revision 0x02 of the block, a change of the 1.2 layout on
+metal and via layers alone. The cells, their places, the clock tree, the
+outline, the pins, the supply straps, the port budgets and the constraints of
+both modes are those of 1.2. The sign-off, power and views figures of 1.3
+stand in the run record of the 1.3 release run.
+
+Software
+~~~~~~~~
+
+A word write of any value to ``BUNDLES`` (0x00C) sets the bundle count to 0
+and answers OKAY, in every state of the core, so that firmware can take a
+count per frame without resetting the core. Reads and every other register
+behave as in 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Release 1.2
+     - Release 1.3
+   * - Read ``ID``
+     - 0x4E43_4501
+     - 0x4E43_4502
+   * - Word write to ``BUNDLES``
+     - OKAY, no effect
+     - OKAY, the count is set to 0
+
+Firmware reads ``ID[7:0]`` once after reset and uses the clear only where
+REVISION is 0x02 or more. On 1.2 it takes a count per frame as the
+difference of two reads, modulo 65,536. A bundle that closes in the cycle
+of the clear is not counted, and bundles that close between a read and the
+following clear are counted in neither (interface specification, section
+Outcomes where requests meet). Firmware that must not lose a bundle between
+frames counts by differences on 1.3 as well.
+
+Spares
+~~~~~~
+
+Release 1.2 carries 980 spares in 70 groups of 14. The patch of 1.3 uses 27
+of them in seven groups (19, 43, 47, 52, 57, 61 and 68) and leaves 953. The
+specification, section Revision 0x02, lists each used spare with its group,
+its function and the net it drives, and the layout account names them from
+the patch list (``make account``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - In 1.2
+     - Used in 1.3
+     - Left
+   * - INVx2
+     - 140
+     - 0
+     - 140
+   * - NAND2x1
+     - 140
+     - 3
+     - 137
+   * - NOR2x1
+     - 140
+     - 2
+     - 138
+   * - AO21x1
+     - 70
+     - 7
+     - 63
+   * - OA21x2
+     - 70
+     - 6
+     - 64
+   * - AO22x1
+     - 70
+     - 6
+     - 64
+   * - XOR2x1
+     - 70
+     - 0
+     - 70
+   * - BUFx2
+     - 70
+     - 3
+     - 67
+   * - HB4xp67
+     - 70
+     - 0
+     - 70
+   * - DFFHQNx1
+     - 140
+     - 0
+     - 140
+   * - Total
+     - 980
+     - 27
+     - 953
+
+Group 52 gives eight of its 14 cells to the patch. Every AO21x1, OA21x2 and
+AO22x1 of groups 43, 47, 52, 57, 61 and 68 is used, so a later fix near the
+counter finds its two-input ANDs in other groups.
+
+Every unused spare is still tied to its group's tie net, its output open and
+the cell dont_touch, which the layout account checks on the 1.3 layout.
+
+Masks
+~~~~~
+
+Only M1 to M5 and V1 to V4 can differ from 1.2. V5, M6, V6, M7, V7, M8, V8
+and M9 are those of 1.2, and the frozen check of the 1.3 sign-off holds
+them. Which of M1 to M5 and V1 to V4 the patch actually changed is recorded
+in the run record of the 1.3 release run (from run 019 on), together with
+the nets that were routed again.
+
+Scan
+~~~~
+
+The ECO moves no flop and stitches nothing again, so the 16 chains hold the
+same flops in the same order as in 1.2, and the chain order of the 1.2 build
+(``scan_chains.txt``) applies to 1.3. Shift and chain tests of 1.2 apply
+unchanged.
+
+The netlist changes in the capture cones of the counter flops
+(``u_result.bundles``) and of the result unit's clock gate
+(``u_result_gate``). The clear takes the request fields held on ``hclk``
+into both, and capture paths between the clocks are not timed for hold, so
+in capture the counter flops and every flop behind the result gate must be
+masked. 1.3 therefore has its own mask list,
+``signoff/capture_mask_eco.tsv``, written by the same script as 1.2's from
+the timing folder of the 1.3 sign-off run, and the committed list of 1.2
+stays as it is. Patterns of 1.2 apply to 1.3 only
+with the 1.3 list in place of 1.2's. Every register whose capture the patch
+changes must stand in that list: the counter flops, the flops behind the
+result gate, and ID read data bits 0 and 1, which 1.2's list already holds.
+The other responses of the patterns are then those of 1.2, with less of the
+result unit observed. No pattern set has been fault-simulated on the 1.3
+netlist.
 
 Timing models
 -------------
@@ -514,6 +657,9 @@ Open items
   6.8 ps in 1.2 (6.4 ps in 1.1).
 * Capture paths between ``hclk`` and ``clk`` are not timed for hold, and the
   300 registers of ``signoff/capture_mask.tsv`` must be masked in capture.
+  In 1.3 the flops behind the result unit's clock gate are masked as well.
+* A read of ``BUNDLES`` and the clear that follows it are two accesses, so
+  in 1.3 a bundle that closes between them is counted in neither.
 * Spare flops have no reset and no scan and run only while their unit's
   gate is open.
 * Two mutants of the sign-off draw are not proved equivalent (verification
