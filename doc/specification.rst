@@ -923,26 +923,26 @@ comes straight from its flop. New nets begin with ``eco_``.
      - AND, hold terms of bits 5 to 7
      - ``bundles[5]`` to ``bundles[7]``, each with ``eco_clear_n_low``
      - ``eco_bundles_hold5`` to ``eco_bundles_hold7``
-   * - ``ao21``, ``oa21``, ``mux``
+   * - ``ao21``, ``mux``
      - 57
-     - AND, hold terms of bits 8 to 10
-     - ``bundles[8]`` to ``bundles[10]``, each with ``eco_clear_n_high``
-     - ``eco_bundles_hold8`` to ``eco_bundles_hold10``
-   * - ``ao21``, ``oa21``, ``mux``
-     - 61
-     - AND, hold terms of bits 11 to 13
-     - ``bundles[11]`` to ``bundles[13]``, each with ``eco_clear_n_high``
-     - ``eco_bundles_hold11`` to ``eco_bundles_hold13``
-   * - ``ao21``, ``oa21``
-     - 68
-     - AND, hold terms of bits 14 and 15
-     - ``bundles[14]``, ``bundles[15]``, each with ``eco_clear_n_high``
-     - ``eco_bundles_hold14``, ``eco_bundles_hold15``
-   * - ``mux`` (AO22x1)
-     - 68
+     - AND, hold terms of bits 8 and 9
+     - ``bundles[8]``, ``bundles[9]``, each with ``eco_clear_n_high``
+     - ``eco_bundles_hold8``, ``eco_bundles_hold9``
+   * - ``oa21`` (OA21x2)
+     - 57
      - AND, step term of bit 15
      - input A1 of bit 15's AO32 in 1.2, ``eco_clear_n_high``
      - ``eco_bundles_step15``
+   * - ``ao21``, ``oa21``, ``mux``
+     - 61
+     - AND, hold terms of bits 10 to 12
+     - ``bundles[10]`` to ``bundles[12]``, each with ``eco_clear_n_high``
+     - ``eco_bundles_hold10`` to ``eco_bundles_hold12``
+   * - ``ao21``, ``oa21``, ``mux``
+     - 68
+     - AND, hold terms of bits 13 to 15
+     - ``bundles[13]`` to ``bundles[15]``, each with ``eco_clear_n_high``
+     - ``eco_bundles_hold13`` to ``eco_bundles_hold15``
 
 The decode gives ``eco_clear_n`` low for a pending write of kind 1 while the
 handshake and the fabric reset copy are out of reset. It leaves out the core
