@@ -1005,7 +1005,7 @@ check must prove it against the patched RTL.
 Timing and crossings
 ~~~~~~~~~~~~~~~~~~~~
 
-The patch adds paths of three kinds. The SDC does not change.
+The patch adds paths of three kinds, and the SDC does not change.
 
 * Request fields on hclk. ``request_write`` and ``request_kind`` now reach
   the D pins of the 16 counter flops and the enable of ``u_result_gate``, as
@@ -1019,26 +1019,27 @@ The patch adds paths of three kinds. The SDC does not change.
   are used. They change only at the next launch, which waits for the
   acknowledge that the clear's own edge sets, so they need no hold check.
 * ``arrived`` on clk. It starts at the request synchronizer's second stage,
-  the acknowledge flop and the handshake's reset flops, and now reaches the
-  same D pins and the gate enable as single-cycle paths at 904 ps. The gate
-  enable is expected to be the tightest, because its path passes five
-  spares in three groups before the enable's AND5 and NAND2, and the gate
-  checks it at its own clock pin, which the clock reaches before the flops
-  below the gate. The enable's other inputs keep their paths, except the one that now
-  passes group 19.
+  the acknowledge flop, the handshake reset flop and the fabric reset stage,
+  and now reaches the same D pins and the gate enable as single-cycle paths
+  at 904 ps. The gate enable is expected to be the tightest, because its
+  path passes five spares in three groups before the enable's AND5 and
+  NAND2, and the gate checks it at its own clock pin, which the clock
+  reaches before the flops below the gate. The enable's other inputs keep
+  their paths, except the one that now passes group 19.
 * Counter loops. The hold term of every bit and the step terms of bits 0
   and 15 now pass a spare and the detour to its group.
-* Hold at FF, in func and shift, with 8 ps of uncertainty on the new clk
-  paths. No cell can be added, so a hold miss there is mended only with a
-  group's HB4xp67 in series or with a spare farther away.
 
-The pending request enters the decode on the same NOR as
-``request_kind[0]``. While no request is pending that NOR is low and
-``eco_clear_n`` high whatever the fields do, so a change of the fields
-between requests cannot reach the gate's latch. The crossing
-check must take the new endpoints as held data qualified by the request
-synchronizer, under the entry that already names the request fields or a
-new one with its reason.
+Hold of the new clk paths is checked at FF in func and shift. The counter
+loops only gain delay. No cell can be added, so a hold miss on a path from
+the handshake flops is mended only with a group's HB4xp67 in series or with
+a spare farther away.
+
+The pending request enters the decode on the same NOR as ``request_kind[0]``.
+While no request is pending that NOR is low and ``eco_clear_n`` high whatever
+the fields do, so a change of the fields between requests cannot reach the
+gate's latch. The crossing check must take the new endpoints as held data
+qualified by the request synchronizer, under the entry that already names the
+request fields or a new one with its reason.
 
 ``rst`` stays in the gate enable and in the counter's old next state, so the
 core reset clears the count in every state. The gate's test enable stays on
@@ -1075,8 +1076,8 @@ Each figure is measured by the same committed scripts on 1.2 and on 1.3.
      - Measured by
    * - Base layers
      - the start database matches the committed digest of the 1.2 final
-       database; cells added, removed, resized and moved all 0
-     - the ECO stage; sign-off frozen (base_layers, placement, clock_tree)
+       database, and cells added, removed, resized and moved are all 0
+     - the ECO stage, sign-off frozen (base_layers, placement, clock_tree)
    * - Masks
      - V5 and above unchanged, and the run record lists which of M1 to M5
        and V1 to V4 changed
