@@ -378,6 +378,6 @@ picture: $(RESULTS)/6_final.gds
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/6_final.def PICTURE=doc/layout.png openroad -exit -no_init flow/picture.tcl
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD)
+	rm -rf $(BUILD) $(ECO_DIR)
 
 FORCE:
