@@ -3,8 +3,8 @@ name = "matlock_nce-eco"
 design = "build/eco/design.json"
 patience = 3
 
-# The count of distinct nets in eco/patch.tsv. make counts them and gives the count with -D patch_nets=N. The
-# default here matches no layout, so a run without it fails the goal on rerouted nets.
+# The distinct nets of eco/patch.tsv, those that pins move onto and those that they leave. make counts them and gives
+# the count with -D patch_nets=N. The default matches no layout, so a run without it fails the goal on rerouted nets.
 [vars]
 patch_nets = "-1"
 
