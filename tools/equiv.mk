@@ -4,6 +4,9 @@ equiv_default_goal := $(.DEFAULT_GOAL)
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 EQUIV_DESIGN ?= design.json
+# The hints come from the synthesis that the layout was made from. After a metal-only ECO that is the base release's
+# design, while the reference is the patched RTL.
+EQUIV_HINT_DESIGN ?= $(EQUIV_DESIGN)
 EQUIV_RESULTS ?= build/flow/results
 # The scan chains are stitched as placement repair starts, so the global placement (3_3_place_gp.odb) still has
 # open scan inputs, which the checker refuses. The detailed placement is the last database of the CI flow.
@@ -25,6 +28,8 @@ EQUIV_FILES = $(call equiv_field,files)
 EQUIV_INCLUDES = $(call equiv_field,inc)
 EQUIV_DEFINES = $(call equiv_field,defines)
 EQUIV_MACROS = $(call equiv_field,macros)
+EQUIV_HINT_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+    $(EQUIV_HINT_DESIGN))
 
 # LIBRARIES
 # The same views as synthesis: SS cells of every Vt, then the SRAMs.
@@ -37,7 +42,8 @@ equiv_space := $(subst ,, )
 equiv_quoted_libs = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(foreach lib,$(EQUIV_LIBS),'$(lib)')))
 
 # The checker refuses a path through a symbolic link, and build/ is one, so every step works in the real folder.
-EQUIV_DIR = $(shell mkdir -p build/equiv && cd build/equiv && pwd -P)
+EQUIV_WORK ?= build/equiv
+EQUIV_DIR = $(shell mkdir -p $(EQUIV_WORK) && cd $(EQUIV_WORK) && pwd -P)
 
 .PHONY: equiv equiv-mutant equiv-inputs
 
@@ -57,7 +63,7 @@ equiv-inputs:
 	@grep -E '^(x|z|undriven|latch|full_case|parallel_case) ' $(EQUIV_DIR)/in/ref.findings || true
 
 	SYNTH_TOP=$(EQUIV_TOP) SYNTH_NETLIST=$(EQUIV_DIR)/synth/1_synth.v SYNTH_REPORTS=$(EQUIV_DIR)/synth \
-	SYNTH_THREADS=$(EQUIV_THREADS) SYNTH_FILES="$(EQUIV_FILES)" SYNTH_INCLUDES="$(EQUIV_INCLUDES)" \
+	SYNTH_THREADS=$(EQUIV_THREADS) SYNTH_FILES="$(EQUIV_HINT_FILES)" SYNTH_INCLUDES="$(EQUIV_INCLUDES)" \
 	SYNTH_DEFINES="$(EQUIV_DEFINES)" SYNTH_SDC=$(EQUIV_SDC) SYNTH_DONT_USE="$(FLOW_DONT_USE)" \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EQUIV_STAGES=$(EQUIV_DIR)/in/stages EQUIV_SYNTH_SCRIPT=tools/synth.tcl \
 	gatesyn tools/equiv/stages.tcl > $(EQUIV_DIR)/synth/synth.log 2>&1 || { tail -20 $(EQUIV_DIR)/synth/synth.log; exit 1; }
