@@ -307,6 +307,53 @@ account-cases:
 	    if [ "$$edit" != none ]; then rm -f $$database; fi; \
 	done < $(ACCOUNT_CASES)/cases.tsv; [ $$failures -eq 0 ]
 
+# LAYOUT DIGEST
+# Every instance of the final DEF with its master, place, orientation and status, and a hash of each layer of the
+# final GDS. The ECO starts only from a layout that matches the digest of release 1.2, which was written from the
+# 1.2 build by make digest DIGEST=eco/release-1.2.digest.
+DIGEST ?= $(REPORTS)/6_final.digest
+DIGEST_DEF ?= $(RESULTS)/6_final.def
+DIGEST_GDS ?= $(RESULTS)/6_final.gds
+DIGEST_NOTE ?=
+DIGEST_LAYERS = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+RELEASE_DIGEST = eco/release-1.2.digest
+
+.PHONY: digest digest-cases
+digest:
+	$(PYTHON) scripts/layout_digest.py --layer-names $(DIGEST_LAYERS) write $(DIGEST) --def $(DIGEST_DEF) \
+	    --gds $(DIGEST_GDS) --note "$(DIGEST_NOTE)"
+
+# Each line of cases.tsv names a case, the edit that makes its DEF or GDS from those of the 1.2 build (none for the
+# files as they are), the comparison with the release digest (compare, or layers, which lists the layers that
+# differ, from the digest or from the 1.2 GDS), the exit that the script must give and a line that its output must
+# hold. The edited files are written under build/ and removed after their case.
+DIGEST_CASES = tests/cases/layout_digest
+DIGEST_CASES_DIR = $(BUILD)/digest_cases
+
+digest-cases:
+	@mkdir -p $(DIGEST_CASES_DIR)
+	@failures=0; while IFS="$$(printf '\t')" read -r name edit mode want expect; do \
+	    def=$(DIGEST_DEF); gds=$(DIGEST_GDS); prefix=$(DIGEST_CASES_DIR)/$$name; \
+	    case $$edit in none) ;; missing_gds) gds=$$prefix.gds;; \
+	    *) $(PYTHON) $(DIGEST_CASES)/edit.py $$edit --def $$def --gds $$gds --out $$prefix > $$prefix.edit.log 2>&1 || { \
+	        echo "digest case $$name: WRONG (the edit failed)"; tail -5 $$prefix.edit.log; \
+	        failures=$$((failures + 1)); continue; }; \
+	        sed -n 's/^case: /    /p' $$prefix.edit.log; \
+	        [ -f $$prefix.def ] && def=$$prefix.def; [ -f $$prefix.gds ] && gds=$$prefix.gds;; esac; \
+	    status=0; \
+	    case $$mode in \
+	    compare) output=$$($(PYTHON) scripts/layout_digest.py compare $(RELEASE_DIGEST) --def $$def --gds $$gds 2>&1);; \
+	    layers) output=$$($(PYTHON) scripts/layout_digest.py layers $(RELEASE_DIGEST) $$gds 2>&1);; \
+	    *) output=$$($(PYTHON) scripts/layout_digest.py --layer-names $(DIGEST_LAYERS) layers $(DIGEST_GDS) $$gds 2>&1);; \
+	    esac || status=$$?; \
+	    if [ $$status -eq $$want ] && echo "$$output" | grep -qF "$$expect"; then \
+	        echo "digest case $$name: exit $$status as expected"; \
+	        { echo "$$output" | grep -E '^(layer |  group|changed|layers:|layout digest: (FAIL|ERROR))'; \
+	          echo "$$output" | grep -F -- "$$expect" | grep '^    '; } | sed 's/^/    /'; \
+	    else echo "digest case $$name: WRONG (exit $$status)"; echo "$$output"; failures=$$((failures + 1)); fi; \
+	    rm -f $$prefix.def $$prefix.gds; \
+	done < $(DIGEST_CASES)/cases.tsv; [ $$failures -eq 0 ]
+
 include verify.mk
 
 # CI
