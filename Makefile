@@ -242,8 +242,10 @@ views-cases:
 
 # LAYOUT ACCOUNT
 # Cells and area as sign-off counts them, the buffers that each step added, Vt shares and standard-cell leakage of
-# one database, and the checks of its spare cells. Its cell listing, given to a later account as ACCOUNT_REFERENCE,
-# counts the cells changed since. The report ends with its checks, and the account fails unless every one passed.
+# one database, the checks of its spare cells and the revision field that its ties set. Its cell listing, given to
+# a later account as ACCOUNT_REFERENCE, counts the cells changed since. An ECO's patch list, given as ACCOUNT_PATCH,
+# names the spares in use, which the checks of ties, open outputs and dont_touch then leave out. The report ends
+# with its checks, and the account fails unless every one passed.
 ACCOUNT_STAGE ?= 6_final
 ACCOUNT_DB ?= $(RESULTS)/$(ACCOUNT_STAGE).odb
 ACCOUNT_REFERENCE ?=
@@ -254,6 +256,8 @@ ACCOUNT_LOG = $(BUILD)/logs/$(ACCOUNT_STAGE)_account.log
 ACCOUNT_SPARE_SHARE_MIN = 1.0
 ACCOUNT_SPARE_SHARE_MAX = 2.0
 ACCOUNT_SPARE_REACH_UM = 20
+ACCOUNT_PATCH ?=
+ACCOUNT_REVISION ?= 0x01
 
 .PHONY: account account-cases
 account:
@@ -266,7 +270,7 @@ account:
 	ACCOUNT_LIBERTY_FF="$(call view_cells,FF)" \
 	ACCOUNT_LIBERTY_SRAM="$(foreach macro,$(VIEW_MACROS),$(VIEW_KIT)/lib/NLDM/$(macro).lib)" \
 	ACCOUNT_SPARE_SHARE_MIN=$(ACCOUNT_SPARE_SHARE_MIN) ACCOUNT_SPARE_SHARE_MAX=$(ACCOUNT_SPARE_SHARE_MAX) \
-	ACCOUNT_SPARE_REACH_UM=$(ACCOUNT_SPARE_REACH_UM) \
+	ACCOUNT_SPARE_REACH_UM=$(ACCOUNT_SPARE_REACH_UM) ACCOUNT_PATCH=$(ACCOUNT_PATCH) ACCOUNT_REVISION=$(ACCOUNT_REVISION) \
 	$(LAYOUT_RUN) scripts/account_layout.tcl > $(ACCOUNT_LOG) 2>&1 || status=$$?; \
 	if [ ! -f $(ACCOUNT_REPORT) ]; then tail -5 $(ACCOUNT_LOG); exit 1; fi; \
 	cat $(ACCOUNT_REPORT); \
@@ -275,8 +279,10 @@ account:
 # FAILURE CASES
 # Each line of cases.tsv names a case, the edit that makes its layout from the account's database (none for the
 # database as it is), whether the account must pass or fail, a line that its report must hold and any settings of
-# the account that differ. The edited databases are written under build/ and never committed. An edit that the
-# layout has nothing for (spare clock gates) is listed as not applicable. ACCOUNT_CASE_NAMES picks cases by name.
+# the account that differ. Several edits are made in the order given, and apply_patch makes the connections of the
+# sample patch list beside the cases. The edited databases are written under build/ and never committed. An edit
+# that the layout has nothing for (spare clock gates) is listed as not applicable. ACCOUNT_CASE_NAMES picks cases
+# by name.
 ACCOUNT_CASES = tests/cases/account_layout
 ACCOUNT_CASES_DIR = $(BUILD)/account_cases
 ACCOUNT_CASE_NAMES ?=
@@ -288,7 +294,7 @@ account-cases:
 	    database=$(ACCOUNT_DB); \
 	    if [ "$$edit" != none ]; then \
 	        database=$(ACCOUNT_CASES_DIR)/$$name.odb; \
-	        CASE_SOURCE=$(ACCOUNT_DB) CASE_EDIT=$$edit CASE_DB=$$database \
+	        CASE_SOURCE=$(ACCOUNT_DB) CASE_EDIT="$$edit" CASE_DB=$$database \
 	        $(LAYOUT_RUN) $(ACCOUNT_CASES)/edit.tcl > $(ACCOUNT_CASES_DIR)/$$name.edit.log 2>&1 < /dev/null || { \
 	            echo "account case $$name: WRONG (the edit failed)"; tail -5 $(ACCOUNT_CASES_DIR)/$$name.edit.log; \
 	            failures=$$((failures + 1)); continue; }; \

@@ -25,6 +25,19 @@ if {$reference_file ne ""} {
     present $reference_file "reference listing"
 }
 
+set patch_file ""
+if {[info exists ::env(ACCOUNT_PATCH)]} {
+    set patch_file [string trim $::env(ACCOUNT_PATCH)]
+}
+if {$patch_file ne ""} {
+    present $patch_file "patch list"
+}
+set expected_revision [setting ACCOUNT_REVISION]
+if {![regexp {^0x[0-9a-fA-F]{1,2}$} $expected_revision]} {
+    error "account: ACCOUNT_REVISION is not a byte in hex: $expected_revision"
+}
+set expected_revision [expr {$expected_revision}]
+
 foreach {name variable} {ACCOUNT_SPARE_SHARE_MIN share_low ACCOUNT_SPARE_SHARE_MAX share_high
         ACCOUNT_SPARE_REACH_UM spare_reach} {
     set $variable [setting $name]
@@ -360,6 +373,60 @@ if {$reference_file ne ""} {
         dict set reference $name $master
     }
     close $channel
+}
+
+# ECO PATCH
+# One row for each pin connection after the ECO: instance, pin, net and a role in free text. Names are looked up
+# as written and then without the database's escapes, so that u_result.bundles[0]$_DFFE_PP_ finds its flop.
+proc plain {name} {
+    string map {\\ ""} $name
+}
+
+set plain_names {Inst {} Net {}}
+proc lookup {type name} {
+    global block plain_names
+    set object [$block find$type $name]
+    if {$object ne "NULL"} {
+        return $object
+    }
+    if {![dict size [dict get $plain_names $type]]} {
+        foreach object [$block get${type}s] {
+            dict set plain_names $type [plain [$object getName]] $object
+        }
+    }
+    if {[dict exists $plain_names $type [plain $name]]} {
+        return [dict get $plain_names $type [plain $name]]
+    }
+    return NULL
+}
+
+set patch_rows {}
+set patch_pins {}
+set patch_instances {}
+if {$patch_file ne ""} {
+    set channel [open $patch_file]
+    set number 0
+    while {[gets $channel line] >= 0} {
+        incr number
+        if {[string trim $line] eq "" || [string match #* $line]} {
+            continue
+        }
+        set fields [split $line \t]
+        lassign $fields instance pin net role
+        if {[llength $fields] != 4 || $instance eq "" || $pin eq "" || $net eq ""} {
+            error "account: $patch_file:$number is not instance, pin, net and role: $line"
+        }
+        if {[dict exists $patch_pins [plain $instance]/$pin]} {
+            error "account: $patch_file:$number lists $instance/$pin a second time"
+        }
+        dict set patch_pins [plain $instance]/$pin [list $net $role]
+        dict set patch_instances [plain $instance] 1
+        lappend patch_rows [list $instance $pin $net $role]
+    }
+    close $channel
+    if {![llength $patch_rows]} {
+        error "account: $patch_file lists no connection"
+    }
 }
 
 # COUNT
@@ -712,9 +779,40 @@ if {![llength $registers]} {
         "register $reach_register is [format %.2f $reach_worst] um from the nearest spare ($reach_spare), limit $spare_reach um, [llength $beyond] of [llength $registers] registers beyond it"
 }
 
+# SPARES IN USE
+# A spare is in use once the patch names a pin of it. Ties, open outputs and dont_touch are checked on the spares
+# left, and the spares in use are judged against the patch further down.
+set used_spares {}
+set unused_spares {}
+foreach inst $spare_cells {
+    if {[dict exists $patch_instances [plain [$inst getName]]]} {
+        lappend used_spares $inst
+    } else {
+        lappend unused_spares $inst
+    }
+}
+
 # TIES
 # Every spare input but a clock pin and a clock gate's test enable takes a tie net of its own group, and a tie net
 # feeds nothing else.
+proc tie_fault {pin} {
+    global tie_group spare_group
+    set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+        return "$name unconnected"
+    }
+    lassign [driver $net] type object
+    if {$type ne "cell"} {
+        return "$name from [expr {$type eq "port" ? "port $object" : "no driver"}]"
+    }
+    if {![dict exists $tie_group [$object getName]]
+            || [dict get $tie_group [$object getName]] != [dict get $spare_group [[$pin getInst] getName]]} {
+        return "$name from [$object getName]"
+    }
+    return ""
+}
+
 set spare_inputs 0
 set floating {}
 set foreign {}
@@ -725,6 +823,7 @@ foreach inst $spare_cells {
     if {![dict exists $spare_kind $name]} {
         continue
     }
+    set in_use [dict exists $patch_instances [plain $name]]
     foreach pin [$inst getITerms] {
         if {![$pin isInputSignal]} {
             continue
@@ -738,23 +837,19 @@ foreach inst $spare_cells {
             lappend enable_pins $pin
             continue
         }
-        incr spare_inputs
-        set net [$pin getNet]
-        if {$net eq "NULL"} {
-            lappend floating $name/[$mterm getName]
+        if {$in_use} {
             continue
         }
-        lassign [driver $net] type object
-        if {$type ne "cell"} {
-            lappend foreign "$name/[$mterm getName] from [expr {$type eq "port" ? "port $object" : "no driver"}]"
-        } elseif {![dict exists $tie_group [$object getName]]
-                || [dict get $tie_group [$object getName]] != [dict get $spare_group $name]} {
-            lappend foreign "$name/[$mterm getName] from [$object getName]"
+        incr spare_inputs
+        if {[$pin getNet] eq "NULL"} {
+            lappend floating $name/[$mterm getName]
+        } elseif {[set fault [tie_fault $pin]] ne ""} {
+            lappend foreign $fault
         }
     }
 }
 verdict [expr {$spare_inputs && ![llength $floating] && ![llength $foreign]}] spares.inputs_tied \
-    "[expr {$spare_inputs - [llength $floating] - [llength $foreign]}] of $spare_inputs spare inputs on a tie net of their group, [llength $floating] unconnected[expr {[llength $floating] ? " ([named $floating])" : ""}], [llength $foreign] driven otherwise[expr {[llength $foreign] ? " ([named $foreign])" : ""}]"
+    "[expr {$spare_inputs - [llength $floating] - [llength $foreign]}] of $spare_inputs inputs of the [llength $unused_spares] spares left on a tie net of their group, [llength $floating] unconnected[expr {[llength $floating] ? " ([named $floating])" : ""}], [llength $foreign] driven otherwise[expr {[llength $foreign] ? " ([named $foreign])" : ""}]"
 
 set tie_nets {}
 set stray_loads {}
@@ -789,14 +884,14 @@ verdict [expr {[llength $tie_nets] && ![llength $stray_loads]}] spares.tie_nets 
     "[llength $tie_nets] tie nets, named spare_ and feeding only spare inputs of their group[expr {[llength $stray_loads] ? ", not [named $stray_loads]" : ""}]"
 
 # OPEN OUTPUTS
-# The one output allowed a load is a spare clock gate's, where it clocks the spare flops of its own group and
-# nothing else. That is where a group may hang its flops in the clock tree.
+# The output of a spare left has no net. The one output allowed a load is a spare clock gate's, where it clocks
+# the spare flops of its own group and nothing else. That is where a group may hang its flops in the clock tree.
 set spare_outputs 0
 set open_outputs 0
 set unloaded_outputs 0
 set gate_outputs 0
 set loaded {}
-foreach inst $spare_cells {
+foreach inst $unused_spares {
     set name [$inst getName]
     foreach pin [$inst getITerms] {
         if {![$pin isOutputSignal]} {
@@ -824,6 +919,7 @@ foreach inst $spare_cells {
         }
         if {!$loads} {
             incr unloaded_outputs
+            lappend loaded "$name/[[$pin getMTerm] getName] on [$net getName] without a load"
         } elseif {[dict exists $spare_kind $name] && [dict get $spare_kind $name] eq "icg" && $loads == $own_flops} {
             incr gate_outputs
         } else {
@@ -832,7 +928,7 @@ foreach inst $spare_cells {
     }
 }
 verdict [expr {$spare_outputs && ![llength $loaded]}] spares.outputs_open \
-    "$spare_outputs spare outputs, $open_outputs without a net, $unloaded_outputs on a net without a load, $gate_outputs spare clock gates clocking their own group's spare flops, [llength $loaded] with another load[expr {[llength $loaded] ? " ([named $loaded])" : ""}]"
+    "$spare_outputs outputs of the [llength $unused_spares] spares left, $open_outputs without a net, $unloaded_outputs on a net without a load, $gate_outputs spare clock gates clocking their own group's spare flops, [expr {[llength $loaded] - $unloaded_outputs}] with another load[expr {[llength $loaded] ? " ([named $loaded])" : ""}]"
 
 # CLOCK PINS
 # A spare flop or clock gate hangs on the clk tree, reached back through buffers, inverters and clock gates, and a
@@ -917,7 +1013,7 @@ foreach net [$block getNets] {
     }
 }
 set touchable {}
-foreach inst [concat $spare_cells $spare_ties] {
+foreach inst [concat $unused_spares $spare_ties] {
     if {![$inst isDoNotTouch]} {
         lappend touchable [$inst getName]
     }
@@ -927,12 +1023,89 @@ foreach net $tie_nets {
         lappend touchable "net [$net getName]"
     }
 }
-set protected [expr {[llength $spare_cells] + [llength $spare_ties] + [llength $tie_nets]}]
+set protected [expr {[llength $unused_spares] + [llength $spare_ties] + [llength $tie_nets]}]
 if {$routed} {
     verdict [expr {$protected && ![llength $touchable]}] spares.dont_touch \
-        "[expr {$protected - [llength $touchable]}] of $protected spares, spare tie cells and tie nets are dont_touch[expr {[llength $touchable] ? ", not [named $touchable]" : ""}]"
+        "[expr {$protected - [llength $touchable]}] of $protected spares left, spare tie cells and tie nets are dont_touch[expr {[llength $touchable] ? ", not [named $touchable]" : ""}]"
 } else {
     lappend checks [list "N/A" spares.dont_touch "the database has no detailed routing, so spares need not be dont_touch yet ([expr {$protected - [llength $touchable]}] of $protected are)"]
+}
+
+# PATCH
+# Every connection that the patch lists is made in the database, and every net named eco_ is one of the patch's.
+set patch_nets {}
+set unmade {}
+foreach row $patch_rows {
+    lassign $row instance pin net role
+    dict set patch_nets [plain $net] 1
+    set inst [lookup Inst $instance]
+    if {$inst eq "NULL"} {
+        lappend unmade "$instance/$pin (no such cell)"
+        continue
+    }
+    set terminal [$inst findITerm $pin]
+    if {$terminal eq "NULL"} {
+        lappend unmade "$instance/$pin (no such pin)"
+    } elseif {[set found [$terminal getNet]] eq "NULL"} {
+        lappend unmade "$instance/$pin (unconnected, listed on $net)"
+    } elseif {[plain [$found getName]] ne [plain $net]} {
+        lappend unmade "$instance/$pin (on [$found getName], listed on $net)"
+    }
+}
+if {$patch_file eq ""} {
+    lappend checks [list "N/A" eco.connections "no patch list given (ACCOUNT_PATCH)"]
+} else {
+    verdict [expr {![llength $unmade]}] eco.connections \
+        "[expr {[llength $patch_rows] - [llength $unmade]}] of [llength $patch_rows] connections of the patch made[expr {[llength $unmade] ? ", not [named $unmade]" : ""}]"
+}
+
+set eco_nets 0
+set strays {}
+foreach net [$block getNets] {
+    if {[string match eco_* [$net getName]]} {
+        incr eco_nets
+        if {![dict exists $patch_nets [plain [$net getName]]]} {
+            lappend strays [$net getName]
+        }
+    }
+}
+verdict [expr {![llength $strays]}] eco.nets \
+    "$eco_nets nets named eco_, [llength $strays] of them not in the patch[expr {[llength $strays] ? " ([named $strays])" : ""}]"
+
+# SPARES THAT THE PATCH USES
+# A spare in use drives a net with a load from its output, as the patch lists it, and every input that the patch
+# leaves out stays on a tie net of its group.
+set served {}
+set misused {}
+foreach inst $used_spares {
+    set name [$inst getName]
+    foreach pin [$inst getITerms] {
+        set key [plain $name]/[[$pin getMTerm] getName]
+        set listed [dict exists $patch_pins $key]
+        if {[$pin isOutputSignal]} {
+            set net [$pin getNet]
+            set loads 0
+            if {$net ne "NULL"} {
+                set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+            }
+            if {!$listed} {
+                lappend misused "$key left out of the patch"
+            } elseif {!$loads} {
+                lappend misused "$key drives no load"
+            } else {
+                lappend served [list $name [[$inst getMaster] getName] [$net getName] [lindex [dict get $patch_pins $key] 1]]
+            }
+        } elseif {[$pin isInputSignal] && !$listed && [[$pin getMTerm] getSigType] ne "CLOCK"
+                && [set fault [tie_fault $pin]] ne ""} {
+            lappend misused "$fault, left out of the patch"
+        }
+    }
+}
+if {$patch_file eq ""} {
+    lappend checks [list "N/A" eco.spares_used "no patch list given (ACCOUNT_PATCH)"]
+} else {
+    verdict [expr {[llength $used_spares] && ![llength $misused]}] eco.spares_used \
+        "[llength $used_spares] spares in use, [llength $served] serving a net that the patch lists[expr {[llength $misused] ? ", not [named $misused]" : ""}]"
 }
 
 # REVISION CELLS
@@ -981,6 +1154,9 @@ for {set bit 0} {$bit < 8} {incr bit} {
         lappend revision_faults "bit $bit drive input from [expr {$type eq "cell" ? [$object getName] : "$type $object"}]"
     }
 }
+set revision_bits [join [lmap bit {7 6 5 4 3 2 1 0} {expr {($revision_value >> $bit) & 1}}] ""]
+verdict [expr {![llength $revision_faults] && $revision_value == $expected_revision}] revision.value \
+    "bits 7 to 0 read $revision_bits from their ties, [format 0x%02x $revision_value] against [format 0x%02x $expected_revision] expected[expr {[llength $revision_faults] ? ", not read in full" : ""}]"
 verdict [expr {![llength $revision_faults] && ![llength $revision_strays]}] revision.cells \
     "$revision_cells of 24 revision cells, tie-high, tie-low and buffer of each bit with the buffer on its own ties[expr {[llength $revision_faults] ? ", not [named $revision_faults]" : ""}][expr {[llength $revision_strays] ? ", [llength $revision_strays] stray ([named $revision_strays])" : ""}]"
 
@@ -1035,6 +1211,17 @@ foreach key [lsort [dict keys $figures spares.master.*]] {
 foreach vt {L R SL} {
     lappend lines "spares.vt.$vt [figure spares.vt.$vt]"
 }
+lappend lines "spares.used [llength $used_spares]"
+lappend lines "spares.left [llength $unused_spares]"
+set left {}
+foreach inst $unused_spares {
+    if {[dict exists $spare_kind [$inst getName]]} {
+        add left [dict get $spare_kind [$inst getName]]
+    }
+}
+foreach kind [concat $spare_kinds icg] {
+    lappend lines "spares.left.kind.$kind [expr {[dict exists $left $kind] ? [dict get $left $kind] : 0}]"
+}
 lappend lines "spares.flops [llength $spare_flops]"
 lappend lines "spares.clock_gates [llength $enable_pins]"
 lappend lines "spares.inputs $spare_inputs"
@@ -1048,6 +1235,15 @@ lappend lines "spares.register_reach_worst_register [expr {$reach_spare eq "" ? 
 lappend lines "spares.registers_beyond_reach [llength $beyond]"
 lappend lines "revision.cells $revision_cells"
 lappend lines "revision.value [format 0x%02x $revision_value]"
+lappend lines "revision.expected [format 0x%02x $expected_revision]"
+lappend lines "eco.patch [expr {$patch_file eq "" ? "none" : $patch_file}]"
+lappend lines "eco.patch_connections [llength $patch_rows]"
+lappend lines "eco.patch_nets [dict size $patch_nets]"
+lappend lines "eco.nets_named_eco $eco_nets"
+foreach item [lsort -index 0 $served] {
+    lassign $item name master net role
+    lappend lines "eco.spare $name $master serves $net[expr {$role eq "" ? "" : " ($role)"}]"
+}
 
 set listed {}
 foreach key [lsort [dict keys $figures]] {
