@@ -174,6 +174,151 @@ an idle block, which the specification, section Latency, derives with no
 margin. The windows of ``workload`` and ``llr_last`` hold 896 elements in
 3,584 cycles and 618 elements in 2,472 cycles, exactly full rate.
 
+Revision 0x02
+-------------
+
+In revision 0x02 a word write to ``BUNDLES`` sets the count to 0 and answers
+OKAY, and ``ID`` reads 0x4E43_4502. The 1.2 testbench stays as it is. Its
+changes for 0x02 are a patch (``eco/tb.patch``) that is applied with the RTL
+patch (``eco/rtl.patch``) to a copy of the sources under ``build/eco/src/``.
+The model needs no change. Sign-off allows twelve runs and the bench has
+twelve, so the new cases go into existing runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases of revision 0x02
+   * - every run
+     - the ``ID`` read at power-up expects 0x4E43_4502, as do the later ``ID``
+       reads of ``core_reset``, ``fabric_reset`` and ``weights``
+   * - ``weights``
+     - a clear right after reset. Byte and halfword writes to ``BUNDLES``
+       answer ERROR and keep the count. A clear while idle after three
+       bundles, with the result unit's clock gate closed, reads 0, and the
+       next three bundles read 3. A clear while a closed bundle waits in a
+       result buffer (``STATUS.busy`` 0) reads 0 after that result has left.
+       A clear after the count has wrapped.
+   * - ``core_reset``
+     - a write to ``BUNDLES`` while the core is in reset answers ERROR,
+       beside the weight write and ``STATUS`` read that were already there
+   * - ``backpressure``
+     - five clears, each followed by a read, among the 24 back-to-back
+       bundles of 1 or 2 elements with ``res_ready`` high, where a bundle
+       closes every 8 to 24 cycles
+   * - ``mixed``, seeds 10, 11, 12
+     - four clears, each followed by a read, in the second half. Each pair
+       starts 20 to 40 cycles after the last element of every other bundle is
+       taken, so that it falls near that bundle's close.
+
+Clears in traffic
+~~~~~~~~~~~~~~~~~
+
+A bundle that closes a few cycles from a clear can fall on either side of it,
+so the bench judges a clear or read made in traffic only once the streams have
+drained. For each access it keeps the clk edges at which the core can have
+taken the request:
+
+* no earlier than the third clk edge after the hclk edge at which the request
+  can leave, because the request toggle passes a two-flop synchronizer and
+  the core acts on the edge after. A read can leave at the end of its address
+  phase. A write leaves one hclk edge later, since its data is on the bus only
+  in the data phase.
+* no later than the last clk edge before the third hclk edge ahead of the end
+  of the data phase, because the acknowledge passes a two-flop synchronizer
+  of its own before ``hreadyout``, a register, rises.
+
+For each bundle it keeps the clk edges at which the bundle can have closed.
+A bundle closes after its last element is taken and before its last beat
+leaves. When beat 0 waited neither for ``res_ready`` nor for the beats of an
+earlier bundle, the window narrows to 5 cycles before beat 0 through 2 cycles
+after it, because the first close comes 5 cycles before beat 0
+(specification, section Latency) and the 18 slots close within 8 cycles
+(specification, section Accumulator to result).
+
+After a clear, the count that a later read may give lies between the number
+of bundles that must have closed after the clear and by the read, and the
+number that can have. A bundle that closes in the clear's cycle is not
+counted. The count read once the streams have drained is judged the same
+way, and it becomes the bench's count for the checks that follow. The bench
+accepts exactly that range, with no tolerance on top. Clears in traffic are
+made only while ``res_ready`` is high, because a result held at the port hides
+its close time, and the windows would then cover most of the counts.
+
+We checked the windows with a scratch copy of the bench of commit de2a0fd
+that also printed, from inside the design, the edges at which the core took
+each ``BUNDLES`` access and closed each bundle. It ran seeds 3 to 42 of
+``backpressure`` and ``mixed`` in Verilator on the patched RTL, and all 720
+accesses and 2,800 closes fell inside their windows. The clears were taken on
+the first edge of their windows and the reads 2 or 3 edges after it, both on
+the last edge or 2 before it. Every one of the 1,542 closes whose beat 0
+waited for nothing came on the last edge of its window.
+
+When a bundle closes in the same cycle as the clear takes effect, the clear
+wins and the bundle is not counted (interface specification, section Outcomes
+where requests meet). The ports do not show that cycle. The count read back is
+the same whether the bundle closed in the clear's cycle or one cycle before,
+and the windows are several cycles wide. The outcome rests on the equivalence
+of the ECO netlist with the patched RTL, which states it. Where a bundle's
+window ends on the first edge of a clear's window, the bench applies the rule
+as well, because that bundle cannot have closed after the clear. A scratch RTL
+with the opposite order failed ``backpressure`` on such a case (a clear taken
+at edges 1,385 to 1,387 after a bundle that closed by edge 1,385, ``BUNDLES``
+read 0x0C with 11 expected). The case comes from the specification's
+schedule, which the windows rest on, and most clears do not meet one, so a
+pass shows little about the order.
+
+Results of revision 0x02
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran ``signoff run --only lock,design,bench`` with a scratch configuration
+(a copy of ``signoff/matlock_nce.toml`` named ``matlock_nce-eco``, whose
+design file names the patched copies) on the bench patch of commit de2a0fd
+and the RTL patch of commit 0847ab7. The lock, design and bench checks passed,
+every run printed ``BENCH PASS``, and ``scripts/check_latency.py`` passed on
+the logs. The counts judged in traffic were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Accesses in traffic
+     - Counts judged
+     - With a close on either side
+   * - ``backpressure``
+     - 10
+     - 6
+     - 5
+   * - ``mixed``, seeds 10, 11, 12
+     - 8, 8, 8
+     - 5, 5, 5
+     - 1, 2, 1
+
+The same run with a design file that names the patched bench and the 1.2 RTL
+failed all twelve runs at the ``ID`` read (``ID: read of 000 gave 4e434501,
+expected 4e434502``). ``weights``, ``backpressure`` and the three ``mixed``
+runs also failed at the count after a clear, for example in ``weights``
+``BUNDLES after a clear while idle: read of 00c gave 00000003, expected
+00000000`` and in ``backpressure`` ``BUNDLES reads 00000036 (error 0) after a
+clear taken at edges 1385 to 1387, expected 11 to 11``. All twelve runs also
+passed in the four-state simulator on the patched RTL, and failed there in the
+same places on the 1.2 RTL.
+
+Three scratch changes of the patched RTL were run the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Runs that failed
+   * - the clear does not open the result unit's clock gate
+     - ``weights`` (count 3 after the clear while idle), ``backpressure``,
+       ``mixed`` seeds 10, 11, 12
+   * - a read of ``BUNDLES`` clears it too
+     - ``weights``, ``fabric_reset``, ``backpressure``
+   * - a bundle that closes in the clear's cycle is counted
+     - ``backpressure`` (the case above)
+
 Own checks
 ----------
 
@@ -308,6 +453,12 @@ replayed on the RTL of 1356d75.
   untested. The cycle in which a register request reaches the core is not
   seen at the ports, so the bench cannot aim at it, and a sweep could not tell
   the outcome from that of the neighbouring orders.
+* The windows of the revision 0x02 checks rest on the specification's
+  schedule (5 cycles from the first close to beat 0, 8 cycles of closes, and
+  two-flop synchronizers both ways). If that schedule changes, the bench must
+  change with it, or it can fail a correct design.
+* No run clears ``BUNDLES`` in traffic with ``res_ready`` low, or lets
+  ``hresetn`` meet a clear in flight.
 * The ``weights`` run lasts 707,043 cycles, because it wraps ``BUNDLES``. It
   takes 3.1 s of the 3.3 s that the 12 runs took on the RTL with the bench
   of commit 7516d42.
