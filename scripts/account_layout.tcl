@@ -376,7 +376,7 @@ if {$reference_file ne ""} {
 }
 
 # ECO PATCH
-# One row for each pin connection after the ECO: instance, pin, net and a role in free text. Names are looked up
+# One row for each pin connection after the ECO: instance, pin, net, the net it was on in the base layout and a role in free text. Names are looked up
 # as written and then without the database's escapes, so that u_result.bundles[0]$_DFFE_PP_ finds its flop.
 proc plain {name} {
     string map {\\ ""} $name
@@ -412,9 +412,9 @@ if {$patch_file ne ""} {
             continue
         }
         set fields [split $line \t]
-        lassign $fields instance pin net role
-        if {[llength $fields] != 4 || $instance eq "" || $pin eq "" || $net eq ""} {
-            error "account: $patch_file:$number is not instance, pin, net and role: $line"
+        lassign $fields instance pin net was role
+        if {[llength $fields] != 5 || $instance eq "" || $pin eq "" || $net eq "" || $was eq ""} {
+            error "account: $patch_file:$number is not instance, pin, net, former net and role: $line"
         }
         if {[dict exists $patch_pins [plain $instance]/$pin]} {
             error "account: $patch_file:$number lists $instance/$pin a second time"
