@@ -248,8 +248,10 @@ views-cases:
 
 # LAYOUT ACCOUNT
 # Cells and area as sign-off counts them, the buffers that each step added, Vt shares and standard-cell leakage of
-# one database, and the checks of its spare cells. Its cell listing, given to a later account as ACCOUNT_REFERENCE,
-# counts the cells changed since. The report ends with its checks, and the account fails unless every one passed.
+# one database, the checks of its spare cells and the revision field that its ties set. Its cell listing, given to
+# a later account as ACCOUNT_REFERENCE, counts the cells changed since. An ECO's patch list, given as ACCOUNT_PATCH,
+# names the spares in use, which the checks of ties, open outputs and dont_touch then leave out. The report ends
+# with its checks, and the account fails unless every one passed.
 ACCOUNT_STAGE ?= 6_final
 ACCOUNT_DB ?= $(RESULTS)/$(ACCOUNT_STAGE).odb
 ACCOUNT_REFERENCE ?=
@@ -260,6 +262,8 @@ ACCOUNT_LOG = $(BUILD)/logs/$(ACCOUNT_STAGE)_account.log
 ACCOUNT_SPARE_SHARE_MIN = 1.0
 ACCOUNT_SPARE_SHARE_MAX = 2.0
 ACCOUNT_SPARE_REACH_UM = 20
+ACCOUNT_PATCH ?=
+ACCOUNT_REVISION ?= 0x01
 
 .PHONY: account account-cases
 account:
@@ -272,7 +276,7 @@ account:
 	ACCOUNT_LIBERTY_FF="$(call view_cells,FF)" \
 	ACCOUNT_LIBERTY_SRAM="$(foreach macro,$(VIEW_MACROS),$(VIEW_KIT)/lib/NLDM/$(macro).lib)" \
 	ACCOUNT_SPARE_SHARE_MIN=$(ACCOUNT_SPARE_SHARE_MIN) ACCOUNT_SPARE_SHARE_MAX=$(ACCOUNT_SPARE_SHARE_MAX) \
-	ACCOUNT_SPARE_REACH_UM=$(ACCOUNT_SPARE_REACH_UM) \
+	ACCOUNT_SPARE_REACH_UM=$(ACCOUNT_SPARE_REACH_UM) ACCOUNT_PATCH=$(ACCOUNT_PATCH) ACCOUNT_REVISION=$(ACCOUNT_REVISION) \
 	$(LAYOUT_RUN) scripts/account_layout.tcl > $(ACCOUNT_LOG) 2>&1 || status=$$?; \
 	if [ ! -f $(ACCOUNT_REPORT) ]; then tail -5 $(ACCOUNT_LOG); exit 1; fi; \
 	cat $(ACCOUNT_REPORT); \
@@ -281,8 +285,10 @@ account:
 # FAILURE CASES
 # Each line of cases.tsv names a case, the edit that makes its layout from the account's database (none for the
 # database as it is), whether the account must pass or fail, a line that its report must hold and any settings of
-# the account that differ. The edited databases are written under build/ and never committed. An edit that the
-# layout has nothing for (spare clock gates) is listed as not applicable. ACCOUNT_CASE_NAMES picks cases by name.
+# the account that differ. Several edits are made in the order given, and apply_patch makes the connections of the
+# sample patch list beside the cases. The edited databases are written under build/ and never committed. An edit
+# that the layout has nothing for (spare clock gates) is listed as not applicable. ACCOUNT_CASE_NAMES picks cases
+# by name.
 ACCOUNT_CASES = tests/cases/account_layout
 ACCOUNT_CASES_DIR = $(BUILD)/account_cases
 ACCOUNT_CASE_NAMES ?=
@@ -294,7 +300,7 @@ account-cases:
 	    database=$(ACCOUNT_DB); \
 	    if [ "$$edit" != none ]; then \
 	        database=$(ACCOUNT_CASES_DIR)/$$name.odb; \
-	        CASE_SOURCE=$(ACCOUNT_DB) CASE_EDIT=$$edit CASE_DB=$$database \
+	        CASE_SOURCE=$(ACCOUNT_DB) CASE_EDIT="$$edit" CASE_DB=$$database \
 	        $(LAYOUT_RUN) $(ACCOUNT_CASES)/edit.tcl > $(ACCOUNT_CASES_DIR)/$$name.edit.log 2>&1 < /dev/null || { \
 	            echo "account case $$name: WRONG (the edit failed)"; tail -5 $(ACCOUNT_CASES_DIR)/$$name.edit.log; \
 	            failures=$$((failures + 1)); continue; }; \
@@ -312,6 +318,53 @@ account-cases:
 	    else echo "account case $$name: WRONG ($$status, report $$report)"; failures=$$((failures + 1)); fi; \
 	    if [ "$$edit" != none ]; then rm -f $$database; fi; \
 	done < $(ACCOUNT_CASES)/cases.tsv; [ $$failures -eq 0 ]
+
+# LAYOUT DIGEST
+# Every instance of the final DEF with its master, place, orientation and status, and a hash of each layer of the
+# final GDS. The ECO starts only from a layout that matches the digest of release 1.2, which was written from the
+# 1.2 build by make digest DIGEST=eco/release-1.2.digest.
+DIGEST ?= $(REPORTS)/6_final.digest
+DIGEST_DEF ?= $(RESULTS)/6_final.def
+DIGEST_GDS ?= $(RESULTS)/6_final.gds
+DIGEST_NOTE ?=
+DIGEST_LAYERS = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+RELEASE_DIGEST = eco/release-1.2.digest
+
+.PHONY: digest digest-cases
+digest:
+	$(PYTHON) scripts/layout_digest.py --layer-names $(DIGEST_LAYERS) write $(DIGEST) --def $(DIGEST_DEF) \
+	    --gds $(DIGEST_GDS) --note "$(DIGEST_NOTE)"
+
+# Each line of cases.tsv names a case, the edit that makes its DEF or GDS from those of the 1.2 build (none for the
+# files as they are), the comparison with the release digest (compare, or layers, which lists the layers that
+# differ, from the digest or from the 1.2 GDS), the exit that the script must give and a line that its output must
+# hold. The edited files are written under build/ and removed after their case.
+DIGEST_CASES = tests/cases/layout_digest
+DIGEST_CASES_DIR = $(BUILD)/digest_cases
+
+digest-cases:
+	@mkdir -p $(DIGEST_CASES_DIR)
+	@failures=0; while IFS="$$(printf '\t')" read -r name edit mode want expect; do \
+	    def=$(DIGEST_DEF); gds=$(DIGEST_GDS); prefix=$(DIGEST_CASES_DIR)/$$name; \
+	    case $$edit in none) ;; missing_gds) gds=$$prefix.gds;; \
+	    *) $(PYTHON) $(DIGEST_CASES)/edit.py $$edit --def $$def --gds $$gds --out $$prefix > $$prefix.edit.log 2>&1 || { \
+	        echo "digest case $$name: WRONG (the edit failed)"; tail -5 $$prefix.edit.log; \
+	        failures=$$((failures + 1)); continue; }; \
+	        sed -n 's/^case: /    /p' $$prefix.edit.log; \
+	        [ -f $$prefix.def ] && def=$$prefix.def; [ -f $$prefix.gds ] && gds=$$prefix.gds;; esac; \
+	    status=0; \
+	    case $$mode in \
+	    compare) output=$$($(PYTHON) scripts/layout_digest.py compare $(RELEASE_DIGEST) --def $$def --gds $$gds 2>&1);; \
+	    layers) output=$$($(PYTHON) scripts/layout_digest.py layers $(RELEASE_DIGEST) $$gds 2>&1);; \
+	    *) output=$$($(PYTHON) scripts/layout_digest.py --layer-names $(DIGEST_LAYERS) layers $(DIGEST_GDS) $$gds 2>&1);; \
+	    esac || status=$$?; \
+	    if [ $$status -eq $$want ] && echo "$$output" | grep -qF "$$expect"; then \
+	        echo "digest case $$name: exit $$status as expected"; \
+	        { echo "$$output" | grep -E '^(layer |  group|changed|layers:|layout digest: (FAIL|ERROR))'; \
+	          echo "$$output" | grep -F -- "$$expect" | grep '^    '; } | sed 's/^/    /'; \
+	    else echo "digest case $$name: WRONG (exit $$status)"; echo "$$output"; failures=$$((failures + 1)); fi; \
+	    rm -f $$prefix.def $$prefix.gds; \
+	done < $(DIGEST_CASES)/cases.tsv; [ $$failures -eq 0 ]
 
 include verify.mk
 include eco.mk
