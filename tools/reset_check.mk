@@ -7,7 +7,7 @@ PYTHON ?= python3
 RESET_DESIGN ?= design.json
 RESET_NETLIST ?= build/flow/results/1_synth.v
 RESET_BENCH = tests/reset/reset_x_tb.sv
-RESET_DIR = build/reset
+RESET_DIR ?= build/reset
 RESET_THREADS ?= 2
 
 reset_field = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' \
@@ -25,7 +25,10 @@ RESET_RTL_CELL_MODELS = $(wildcard $(RESET_KIT_MODELS)/asap7sc7p5t_*.v)
 RESET_CELL_COPIES = $(foreach vt,L SL,$(foreach model,$(wildcard $(RESET_KIT_MODELS)/asap7sc7p5t_*.v), \
     $(RESET_DIR)/cells/$(basename $(notdir $(model)))_$(vt).v))
 
-RESET_SIM = poppy sim --timescale 1ns/1ps --threads $(RESET_THREADS) --top reset_x_tb $(RESET_INCLUDES)
+# The ID that the bench expects, for a release other than 1.2
+RESET_ID ?=
+RESET_SIM = poppy sim --timescale 1ns/1ps --threads $(RESET_THREADS) --top reset_x_tb $(RESET_INCLUDES) \
+    $(if $(RESET_ID),-D "RESET_ID=$(RESET_ID)")
 
 # A run passes only with exit 0 and the bench's own pass line, so a crash or an empty run fails.
 define reset_run
