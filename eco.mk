@@ -16,8 +16,8 @@ ECO_BUILD ?= $(ECO_DIR)/flow
 ECO_RESULTS ?= $(ECO_BUILD)/results
 ECO_PATCH ?= eco/patch.tsv
 
-.PHONY: eco-sources eco-synth eco-function eco-checks eco-views eco-views-check eco-capture-mask signoff-1.3 \
-    release-1.3
+.PHONY: eco-sources eco-synth eco-function eco-checks eco-equiv eco-timing eco-views eco-views-check \
+    eco-capture-mask signoff-1.3 release-1.3
 
 # SOURCES
 # A hunk that does not apply exactly, without fuzz, fails the copy. The design file is written last, so that it stands
@@ -69,6 +69,9 @@ eco-function: eco-sources
 # No flop is moved or restitched by the ECO, so the scan check and the shift simulation hold the layout to the chain
 # file of 1.2.
 eco-checks:
+	$(PYTHON) scripts/check_floorplan.py --netlist $(ECO_RESULTS)/1_synth.v $(ECO_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory -f tools/reset_check.mk reset-check RESET_DESIGN=$(ECO_DESIGN) \
+	    RESET_NETLIST=$(ECO_RESULTS)/1_synth.v RESET_DIR=$(ECO_DIR)/reset "RESET_ID=32'h4E43_4502"
 	$(MAKE) --no-print-directory scan-check SCAN_RESULTS=$(ECO_RESULTS) SCAN_STAGE=6_final \
 	    SCAN_CHAINS=$(RESULTS)/scan_chains.txt
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift SCAN_RESULTS=$(ECO_RESULTS) SCAN_STAGE=6_final \
@@ -78,12 +81,30 @@ eco-checks:
 	    ACCOUNT_REVISION=0x02 ACCOUNT_REPORT=$(ECO_BUILD)/reports/6_final_account.txt \
 	    ACCOUNT_LISTING=$(ECO_BUILD)/reports/6_final_cells.tsv ACCOUNT_LOG=$(ECO_BUILD)/logs/6_final_account.log
 
+# EQUIVALENCE
+# The routed netlist of the ECO against the patched RTL. The hints come from the synthesis of 1.2, which the netlist
+# was made from.
+eco-equiv:
+	$(MAKE) --no-print-directory -f tools/equiv.mk equiv EQUIV_DESIGN=$(ECO_DESIGN) EQUIV_HINT_DESIGN=design.json \
+	    EQUIV_RESULTS=$(ECO_RESULTS) EQUIV_ODB=$(ECO_RESULTS)/6_final.odb EQUIV_FLOW_NETLIST=$(RESULTS)/1_synth.v \
+	    EQUIV_WORK=$(ECO_DIR)/equiv
+
+# TIMING OF THE PATCH
+# Setup and hold of every path through the patch's nets, at SS and FF in both modes, from the timing folder of the
+# ECO's whole sign-off run.
+eco-timing:
+	for mode in func shift; do for corner in SS FF; do SIGNOFF_DIR=$(ECO_SIGNOFF_OUT) CORNER=$$corner MODE=$$mode \
+	    ECO_PATCH=$(ECO_PATCH) openroad -no_splash -no_init -threads $(THREADS) -exit scripts/eco_timing.tcl \
+	    > $(ECO_DIR)/timing_$${mode}_$${corner}.log 2>&1 || { tail -5 $(ECO_DIR)/timing_$${mode}_$${corner}.log; exit 1; }; \
+	    grep -E 'worst|enable|PASS' $(ECO_DIR)/timing_$${mode}_$${corner}.log; done; done
+
 # SIGN-OFF
 # The ECO starts from the final database of 1.2, which the layout stage builds first.
 signoff-1.3: eco-synth eco-layout $(ECO_PATCH_NETS)
 	$(MAKE) --no-print-directory eco-checks
 	signoff run $(ECO_SIGNOFF_CONFIG) -D patch_nets=$$(cat $(ECO_PATCH_NETS)) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory latency LATENCY_BENCH=$(ECO_SIGNOFF_OUT)/bench LATENCY_DESIGN=$(ECO_DESIGN)
+	$(MAKE) --no-print-directory eco-timing
 
 release-1.3: $(ECO_PATCH_NETS)
 	signoff run $(ECO_SIGNOFF_CONFIG) -D patch_nets=$$(cat $(ECO_PATCH_NETS)) --release -j $(SIGNOFF_THREADS) \

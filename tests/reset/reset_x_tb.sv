@@ -1,4 +1,8 @@
 // Four-state check that no control output of the block is unknown after reset.
+`ifndef RESET_ID
+`define RESET_ID 32'h4E43_4501
+`endif
+
 module reset_x_tb;
 
   timeunit 1ns;
@@ -7,7 +11,7 @@ module reset_x_tb;
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h008;
   localparam logic [11:0] ADDR_WEIGHT = 12'h100;
-  localparam logic [31:0] ID_VALUE = 32'h4E43_4501;
+  localparam logic [31:0] ID_VALUE = `RESET_ID;   // release 1.2; the ECO's run defines 32'h4E43_4502
   localparam int AHB_TIMEOUT = 200;       // hclk cycles for one data phase
   localparam int CORE_RESET_TRIES = 40;   // STATUS reads before the core must answer OKAY
   localparam real DRIVE_DELAY_NS = 0.2;   // inputs change this long after the hclk edge
