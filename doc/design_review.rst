@@ -8,7 +8,11 @@ Case T1 was found later by the testbench's latency measurement. Its fix, an
 admission rule at the input streams, was reviewed in the same way by a
 reviewer who saw only the statement of work and the changed specification,
 which added cases T2 to T7. Cases H1 to H3 come from the reading of the
-block for its hand-off to chip integration after release 1.1. The runs
+block for its hand-off to chip integration after release 1.1. Cases E1 to
+E8 come from a review of revision 0x02 (specification, section Revision
+0x02) by a reviewer who saw only the statement of work, that section and the
+patch (the RTL patch and the gate-level patch list), and who worked the
+decode and all 16 counter bits through as truth tables. The runs
 named are those of the top-level testbench (``+test=NAME``) and of the
 flow.
 
@@ -276,6 +280,78 @@ Findings
        notes, section Scan).
      - sign-off timing and crossings in ``shift`` at SS, TT and FF, runs 017
        and 018
+
+   * - E1
+     - A fabric reset that asserts in the clear's cycle could flip the decode
+       inside the capture window, so that bits 0 to 7 and 8 to 15 of the
+       count see different next states and the count is neither cleared nor
+       kept.
+     - low (not a fault)
+     - None needed. Every input of the decode is a clk flop (the request
+       synchronizer, the acknowledge, ``handshake_reset_c`` and
+       ``fabric_reset``, which hresetn reaches only through its reset
+       synchronizer), and the request fields have no reset and change only
+       at a launch, so the clear changes only on clk edges. The
+       specification now gives the terms of ``arrived``.
+     - sign-off crossings (reset entry) and timing through every net of the
+       patch (``make eco-timing``), run 020
+   * - E2
+     - A clear while the unit is idle opens its clock gate for one edge, on
+       which registers other than the count could take a next state that 1.2
+       never gave them in idle.
+     - medium
+     - Worked through the result unit: in idle the fill age takes 0, which it
+       holds, the slots and error flags keep their values and nothing is
+       sent. The specification says so.
+     - ``+test=weights`` (clear while idle, then bundles compared with the
+       model), equivalence with the patched RTL, run 020
+   * - E3
+     - A read and a clear are two accesses, so bundles that close between
+       them are counted in neither frame.
+     - medium
+     - Stated in the interface specification, with the difference of two
+       reads modulo 65,536 as the exact per-frame count on both revisions.
+     - interface specification, section Revision 0x02
+   * - E4
+     - No test showed the clear at the ports, and equivalence alone would
+       pass a core that never receives the write.
+     - medium
+     - The bench patch reads ID 0x4E43_4502, clears while idle, in reset and
+       in traffic, and judges each count against the windows of the clear
+       and the bundle closes. It fails on the 1.2 RTL.
+     - the twelve bench runs on the patched RTL and on the ECO netlist in
+       the 1.3 sign-off run, run 020
+   * - E5
+     - The clear reaches the counter and the result gate's enable from
+       fields held on hclk, so capture patterns must mask every flop behind
+       that gate, which costs fault coverage in the result unit.
+     - medium
+     - The ECO has a capture mask list of its own
+       (``signoff/capture_mask_eco.tsv``). The coverage lost is not measured,
+       since the project has no fault simulator, and is listed as open.
+     - ``make eco-capture-mask``, run 020
+   * - E6
+     - The specification did not give the terms of ``arrived`` or the loads
+       of ``result_active``, so the decode's match with the RTL could not be
+       checked from it.
+     - low
+     - Both are in the specification now.
+     - sign-off's rtl and equiv checks on the ECO netlist, run 020
+   * - E7
+     - Byte and halfword writes to ``BUNDLES`` were not described.
+     - low
+     - They answer ERROR on hclk, as for every core register, and never
+       reach the core.
+     - ``+test=weights`` on the patched RTL and the ECO netlist
+   * - E8
+     - The setup report named the new paths only, not the existing paths
+       that the patch slows (the enable AND's detour, the counter's hold and
+       step terms).
+     - low
+     - ``scripts/eco_timing.tcl`` reports setup and hold of every path
+       through every net of the patch list, old and new, at SS and FF in both
+       modes, and fails under 5 ps.
+     - ``make eco-timing``, run 020
 
 Lesser points
 -------------

@@ -295,6 +295,9 @@ per frame is the difference of two reads, modulo 65,536.
    * - Word write to ``BUNDLES``
      - OKAY, no effect
      - OKAY, the count is set to 0
+   * - Byte or halfword write to ``BUNDLES``
+     - ERROR, no effect
+     - ERROR, no effect
 
 Outcomes where requests meet
 ----------------------------

@@ -779,8 +779,16 @@ clear of ``STATUS[0]`` is decoded and in the same way:
 ``bundles_clear = arrived && request_write && request_kind == BUNDLES``
 
 ``arrived`` is high for one clk cycle when the synchronized request toggle
-differs from the one last acknowledged. It stays low while the core reset or
-the core's copy of the fabric reset holds the handshake. ``request_kind``
+differs from the one last acknowledged, and low while the core reset
+(``rst``), the core's copy of the fabric reset (``fabric_reset``) or the
+handshake's own reset stage (``handshake_reset_c``) is high:
+
+``arrived = request_sync != acknowledge && !(rst || fabric_reset) && !handshake_reset_c``
+
+Every term is a clk flop, and ``request_kind`` and ``request_write`` change
+only at a launch, which waits for the acknowledge, so the decode changes only
+on clk edges. Byte and halfword writes to ``BUNDLES`` answer ERROR on hclk, as
+for every core register, and never cross. ``request_kind``
 (``BUNDLES`` is 1, ``STATUS`` 0 and ``WEIGHT`` 2) and ``request_write`` are
 held on hclk from the request toggle until the acknowledge returns.
 ``request_data`` does not enter the decode, so any value clears. The write is
@@ -797,8 +805,11 @@ unit's clock gate ``u_result_gate``, which is closed while the block is idle.
 The clear therefore also enters the unit's activity output, which opens the
 gate, so that the enable becomes ``rst | result_active | bundles_clear`` with
 ``result_active`` as in 1.2, and the gate passes one edge for the clear in
-every state of the core. While the unit is idle its other registers keep their
-values on that edge, because their next state then equals their state.
+every state of the core. ``result_active`` has no load other than this gate.
+While the unit is idle its other registers keep their values on that edge:
+with no close, no closed slot, no result valid and no error pending, the fill
+age takes 0, which it already holds, the buffers' slots and error flags take
+their own values, and nothing is sent.
 
 We chose the clear to win over a bundle close in the same cycle because the
 spare cells build that outcome from two-input ANDs alone. Each bit's new next
