@@ -124,3 +124,12 @@ figure = "nets_rerouted_beyond_patch"
 value = "nets_rerouted - $patch_nets"
 min = 0
 max = 0
+
+# Setup at SS and hold at FF, over both modes, keep the margin of 1.2's targets.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
