@@ -17,7 +17,7 @@ ECO_RESULTS ?= $(ECO_BUILD)/results
 ECO_PATCH ?= eco/patch.tsv
 
 .PHONY: eco-sources eco-synth eco-function eco-checks eco-equiv eco-timing eco-views eco-views-check \
-    eco-capture-mask signoff-1.3 release-1.3
+    eco-picture eco-capture-mask signoff-1.3 release-1.3
 
 # SOURCES
 # A hunk that does not apply exactly, without fuzz, fails the copy. The design file is written last, so that it stands
@@ -117,6 +117,15 @@ eco-views:
 eco-views-check:
 	$(MAKE) --no-print-directory views-check VIEW_FLOW=$(ECO_BUILD) VIEWS=$(ECO_DIR)/views \
 	    VIEWS_CHECK=$(ECO_DIR)/views_check
+
+# PICTURE
+# KLayout's Python draws it.
+PYTHON_EXE ?= /opt/eda/bin/python
+
+# doc/eco_nets.png shows the wires of the patch's nets and the spares in use, beside doc/layout.png.
+eco-picture: $(ECO_RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/eco_picture.py $(ECO_RESULTS)/6_final.def $(ECO_BUILD)/work/nets.txt $(ECO_PATCH) \
+	    doc/eco_nets.png --lef $(foreach macro,$(VIEW_MACROS),$(VIEW_KIT)/lef/$(macro).lef)
 
 # CAPTURE MASK
 # The clear of revision 0x02 starts at request fields held on hclk, so the ECO has a list of its own.
