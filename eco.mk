@@ -120,7 +120,7 @@ eco-views-check:
 
 # PICTURE
 # KLayout's Python draws it.
-PYTHON_EXE ?= /opt/eda/bin/python
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 # doc/eco_nets.png shows the wires of the patch's nets and the spares in use, beside doc/layout.png.
 eco-picture: $(ECO_RESULTS)/6_final.gds
