@@ -1032,11 +1032,11 @@ The patch adds paths of three kinds, and the SDC does not change.
 * ``arrived`` on clk. It starts at the request synchronizer's second stage,
   the acknowledge flop, the handshake reset flop and the fabric reset stage,
   and now reaches the same D pins and the gate enable as single-cycle paths
-  at 904 ps. The gate enable is expected to be the tightest, because its
-  path passes five spares in three groups before the enable's AND5 and
-  NAND2, and the gate checks it at its own clock pin, which the clock
-  reaches before the flops below the gate. The enable's other inputs keep
-  their paths, except the one that now passes group 19.
+  at 904 ps. The gate checks its enable at its own clock pin, which the
+  clock reaches before the flops below the gate, but the decode starts at
+  flop outputs and leaves the core reset out, so the enable has 340 ps of
+  setup at SS (run 019). The enable's other inputs keep their paths, except
+  the one that now passes group 19.
 * Counter loops. The hold term of every bit and the step terms of bits 0
   and 15 now pass a spare and the detour to its group.
 
