@@ -1,18 +1,18 @@
 suppress_message STA 1212
 
 # INPUTS
-# SIGNOFF_DIR is the --out folder of a sign-off timing run, CORNER is SS or FF, SCAN_CHAINS the chain file of the same
-# layout and MASK_LIST the list to write. LAYOUT names the layout in the list's header.
-foreach name {SIGNOFF_DIR CORNER SCAN_CHAINS MASK_LIST} {
+# SCAN_CHAINS is the chain file of the layout and MASK_LIST the list to write. LAYOUT names the layout in the list's
+# header. The session is read in shift mode, and scan_en is taken low below for the capture cycle.
+foreach name {SCAN_CHAINS MASK_LIST} {
     if {![info exists ::env($name)]} {
         puts "capture mask: $name is not set"
         exit 1
     }
 }
-set signoff_dir [file normalize $::env(SIGNOFF_DIR)]
-set corner $::env(CORNER)
+set ::env(MODE) shift
+set session_tag "capture mask"
+source [file join [file dirname [info script]] signoff_session.tcl]
 set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : $signoff_dir}]
-set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 
 # SCAN CHAINS
 # Each line gives chain, position, clock and flop, with the layout's escapes in the name.
@@ -38,46 +38,6 @@ if {![dict size $position_of]} {
     exit 1
 }
 
-# LIBERTY
-# The platform's views for the corner, with the sign-off run's own copies where it keeps them.
-set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
-foreach vt {RVT LVT SLVT} {
-    dict for {group release} $releases {
-        set view $flow_home/platforms/asap7/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
-        set copy $signoff_dir/liberty[regsub {\.gz$} $view {}]
-        if {[file exists $copy]} {
-            read_liberty $copy
-        } elseif {[file exists $view]} {
-            read_liberty $view
-        } else {
-            puts "capture mask: no view $view"
-            exit 1
-        }
-    }
-}
-foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
-    read_liberty $flow_home/platforms/asap7/lib/NLDM/$macro.lib
-}
-
-# LAYOUT AND PARASITICS
-foreach file [list $signoff_dir/layout/final.odb $signoff_dir/parasitics/$corner.spef] {
-    if {![file exists $file]} {
-        puts "capture mask: no file $file"
-        exit 1
-    }
-}
-read_db $signoff_dir/layout/final.odb
-read_spef $signoff_dir/parasitics/$corner.spef
-
-# CONSTRAINTS
-# The shift constraints as sign-off reads them, then scan_en low for the capture cycle.
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) shift
-set ::env(SIGNOFF_CORNER) $corner
-source constraints/shift.sdc
-set_propagated_clock [all_clocks]
-set_operating_conditions -analysis_type on_chip_variation
-read_spef $signoff_dir/parasitics/$corner.spef
 set_case_analysis 0 [get_ports scan_en]
 
 # FLOPS BEHIND A CLOCK GATE
