@@ -131,4 +131,7 @@ eco-picture: $(ECO_RESULTS)/6_final.gds
 # The clear of revision 0x02 starts at request fields held on hclk, so the ECO has a list of its own.
 eco-capture-mask:
 	$(MAKE) --no-print-directory capture-mask CAPTURE_SIGNOFF_DIR=$(ECO_SIGNOFF_OUT) \
-	    CAPTURE_LIST=signoff/capture_mask_eco.tsv
+	    CAPTURE_LIST=signoff/capture_mask_eco.tsv CAPTURE_LAYOUT="$(ECO_CAPTURE_LAYOUT)"
+
+# The layout that the list's header names
+ECO_CAPTURE_LAYOUT = release 1.3 layout (eco/patch.tsv on the 1.2 final database, run 020)
