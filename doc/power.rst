@@ -238,6 +238,34 @@ of mixed length. We take that to be the cause but have not measured the parts
 apart. Against the sign-off figure, idle would be 1.52% of full load on 1.1
 (2.13% on 1.0).
 
+Release 1.3
+-----------
+
+Release 1.3 is the 1.2 layout with the metal-only patch of revision 0x02,
+so no cell changes, 27 spare cells come into use and 77 nets are routed
+again. The same check on the 1.3 layout (run 020) gave:
+
+.. list-table:: Standard-cell power at TT, three seeds (mW)
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 (run 018)
+     - 1.3 (run 020)
+     - Limit of 1.3
+   * - Full load, mean
+     - 31.608 (31.590 to 31.634)
+     - 31.609 (31.591 to 31.635)
+     - at most 31.77 (1.2 plus 0.5%)
+   * - Idle, worst
+     - 0.416, 1.32%
+     - 0.416, 1.32%
+     - at most 0.443, within 15% of full load
+
+The spares in use switch only when the clear's decode does, which no power
+window exercises, so their only cost is their leakage, which they paid as
+spares too. The figures move by 1 uW, within the spread of the seeds. On
+the workload, sign-off priced 1.3 at the same 65.54 mW as 1.2.
+
 Limits of the figures
 ---------------------
 

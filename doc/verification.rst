@@ -259,7 +259,12 @@ wins and the bundle is not counted (interface specification, section Outcomes
 where requests meet). The ports do not show that cycle. The count read back is
 the same whether the bundle closed in the clear's cycle or one cycle before,
 and the windows are several cycles wide. The outcome rests on the equivalence
-of the ECO netlist with the patched RTL, which states it. Where a bundle's
+of the ECO netlist with the patched RTL, which states it. Sign-off's rtl check
+compares the two register by register and passed (run 020). Its equiv check,
+against the patched synthesis, proved the counter and the gate enable and left
+22 product registers of one lane undecided, and the project's own
+equivalence check gave no answer on this netlist (tool notes, section
+Metal-only ECO of release 1.3). Where a bundle's
 window ends on the first edge of a clear's window, the bench applies the rule
 as well, because that bundle cannot have closed after the clear. A scratch RTL
 with the opposite order failed ``backpressure`` on such a case (a clear taken
