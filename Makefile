@@ -403,7 +403,7 @@ release:
 	$(MAKE) --no-print-directory release-1.3
 
 release-1.2:
-	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS) --out build/signoff/release $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS) --out build/signoff/release
 
 # CAPTURE MASK
 # The registers that capture across hclk and clk in shift mode with scan_en low, whose hold sign-off cuts, from the

@@ -108,7 +108,7 @@ signoff-1.3: eco-synth eco-layout $(ECO_PATCH_NETS)
 
 release-1.3: $(ECO_PATCH_NETS)
 	signoff run $(ECO_SIGNOFF_CONFIG) -D patch_nets=$$(cat $(ECO_PATCH_NETS)) --release -j $(SIGNOFF_THREADS) \
-	    --out build/signoff/release-eco $(SIGNOFF_FLAGS)
+	    --out build/signoff/release-eco
 
 # HAND-OFF VIEWS
 eco-views:
