@@ -44,7 +44,8 @@ into AND5 input A of the gate enable.
      - flow's final report: setup +5.2 ps and hold +6.8 ps, as on 1.2
 
 After trial 1, ``eco/edit.tcl`` refuses a patch net that has a wire or via
-above M5.
+above M5. Given trial 1's rows for bit 15 again, it stopped with ``eco: net
+net6123 has wires on M7, above M5``.
 
 Result of trial 3
 -----------------
@@ -67,7 +68,10 @@ Result of trial 3
    eco timing: func FF hold 152.4 ps at the result clock gate enable, from u_result.closed[36]$_DFFE_PP_/QN
 
 The two nets that route nothing are the ties that revision bits 0 and 1 left.
-Sign-off's worst setup fell from +6.60 to +5.67 ps. The worst path is not
+``scripts/eco_timing.tcl`` fails with its limit raised to 12 ps (``eco
+timing: FAIL, a path through the patch is below 12 ps``) and stops on a patch
+list that names a net the layout lacks. Sign-off's worst setup fell from
++6.60 to +5.67 ps. The worst path is not
 new: it is the counter's carry into bit 15 (through ``_000049_``), which the
 step AND of bit 0 loads. The router left every other wire as it was, and the
 frozen check found no change in the kept items or in V5 to M9.
