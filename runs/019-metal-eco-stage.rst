@@ -71,9 +71,11 @@ The two nets that route nothing are the ties that revision bits 0 and 1 left.
 ``scripts/eco_timing.tcl`` fails with its limit raised to 12 ps (``eco
 timing: FAIL, a path through the patch is below 12 ps``) and stops on a patch
 list that names a net the layout lacks. Sign-off's worst setup fell from
-+6.60 to +5.67 ps. The worst path is not
-new: it is the counter's carry into bit 15 (through ``_000049_``), which the
-step AND of bit 0 loads. The router left every other wire as it was, and the
++6.60 to +5.67 ps. That path, from ``u_accum.holding[10]`` to
+``u_result.value[1158]``, has no net of the patch, and why its slack moved by
+0.9 ps was not traced. The worst path through the patch's nets is the
+counter's carry into bit 15 through ``_000049_``, which the step AND of bit 0
+now loads. The router left every other wire as it was, and the
 frozen check found no change in the kept items or in V5 to M9.
 
 Checks of the trial layout

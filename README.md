@@ -8,53 +8,61 @@ into a 4x4 Hermitian covariance over bundles of up to 128 elements. It is one
 flat hard macro on ASAP7 with six SRAMs, built for 904 ps (1,105.92 MHz) at
 SS, 0.63 V, 100 C, with two lanes (LANES = 2).
 
-The design is signed off and released three times. Release 1.0 is commit
-1356d75 (`runs/010`) and release 1.1 is commit e0bd9bc (`runs/014`). Release
-1.2 (`runs/018`) is the tape-out base: the layout carries 980 spare cells in
-70 groups for metal-only fixes, ID bits 7:0 are a revision field that a metal
-change can set, and the shift mode times `scan_en` switching at sign-off.
-From a clean checkout, `make signoff` rebuilds the 1.2 layout and ends with
-SIGNOFF PASS in both modes and at all three corners, every locked goal met
-and every own check passing, and the release run on that build passes too.
-One target of 1.2 of the project's own is not met: standard-cell power at
-full load is 31.61 mW against 31.34 (`signoff/pending`, section Status).
+The design is released four times. Releases 1.0 (commit 1356d75,
+`runs/010`), 1.1 (e0bd9bc, `runs/014`) and 1.2 (ed2814c, `runs/018`) are
+signed off. Release 1.2 is the tape-out base: 980 spare cells in 70 groups,
+ID bits 7:0 as a revision field that metal can set, and `scan_en` switching
+timed at sign-off. Release 1.3 (`runs/020`) is the first change made on that
+base as after tape-out, on metal and via layers alone: a word write to
+BUNDLES clears the bundle count, and REVISION reads 0x02. It uses 27 spare
+cells and the revision ties, reroutes 77 nets on M1 to M5 and leaves every
+cell and the masks from V5 up as they are. From a clean checkout,
+`make signoff` rebuilds the 1.2 layout cell for cell, then builds the ECO on
+it and signs both off. 1.2 ends with SIGNOFF PASS. 1.3 passes every check
+but one and is not signed off: sign-off's equiv leaves 22 multiplier
+registers undecided against the patched synthesis, a fault of the tool's
+reach that stands in `signoff/pending` (section Status). One target of 1.2 of
+the project's own is not met either: standard-cell power at full load is
+31.61 mW against 31.34.
 
-![Routed layout](doc/layout.png)
+![Routed layout](doc/layout.png) ![Nets of the 1.3 ECO](doc/eco_nets.png)
 
 ## Targets and results
 
 The 1.2 figures come from run 018, the whole sign-off run with `--record`
 inside `make signoff` on a clean checkout of 8c5183d, with the own checks
-and the views check of the same build. The 1.1 figures come from run 014 in
-the same way (release 1.0's are in `runs/010`). The rest name their run.
-Runs are recorded in `runs/`.
+and the views check of the same build. The 1.3 figures come from run 020,
+the whole sign-off run of the ECO with `--record` on this machine's rebuild
+of 1.2, with the own checks and the views check of the same layout. Release
+1.1's figures are in `runs/014` and release 1.0's in `runs/010`. The rest
+name their run. Runs are recorded in `runs/`.
 
-| Target | Limit | 1.1 | 1.2 | Source |
+| Target | Limit | 1.2 | 1.3 | Source |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at SS | 904 ps | +7.1 ps | +6.6 ps | sign-off slack |
-| Hold at every corner | met | +6.4 ps at FF, +13.4 at TT, +23.9 at SS | +6.8 ps at FF, +12.8 at TT, +24.3 at SS | sign-off slack |
+| Core clock, setup at SS | 904 ps | +6.6 ps | +5.7 ps | sign-off slack |
+| Hold at every corner | met | +6.8 ps at FF, +12.8 at TT, +24.3 at SS | +6.8 ps at FF, +12.8 at TT, +24.3 at SS | sign-off slack |
 | Fabric clock | 2.5 ns | met | met | sign-off slack |
-| Shift mode, 100 MHz | met | +4.81 ns setup at SS, +6.4 ps hold at FF, lockup latch step timed for setup and hold | +4.82 ns setup at SS, +6.8 ps hold at FF, `scan_en` switching timed for setup and hold at every SE pin and gate test enable | sign-off slack |
-| Clock tree | built, slew at most 60 ps | 34.4 ps slew, 7.3 ps clk port skew, 244 ps mean clk arrival at SS | 34.1 ps slew, 9.5 ps clk port skew, 254 ps mean clk arrival at SS | sign-off clocks |
+| Shift mode, 100 MHz | met | +4.82 ns setup at SS, +6.8 ps hold at FF, `scan_en` switching timed for setup and hold at every SE pin and gate test enable | +4.82 ns setup at SS, +6.8 ps hold at FF, `scan_en` switching timed as in 1.2 | sign-off slack |
+| Clock tree | built, slew at most 60 ps | 34.1 ps slew, 9.5 ps clk port skew, 254 ps mean clk arrival at SS | the 1.2 tree unchanged (frozen clock_tree); the clear opens the result gate through its enable | sign-off clocks |
 | Throughput, workload and every full-rate run | at least 276 M elements/s | 276.55 | 276.55 | sign-off bench and goals |
 | Latency, last input to first result, workload | at most 40 cycles | 34 | 34 | sign-off bench |
 | Latency, every bundle without backpressure | at most 40 cycles | 40, every run judged | 40, every run judged | sign-off goals and latency check (`make latency`) |
-| Results bit-exact against the model | all beats | the same | the same | sign-off bench and gatesim |
-| Cells | about 50,000 estimated (limit 100,000 planned) | 65,864 synthesized, 71,861 in the layout | 66,154 synthesized, 73,367 in the layout (980 spares and 70 ties among them) | sign-off size and placement; `runs/000` for the first synthesis (62,246) |
-| Outline | rectangle, height/width 1.25, die at most 29,400 um2 | the same outline, 59.7% used | the same outline, 60.4% used | sign-off placement and goals |
-| Pins | inputs west, results east, AHB, clocks and test north | every signal pin in its 1.0 box | every signal pin in its 1.0 box | floorplan check, CI; pin map (`flow/pin_map.tsv`) |
-| Scan | 16 balanced chains, shift at 100 MHz | the same chains in length, ordered clock gate by clock gate, 12 hops between gates' subtrees in place of 1,482 | 16 chains of 642 or 643, ordered clock gate by clock gate; 140 spare flops outside the chains | scan check and shift simulation on the placed and routed netlists |
-| SLVT | at most 25% of cells | 19.0% synthesized, 7.7% in the layout | 19.0% synthesized, 8.5% in the layout | share script (CI), layout account |
+| Results bit-exact against the model | all beats | the same | the same, with the clears of the patched bench | sign-off bench and gatesim |
+| Cells | about 50,000 estimated (limit 100,000 planned) | 66,154 synthesized, 73,367 in the layout (980 spares and 70 ties among them) | 65,778 synthesized from the patched RTL; the 73,367 cells of 1.2, 27 spares of them in use | sign-off size and placement; `runs/000` for the first synthesis (62,246) |
+| Outline | rectangle, height/width 1.25, die at most 29,400 um2 | the same outline, 60.4% used | the same outline, 60.4% used | sign-off placement and goals |
+| Pins | inputs west, results east, AHB, clocks and test north | every signal pin in its 1.0 box | the pins of 1.2 (frozen pins and pin_order) | floorplan check, CI; pin map (`flow/pin_map.tsv`) |
+| Scan | 16 balanced chains, shift at 100 MHz | 16 chains of 642 or 643, ordered clock gate by clock gate; 140 spare flops outside the chains | the chains of 1.2 in the same order; 2,703 registers to mask in capture (`signoff/capture_mask_eco.tsv`) | scan check and shift simulation on the placed and routed netlists |
+| SLVT | at most 25% of cells | 19.0% synthesized, 8.5% in the layout | 16.9% synthesized (patched RTL), 8.5% in the layout | share script (CI), layout account |
 | Clock-gated flops | at least 92% | 99.45% of 10,285 | 99.45% of 10,285 | share script, CI |
-| Power | reported | 65.0 mW at TT on the workload; 31.03 mW of standard cells at full load | 65.5 mW at TT on the workload; 31.61 mW of standard cells at full load | sign-off power; Matlock-NCE power report |
-| Idle power | at most 15% of full load | 1.30% (0.403 mW), after reset and after traffic has drained, worst of three seeds | 1.32% (0.416 mW), worst of three seeds | own power check (`make -f tools/power.mk power`) |
-| Static IR drop | at most 3% per rail | 1.52% VDD, 1.39% VSS | 1.52% VDD, 1.31% VSS | sign-off ir |
-| Routing | signals M1 to M7, no violations | 0 router violations, no signal above M7, 384 mm of wire | 0 router violations, no signal above M7, 386 mm of wire | sign-off routing |
+| Power | reported | 65.5 mW at TT on the workload; 31.61 mW of standard cells at full load | 65.5 mW at TT on the workload; 31.61 mW of standard cells at full load | sign-off power; Matlock-NCE power report |
+| Idle power | at most 15% of full load | 1.32% (0.416 mW), worst of three seeds | 1.32% (0.416 mW), worst of three seeds | own power check (`make -f tools/power.mk power`) |
+| Static IR drop | at most 3% per rail | 1.52% VDD, 1.31% VSS | 1.52% VDD, 1.31% VSS | sign-off ir |
+| Routing | signals M1 to M7, no violations | 0 router violations, no signal above M7, 386 mm of wire | 0 router violations in the ECO, 77 nets rerouted on M1 to M5, 386.5 mm of wire | sign-off routing |
 | DRC | clean | 0 violations in 258 rules | 0 violations in 258 rules | sign-off drc |
-| Coverage | 90% of lines and branches | the same RTL and testbench, the same figures | 100% of lines, 99.4% of branches | sign-off coverage, CI |
-| Mutants | 26 of 30, 14 of 20 in control | the same | 28 of 30, 17 of 20 | sign-off mutants, CI |
-| Equivalence, placed netlist against RTL | proved | proved in 21 s | proved in 46 s | equivalence check, CI |
-| Hand-off views | written and read back | all eight read back, every port arc within its budget (`scan_en` and `test_mode` against the shift budget), SS model clk minimum period 897.0 ps | all eight read back, every port arc within its budget, `scan_en` on `clk` and `hclk`, SS model clk minimum period 898.8 ps | views check (`make views-check`) |
+| Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | 100% of lines, 99.4% of branches, with the patched bench | sign-off coverage, CI |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off mutants, CI |
+| Equivalence, placed netlist against RTL | proved | proved in 46 s | routed ECO netlist against the patched RTL: no answer from the own check; sign-off rtl passes, equiv leaves 22 registers undecided (`signoff/pending`) | equivalence check, CI |
+| Hand-off views | written and read back | all eight read back, every port arc within its budget, `scan_en` on `clk` and `hclk`, SS model clk minimum period 898.8 ps | all eight read back (1,171 checks), every port arc within its budget, SS model clk minimum period 898.8 ps | views check (`make views-check`) |
 
 Release 1.1 had targets of its own against 1.0, each measured on both
 layouts by the same committed script (`runs/011`, `runs/014`):
@@ -87,13 +95,36 @@ layouts by the same committed account script and power check (`runs/016`,
 | Standard-cell leakage at SS and TT | reported | 0.667 and 0.084 mW | 0.710 and 0.091 mW, spares and ties 0.0096 and 0.0011 mW of it | layout account |
 | SLVT share of the layout's cells | at most 25% | 7.73% | 8.48% | layout account |
 
+Release 1.3 has targets of its own against 1.2, each measured by the same
+committed scripts on both layouts (`runs/019`, `runs/020`):
+
+| Target of 1.3 | Limit | 1.2 | 1.3 | Source |
+| --- | --- | --- | --- | --- |
+| Base layers | the 1.2 layout; no cell added, removed, resized or moved | the release layout, equal to its committed digest (`eco/release-1.2.digest`) | start equal to the digest; frozen base_layers, placement and clock_tree pass; cells added, removed, resized and moved 0 | layout digest, sign-off frozen and goals |
+| Masks | V5 and above unchanged; the changed ones listed | | V5 to M9 unchanged; M1 to M5 and V1 to V4 changed (9 of 42 GDS layers) | sign-off frozen layers, layout digest `layers` |
+| Nets rerouted | only the patch's own nets | | 77, the count of `eco/patch.tsv`'s nets (27 new) | sign-off `nets_rerouted`, goal |
+| Spares used | each named with the net it serves; the rest tied, open and dont_touch | none | 27 in 7 groups, each named in the account; 953 left | layout account with the patch list |
+| Setup at SS in func, worst new path reported | at least +5 ps | +6.60 ps | +5.67 ps; through the patch's nets +11.5 ps, the gate enable +340.2 ps | sign-off slack, `make eco-timing` |
+| Hold at FF in func and shift, worst new path reported | at least +5 ps | +6.81 ps | +6.81 ps; through the patch's nets +11.9 ps, the gate enable +152.4 ps | sign-off slack, `make eco-timing` |
+| Standard-cell power at full load, TT, mean of three seeds | at most 31.77 mW | 31.61 mW | 31.61 mW | own power check |
+| Idle standard-cell power | at most 0.443 mW, within 15% of full load | 0.416 mW, 1.32% | 0.416 mW, 1.32% | own power check |
+| REVISION, ID | 0x02, 0x4E43_4502 | 0x01, 0x4E43_4501 | 0x02, 0x4E43_4502 in the bench on the ECO netlist and in the account | sign-off gatesim, layout account |
+
 ## Release
 
 | Release | Commit | Layout | Run record | Rebuild and release run |
 | --- | --- | --- | --- | --- |
 | 1.0 | 1356d75 | the flow of 09d55eb (run 008) | `runs/010` | `make signoff` in 31 minutes on 15 cores, `make release` in 23 minutes, both SIGNOFF PASS |
 | 1.1 | e0bd9bc | the flow of 6f5ad58 | `runs/014` | `make signoff` in 31 minutes on 15 cores, with `--record` and the lock compared, and `make release` in 20 minutes, both SIGNOFF PASS |
-| 1.2 | this release's record commit | the sources of 8c5183d | `runs/018` | `make signoff` in 75 minutes on 15 cores, with `--record` and the lock compared, and `make release` in 53 minutes, both SIGNOFF PASS |
+| 1.2 | ed2814c | the sources of 8c5183d | `runs/018` | `make signoff` in 75 minutes on 15 cores, with `--record` and the lock compared, and `make release` in 53 minutes, both SIGNOFF PASS |
+| 1.3 | this release's record commit | the 1.2 layout with `eco/patch.tsv` | `runs/020` | {REL13} |
+
+Release 1.3 keeps every cell, the clock tree, the pins and the masks from V5
+up of 1.2, and its scan chains are those of 1.2 in the same order, so 1.2's
+shift and chain tests apply. Capture patterns of 1.2 apply only with the
+1.3 mask list, since the clear reaches the counter and the result unit's
+clock gate from fields held on `hclk` (integration notes, section Release
+1.3). Software tells the revisions apart by ID bits 7:0.
 
 Releases 1.0 and 1.1 stay buildable from their commits. Release 1.2 changes
 the RTL for the revision field, adds the spare cells and the revision cells
@@ -156,6 +187,28 @@ to H3, `runs/015` to `runs/018`):
 - the flow's fast corner reads the XOR and XNOR arcs that sign-off times
   (tool notes, section Layout).
 
+Release 1.3 is the first change made on 1.2 as after tape-out (design
+review E1 to E8, `runs/019` and `runs/020`):
+
+- the RTL change and the testbench change are patches in `eco/`, applied to
+  a copy under `build/eco/src/`; 1.2's RTL, constraints, layout scripts and
+  sign-off configuration are as they were, and make still rebuilds the 1.2
+  database, which the ECO stage checks against the committed digest of
+  release 1.2 before it starts;
+- the gate-level patch (`eco/patch.tsv`, specification, section Revision
+  0x02) decodes the clear from flop outputs in 5 spare gates, buffers it in
+  3 and ANDs it into the counter's D gates in 18 and into the result gate's
+  enable in 1, and moves the inputs of revision bits 0 and 1 to their other
+  ties;
+- the stage routes the 77 changed nets alone on M1 to M5, with every other
+  net held as special wiring, and splices their wires back, so the router
+  re-lays nothing else;
+- the ECO has its own sign-off configuration (`signoff/matlock_nce_eco.toml`)
+  with the locked limits, a frozen table and goals on the cells and nets
+  changed, and the own checks know it: the layout account names the spares
+  in use and reads the revision from the ties, the patch's paths are timed
+  (`make eco-timing`) and the ECO has its own capture mask list.
+
 Closed:
 
 - specification, interface, integration notes, power report, design review
@@ -177,6 +230,21 @@ Closed:
 
 Open:
 
+- release 1.3 is not signed off. Sign-off's equiv leaves 22 product
+  registers of lane 1's multiplier undecided between the ECO netlist, which
+  keeps the 1.2 synthesis, and the patched synthesis, which builds that
+  unchanged multiplier another way; the row stands in `signoff/pending` as a
+  fault of the tool's reach, and sign-off's rtl check of the same netlist
+  against the patched RTL passes in its place;
+- the project's own equivalence check gave no answer on the ECO netlist
+  (`make eco-equiv`, tool notes), while it proves the 1.2 final netlist in
+  30 s;
+- the 1.3 capture mask takes the 2,390 flops behind the result clock gate out
+  of every capture pattern; the coverage lost is not measured;
+- a clear and the read before it are two accesses, so bundles that close
+  between them are in neither count (interface specification); no bench run
+  meets a clear with `hresetn`, and the bench's windows for clears rest on
+  the specification's result schedule with no margin;
 - five mutants survive the sign-off draw (4, 24, 93, 94 and 109). On the
   1.2 RTL the project's mutant proofs (`make mutant-proof`) proved 4, 24 and
   93 equivalent; 109 gave no answer within 1,800 s and 94 is argued only
@@ -211,6 +279,7 @@ The design is one flat level, so no flat timing across a hierarchy is needed.
 | Folder | Contents |
 | --- | --- |
 | `doc/` | specification, interface, integration notes, design review, verification plan |
+| `eco/` | the RTL and testbench patches of revision 0x02, its gate-level patch list, the ECO stage and the digest of release 1.2 |
 | `rtl/` | the RTL, one module per file |
 | `model/` | the bit-exact reference model and the SRAM simulation models |
 | `tb/` | the self-checking top-level testbench |
@@ -233,7 +302,10 @@ views to `build/flow/views/` and `make views-check` reads them back,
 rebuilds what changed, runs the project's own checks, the whole sign-off run
 and the latency check on its bench logs. On 15 cores a rebuild from an empty
 `build/` to SIGNOFF PASS takes about 75 minutes (`runs/018`), an hour of it
-in the sign-off run.
+in the sign-off run. On this machine `make signoff-1.3`
+from an empty `build/` took about 15 minutes to rebuild 1.2, build the ECO
+and run its own checks, and 26 to 28 minutes for the ECO's whole sign-off
+run (`runs/020`).
 
 Release 1.3 is built in `build/eco/` on the final database of 1.2.
 `make eco-sources` copies the sources that `design.json` names to
@@ -246,7 +318,8 @@ shift simulation, power check and layout account on its layout (`make
 eco-checks`), its whole sign-off run with `signoff/matlock_nce_eco.toml` and
 the latency check on that run's bench logs. Either part can be run alone.
 `make release` runs the release bars of both (`release-1.2`, `release-1.3`),
-and `SIGNOFF_FLAGS=--record` adds `--record` to each whole run.
+and `SIGNOFF_FLAGS=--record` adds `--record` to each whole run; a release
+run compares with the record and cannot write it.
 `make eco-views` and `make eco-views-check` write the hand-off views of 1.3
 to `build/eco/views/` and read them back, and `make eco-capture-mask` writes
 the ECO's capture mask list, `signoff/capture_mask_eco.tsv`.
