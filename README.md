@@ -17,9 +17,10 @@ base as after tape-out, on metal and via layers alone: a word write to
 BUNDLES clears the bundle count, and REVISION reads 0x02. It uses 27 spare
 cells and the revision ties, reroutes 77 nets on M1 to M5 and leaves every
 cell and the masks from V5 up as they are. From a clean checkout,
-`make signoff` rebuilds the 1.2 layout cell for cell, then builds the ECO on
-it and signs both off. 1.2 ends with SIGNOFF PASS. 1.3 passes every check
-but one and is not signed off: sign-off's equiv leaves 22 multiplier
+`make signoff` rebuilds the 1.2 layout and signs it off (SIGNOFF PASS in run
+018), then builds the ECO on it and signs that off. In run 020 the rebuilt
+1.2 layout matched the release's digest cell for cell and layer for layer,
+and 1.3 passed every check but one, so it is not signed off: sign-off's equiv leaves 22 multiplier
 registers undecided against the patched synthesis, a fault of the tool's
 reach that stands in `signoff/pending` (section Status). One target of 1.2 of
 the project's own is not met either: standard-cell power at full load is
@@ -117,7 +118,7 @@ committed scripts on both layouts (`runs/019`, `runs/020`):
 | 1.0 | 1356d75 | the flow of 09d55eb (run 008) | `runs/010` | `make signoff` in 31 minutes on 15 cores, `make release` in 23 minutes, both SIGNOFF PASS |
 | 1.1 | e0bd9bc | the flow of 6f5ad58 | `runs/014` | `make signoff` in 31 minutes on 15 cores, with `--record` and the lock compared, and `make release` in 20 minutes, both SIGNOFF PASS |
 | 1.2 | ed2814c | the sources of 8c5183d | `runs/018` | `make signoff` in 75 minutes on 15 cores, with `--record` and the lock compared, and `make release` in 53 minutes, both SIGNOFF PASS |
-| 1.3 | this release's record commit | the 1.2 layout with `eco/patch.tsv` | `runs/020` | {REL13} |
+| 1.3 | this release's record commit | the 1.2 layout with `eco/patch.tsv` | `runs/020` | `make signoff-1.3` from an empty `build/` in about 43 minutes on 15 cores, with the lock compared and the record: SIGNOFF OPEN, open equiv (`signoff/pending`); `make release-1.3` in 26 minutes: SIGNOFF FAIL on that row alone, 29 checks passed |
 
 Release 1.3 keeps every cell, the clock tree, the pins and the masks from V5
 up of 1.2, and its scan chains are those of 1.2 in the same order, so 1.2's
