@@ -117,7 +117,7 @@ committed scripts on both layouts (`runs/019`, `runs/020`):
 | --- | --- | --- | --- | --- |
 | 1.0 | 1356d75 | the flow of 09d55eb (run 008) | `runs/010` | `make signoff` in 31 minutes on 15 cores, `make release` in 23 minutes, both SIGNOFF PASS |
 | 1.1 | e0bd9bc | the flow of 6f5ad58 | `runs/014` | `make signoff` in 31 minutes on 15 cores, with `--record` and the lock compared, and `make release` in 20 minutes, both SIGNOFF PASS |
-| 1.2 | ed2814c | the sources of 8c5183d | `runs/018` | `make signoff` in 75 minutes on 15 cores, with `--record` and the lock compared, and `make release` in 53 minutes, both SIGNOFF PASS |
+| 1.2 | ed2814c | the sources of 8c5183d | `runs/018` | `make signoff` in 75 minutes on 15 cores, with `--record` and the lock compared, and `make release` in 53 minutes, both SIGNOFF PASS; `make release-1.2` again on this machine's rebuild in 24 minutes, SIGNOFF PASS (`runs/020`) |
 | 1.3 | this release's record commit | the 1.2 layout with `eco/patch.tsv` | `runs/020` | `make signoff-1.3` from an empty `build/` in about 43 minutes on 15 cores, with the lock compared and the record: SIGNOFF OPEN, open equiv (`signoff/pending`); `make release-1.3` in 26 minutes: SIGNOFF FAIL on that row alone, 29 checks passed |
 
 Release 1.3 keeps every cell, the clock tree, the pins and the masks from V5
