@@ -4,9 +4,10 @@ equiv_default_goal := $(.DEFAULT_GOAL)
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 EQUIV_DESIGN ?= design.json
-# The hints come from the synthesis that the layout was made from. After a metal-only ECO that is the base release's
-# design, while the reference is the patched RTL.
-EQUIV_HINT_DESIGN ?= $(EQUIV_DESIGN)
+# The hints come from a second run of the synthesis that the layout was made from. After a metal-only ECO that is
+# the synthesis of the patched RTL with the operator choices of the base release, whose file EQUIV_LIKE names.
+EQUIV_LIKE ?=
+EQUIV_SYNTH_SCRIPT = $(if $(EQUIV_LIKE),tools/synth_like.tcl,tools/synth.tcl)
 EQUIV_RESULTS ?= build/flow/results
 # The scan chains are stitched as placement repair starts, so the global placement (3_3_place_gp.odb) still has
 # open scan inputs, which the checker refuses. The detailed placement is the last database of the CI flow.
@@ -28,8 +29,6 @@ EQUIV_FILES = $(call equiv_field,files)
 EQUIV_INCLUDES = $(call equiv_field,inc)
 EQUIV_DEFINES = $(call equiv_field,defines)
 EQUIV_MACROS = $(call equiv_field,macros)
-EQUIV_HINT_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-    $(EQUIV_HINT_DESIGN))
 
 # LIBRARIES
 # The same views as synthesis: SS cells of every Vt, then the SRAMs.
@@ -63,9 +62,10 @@ equiv-inputs:
 	@grep -E '^(x|z|undriven|latch|full_case|parallel_case) ' $(EQUIV_DIR)/in/ref.findings || true
 
 	SYNTH_TOP=$(EQUIV_TOP) SYNTH_NETLIST=$(EQUIV_DIR)/synth/1_synth.v SYNTH_REPORTS=$(EQUIV_DIR)/synth \
-	SYNTH_THREADS=$(EQUIV_THREADS) SYNTH_FILES="$(EQUIV_HINT_FILES)" SYNTH_INCLUDES="$(EQUIV_INCLUDES)" \
+	SYNTH_THREADS=$(EQUIV_THREADS) SYNTH_FILES="$(EQUIV_FILES)" SYNTH_INCLUDES="$(EQUIV_INCLUDES)" \
 	SYNTH_DEFINES="$(EQUIV_DEFINES)" SYNTH_SDC=$(EQUIV_SDC) SYNTH_DONT_USE="$(FLOW_DONT_USE)" \
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EQUIV_STAGES=$(EQUIV_DIR)/in/stages EQUIV_SYNTH_SCRIPT=tools/synth.tcl \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EQUIV_STAGES=$(EQUIV_DIR)/in/stages EQUIV_SYNTH_SCRIPT=$(EQUIV_SYNTH_SCRIPT) \
+	SYNTH_LIKE=$(if $(EQUIV_LIKE),$(abspath $(EQUIV_LIKE))) \
 	gatesyn tools/equiv/stages.tcl > $(EQUIV_DIR)/synth/synth.log 2>&1 || { tail -20 $(EQUIV_DIR)/synth/synth.log; exit 1; }
 	@cmp -s $(EQUIV_DIR)/synth/1_synth.v $(EQUIV_FLOW_NETLIST) || { \
 	    echo "equivalence: $(EQUIV_FLOW_NETLIST) is not what the present sources synthesize to, so the layout is stale"; \

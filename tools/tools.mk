@@ -1,5 +1,8 @@
 # SYNTHESIS
 SYNTHESIZE = gatesyn tools/synth.tcl
+# The same script with the operator choices of an earlier build (SYNTH_CHOICES writes them, SYNTH_LIKE reads them).
+SYNTHESIZE_LIKE = gatesyn tools/synth_like.tcl
+SYNTHESIZE_LIKE_INPUTS = tools/synth_like.tcl
 
 # LAYOUT
 # The stock flow's stages run on the layout tool, which reads OpenROAD's scripts and commands.
