@@ -37,12 +37,14 @@ endef
 all: place
 
 # SYNTHESIS
+# SYNTH_INPUTS: further files that the synthesis command of a caller reads.
 SYNTH_DIR = $(BUILD)/synth
+SYNTH_INPUTS ?=
 synth: $(NETLIST)
 
 $(STAMPS)/synth: FORCE
 	@test -f $(DESIGN_JSON) || { echo "$(DESIGN_JSON) is missing"; exit 1; }
-	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk flow/cells.mk)
+	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk flow/cells.mk $(SYNTH_INPUTS))
 
 $(NETLIST): $(STAMPS)/synth
 	@mkdir -p $(@D) $(SYNTH_DIR)

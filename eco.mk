@@ -38,10 +38,28 @@ $(ECO_DESIGN): $(ECO_DIR)/stamps/sources
 	mv $@.new $@
 
 # SYNTHESIS
-# The patched RTL through the synthesis of 1.2, with the same script and constraints.
-eco-synth: eco-sources
+# The patched RTL through the synthesis of 1.2, with the same script and constraints, and with the operator choices
+# of the 1.2 build: synthesis is not incremental, and without them a change of the text draws the multipliers and
+# adders anew, so that the ECO netlist, which keeps those of 1.2, can no longer be proved against the patched
+# synthesis. The choices come from a second run of the 1.2 synthesis, which must give the release netlist again.
+ECO_BASE = $(ECO_DIR)/base
+ECO_CHOICES = $(ECO_BASE)/choices.txt
+
+$(ECO_CHOICES): $(NETLIST) $(SYNTHESIZE_LIKE_INPUTS) tools/synth.tcl
+	rm -rf $(ECO_BASE)
+	$(MAKE) --no-print-directory synth NETLIST=$(ECO_BASE)/1_synth.v STAMPS=$(ECO_BASE)/stamps \
+	    SYNTH_DIR=$(ECO_BASE)/synth SYNTHESIZE="SYNTH_CHOICES=$(abspath $@.new) $(SYNTHESIZE_LIKE)"
+	@cmp -s $(ECO_BASE)/1_synth.v $(NETLIST) || { \
+	    echo "eco choices: the synthesis of 1.2 no longer gives $(NETLIST)"; rm -f $@.new; exit 1; }
+	@test -s $@.new || { echo "eco choices: no choices were written"; exit 1; }
+	mv $@.new $@
+
+eco-synth: eco-sources $(ECO_CHOICES)
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN) NETLIST=$(ECO_RESULTS)/1_synth.v \
-	    STAMPS=$(ECO_BUILD)/stamps SYNTH_DIR=$(ECO_BUILD)/synth
+	    STAMPS=$(ECO_BUILD)/stamps SYNTH_DIR=$(ECO_BUILD)/synth \
+	    SYNTHESIZE="SYNTH_LIKE=$(abspath $(ECO_CHOICES)) $(SYNTHESIZE_LIKE)" \
+	    SYNTH_INPUTS="$(SYNTHESIZE_LIKE_INPUTS) $(ECO_CHOICES)"
+	@grep -E 'FLOW-063' $(ECO_BUILD)/synth/synth.log
 
 # PATCH NETS
 # The distinct nets of the patch list, those that pins move onto and those that they leave. The layout stage routes
@@ -82,12 +100,18 @@ eco-checks:
 	    ACCOUNT_LISTING=$(ECO_BUILD)/reports/6_final_cells.tsv ACCOUNT_LOG=$(ECO_BUILD)/logs/6_final_account.log
 
 # EQUIVALENCE
-# The routed netlist of the ECO against the patched RTL. The hints come from the synthesis of 1.2, which the netlist
-# was made from.
-eco-equiv:
-	$(MAKE) --no-print-directory -f tools/equiv.mk equiv EQUIV_DESIGN=$(ECO_DESIGN) EQUIV_HINT_DESIGN=design.json \
-	    EQUIV_RESULTS=$(ECO_RESULTS) EQUIV_ODB=$(ECO_RESULTS)/6_final.odb EQUIV_FLOW_NETLIST=$(RESULTS)/1_synth.v \
-	    EQUIV_WORK=$(ECO_DIR)/equiv
+# The routed netlist of the ECO against the patched RTL. The hints are the stages of the patched synthesis, built
+# with the choices of 1.2 as in eco-synth, and its netlist must equal the ECO's files.synth. eco-equiv-mutant runs the
+# same job on a copy of the netlist with one gate changed, which must fail.
+.PHONY: eco-equiv-mutant
+ECO_EQUIV = -f tools/equiv.mk EQUIV_DESIGN=$(ECO_DESIGN) EQUIV_LIKE=$(ECO_CHOICES) EQUIV_RESULTS=$(ECO_RESULTS) \
+    EQUIV_ODB=$(ECO_RESULTS)/6_final.odb EQUIV_FLOW_NETLIST=$(ECO_RESULTS)/1_synth.v EQUIV_WORK=$(ECO_DIR)/equiv
+
+eco-equiv: $(ECO_CHOICES)
+	$(MAKE) --no-print-directory $(ECO_EQUIV) equiv
+
+eco-equiv-mutant: $(ECO_CHOICES)
+	$(MAKE) --no-print-directory $(ECO_EQUIV) equiv-mutant
 
 # TIMING OF THE PATCH
 # Setup and hold of every path through the patch's nets, at SS and FF in both modes, from the timing folder of the
@@ -102,6 +126,7 @@ eco-timing:
 # The ECO starts from the final database of 1.2, which the layout stage builds first.
 signoff-1.3: eco-synth eco-layout $(ECO_PATCH_NETS)
 	$(MAKE) --no-print-directory eco-checks
+	$(MAKE) --no-print-directory eco-equiv
 	signoff run $(ECO_SIGNOFF_CONFIG) -D patch_nets=$$(cat $(ECO_PATCH_NETS)) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory latency LATENCY_BENCH=$(ECO_SIGNOFF_OUT)/bench LATENCY_DESIGN=$(ECO_DESIGN)
 	$(MAKE) --no-print-directory eco-timing

@@ -8,6 +8,8 @@ patience = 3
 [vars]
 patch_nets = "-1"
 
+# files.synth is the synthesis of the patched RTL with the operator choices of the 1.2 build (make eco-synth), so that
+# its multipliers and adders are those that the ECO netlist keeps from 1.2.
 [files]
 synth = "build/eco/flow/results/1_synth.v"
 def = "build/eco/flow/results/6_final.def"
