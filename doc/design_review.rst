@@ -304,7 +304,7 @@ Findings
        holds, the slots and error flags keep their values and nothing is
        sent. The specification says so.
      - ``+test=weights`` (clear while idle, then bundles compared with the
-       model), equivalence with the patched RTL, run 020
+       model), equivalence with the patched RTL, runs 020 and 021
    * - E3
      - A read and a clear are two accesses, so bundles that close between
        them are counted in neither frame.
@@ -336,7 +336,8 @@ Findings
        checked from it.
      - low
      - Both are in the specification now.
-     - sign-off's rtl and equiv checks on the ECO netlist, run 020
+     - sign-off's rtl and equiv checks and the own equivalence check on the
+       ECO netlist, run 021
    * - E7
      - Byte and halfword writes to ``BUNDLES`` were not described.
      - low

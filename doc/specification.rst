@@ -1011,7 +1011,10 @@ with ``eco_clear_n`` ORs the clear into the enable.
 
 The ECO netlist must be equivalent to the patched RTL and to its synthesis,
 as sign-off's equivalence checks judge it, and the project's own equivalence
-check must prove it against the patched RTL.
+check must prove it against the patched RTL. Synthesis is not incremental,
+so the patched RTL is synthesized with the operator choices of the 1.2
+synthesis: its multipliers and adders are then built as in 1.2, and the ECO
+netlist, which keeps them, can be proved against it.
 
 Timing and crossings
 ~~~~~~~~~~~~~~~~~~~~

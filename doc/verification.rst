@@ -260,11 +260,13 @@ where requests meet). The ports do not show that cycle. The count read back is
 the same whether the bundle closed in the clear's cycle or one cycle before,
 and the windows are several cycles wide. The outcome rests on the equivalence
 of the ECO netlist with the patched RTL, which states it. Sign-off's rtl check
-compares the two register by register and passed (run 020). Its equiv check,
-against the patched synthesis, proved the counter and the gate enable and left
-22 product registers of one lane undecided, and the project's own
-equivalence check gave no answer on this netlist (tool notes, section
-Metal-only ECO of release 1.3). Where a bundle's
+compares the two register by register and passed (runs 020 and 021). Its
+equiv check proved all 10,287 registers against the patched synthesis, once
+that synthesis was built with the operator choices of 1.2, and the project's
+own equivalence check (``make eco-equiv``) proved the ECO netlist equal to the
+patched RTL in about 30 s (run 021); the same job on the 1.2 final netlist
+ends in a difference (tool notes, section Metal-only ECO of release 1.3).
+Where a bundle's
 window ends on the first edge of a clear's window, the bench applies the rule
 as well, because that bundle cannot have closed after the clear. A scratch RTL
 with the opposite order failed ``backpressure`` on such a case (a clear taken

@@ -29,6 +29,6 @@ matlock_nce-eco,nets_rerouted_beyond_patch,0
 matlock_nce-eco,period_ns,0.904
 matlock_nce-eco,power_mw,65.5394
 matlock_nce-eco,setup_slack_ns,0.005672
-matlock_nce-eco,synth_cells,65778
+matlock_nce-eco,synth_cells,65442
 matlock_nce-eco,timed_endpoints,53107
 matlock_nce-eco,wire_length_um,386533
