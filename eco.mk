@@ -84,9 +84,14 @@ eco-function: eco-sources
 	    FUNCTION_OUT=build/signoff/eco-function
 
 # OWN CHECKS
+# The clock-gated and SLVT shares of the patched synthesis.
+.PHONY: eco-shares
+eco-shares:
+	$(PYTHON) scripts/netlist_shares.py $(ECO_RESULTS)/1_synth.v
+
 # No flop is moved or restitched by the ECO, so the scan check and the shift simulation hold the layout to the chain
 # file of 1.2.
-eco-checks:
+eco-checks: eco-shares
 	$(PYTHON) scripts/check_floorplan.py --netlist $(ECO_RESULTS)/1_synth.v $(ECO_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory -f tools/reset_check.mk reset-check RESET_DESIGN=$(ECO_DESIGN) \
 	    RESET_NETLIST=$(ECO_RESULTS)/1_synth.v RESET_DIR=$(ECO_DIR)/reset "RESET_ID=32'h4E43_4502"
