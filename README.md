@@ -8,23 +8,22 @@ into a 4x4 Hermitian covariance over bundles of up to 128 elements. It is one
 flat hard macro on ASAP7 with six SRAMs, built for 904 ps (1,105.92 MHz) at
 SS, 0.63 V, 100 C, with two lanes (LANES = 2).
 
-The design is released four times. Releases 1.0 (commit 1356d75,
-`runs/010`), 1.1 (e0bd9bc, `runs/014`) and 1.2 (ed2814c, `runs/018`) are
-signed off. Release 1.2 is the tape-out base: 980 spare cells in 70 groups,
-ID bits 7:0 as a revision field that metal can set, and `scan_en` switching
-timed at sign-off. Release 1.3 (`runs/020`) is the first change made on that
-base as after tape-out, on metal and via layers alone: a word write to
+The design is released four times, each with SIGNOFF PASS: 1.0 (commit
+1356d75, `runs/010`), 1.1 (e0bd9bc, `runs/014`), 1.2 (ed2814c, `runs/018`)
+and 1.3 (bd51157, `runs/021`). Release 1.2 is the tape-out base: 980 spare
+cells in 70 groups, ID bits 7:0 as a revision field that metal can set, and
+`scan_en` switching timed at sign-off. Release 1.3 is the first change made
+on that base as after tape-out, on metal and via layers alone: a word write to
 BUNDLES clears the bundle count, and REVISION reads 0x02. It uses 27 spare
 cells and the revision ties, reroutes 77 nets on M1 to M5 and leaves every
 cell and the masks from V5 up as they are. From a clean checkout,
-`make signoff` rebuilds the 1.2 layout and signs it off (SIGNOFF PASS in run
-018), then builds the ECO on it and signs that off. In run 020 the rebuilt
-1.2 layout matched the release's digest cell for cell and layer for layer,
-and 1.3 passed every check but one, so it is not signed off: sign-off's equiv leaves 22 multiplier
-registers undecided against the patched synthesis, a fault of the tool's
-reach that stands in `signoff/pending` (section Status). One target of 1.2 of
-the project's own is not met either: standard-cell power at full load is
-31.61 mW against 31.34.
+`make signoff` rebuilds the 1.2 layout and signs it off, then builds the ECO
+on it and signs that off. In run 021 a clean checkout did both with SIGNOFF
+PASS: the rebuilt 1.2 layout matched the release's digest cell for cell and
+layer for layer, and the ECO passed every check and goal, its own
+equivalence check and the timing of its patch. One target of 1.2 of the
+project's own is not met: standard-cell power at full load is 31.61 mW
+against 31.34 (`signoff/pending`, section Status).
 
 ![Routed layout](doc/layout.png) ![Nets of the 1.3 ECO](doc/eco_nets.png)
 
@@ -32,9 +31,10 @@ the project's own is not met either: standard-cell power at full load is
 
 The 1.2 figures come from run 018, the whole sign-off run with `--record`
 inside `make signoff` on a clean checkout of 8c5183d, with the own checks
-and the views check of the same build. The 1.3 figures come from run 020,
-the whole sign-off run of the ECO with `--record` on this machine's rebuild
-of 1.2, with the own checks and the views check of the same layout. Release
+and the views check of the same build. The 1.3 figures come from run 021,
+the whole sign-off run of the ECO with `--record` inside `make signoff` on a
+clean checkout of 1455fec, with the own checks of the same build; its views
+check is that of run 020, on the same layout. Release
 1.1's figures are in `runs/014` and release 1.0's in `runs/010`. The rest
 name their run. Runs are recorded in `runs/`.
 
@@ -49,11 +49,11 @@ name their run. Runs are recorded in `runs/`.
 | Latency, last input to first result, workload | at most 40 cycles | 34 | 34 | sign-off bench |
 | Latency, every bundle without backpressure | at most 40 cycles | 40, every run judged | 40, every run judged | sign-off goals and latency check (`make latency`) |
 | Results bit-exact against the model | all beats | the same | the same, with the clears of the patched bench | sign-off bench and gatesim |
-| Cells | about 50,000 estimated (limit 100,000 planned) | 66,154 synthesized, 73,367 in the layout (980 spares and 70 ties among them) | 65,778 synthesized from the patched RTL; the 73,367 cells of 1.2, 27 spares of them in use | sign-off size and placement; `runs/000` for the first synthesis (62,246) |
+| Cells | about 50,000 estimated (limit 100,000 planned) | 66,154 synthesized, 73,367 in the layout (980 spares and 70 ties among them) | 65,442 synthesized from the patched RTL with the operator choices of 1.2; the 73,367 cells of 1.2, 27 spares of them in use | sign-off size and placement; `runs/000` for the first synthesis (62,246) |
 | Outline | rectangle, height/width 1.25, die at most 29,400 um2 | the same outline, 60.4% used | the same outline, 60.4% used | sign-off placement and goals |
 | Pins | inputs west, results east, AHB, clocks and test north | every signal pin in its 1.0 box | the pins of 1.2 (frozen pins and pin_order) | floorplan check, CI; pin map (`flow/pin_map.tsv`) |
 | Scan | 16 balanced chains, shift at 100 MHz | 16 chains of 642 or 643, ordered clock gate by clock gate; 140 spare flops outside the chains | the chains of 1.2 in the same order; 2,703 registers to mask in capture (`signoff/capture_mask_eco.tsv`) | scan check and shift simulation on the placed and routed netlists |
-| SLVT | at most 25% of cells | 19.0% synthesized, 8.5% in the layout | 16.9% synthesized (patched RTL), 8.5% in the layout | share script (CI), layout account |
+| SLVT | at most 25% of cells | 19.0% synthesized, 8.5% in the layout | 18.2% synthesized (patched RTL), 8.5% in the layout | share script (CI), layout account |
 | Clock-gated flops | at least 92% | 99.45% of 10,285 | 99.45% of 10,285 | share script, CI |
 | Power | reported | 65.5 mW at TT on the workload; 31.61 mW of standard cells at full load | 65.5 mW at TT on the workload; 31.61 mW of standard cells at full load | sign-off power; Matlock-NCE power report |
 | Idle power | at most 15% of full load | 1.32% (0.416 mW), worst of three seeds | 1.32% (0.416 mW), worst of three seeds | own power check (`make -f tools/power.mk power`) |
@@ -62,7 +62,7 @@ name their run. Runs are recorded in `runs/`.
 | DRC | clean | 0 violations in 258 rules | 0 violations in 258 rules | sign-off drc |
 | Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | 100% of lines, 99.4% of branches, with the patched bench | sign-off coverage, CI |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off mutants, CI |
-| Equivalence, placed netlist against RTL | proved | proved in 46 s | routed ECO netlist against the patched RTL: no answer from the own check; sign-off rtl passes, equiv leaves 22 registers undecided (`signoff/pending`) | equivalence check, CI |
+| Equivalence, placed netlist against RTL | proved | proved in 46 s | routed ECO netlist against the patched RTL: proved in 29 s; sign-off equiv and rtl pass | equivalence check, CI (1.2), `make eco-equiv` (1.3) |
 | Hand-off views | written and read back | all eight read back, every port arc within its budget, `scan_en` on `clk` and `hclk`, SS model clk minimum period 898.8 ps | all eight read back (1,171 checks), every port arc within its budget, SS model clk minimum period 898.8 ps | views check (`make views-check`) |
 
 Release 1.1 had targets of its own against 1.0, each measured on both
@@ -97,7 +97,7 @@ layouts by the same committed account script and power check (`runs/016`,
 | SLVT share of the layout's cells | at most 25% | 7.73% | 8.48% | layout account |
 
 Release 1.3 has targets of its own against 1.2, each measured by the same
-committed scripts on both layouts (`runs/019`, `runs/020`):
+committed scripts on both layouts (`runs/019` to `runs/021`):
 
 | Target of 1.3 | Limit | 1.2 | 1.3 | Source |
 | --- | --- | --- | --- | --- |
@@ -117,8 +117,8 @@ committed scripts on both layouts (`runs/019`, `runs/020`):
 | --- | --- | --- | --- | --- |
 | 1.0 | 1356d75 | the flow of 09d55eb (run 008) | `runs/010` | `make signoff` in 31 minutes on 15 cores, `make release` in 23 minutes, both SIGNOFF PASS |
 | 1.1 | e0bd9bc | the flow of 6f5ad58 | `runs/014` | `make signoff` in 31 minutes on 15 cores, with `--record` and the lock compared, and `make release` in 20 minutes, both SIGNOFF PASS |
-| 1.2 | ed2814c | the sources of 8c5183d | `runs/018` | `make signoff` in 75 minutes on 15 cores, with `--record` and the lock compared, and `make release` in 53 minutes, both SIGNOFF PASS; `make release-1.2` again on this machine's rebuild in 24 minutes, SIGNOFF PASS (`runs/020`) |
-| 1.3 | this release's record commit | the 1.2 layout with `eco/patch.tsv` | `runs/020` | `make signoff-1.3` from an empty `build/` in about 43 minutes on 15 cores, with the lock compared and the record: SIGNOFF OPEN, open equiv (`signoff/pending`); `make release-1.3` in 26 minutes: SIGNOFF FAIL on that row alone, 29 checks passed |
+| 1.2 | ed2814c | the sources of 8c5183d | `runs/018` | `make signoff` in 75 minutes on 15 cores, with `--record` and the lock compared, and `make release` in 53 minutes, both SIGNOFF PASS; `make release-1.2` again on this machine's rebuild in 24 minutes, SIGNOFF PASS (`runs/020`); `make signoff-1.2` and `make release-1.2` again from a clean checkout of 1455fec, both SIGNOFF PASS (`runs/021`) |
+| 1.3 | bd51157 | the 1.2 layout with `eco/patch.tsv` | `runs/021` (`runs/020` before the equivalence fix) | `make signoff` from an empty `build/` in 84 minutes on 15 cores (36 for 1.2, 48 for 1.3), with the lock compared and `--record` for 1.3, both SIGNOFF PASS; `make release-1.2` in 32 minutes and `make release-1.3` in 27 minutes, both SIGNOFF PASS |
 
 Release 1.3 keeps every cell, the clock tree, the pins and the masks from V5
 up of 1.2, and its scan chains are those of 1.2 in the same order, so 1.2's
@@ -189,7 +189,7 @@ to H3, `runs/015` to `runs/018`):
   (tool notes, section Layout).
 
 Release 1.3 is the first change made on 1.2 as after tape-out (design
-review E1 to E8, `runs/019` and `runs/020`):
+review E1 to E8, `runs/019` to `runs/021`):
 
 - the RTL change and the testbench change are patches in `eco/`, applied to
   a copy under `build/eco/src/`; 1.2's RTL, constraints, layout scripts and
@@ -208,7 +208,11 @@ review E1 to E8, `runs/019` and `runs/020`):
   with the locked limits, a frozen table and goals on the cells and nets
   changed, and the own checks know it: the layout account names the spares
   in use and reads the revision from the ties, the patch's paths are timed
-  (`make eco-timing`) and the ECO has its own capture mask list.
+  (`make eco-timing`) and the ECO has its own capture mask list;
+- the patched RTL is synthesized with the operator choices of the 1.2
+  synthesis, so that its multipliers and adders are those that the ECO
+  netlist keeps, and sign-off's equiv and the own equivalence check prove
+  the ECO netlist against it and against the patched RTL (`runs/021`).
 
 Closed:
 
@@ -231,15 +235,6 @@ Closed:
 
 Open:
 
-- release 1.3 is not signed off. Sign-off's equiv leaves 22 product
-  registers of lane 1's multiplier undecided between the ECO netlist, which
-  keeps the 1.2 synthesis, and the patched synthesis, which builds that
-  unchanged multiplier another way; the row stands in `signoff/pending` as a
-  fault of the tool's reach, and sign-off's rtl check of the same netlist
-  against the patched RTL passes in its place;
-- the project's own equivalence check gave no answer on the ECO netlist
-  (`make eco-equiv`, tool notes), while it proves the 1.2 final netlist in
-  30 s;
 - the 1.3 capture mask takes the 2,390 flops behind the result clock gate out
   of every capture pattern; the coverage lost is not measured;
 - a clear and the read before it are two accesses, so bundles that close
@@ -301,22 +296,25 @@ shares and leakage of the final database. `make views` writes the hand-off
 views to `build/flow/views/` and `make views-check` reads them back,
 `make picture` draws `doc/layout.png` from the final DEF, and `make signoff`
 rebuilds what changed, runs the project's own checks, the whole sign-off run
-and the latency check on its bench logs. On 15 cores a rebuild from an empty
-`build/` to SIGNOFF PASS takes about 75 minutes (`runs/018`), an hour of it
-in the sign-off run. On this machine `make signoff-1.3`
-from an empty `build/` took about 15 minutes to rebuild 1.2, build the ECO
-and run its own checks, and 26 to 28 minutes for the ECO's whole sign-off
-run (`runs/020`).
+and the latency check on its bench logs, for 1.2 and then for 1.3. On this
+machine (15 cores, `THREADS=8`, sign-off at `-j 8`) `make signoff` from an
+empty `build/` took 84 minutes: 36 for `make signoff-1.2` and 48 for
+`make signoff-1.3`, of which the ECO's whole sign-off run is about 30
+(`runs/021`).
 
 Release 1.3 is built in `build/eco/` on the final database of 1.2.
 `make eco-sources` copies the sources that `design.json` names to
 `build/eco/src/` and applies the patches in `eco/`, and writes the ECO's
 design file `build/eco/design.json`. `make eco-synth` synthesizes the patched
-RTL with the script and constraints of 1.2, and `make eco-layout` runs the
+RTL with the script and constraints of 1.2 and with the operator choices
+that a second run of the 1.2 synthesis writes (`build/eco/base/`), and
+`make eco-layout` runs the
 metal-only ECO stage. `make signoff` runs `make signoff-1.2`, the part above,
 and then `make signoff-1.3`, which builds the ECO and runs the scan check,
 shift simulation, power check and layout account on its layout (`make
-eco-checks`), its whole sign-off run with `signoff/matlock_nce_eco.toml` and
+eco-checks`), the equivalence of its routed netlist with the patched RTL
+(`make eco-equiv`, and `make eco-equiv-mutant` for the failing case), its
+whole sign-off run with `signoff/matlock_nce_eco.toml` and
 the latency check on that run's bench logs. Either part can be run alone.
 `make release` runs the release bars of both (`release-1.2`, `release-1.3`),
 and `SIGNOFF_FLAGS=--record` adds `--record` to each whole run; a release
