@@ -3,6 +3,8 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # The same script with the operator choices of an earlier build (SYNTH_CHOICES writes them, SYNTH_LIKE reads them).
 SYNTHESIZE_LIKE = gatesyn tools/synth_like.tcl
 SYNTHESIZE_LIKE_INPUTS = tools/synth_like.tcl
+# Prints how many operators were built as the choices tell, from the synthesis log.
+SYNTHESIZE_LIKE_REPORT = grep -E 'FLOW-063'
 
 # LAYOUT
 # The stock flow's stages run on the layout tool, which reads OpenROAD's scripts and commands.
