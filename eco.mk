@@ -59,7 +59,7 @@ eco-synth: eco-sources $(ECO_CHOICES)
 	    STAMPS=$(ECO_BUILD)/stamps SYNTH_DIR=$(ECO_BUILD)/synth \
 	    SYNTHESIZE="SYNTH_LIKE=$(abspath $(ECO_CHOICES)) $(SYNTHESIZE_LIKE)" \
 	    SYNTH_INPUTS="$(SYNTHESIZE_LIKE_INPUTS) $(ECO_CHOICES)"
-	@grep -E 'FLOW-063' $(ECO_BUILD)/synth/synth.log
+	@$(SYNTHESIZE_LIKE_REPORT) $(ECO_BUILD)/synth/synth.log
 
 # PATCH NETS
 # The distinct nets of the patch list, those that pins move onto and those that they leave. The layout stage routes

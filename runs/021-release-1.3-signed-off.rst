@@ -24,14 +24,14 @@ the ECO netlist.
 Fix
 ---
 
-The synthesis writes the way it built each operator with ``report_choices``,
-and builds a later text the same way with ``synthesize -like`` (tool notes,
-section Metal-only ECO of release 1.3). ``make eco-synth`` now runs the 1.2
+The synthesis can write down how it built each operator, and build a later
+text the same way from that file (tool notes, section Metal-only ECO of
+release 1.3, for the commands). ``make eco-synth`` now runs the 1.2
 synthesis a second time with the choices written out, which must give the
-release netlist byte for byte (it did, and the 383-line choices file does not
-change the netlist), and then synthesizes the patched RTL with those choices.
-``[FLOW-063] 191 of 191 operators are built as the file of -like tells``, and
-the netlist has 65,448 cells. This netlist is the ECO's ``files.synth``.
+release netlist byte for byte (it did, so writing the 383-line choices file
+does not change the netlist), and then synthesizes the patched RTL with
+those choices. Its log reports all 191 operators built as the file tells,
+and the netlist has 65,448 cells. This netlist is the ECO's ``files.synth``.
 ``make eco-equiv`` takes the hints from the same synthesis, and
 ``make signoff-1.3`` runs it. The pending row
 ``matlock_nce-eco:equiv:registers`` is removed. The layout, the patch list and
@@ -82,7 +82,6 @@ A clean clone of main at 1455fec, beside the lock, with an empty ``build/``:
    PASS latency: every bundle judged in 12 runs within 40 cycles
 
    layout digest: PASS, 160514 instances in 9381 groups and 42 layers as in the reference
-   Note: [FLOW-063] 191 of 191 operators are built as the file of -like tells
    splice: 77 nets replaced, 75 of them with wires
    equivalence: exit 0 after 29 s                               (1.3, routed ECO netlist)
    PASS  frozen       15 of 15 items passed, 214 s
