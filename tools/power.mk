@@ -12,6 +12,8 @@ POWER_SDC ?= constraints/func.sdc
 POWER_SEEDS ?= 1 2 3
 POWER_THREADS ?= 4
 POWER_BENCH = tests/power/power_tb.sv
+POWER_BENCH_PATCH ?=
+POWER_CLOCK = clk
 POWER_SESSION = tests/power/power.tcl
 POWER_SCENARIOS = full idle drained
 POWER_RUNS = $(foreach scenario,$(POWER_SCENARIOS),$(foreach seed,$(POWER_SEEDS),$(scenario)_$(seed)))
@@ -37,11 +39,36 @@ POWER_SRAM_MODELS = tests/power/fakeram_hold.sv
 power_scenario = $(word 1,$(subst _, ,$*))
 power_seed = $(word 2,$(subst _, ,$*))
 
+# PATCHED BENCH
+# A speed grade simulates a copy of the locked bench with its own patch, which changes its clock and nothing else. The
+# patch applies to a fresh copy and fails on any hunk that does not match exactly, reversed ones included. The lines
+# that it changed are printed.
+ifneq ($(POWER_BENCH_PATCH),)
+POWER_SIM_BENCH = $(POWER_DIR)/bench/$(POWER_BENCH)
+
+$(POWER_SIM_BENCH): $(POWER_BENCH) $(POWER_BENCH_PATCH)
+	rm -rf $(POWER_DIR)/bench
+	mkdir -p $(@D)
+	cp $(POWER_BENCH) $@
+	patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -d $(POWER_DIR)/bench < $(POWER_BENCH_PATCH) \
+	    || { rm -f $@; exit 1; }
+	@diff $(POWER_BENCH) $@ | grep '^[<>]' | sed 's/^/    /'
+else
+POWER_SIM_BENCH = $(POWER_BENCH)
+endif
+
 .PHONY: power power-cases
 .SECONDARY: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).vcd)
 
+# Every window's period must equal that of the core clock in POWER_SDC, as laypnr reads it on the layout.
 power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).rpt)
-	$(PYTHON) scripts/check_power.py $(foreach run,$(POWER_RUNS),\
+	@{ for file in $(POWER_LIBERTY); do echo "read_liberty $$file"; done; \
+	  echo "read_db $(POWER_RESULTS)/$(POWER_STAGE).odb"; echo "read_sdc $(POWER_SDC)"; \
+	  echo 'puts "clock period: [get_property [get_clocks $(POWER_CLOCK)] period]"'; } > $(POWER_DIR)/clock_period.tcl
+	laypnr -exit $(POWER_DIR)/clock_period.tcl > $(POWER_DIR)/clock_period.log 2>&1 \
+	    || { tail -20 $(POWER_DIR)/clock_period.log; exit 1; }
+	$(PYTHON) scripts/check_power.py --clock $(POWER_CLOCK) \
+	    --clock-period "$$(sed -n 's/^clock period: //p' $(POWER_DIR)/clock_period.log)" $(foreach run,$(POWER_RUNS),\
 	    --run $(subst _, ,$(run)) $(POWER_DIR)/$(run).rpt $(POWER_DIR)/$(run).log)
 
 $(POWER_DIR)/netlist.v: $(POWER_RESULTS)/$(POWER_STAGE).odb
@@ -53,11 +80,11 @@ $(POWER_DIR)/netlist.v: $(POWER_RESULTS)/$(POWER_STAGE).odb
 # The dump holds every cell pin (two levels below the bench), so each pin has its own activity. Flops start at
 # random values, as in silicon, because the datapath has no reset and idle leakage would otherwise be priced on
 # unknown states. Each seed opens its window 512 cycles later than the one before.
-$(POWER_DIR)/%.vcd: $(POWER_DIR)/netlist.v $(POWER_BENCH) $(POWER_SRAM_MODELS)
+$(POWER_DIR)/%.vcd: $(POWER_DIR)/netlist.v $(POWER_SIM_BENCH) $(POWER_SRAM_MODELS)
 	@echo "power simulation $(power_scenario), seed $(power_seed)"
 	@status=0; poppy sim --threads $(POWER_THREADS) --build-threads $(POWER_THREADS) -nospecify \
 	    -initreg random:$(power_seed) $(POWER_CELL_LIBRARIES) \
-	    $(POWER_SRAM_MODELS) $(POWER_DIR)/netlist.v $(POWER_BENCH) --top power_tb --seed $(power_seed) \
+	    $(POWER_SRAM_MODELS) $(POWER_DIR)/netlist.v $(POWER_SIM_BENCH) --top power_tb --seed $(power_seed) \
 	    +scenario=$(power_scenario) +warmup=$$((1024 + 512 * $(power_seed))) +vcd=$@ +dump_depth=2 \
 	    > $(POWER_DIR)/$*.log 2>&1 || status=$$?; \
 	grep -E '^power|Error|error' $(POWER_DIR)/$*.log | head -12; \
@@ -87,13 +114,13 @@ power-spares: $(foreach scenario,$(POWER_SCENARIOS),$(POWER_DIR)/$(scenario)_1.r
 	done
 
 # FAILURE CASES
-# Each line of cases.tsv names a case, the exit the checker must give, a line that its output must hold, and the
-# runs as scenario, seed, report and simulation log.
+# Each line of cases.tsv names a case, the exit the checker must give, a line that its output must hold, the SDC's
+# clk period in ps, and the runs as scenario, seed, report and simulation log.
 power-cases:
-	@failures=0; while IFS="$$(printf '\t')" read -r name want expect runs; do \
+	@failures=0; while IFS="$$(printf '\t')" read -r name want expect period runs; do \
 	    arguments=$$(echo "$$runs" | awk -v dir=$(POWER_CASES) '{ for (i = 1; i <= NF; i += 4) \
 	        printf "--run %s %s %s/%s %s/%s ", $$i, $$(i + 1), dir, $$(i + 2), dir, $$(i + 3) }'); \
-	    status=0; output=$$($(PYTHON) scripts/check_power.py $$arguments 2>&1) || status=$$?; \
+	    status=0; output=$$($(PYTHON) scripts/check_power.py --clock-period "$$period" $$arguments 2>&1) || status=$$?; \
 	    if [ $$status -eq $$want ] && echo "$$output" | grep -qF "$$expect"; then \
 	        echo "power case $$name: exit $$status as expected"; echo "$$output" | grep '^FAIL' | sed 's/^/    /'; \
 	    else echo "power case $$name: WRONG (exit $$status)"; echo "$$output"; failures=$$((failures + 1)); fi; \

@@ -17,6 +17,10 @@ foreach macro $macros {
     read_liberty $library_dir/$macro.lib
 }
 
+# SYNTH_SETTINGS, where set, are commands that run before the design is read (the 1,228.8 MHz grade's aim).
+if {[info exists ::env(SYNTH_SETTINGS)] && $::env(SYNTH_SETTINGS) ne ""} {
+    eval $::env(SYNTH_SETTINGS)
+}
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN.
 set_dont_use $::env(SYNTH_DONT_USE)
 
@@ -41,10 +45,12 @@ read_rtl {*}$options {*}$::env(SYNTH_FILES)
 link_design $top
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize
+# SYNTH_OPTIONS, where set, are further options of synthesize (the 1,228.8 MHz grade's effort).
+synthesize {*}[expr {[info exists ::env(SYNTH_OPTIONS)] ? $::env(SYNTH_OPTIONS) : ""}]
 
 report_results
 report_checks -path_count 10 > $reports/paths.rpt
+report_estimate -path_count 4 > $reports/estimate.rpt
 report_cell_usage -flat > $reports/cells.rpt
 report_design_area
 write_netlist -flat $netlist

@@ -14,3 +14,10 @@ LAYOUT_RUN = $(LAYOUT_EXE) -exit
 # SIMULATION
 # The mutant proofs replay a counterexample on the RTL, four-state, with the kit's cell models.
 MUTANT_SIMULATOR = poppy sim --timescale 1ns/1ps --threads 2
+
+# SPEED GRADE
+# Synthesis of the 1,228.8 MHz grade takes the high effort, which builds at the default effort as well and keeps the
+# better netlist.
+GRADE_SYNTH_OPTIONS = -effort high
+# Its repairs also close the ends within reach when the worst end stays behind.
+GRADE_LAYOUT_SETTINGS = PNR_CLOSE_REACHABLE=1
