@@ -6,7 +6,11 @@ set shift [expr {$constraint_mode eq "shift"}]
 set test_share 0.4
 
 # CORE CLOCK
-set core_period [expr {$shift ? 10000 : 904}]
+# 904 ps is the 1,105.92 MHz part. A speed grade's constraints set func_core_period before they read this file.
+if {![info exists func_core_period]} {
+    set func_core_period 904
+}
+set core_period [expr {$shift ? 10000 : $func_core_period}]
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
