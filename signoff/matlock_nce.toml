@@ -1,4 +1,4 @@
-include = "signoff/matlock_nce.limits.toml"
+include = ["signoff/matlock_nce.limits.toml", "signoff/matlock_nce_common.toml"]
 design = "design.json"
 patience = 3
 
@@ -16,61 +16,8 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# MACROS
-[[macro]]
-name = "fakeram_256x128"
-model = ["model/sram/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["model/sram/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["model/sram/fakeram7_256x32.sv"]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped after the floorplan and stitched after global placement"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup"]
-reason = "lockup latch on hclk where scan chain 0 passes from the hclk flops to the clk flops"
-
-# UNREAD INPUTS
-[[allow]]
-what = "unread_input"
-names = ["haddr[0]", "haddr[1]", "htrans[0]", "hwdata"]
-reason = "registers are word-aligned, so the byte address is unused; htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY; registers narrower than 32 bits ignore the upper write data bits"
-
 # CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.acknowledge", "u_regs.request"]
-reason = "request and acknowledge toggles of the register handshake, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_fabric_reset_sync.first", "u_fabric_reset_sync.second", "fabric_reset_stage"]
-reason = "fabric reset into the core clock, asserted asynchronously in the synchronizer and passed through a plain stage so that users see assertion and release on the clock"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset_sync.first", "u_core_reset_sync.second", "u_core_reset_sync_h.first", "u_core_reset_sync_h.second", "core_reset_stage", "core_reset_stage_h"]
-reason = "core reset on clk and its copy on hclk, asserted asynchronously in the synchronizers and passed through a plain stage so that users see assertion and release on the clock"
-
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.request_data", "u_regs.request_write", "u_regs.request_index", "u_regs.request_kind"]
 reason = "register request fields are held on hclk from the request toggle until the acknowledge returns, and read on clk only when the synchronized request toggle differs from the last one seen"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.response_err", "u_regs.response_data"]
-reason = "response fields are held on clk from the acknowledge toggle until the next request, and read on hclk only when the synchronized acknowledge toggle differs from the last one seen"
