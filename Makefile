@@ -12,11 +12,13 @@ RESULTS = $(BUILD)/results
 REPORTS = $(BUILD)/reports
 NETLIST = $(RESULTS)/1_synth.v
 CONSTRAINTS = $(wildcard constraints/*.sdc)
+# The constraints that synthesis and the layout stages read; a speed grade gives its own (grade.mk).
+FLOW_SDC ?= constraints/matlock_nce.sdc
 
 # Stock flow in a build folder
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(1) \
        RESULTS_DIR=$(1)/results REPORTS_DIR=$(1)/reports LOG_DIR=$(1)/logs OBJECTS_DIR=$(1)/objects \
-       NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE)
+       NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) FLOW_SDC=$(FLOW_SDC)
 ORFS = $(call orfs,$(BUILD))
 
 design_list = $(shell $(PYTHON) -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2]) or []; \
@@ -40,25 +42,37 @@ all: place
 # SYNTH_INPUTS: further files that the synthesis command of a caller reads.
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_INPUTS ?=
+# SYNTH_OPTIONS: further options of the synthesis command. SYNTH_SDC: the constraints that synthesis reads.
+SYNTH_OPTIONS ?=
+SYNTH_SETTINGS ?=
+SYNTH_SDC ?= $(FLOW_SDC)
 synth: $(NETLIST)
 
 $(STAMPS)/synth: FORCE
 	@test -f $(DESIGN_JSON) || { echo "$(DESIGN_JSON) is missing"; exit 1; }
-	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk flow/cells.mk $(SYNTH_INPUTS))
+	@mkdir -p $(STAMPS)
+	@echo "SYNTH_OPTIONS=$(SYNTH_OPTIONS) SYNTH_SETTINGS=$(SYNTH_SETTINGS) SYNTH_SDC=$(SYNTH_SDC) FLOW_DONT_USE=$(FLOW_DONT_USE)" > $(STAMPS)/synth_settings
+	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk flow/cells.mk $(SYNTH_INPUTS) \
+	    $(STAMPS)/synth_settings)
 
 $(NETLIST): $(STAMPS)/synth
 	@mkdir -p $(@D) $(SYNTH_DIR)
-	SYNTH_TOP=matlock_nce SYNTH_NETLIST=$@ SYNTH_REPORTS=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
+	SYNTH_TOP=matlock_nce SYNTH_NETLIST=$@ SYNTH_REPORTS=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_OPTIONS="$(SYNTH_OPTIONS)" SYNTH_SETTINGS="$(SYNTH_SETTINGS)" \
 	SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_DEFINES="$(RTL_DEFINES)" \
-	SYNTH_SDC=constraints/matlock_nce.sdc SYNTH_DONT_USE="$(FLOW_DONT_USE)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	SYNTH_SDC=$(SYNTH_SDC) SYNTH_DONT_USE="$(FLOW_DONT_USE)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack)" $(SYNTH_DIR)/synth.log
 
 # FLOORPLAN
 floorplan: $(RESULTS)/2_floorplan.odb
 
+# Layout settings that a caller gives on the command line (grade.mk) are hashed with the floorplan's inputs.
+LAYOUT_SETTINGS = CTS_GATES_AT_ENABLE=$(CTS_GATES_AT_ENABLE) CTS_GATE_MASTER=$(CTS_GATE_MASTER) $(LAYOUT_EXTRA)
+
 $(STAMPS)/floorplan: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) $(CONSTRAINTS) flow/config.mk flow/cells.mk flow/pre_floorplan.tcl flow/scan_swap.tcl \
+	@mkdir -p $(STAMPS)
+	@echo "$(LAYOUT_SETTINGS)" > $(STAMPS)/layout_settings
+	$(call stamp,$(NETLIST) $(STAMPS)/layout_settings $(CONSTRAINTS) flow/config.mk flow/cells.mk flow/pre_floorplan.tcl flow/scan_swap.tcl \
 	    scripts/fold_fast_arcs.py \
 	    flow/macros.tcl flow/pdn.tcl flow/layer_rc.tcl flow/scan_enable.tcl flow/pin_map.tcl flow/pin_map.tsv \
 	    tools/tools.mk)
@@ -370,6 +384,7 @@ digest-cases:
 
 include verify.mk
 include eco.mk
+include grade.mk
 
 # CI
 # Through placement, with the flow's own checks, the floorplan and scan targets and the early sign-off run on the
@@ -436,3 +451,16 @@ clean:
 	rm -rf $(BUILD) $(ECO_DIR)
 
 FORCE:
+
+# SETUP BY UNIT
+# Endpoints below UNIT_MARGIN ps by unit, each unit's worst path with cells and Vt, and the accumulator's loop, on the
+# database of UNIT_STAGE (scripts/unit_paths.tcl).
+UNIT_STAGE ?= 3_place
+UNIT_MARGIN ?= 0
+UNIT_PARASITICS ?= placement
+.PHONY: unit-paths
+unit-paths:
+	UNIT_STAGE=$(UNIT_STAGE) UNIT_MARGIN=$(UNIT_MARGIN) UNIT_PARASITICS=$(UNIT_PARASITICS) \
+	UNIT_REPORT=$(abspath $(REPORTS))/$(UNIT_STAGE)_units.rpt $(ORFS) run RUN_SCRIPT=scripts/unit_paths.tcl \
+	    RUN_LOG_NAME_STEM=$(UNIT_STAGE)_units
+	@sed -n '1,/^$$/p' $(REPORTS)/$(UNIT_STAGE)_units.rpt

@@ -33,7 +33,7 @@ $(ECO_DESIGN): $(ECO_DIR)/stamps/sources
 	$(PYTHON) scripts/eco_sources.py design.json --to $(ECO_SOURCES) --write $@.new
 	@for patch in $(ECO_PATCHES); do \
 	    echo "eco sources: $$patch"; \
-	    patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCES) < $$patch || { rm -f $@.new; exit 1; }; \
+	    patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCES) < $$patch || { rm -f $@.new; exit 1; }; \
 	done
 	mv $@.new $@
 

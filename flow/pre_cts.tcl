@@ -41,6 +41,38 @@ dict for {port members} $gates {
     }
     puts "pre cts: [llength $members] unit clock gates placed under $port"
 }
+
+# GATES BY THEIR ENABLE
+# A gate whose enable comes from input ports (CTS_GATES_AT_ENABLE, the 1,228.8 MHz grade's ingress gate) stands by
+# the driver of its enable instead, so that the enable's wire is short and the gate's own clock arrives later, and
+# it takes CTS_GATE_MASTER, whose enable setup is shorter.
+if {[info exists ::env(CTS_GATES_AT_ENABLE)]} {
+    foreach name $::env(CTS_GATES_AT_ENABLE) {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst findITerm ENA] eq "NULL"} {
+            error "pre cts: $name is not a clock gate of this layout"
+        }
+        set driver ""
+        foreach pin [[[$inst findITerm ENA] getNet] getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "pre cts: the enable of $name has no driving cell"
+        }
+        $inst setLocation {*}[$driver getLocation]
+        $inst setPlacementStatus PLACED
+        if {[info exists ::env(CTS_GATE_MASTER)] && $::env(CTS_GATE_MASTER) ne ""} {
+            set master [[ord::get_db] findMaster $::env(CTS_GATE_MASTER)]
+            if {$master eq "NULL"} {
+                error "pre cts: no master $::env(CTS_GATE_MASTER)"
+            }
+            $inst swapMaster $master
+        }
+        puts "pre cts: $name by its enable driver [$driver getName], [[$inst getMaster] getName]"
+    }
+}
 detailed_placement
 
 # SRAM CLOCK PINS

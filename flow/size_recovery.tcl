@@ -280,6 +280,9 @@ proc sizing_suspects {path batch on_path_first} {
         set nets {}
         foreach cell [get_fanin -to [get_property $path endpoint] -only_cells] {
             set inst [sta::sta_to_db_inst $cell]
+            if {$inst eq "NULL"} {
+                continue
+            }
             foreach pin [$inst getITerms] {
                 if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
                     lappend nets [$pin getNet]

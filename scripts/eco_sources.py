@@ -60,12 +60,36 @@ def moved_design(design, destination):
     return moved
 
 
+def retimed_design(design, periods, plusargs):
+    for setting in periods:
+        port, _, value = setting.partition("=")
+        try:
+            period = float(value)
+        except ValueError:
+            raise DesignError(f"--period {setting}: give PORT=NS")
+        clocks = [clock for clock in design.get("clocks") or [] if clock.get("port") == port]
+        if not clocks:
+            raise DesignError(f"--period {setting}: the design file has no clock on port {port}")
+        for clock in clocks:
+            clock["period_ns"] = period
+            clock["target_ns"] = period
+    if plusargs:
+        bench = design.get("bench") or {}
+        if not bench.get("plusargs"):
+            raise DesignError("--plusarg: the design file has no bench runs")
+        bench["plusargs"] = [" ".join([run] + plusargs) for run in bench["plusargs"]]
+    return design
+
+
 def main():
     parser = argparse.ArgumentParser(description="Copy the sources that a design file names, for patching.")
     parser.add_argument("design", type=Path)
     parser.add_argument("--list", action="store_true", help="print the files and folders that a copy takes")
     parser.add_argument("--to", type=Path, help="folder that receives the copies, with their paths kept")
     parser.add_argument("--write", type=Path, help="design file to write, naming the copies")
+    parser.add_argument("--period", action="append", default=[], metavar="PORT=NS",
+                        help="period of the clock on PORT in the design file written")
+    parser.add_argument("--plusarg", action="append", default=[], help="added to every bench run of that file")
     args = parser.parse_args()
 
     try:
@@ -81,7 +105,8 @@ def main():
             raise DesignError("give --list, or --to and --write")
         copy_sources(design, args.to)
         args.write.parent.mkdir(parents=True, exist_ok=True)
-        args.write.write_text(json.dumps(moved_design(design, args.to), indent=2) + "\n")
+        moved = retimed_design(moved_design(design, args.to), args.period, args.plusarg)
+        args.write.write_text(json.dumps(moved, indent=2) + "\n")
     except DesignError as error:
         print(f"eco sources: {error}", file=sys.stderr)
         return 1

@@ -1,0 +1,110 @@
+# SETUP BY UNIT
+# Reads one stage's database in the flow's environment (UNIT_STAGE, say 3_place), estimates its wires as that stage
+# does, and writes UNIT_REPORT: the setup endpoints of clk at the slow corner below UNIT_MARGIN ps, counted by unit,
+# the worst path of each unit with every cell's delay and Vt, and the accumulator's loop alone.
+source $::env(SCRIPTS_DIR)/load.tcl
+set stage $::env(UNIT_STAGE)
+load_design $stage.odb $stage.sdc
+if {[info exists ::env(UNIT_PARASITICS)] && $::env(UNIT_PARASITICS) eq "global_route"} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
+set margin [expr {[info exists ::env(UNIT_MARGIN)] ? $::env(UNIT_MARGIN) : 0.0}]
+set report [open $::env(UNIT_REPORT) w]
+
+# Units are named by the first level of the hierarchy, with generate indexes kept (g_lane[0].u_term).
+proc unit_of {name} {
+    set parts [split [string map {\\ ""} $name] .]
+    set unit [lindex $parts 0]
+    if {[string match g_* $unit] && [llength $parts] > 2} {
+        set unit "$unit.[lindex $parts 1]"
+    }
+    regsub {\$.*} $unit "" unit
+    if {[llength $parts] == 1} {
+        set unit top
+    }
+    return $unit
+}
+
+proc vt_of {master} {
+    if {[string match *_ASAP7_75t_SL $master]} { return SLVT }
+    if {[string match *_ASAP7_75t_L $master]} { return LVT }
+    if {[string match *_ASAP7_75t_R $master]} { return RVT }
+    return -
+}
+
+set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1000000 -endpoint_path_count 1 \
+               -slack_max $margin -sort_by_slack]
+array set count {}
+array set worst {}
+set total 0
+foreach path $paths {
+    set pin [get_property $path endpoint]
+    set clock [get_property [get_property $path endpoint_clock] name]
+    if {$clock ne "clk"} {
+        continue
+    }
+    set unit [unit_of [get_full_name $pin]]
+    incr count($unit)
+    incr total
+    if {![info exists worst($unit)]} {
+        set worst($unit) $path
+    }
+}
+puts $report "stage $stage, setup of clk at the slow corner, endpoints below $margin ps: $total"
+foreach unit [lsort [array names count]] {
+    puts $report [format "  %-28s %6d  worst %8.1f ps" $unit $count($unit) [get_property $worst($unit) slack]]
+}
+
+proc path_cells {path report} {
+    set arrivals [get_property $path points]
+    set last 0.0
+    set cells 0
+    array set vts {LVT 0 RVT 0 SLVT 0 - 0}
+    foreach point $arrivals {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        set name [get_full_name $pin]
+        set inst [$pin instance]
+        set master "-"
+        if {$inst ne "NULL" && $inst ne ""} {
+            set master [get_property $inst ref_name]
+        }
+        puts $report [format "    %8.1f %7.1f  %-6s %-26s %s" $arrival [expr {$arrival - $last}] [vt_of $master] $master $name]
+        set last $arrival
+        if {[get_property $pin direction] eq "output"} {
+            incr cells
+            incr vts([vt_of $master])
+        }
+    }
+    puts $report [format "    cells %d: LVT %d, RVT %d, SLVT %d" $cells $vts(LVT) $vts(RVT) $vts(SLVT)]
+}
+
+foreach unit [lsort [array names worst]] {
+    set path $worst($unit)
+    puts $report ""
+    puts $report [format "%s: %s to %s, slack %.1f ps" $unit [get_full_name [get_property $path startpoint]] \
+                      [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    path_cells $path $report
+}
+
+# ACCUMULATOR LOOP
+# The sums' registers feed themselves through the lanes' add and the restart choice.
+set sums [get_pins -quiet -hierarchical u_accum.sum*/D]
+puts $report ""
+if {[llength $sums] == 0} {
+    puts $report "accumulator loop: no u_accum.sum* register found"
+} else {
+    set loop [find_timing_paths -path_delay max -corner slow -from [get_cells -hierarchical u_accum.sum*] \
+                  -to $sums -sort_by_slack]
+    if {[llength $loop] == 0} {
+        puts $report "accumulator loop: no path"
+    } else {
+        set path [lindex $loop 0]
+        puts $report [format "accumulator loop: %s to %s, slack %.1f ps" [get_full_name [get_property $path startpoint]] \
+                          [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+        path_cells $path $report
+    }
+}
+close $report
