@@ -371,13 +371,40 @@ scripts. Each was seen to fail once on a bad input.
      - idle standard-cell power at most 15% of full load
      - three seeds each of full load, idle after reset and idle after traffic
        on the routed netlist, priced at TT (``make -f tools/power.mk power``,
-       described in the power report)
+       described in the power report), with every window's clock period
+       within 0.05 ps of the SDC's
    * - Hand-off views
      - every view readable, an arc on every port that the block reads, port
        budgets met by both timing models, the ports that func holds by case
        analysis (``scan_en``, ``test_mode``) against the shift budgets
      - each view read back by the tool that chip integration would use
        (``make views-check``)
+
+The power testbench is locked and runs ``clk`` at 904 ps. For the
+1,228.8 MHz grade the check simulates a copy of it with
+``grade/power_tb.patch`` applied, which sets the period to 813.8 ps. The
+grade's check is run as::
+
+   make -f tools/power.mk power POWER_RESULTS=build/grade/flow/results \
+       POWER_SDC=constraints/func_1229.sdc POWER_BENCH_PATCH=grade/power_tb.patch \
+       POWER_DIR=build/grade/power
+
+Half of 813.8 ps is 406.9 ps, which is not a whole picosecond. At the
+bench's 1 ps precision each half period would round to 407 ps and the clock
+would run at 814 ps, so the patch also sets the precision to 100 fs. It
+changes no other line. The copy is made again from the locked bench
+whenever the bench or the patch changes, and a hunk that does not apply
+exactly stops the run. A dump left in the power folder by a run with the
+other bench is not remade, but its period then fails the check.
+
+The bench prints each window's first and last edge in whole picoseconds and
+its cycle count. The checker takes the window's period from these and fails
+when it differs by more than 0.05 ps from the period of ``clk`` that the
+timer reads from the SDC on the layout. It also fails on a log without the
+window line, and on a power report that priced another period. With the
+grade's SDC on the 1.2 layout and one seed, the unpatched bench failed every
+window (904.000 ps against 813.8 ps) and the patched copy passed them at
+813.800 ps.
 
 Weaknesses
 ----------

@@ -21,6 +21,7 @@ TABLE_SHARES = re.compile(rf"^{NUMBER}%\s+{NUMBER}%\s+{NUMBER}%$")
 WINDOW = re.compile(r"^power window: (\w+), (\d+) clk cycles from (\d+) ps to (\d+) ps$")
 COUNTS = re.compile(r"^power counts: (\d+) elements taken, (\d+) result beats, (\d+) bundles closed in the window, "
                     r"(\d+) beats in all$")
+PERIOD_TOLERANCE_PS = 0.05
 
 
 class ParseError(Exception):
@@ -169,7 +170,10 @@ def parse_log(path, scenario):
         raise ParseError(f"{path}: scenario {window[0]}, expected {scenario}")
     if window[1] <= 0 or window[3] <= window[2]:
         raise ParseError(f"{path}: empty window")
-    return {"cycles": window[1], "start_ps": window[2], "period_ps": (window[3] - window[2]) / window[1],
+    # The log gives the window's first and last edge, each rounded to the picosecond, so over 1,024 cycles the
+    # period is known to 0.001 ps.
+    span = window[3] - window[2]
+    return {"cycles": window[1], "start_ps": window[2], "span_ps": span, "period_ps": span / window[1],
             "elements": counts[0], "beats": counts[1], "bundles": counts[2], "total_beats": counts[3],
             "passed": passed}
 
@@ -179,6 +183,8 @@ def main():
     parser.add_argument("--run", nargs=4, action="append", required=True, metavar=("SCENARIO", "SEED", "REPORT", "LOG"),
                         help="one simulation and power session: full, idle (after reset) or drained (after traffic)")
     parser.add_argument("--clock", default="clk")
+    parser.add_argument("--clock-period", required=True, metavar="PS",
+                        help="period of the clock in the functional SDC, as the timer reads it")
     parser.add_argument("--max-idle-pct", type=float, default=15.0)
     parser.add_argument("--min-annotated-pct", type=float, default=95.0)
     parser.add_argument("--max-unannotated-drivers-pct", type=float, default=1.0)
@@ -187,6 +193,12 @@ def main():
 
     runs = {}
     try:
+        try:
+            sdc_period = float(args.clock_period)
+        except ValueError:
+            raise ParseError(f"SDC period of {args.clock} not given or not a number: '{args.clock_period}'")
+        if not sdc_period > 0:
+            raise ParseError(f"SDC period of {args.clock} is {args.clock_period} ps")
         for scenario, seed, report_path, log_path in args.run:
             if scenario not in SCENARIOS:
                 raise ParseError(f"scenario {scenario} is not one of {', '.join(SCENARIOS)}")
@@ -233,6 +245,8 @@ def main():
               f"besides {spare_open} open spare outputs")
         print(f"FIGURE {name}_window {log['cycles']} cycles from {log['start_ps']} ps, {log['elements']} elements, "
               f"{log['beats']} result beats")
+        print(f"FIGURE {name}_{args.clock}_period_ps {log['period_ps']:.3f}, {log['cycles']} cycles over "
+              f"{log['span_ps']} ps")
         check(log["passed"], f"{name}: the simulation log has no pass line")
         check(annotated_pct >= args.min_annotated_pct,
               f"{name}: {annotated_pct:.2f}% of pins annotated, below {args.min_annotated_pct}%")
@@ -241,9 +255,13 @@ def main():
         check(report["unpriced"] == 0,
               f"{name}: {report['unpriced']} cells without a Liberty view "
               f"({', '.join(report.get('unpriced_masters', [])[:5])})")
+        check(abs(log["period_ps"] - sdc_period) <= PERIOD_TOLERANCE_PS,
+              f"{name}: simulated {args.clock} period {log['period_ps']:.3f} ps ({log['cycles']} cycles over "
+              f"{log['span_ps']} ps), the SDC gives {sdc_period:g} ps")
         period = report["clocks"].get(args.clock)
-        check(period is not None and abs(log["period_ps"] - period) <= 0.01 * period,
-              f"{name}: simulated {args.clock} period {log['period_ps']:.1f} ps, constraints give {period}")
+        read = "no period" if period is None else f"{period:g} ps"
+        check(period is not None and abs(period - sdc_period) <= PERIOD_TOLERANCE_PS,
+              f"{name}: the power report takes {args.clock} at {read}, the SDC gives {sdc_period:g} ps")
         if scenario == "full":
             check(log["beats"] > 0 and log["bundles"] > 0 and log["elements"] > 0,
                   f"{name}: {log['elements']} elements, {log['beats']} result beats and {log['bundles']} bundles "
