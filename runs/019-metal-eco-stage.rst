@@ -119,3 +119,6 @@ and the patched synthesis builds that multiplier another way than the 1.2
 synthesis from which the ECO netlist comes. Sign-off's equiv compares the
 two register by register and leaves those bits undecided; its rtl check,
 against the patched RTL, passes.
+
+The fall of sign-off's worst setup slack is traced in run record 022, Trace
+of the ECO setup path.

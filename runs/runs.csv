@@ -19,3 +19,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 019,0d7231d to 5a9e28f,metal-only ECO of revision 0x02 on the 1.2 final database (three trials),+5.67 (sign-off),0,+6.81 (sign-off FF),0 (75 nets routed alone),0,10338 cells area (unchanged),73367 (unchanged; 27 spares in use),019-metal-eco-stage.rst
 020,810dbc6,release 1.3 (ECO whole run with record; clean checkout make signoff-1.3),+5.67,0,+6.81 (FF),0,0,10338 cells area,73367 in the layout,020-release-1.3.rst
 021,1455fec and bd51157,release 1.3 signed off (ECO synthesis with the 1.2 operator choices; clean checkout make signoff and make release of 1.2 and 1.3),+5.67,0,+6.81 (FF),0,0,10338 cells area,73367 in the layout,021-release-1.3-signed-off.rst
+022,1455fec (layouts of run 021),trace of the 1.3 worst setup path (analysis of both sign-off runs),+5.67 (1.3; the same path +10.51 on 1.2),0,not examined,not examined,not examined,not examined,not examined,022-trace-of-the-eco-setup-path.rst
