@@ -172,6 +172,8 @@ VIEW_RESULTS = $(VIEW_FLOW)/results
 VIEWS = $(VIEW_FLOW)/views
 VIEW_ORFS = $(call orfs,$(VIEW_FLOW))
 VIEW_MODES = func shift
+VIEW_SDC_FUNC ?= constraints/func.sdc
+VIEW_SDC_SHIFT ?= constraints/shift.sdc
 views: $(VIEWS)/matlock_nce_ff.lib
 
 $(VIEWS)/matlock_nce_ff.lib: $(VIEW_RESULTS)/6_final.gds flow/views.tcl $(CONSTRAINTS)
@@ -181,7 +183,8 @@ $(VIEWS)/matlock_nce_ff.lib: $(VIEW_RESULTS)/6_final.gds flow/views.tcl $(CONSTR
 	cp $(VIEW_RESULTS)/6_final.v $(VIEWS)/matlock_nce.v
 	cp $(VIEW_RESULTS)/6_final.spef $(VIEWS)/matlock_nce.spef
 	for mode in $(VIEW_MODES); do \
-	    VIEW_STEP=constraints VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS) $(VIEW_ORFS) run RUN_SCRIPT=flow/views.tcl \
+	    VIEW_STEP=constraints VIEW_MODE=$$mode VIEW_SDC_FUNC=$(VIEW_SDC_FUNC) VIEW_SDC_SHIFT=$(VIEW_SDC_SHIFT) \
+	    VIEWS_DIR=$(VIEWS) $(VIEW_ORFS) run RUN_SCRIPT=flow/views.tcl \
 	        RUN_LOG_NAME_STEM=7_views_$$mode CORNERS=slow || exit 1; \
 	done
 
@@ -388,11 +391,17 @@ include grade.mk
 
 # CI
 # Through placement, with the flow's own checks, the floorplan and scan targets and the early sign-off run on the
-# placed DEF, and the bench of revision 0x02 on its patched sources.
-ci: function place
+# placed DEF, and the bench of revision 0x02 on its patched sources; beside it the same for the 1,228.8 MHz grade
+# (grade.mk). The two run side by side, each with its output kept together.
+.PHONY: ci-1.2
+ci:
+	$(MAKE) --no-print-directory -j2 -O ci-1.2 grade-ci
+
+ci-1.2: function place
 	signoff run signoff/matlock_nce.toml --early $(RESULTS)/3_place.def --out build/signoff/early
 	$(MAKE) --no-print-directory verify
 	$(MAKE) --no-print-directory latency-cases
+	$(MAKE) --no-print-directory -f tools/power.mk power-cases
 	$(MAKE) --no-print-directory eco-function
 
 # SIGN-OFF
@@ -404,6 +413,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) --no-print-directory signoff-1.2
 	$(MAKE) --no-print-directory signoff-1.3
+	$(MAKE) --no-print-directory signoff-2.0
 
 signoff-1.2: finish
 	$(MAKE) --no-print-directory verify
@@ -418,6 +428,7 @@ signoff-1.2: finish
 release:
 	$(MAKE) --no-print-directory release-1.2
 	$(MAKE) --no-print-directory release-1.3
+	$(MAKE) --no-print-directory release-2.0
 
 release-1.2:
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS) --out build/signoff/release

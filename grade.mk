@@ -59,3 +59,122 @@ grade-finish: grade-sources
 	$(GRADE_MAKE) finish
 grade-unit-paths: grade-sources
 	$(GRADE_MAKE) unit-paths
+
+# OWN CHECKS
+# Clock-gated and SLVT shares of the grade's synthesis, the floorplan (outline, macros and every pin in its box), the
+# four-state reset check, the scan check and routed shift simulation on the grade's own chains, the power check on
+# a copy of the power bench at 813.8 ps, and the layout account of revision 0x02 with its spares.
+GRADE_SIGNOFF_CONFIG = signoff/matlock_nce_1229.toml
+GRADE_SIGNOFF_OUT = build/signoff/matlock_nce_1229
+GRADE_LIMITS = signoff/matlock_nce_1229.limits.toml
+
+.PHONY: grade-shares grade-checks grade-equiv grade-equiv-mutant grade-views grade-views-check grade-lef-check \
+    grade-capture-mask grade-picture grade-function grade-ci signoff-2.0 release-2.0
+
+grade-shares:
+	$(PYTHON) scripts/netlist_shares.py $(GRADE_RESULTS)/1_synth.v
+
+grade-checks: grade-shares
+	$(PYTHON) scripts/check_floorplan.py --netlist $(GRADE_RESULTS)/1_synth.v $(GRADE_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory -f tools/reset_check.mk reset-check RESET_DESIGN=$(GRADE_DESIGN) \
+	    RESET_NETLIST=$(GRADE_RESULTS)/1_synth.v RESET_DIR=$(GRADE_DIR)/reset "RESET_ID=32'h4E43_4502"
+	$(MAKE) --no-print-directory scan-check SCAN_RESULTS=$(GRADE_RESULTS) SCAN_STAGE=6_final
+	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift SCAN_RESULTS=$(GRADE_RESULTS) SCAN_STAGE=6_final \
+	    SCAN_DIR=$(GRADE_DIR)/scan/6_final
+	$(MAKE) --no-print-directory -f tools/power.mk power POWER_RESULTS=$(GRADE_RESULTS) POWER_DIR=$(GRADE_DIR)/power \
+	    POWER_SDC=constraints/func_1229.sdc POWER_BENCH_PATCH=grade/power_tb.patch
+	$(MAKE) --no-print-directory account ACCOUNT_DB=$(GRADE_RESULTS)/6_final.odb ACCOUNT_REVISION=0x02 \
+	    ACCOUNT_REPORT=$(GRADE_REPORTS)/6_final_account.txt ACCOUNT_LISTING=$(GRADE_REPORTS)/6_final_cells.tsv \
+	    ACCOUNT_LOG=$(GRADE_BUILD)/logs/6_final_account.log
+
+# EQUIVALENCE
+# The grade's netlist of GRADE_EQUIV_STAGE (the routed one at sign-off, the placed one in CI) against the grade's RTL,
+# with the hints of a second run of the grade's synthesis, which must give its netlist again.
+GRADE_EQUIV_STAGE ?= 6_final
+GRADE_EQUIV = -f tools/equiv.mk EQUIV_DESIGN=$(GRADE_DESIGN) EQUIV_RESULTS=$(GRADE_RESULTS) \
+    EQUIV_ODB=$(GRADE_RESULTS)/$(GRADE_EQUIV_STAGE).odb EQUIV_SDC=$(GRADE_SDC) EQUIV_WORK=$(GRADE_DIR)/equiv \
+    SYNTH_OPTIONS="$(GRADE_SYNTH_OPTIONS)" FLOW_DONT_USE="$(GRADE_DONT_USE)"
+
+grade-equiv: grade-sources
+	$(MAKE) --no-print-directory $(GRADE_EQUIV) equiv
+
+grade-equiv-mutant: grade-sources
+	$(MAKE) --no-print-directory $(GRADE_EQUIV) equiv-mutant
+
+# SIGN-OFF
+# The grade holds its outline and pins to the final layout of 1.2, so make signoff builds 1.2 first.
+signoff-2.0: grade-finish
+	$(MAKE) --no-print-directory grade-checks
+	$(MAKE) --no-print-directory grade-equiv
+	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory latency LATENCY_BENCH=$(GRADE_SIGNOFF_OUT)/bench LATENCY_DESIGN=$(GRADE_DESIGN) \
+	    LATENCY_LIMITS=$(GRADE_LIMITS)
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory grade-views
+	$(MAKE) --no-print-directory grade-views-check
+	$(MAKE) --no-print-directory grade-lef-check
+	$(MAKE) --no-print-directory lef-cases
+
+release-2.0:
+	signoff run $(GRADE_SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS) --out build/signoff/release-1229
+
+# HAND-OFF VIEWS
+# Written and read back as for 1.2, with the grade's limits. The LEF abstract's outline and pins must equal those of
+# the 1.2 views.
+GRADE_VIEWS = $(GRADE_DIR)/views
+
+grade-views:
+	$(MAKE) --no-print-directory views VIEW_FLOW=$(GRADE_BUILD) VIEWS=$(GRADE_VIEWS) FLOW_SDC=$(GRADE_SDC) \
+	    VIEW_SDC_FUNC=constraints/func_1229.sdc
+
+grade-views-check:
+	$(MAKE) --no-print-directory views-check VIEW_FLOW=$(GRADE_BUILD) VIEWS=$(GRADE_VIEWS) \
+	    VIEWS_CHECK=$(GRADE_DIR)/views_check VIEW_LIMITS=$(GRADE_LIMITS)
+
+grade-lef-check:
+	$(PYTHON) scripts/compare_lef.py $(VIEWS)/matlock_nce.lef $(GRADE_VIEWS)/matlock_nce.lef
+
+# CAPTURE MASK
+# The grade's chains hold other flops in another order, so it has a list of its own, from its sign-off timing.
+grade-capture-mask:
+	$(MAKE) --no-print-directory capture-mask RESULTS=$(GRADE_RESULTS) CAPTURE_SIGNOFF_DIR=$(GRADE_SIGNOFF_OUT) \
+	    CAPTURE_LIST=signoff/capture_mask_1229.tsv CAPTURE_LAYOUT="release 2.0 layout (the grade's final database)"
+
+# PICTURE
+grade-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(GRADE_RESULTS)/6_final.def PICTURE=doc/layout_2.0.png \
+	    openroad -exit -no_init flow/picture.tcl
+
+# CI
+# What CI runs for 1.2, on the grade: lock, design, bench, coverage and mutants on its RTL, the flow through
+# placement with the early sign-off run, the floorplan and scan checks and the equivalence of the placed netlist.
+grade-function: grade-sources
+	$(MAKE) --no-print-directory function SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) FUNCTION_OUT=build/signoff/grade-function
+
+grade-ci: grade-function grade-place
+	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_RESULTS)/3_place.def --out build/signoff/grade-early
+	$(MAKE) --no-print-directory scan-check SCAN_RESULTS=$(GRADE_RESULTS) SCAN_STAGE=3_place
+	$(MAKE) --no-print-directory grade-equiv GRADE_EQUIV_STAGE=3_place
+
+# Each line of cases.tsv names a case, the edit that makes its LEF from the reference (none for the file as it is),
+# the exit that the comparison must give and a line that its output must hold. LEF_CASES_REFERENCE is the LEF of the
+# 1.2 views by default. The edited files are written under build/.
+LEF_CASES = tests/cases/compare_lef
+LEF_CASES_REFERENCE ?= $(VIEWS)/matlock_nce.lef
+LEF_CASES_DIR = build/lef_cases
+
+.PHONY: lef-cases
+lef-cases:
+	@test -f $(LEF_CASES_REFERENCE) || { echo "lef cases: $(LEF_CASES_REFERENCE) is missing"; exit 1; }
+	@mkdir -p $(LEF_CASES_DIR)
+	@failures=0; while IFS="$$(printf '\t')" read -r name edit want expect; do \
+	    $(PYTHON) $(LEF_CASES)/edit.py $$edit $(LEF_CASES_REFERENCE) $(LEF_CASES_DIR)/$$name.lef > /dev/null || { \
+	        echo "lef case $$name: WRONG (the edit failed)"; failures=$$((failures + 1)); continue; }; \
+	    status=0; output=$$($(PYTHON) scripts/compare_lef.py $(LEF_CASES_REFERENCE) $(LEF_CASES_DIR)/$$name.lef 2>&1) \
+	        || status=$$?; \
+	    if [ $$status -eq $$want ] && echo "$$output" | grep -qF "$$expect"; then \
+	        echo "lef case $$name: exit $$status as expected"; echo "$$output" | grep -E '^(FAIL|compare lef: ERROR)' | \
+	            cut -c1-150 | sed 's/^/    /'; \
+	    else echo "lef case $$name: WRONG (exit $$status)"; echo "$$output" | tail -5; failures=$$((failures + 1)); fi; \
+	    rm -f $(LEF_CASES_DIR)/$$name.lef; \
+	done < $(LEF_CASES)/cases.tsv; [ $$failures -eq 0 ]

@@ -58,12 +58,13 @@ verify: scan-check shares shares-cases scan-cases
 # own cases.
 LATENCY_BENCH ?= build/signoff/matlock_nce/bench
 LATENCY_DESIGN ?= design.json
+LATENCY_LIMITS ?= signoff/matlock_nce.limits.toml
 LATENCY_CASES = tests/cases/check_latency
 
 .PHONY: latency latency-cases
 
 latency:
-	$(PYTHON) scripts/check_latency.py $(LATENCY_BENCH) --design $(LATENCY_DESIGN)
+	$(PYTHON) scripts/check_latency.py $(LATENCY_BENCH) --design $(LATENCY_DESIGN) --limits $(LATENCY_LIMITS)
 
 latency-cases:
 	@failures=0; while IFS="$$(printf '\t')" read -r name want expect; do \

@@ -8,7 +8,8 @@ if {$::env(VIEW_STEP) eq "constraints"} {
     # One mode a session, with the port delays set from the mean arrival on the final tree.
     set mode $::env(VIEW_MODE)
     set ::clock_tree_built 1
-    read_sdc constraints/$mode.sdc
+    # VIEW_SDC_FUNC and VIEW_SDC_SHIFT name each mode's constraints (a speed grade has its own func file).
+    read_sdc $::env(VIEW_SDC_[string toupper $mode])
     read_spef $::env(RESULTS_DIR)/6_final.spef
     write_sdc $views/matlock_nce_$mode.sdc
 
