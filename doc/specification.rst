@@ -1122,6 +1122,156 @@ Each figure is measured by the same committed scripts on 1.2 and on 1.3.
 
 Every other target of 1.2 stays and must pass on 1.2 and on 1.3.
 
+Speed grade 1,228.8 MHz
+-----------------------
+
+Release 2.0 is a second layout of revision 0x02 for modems whose core clock
+runs at ten times the 122.88 Msps sample rate, 1,228.8 MHz (813.8 ps at SS,
+0.63 V, 100 C). Two lanes then carry 2/8 x 1,228.8 = 307.2 M elements/s. It
+is a drop-in for the 1,105.92 MHz part: the outline, every pin in its box,
+the ports, both modes, the 16 scan chains at 100 MHz, the fabric clock and
+every port budget in nanoseconds stay as in 1.2, and so do the function of
+revision 0x02, the ID, ``LANES``, the six SRAMs, the latency bound of 40
+cycles and the result unit's schedule (beat 0 five cycles after a bundle's
+first close, its closes within seven cycles). The uncertainties (27 ps setup,
+8 ps hold) and the 5% OCV derate are those of 1.2. The SRAMs' power for IR
+drop scales with the clock, to 5.56 mW for a 256x128 macro and 3.34 mW for a
+smaller one.
+
+Sources
+~~~~~~~
+
+The grade's RTL is the RTL of revision 0x02 (the 1.2 sources with the patch
+of 1.3) with a patch of its own applied on top, in a copy under the build
+folder. The bench is the locked bench with the patch of 1.3, and its runs
+take ``+period_ns=0.8138``, so that throughput and latency are measured at
+the grade's clock. The constraints are those of 1.2 with the functional core
+period set to 813.8 ps before they are read. 1.2 and 1.3 are built from
+their own sources, which the grade's patch does not touch.
+
+Synthesis
+~~~~~~~~~
+
+The first trial (run 023) synthesized the 1.3 RTL at 813.8 ps with the
+settings of 1.2 and placed it on the 1.2 floorplan: 726 endpoints of clk
+failed at placement, down to -77.5 ps, in every unit of the datapath. On
+those paths the full adder cell ``FAx1`` took 40 to 140 ps a stage. Without
+it the adders are built from simple cells and majority gates, and with the
+synthesis's higher effort, which also builds at the default effort and
+keeps the better netlist, the same placement had 45 failing endpoints with
+the worst at -17 ps. The grade keeps both settings. A higher effort still
+gave the same period, a goal of speed and a free period under a trade-off
+gave worse placements, 40 ps more setup uncertainty in synthesis alone gave
+-43 ps, and the functional constraints in place of the common ones gave
+-19.6 ps at global route against -12.7.
+
+RTL changes
+~~~~~~~~~~~
+
+No pipeline cycle moves: every register that the grade adds computes, one
+cycle ahead, a value that 1.3 forms from other registers in the cycle that
+uses it. The latency table above and the admission rules therefore hold as
+they are, and the admission cycle model was not run again.
+
+* **Ingress gate.** In 1.3 the ingress unit's activity, which opens
+  ``u_ingress_gate``, holds ``credit_return = res_valid && res_ready &&
+  res_last``. ``res_ready`` is an input with 450 ps of its budget spent
+  outside, and the gate's own clock arrives about 200 ps before the
+  registers' mean, from which the budget counts: at 813.8 ps the enable
+  missed by 84 ps after the tree. The activity now holds ``res_valid_q &&
+  res_last``, both registers of the result unit. It is high whenever
+  ``credit_return`` is, so the gate passes every edge that 1.3 passes and a
+  few more while a last beat waits for ``res_ready``. On those edges the
+  ingress registers keep their values: the free-buffer count moves only on
+  ``credit_return``.
+* **Accumulator masks.** The lane masks (``current``, ``next``,
+  ``closing``) and the slot hits, which the accumulator formed from the term
+  stages' tags in front of its 40-bit adders, are registered a cycle ahead
+  from the tags that the term stages will present in the next cycle
+  (``term_valid_next``, ``term_slot_next``, ``term_last_next``, each 0
+  under ``rst``). The accumulator's clock gate also opens in the cycle before
+  any tag is valid: its enable is ``rst | (|term_valid) |
+  (|term_valid_next)``. In a cycle after one with no tag valid and no tag
+  coming, the registered masks hold the all-zero masks of that cycle, so
+  every edge that reaches the sums finds the masks of the tags in hand.
+  Assertions in the accumulator compare the registered masks and hits with
+  those of the tags in every cycle of every bench run.
+* **Term operands.** Each term unit picked ``xi``, ``yi``, ``xj`` and ``yj``
+  from the held and arriving residuals by one-hot selects and then chose the
+  left operands and the correction by the Re/Im flag, which made four to six
+  levels of logic in front of each multiplier. The row select is now
+  registered apart for Re and Im terms (``row_re``, ``row_im``) and the
+  correction has its own column select (``column_im``), so each operand is one
+  level of AND-OR with Im's sign folded in: for Im, ``~xi`` is picked from the
+  complemented residuals. That holds because the row select is one-hot in
+  every cycle in which the unit is active, which an assertion checks.
+
+Clock tree and floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, pins, SRAM columns, halos and power grid are those of 1.2. The
+unit clock gates stand under the clock port as in 1.2, but for
+``u_ingress_gate``, whose enable holds the three port valids: it stands by
+its enable's driver, which shortens that wire by some 40 um and delays its
+own clock, and it takes the LVT gate, whose enable setup at SS is 41 ps
+against the RVT gate's 57. A bound on the tree's skew (25 ps) gave -23.7 ps
+after the tree against -13.2 without, and a budget of useful skew or of
+latency for late inputs changed nothing, so the tree is built as in 1.2. The
+repairs close every end within reach when the worst end stays behind.
+
+Timing budget at 813.8 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+813.8 ps less 27 ps of uncertainty, 73 ps of scan-flop clock-to-output and
+25 ps of setup leaves about 655 ps of logic per stage after the 5% late
+derate, against 730 ps at 904 ps. The port budgets keep their nanoseconds,
+so a path from an input with 450 ps spent outside has about 290 ps left.
+
+Targets of 2.0
+~~~~~~~~~~~~~~
+
+Each figure is measured by the same committed scripts on 1.3 and on 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Target of 2.0
+   * - Sign-off
+     - SIGNOFF PASS of ``matlock_nce_1229``, every check and locked goal,
+       both modes, three corners
+   * - Setup at SS in func
+     - at least +5 ps at 813.8 ps
+   * - Hold at FF in func and shift
+     - at least +5 ps
+   * - Throughput, workload and every full-rate run
+     - at least 307 elements/us
+   * - Latency, every bundle without backpressure
+     - at most 40 cycles
+   * - SLVT share of the layout's cells
+     - at most 25%
+   * - Standard-cell area
+     - at most 11,370 um2 (1.2 plus 10%)
+   * - Standard-cell power at full load, TT, mean of three seeds
+     - at most 38.6 mW (1.3's energy per element plus 10%, at 307.2 M
+       elements/s)
+   * - Idle standard-cell power
+     - at most 0.55 mW, and within 15% of full load
+   * - Clock-gated flops
+     - at least 92%
+   * - Static IR drop, each rail
+     - at most 3%
+   * - Spare cells
+     - 1% to 2% of the layout's cells, every register within 20 um
+   * - Outline and pins
+     - 152.80 x 190.50 um and every pin in its 1.2 box; the LEF abstract's
+       outline and pins equal to 1.2's
+   * - Timing model at SS, clk minimum period
+     - at most 813.8 ps
+
+Every check of 1.2 and 1.3 still passes on them.
+
 Floorplan
 ---------
 
