@@ -281,6 +281,8 @@ proc sizing_suspects {path batch on_path_first} {
         foreach cell [get_fanin -to [get_property $path endpoint] -only_cells] {
             set inst [sta::sta_to_db_inst $cell]
             if {$inst eq "NULL"} {
+                # A fan-in cell of the timer without a database instance has no master to take back.
+                puts "size recovery: fan-in cell [get_full_name $cell] has no database instance, left out"
                 continue
             }
             foreach pin [$inst getITerms] {
