@@ -12,7 +12,10 @@ block for its hand-off to chip integration after release 1.1. Cases E1 to
 E8 come from a review of revision 0x02 (specification, section Revision
 0x02) by a reviewer who saw only the statement of work, that section and the
 patch (the RTL patch and the gate-level patch list), and who worked the
-decode and all 16 counter bits through as truth tables. The runs
+decode and all 16 counter bits through as truth tables. Cases G1 to G17
+come from a review of the 1,228.8 MHz grade (specification, section Speed
+grade 1,228.8 MHz) by a reviewer who saw only the statement of work, the
+specification and the record of the trial (run 023). The runs
 named are those of the top-level testbench (``+test=NAME``) and of the
 flow.
 
@@ -353,6 +356,132 @@ Findings
        through every net of the patch list, old and new, at SS and FF in both
        modes, and fails under 5 ps.
      - ``make eco-timing``, run 020
+   * - G1
+     - The trial left every unit 10 to 14 ps short at global route and the
+       plan changed two units only; a seventh mapper stage would move a
+       cycle in front of the first close.
+     - high
+     - No stage was added. The one-level operand pick of the term units took
+       every unit to +2.6 ps or better at global route, since the repairs
+       then reached the other units, and the routed layout met +7.0 ps in
+       the flow. The ingress and regeneration paths were not changed.
+     - runs 024 and 025 (sign-off slack)
+   * - G2
+     - The stage budget of 655 ps left out the 12 ps of clock-path derate
+       that the 730 ps of 904 ps holds.
+     - low
+     - The budget reads 644 ps, 614 ps with a long wire, and the mapper's
+       730 ps is named as no longer met.
+     - specification, section Timing budget at 813.8 ps
+   * - G3
+     - "No cycle moves" rests on assertions in the bench, which were not
+       seen to fail, and on no proof between the 1.3 and 2.0 RTL.
+     - medium
+     - An assertion failure fails the bench run; one was seen to fail on a
+       copy with the masks registered from the tags in hand. No sequential
+       proof between the two RTLs was run: the bench's bit-exact comparison
+       with the model over its twelve runs and the latency check stand for
+       it, and the README lists this.
+     - run 025 (assertion mutant, bench on RTL and netlist, latency check)
+   * - G4
+     - Registered masks or hits not qualified by valid could close a bundle
+       after idle or hit slot 0 after reset.
+     - medium
+     - Every mask and hit is formed with its own lane's and channel's
+       ``term_valid_next``, which is 0 under ``rst``, so all are 0 in a cycle
+       without a valid tag; the assertions compare them with those of the
+       tags in hand in every cycle.
+     - the twelve bench runs (``core_reset``, ``llr_stall``, ``mixed``) on
+       RTL and netlist, run 025
+   * - G5
+     - The channel of slots 16 and 17 was not in the schedule, and shared
+       masks could close the wrong frame.
+     - low
+     - The masks and hits are per channel, as in 1.3; the specification
+       says so.
+     - the bench runs, the accumulator's assertions
+   * - G6
+     - The ingress gate's new term opens it on cycles where 1.3 held it, and
+       only the free-buffer count was argued.
+     - medium
+     - Not proved. The skid buffers' entries load on such edges while empty
+       (their data is read only with a valid head), and the bench's
+       ``backpressure``, ``llr_stall`` and ``mixed`` runs with ``res_ready``
+       low compare every result beat with the model. Listed as open.
+     - the twelve bench runs on RTL and netlist, run 025
+   * - G7
+     - Moving the ingress gate changes its branch's latency, which hold in
+       both modes, the port budgets and the ready outputs see.
+     - medium
+     - Reported from the sign-off timing of run 025, where hold at FF and SS
+       in both modes, every port budget and the gate's enable pass.
+     - run 025 (sign-off slack, clocks and constrained)
+   * - G8
+     - A select that is not one-hot while the unit is active gives a wrong
+       operand; the assertions cover the row and column only.
+     - low
+     - The construction is stated (a registered decode of the one-hot phase
+       register). No assertion ties ``column_im`` to the column; listed.
+     - the bench runs with the one-hot assertions, gatesim
+   * - G9
+     - 307 elements/us leaves 0.065% of 307.2.
+     - low
+     - Cycles are those of 1.3, which measured 276.55 at 904 ps; the bench
+       measures 307.2 on every full-rate run at 813.8 ps.
+     - sign-off bench and goals, run 025
+   * - G10
+     - Area, SLVT, hold at FF, power, IR drop and spares were not reported
+       by the trial.
+     - medium
+     - Reported for the routed layout.
+     - runs 024 and 025 (layout account, power check, sign-off ir)
+   * - G11
+     - The netlist without the full adder cell was not proved against the
+       RTL.
+     - medium
+     - Proved at sign-off and by the own equivalence check on the routed
+       and on the placed netlist (CI).
+     - run 025, CI
+   * - G12
+     - Repair after the tree stops when the worst end misses by over 4% of
+       the period.
+     - medium
+     - The ingress gate's enable, which caused it, is fixed; the flow
+       reports each stage's worst and the sign-off slack check is the bar.
+     - runs 023 and 024
+   * - G13
+     - The size-recovery step skipped a fan-in cell without a word, in a
+       script that 1.2 shares.
+     - medium
+     - It now prints each cell that it leaves out. The 1.2 layout was rebuilt
+       and matched the release digest.
+     - run 025 (digest compare), ``make signoff`` on a clean checkout
+   * - G14
+     - The useful-skew trial gave exactly the reference figures.
+     - low
+     - The tree command of that trial carried both options; the tree came
+       out the same.
+     - run 023
+   * - G15
+     - Synthesis keeps the better of two builds by its estimate, which can
+       rank them wrongly.
+     - low
+     - The log names the build that stood (the higher effort), and the
+       equivalence job's second synthesis must give the netlist byte for
+       byte, so a rebuild that keeps the other fails.
+     - own equivalence check, run 025
+   * - G16
+     - The grade's capture mask list and crossing entry were not stated.
+     - medium
+     - The grade has its own capture mask list, and its sign-off
+       configuration holds the request crossing of revision 0x02.
+     - ``make grade-capture-mask``, sign-off crossings, run 025
+   * - G17
+     - The ID and REVISION of 2.0 were not stated.
+     - low
+     - ID 0x4E43_4502 and REVISION 0x02, as 1.3; the chip's part identity
+       tells the grades apart.
+     - the bench on RTL and netlist (ID read), run 025
 
 Lesser points
 -------------

@@ -1131,7 +1131,8 @@ runs at ten times the 122.88 Msps sample rate, 1,228.8 MHz (813.8 ps at SS,
 is a drop-in for the 1,105.92 MHz part: the outline, every pin in its box,
 the ports, both modes, the 16 scan chains at 100 MHz, the fabric clock and
 every port budget in nanoseconds stay as in 1.2, and so do the function of
-revision 0x02, the ID, ``LANES``, the six SRAMs, the latency bound of 40
+revision 0x02 and its ID, 0x4E43_4502 (REVISION reads 0x02; software and the
+test program tell 2.0 from 1.3 by the chip's own part identity), ``LANES``, the six SRAMs, the latency bound of 40
 cycles and the result unit's schedule (beat 0 five cycles after a bundle's
 first close, its closes within seven cycles). The uncertainties (27 ps setup,
 8 ps hold) and the 5% OCV derate are those of 1.2. The SRAMs' power for IR
@@ -1204,7 +1205,16 @@ they are, and the admission cycle model was not run again.
   correction has its own column select (``column_im``), so each operand is one
   level of AND-OR with Im's sign folded in: for Im, ``~xi`` is picked from the
   complemented residuals. That holds because the row select is one-hot in
-  every cycle in which the unit is active, which an assertion checks.
+  every cycle in which the unit is active: ``row_re``, ``row_im`` and
+  ``column_im`` are registered from the decode of the one-hot phase register
+  (residual 0 comes at most once a frame), so exactly one of the eight
+  schedule rows is selected while the unit is active and none while it is
+  idle, and ``column_im`` is the column select on an Im term and zero on a Re
+  term. Assertions check that ``row_re | row_im`` and the column select are
+  one-hot while the unit is active.
+* **Channels.** The masks and hits are formed for each of the three term
+  channels apart, as in 1.3, so the weight and count channel (slots 16 and
+  17, in phases 3 and 4) closes and restarts on its own tags.
 
 Clock tree and floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1223,9 +1233,13 @@ Timing budget at 813.8 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 813.8 ps less 27 ps of uncertainty, 73 ps of scan-flop clock-to-output and
-25 ps of setup leaves about 655 ps of logic per stage after the 5% late
-derate, against 730 ps at 904 ps. The port budgets keep their nanoseconds,
-so a path from an input with 450 ps spent outside has about 290 ps left.
+25 ps of setup, with the 5% late derate on the data path and about 12 ps of
+derate on the unshared clock path, leaves about 644 ps of logic per stage,
+against 730 ps at 904 ps, and stages with a long wire get about 614 ps. The
+mapper's five dependent multiplies therefore no longer fit the 730 ps that
+section Mapper names; its six stages were kept, and the layout's slack shows
+whether they fit 644 ps. The port budgets keep their nanoseconds, so a path
+from an input with 450 ps spent outside has about 285 ps left.
 
 Targets of 2.0
 ~~~~~~~~~~~~~~
