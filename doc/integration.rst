@@ -650,6 +650,44 @@ Points to know when the models are used:
 * SRAM timing rests on typical-only views, so every figure on an SRAM path is
   an estimate.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1,228.8 MHz grade of revision 0x02, a second macro for
+modems whose core clock runs at 1,228.8 MHz (813.8 ps at SS). It is a
+drop-in for the 1,105.92 MHz macro of 1.2 and 1.3: the outline, every pin and
+its shape, the ports, the port budgets in nanoseconds, both modes, the fabric
+clock, the supply pins and the register map are the same, and its sign-off
+holds the ports, pins, pin order and outline to the 1.2 layout. ID reads
+0x4E43_4502 and REVISION 0x02, as in 1.3, so software and the test program
+tell the grades apart by the chip's own part identity.
+
+To use the grade, the chip team changes:
+
+* the clock of the macro's ``clk`` to 813.8 ps, with the chip's own
+  constraints for it (``matlock_nce_func.sdc`` of the grade's views carries
+  the block's own at 813.8 ps);
+* the views: the grade's GDS, netlist, SPEF, SDC of both modes and timing
+  models at SS and FF from ``make grade-views`` (``build/grade/views``). Its
+  abstract LEF has the outline and pins of 1.2, which ``make grade-lef-check``
+  compares, so the floorplan and the chip's wiring stay;
+* the scan patterns and the capture mask list. The grade's 16 chains hold
+  other flops in another order (644 or 645 flops each), so its chain file
+  (``scan_chains.txt`` of its build) and its own list,
+  ``signoff/capture_mask_1229.tsv`` (2,705 registers, written from the
+  grade's sign-off timing), replace those of 1.2 and 1.3. No pattern set of
+  1.2 or 1.3 applies to it;
+* the power budget: 37.95 mW of standard cells at full load and 0.478 mW
+  idle at TT, against 31.61 and 0.416 mW (power report, section Release
+  2.0), and the SRAMs at 5.56 mW for a 256x128 macro and 3.34 mW for a smaller
+  one in IR drop.
+
+The spares of the grade are 1,022 cells in 73 groups (1.28% of its cells),
+every register within 15.2 um of a group, and its revision field stands as in
+1.3 (bit 1 on its tie-high). A metal change of the grade is a change of the
+grade's own layout, with its own patch list; the ECO of 1.3 does not apply to
+it.
+
 Open items
 ----------
 

@@ -266,6 +266,46 @@ window exercises, so their only cost is their leakage, which they paid as
 spares too. The figures move by 1 uW, within the spread of the seeds. On
 the workload, sign-off priced 1.3 at the same 65.54 mW as 1.2.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1,228.8 MHz grade: a new layout of revision 0x02 whose
+clock runs at 813.8 ps and whose two lanes carry 307.2 M elements/s. Its
+power bench is a copy of the locked bench with the clock period changed by
+``grade/power_tb.patch`` (the time precision goes to 100 fs as well, so that
+a half period of 406.9 ps is exact), and the check holds every window's
+period, from its span and cycle count, to the SDC's 813.8 ps. The same
+scripts on the 2.0 layout (run 025) gave:
+
+.. list-table:: Standard-cell power at TT, three seeds (mW)
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 (run 020)
+     - 2.0 (run 025)
+     - Limit of 2.0
+   * - Full load, mean
+     - 31.609 (31.591 to 31.635)
+     - 37.947 (37.922 to 37.971)
+     - at most 38.6 (1.3's energy per element plus 10%, at 307.2 M
+       elements/s)
+   * - Energy per element at full load
+     - 114.3 pJ (31.609 mW at 276.48 M elements/s)
+     - 123.5 pJ (37.947 mW at 307.2 M elements/s)
+     - at most 125.7 pJ
+   * - Idle, worst
+     - 0.416, 1.32%
+     - 0.478, 1.26%
+     - at most 0.55, within 15% of full load
+
+The energy per element rose by 8% against 1.3: the grade has 9% more cells
+(79,977 against 73,367), since the full adder cell is barred and the
+synthesis builds faster adders, and its cells are sized for the shorter
+period; SLVT is 9.6% of the cells against 8.5%. Idle power rose by 15%, most
+of it in leakage (0.176 mW of logic leakage against the clock's 0.208 mW of
+internal and switching power), which follows the cell count and Vt mix. On
+the workload, sign-off priced 2.0 at 72.27 mW at TT, SRAMs included.
+
 Limits of the figures
 ---------------------
 
