@@ -20,3 +20,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 020,810dbc6,release 1.3 (ECO whole run with record; clean checkout make signoff-1.3),+5.67,0,+6.81 (FF),0,0,10338 cells area,73367 in the layout,020-release-1.3.rst
 021,1455fec and bd51157,release 1.3 signed off (ECO synthesis with the 1.2 operator choices; clean checkout make signoff and make release of 1.2 and 1.3),+5.67,0,+6.81 (FF),0,0,10338 cells area,73367 in the layout,021-release-1.3-signed-off.rst
 022,1455fec (layouts of run 021),trace of the 1.3 worst setup path (analysis of both sign-off runs),+5.67 (1.3; the same path +10.51 on 1.2),0,not examined,not examined,not examined,not examined,not examined,022-trace-of-the-eco-setup-path.rst
+023,bfef091 to 0f3c3ae (build/grade trials),trial of the 1.3 RTL at 813.8 ps: synthesis structures and the ingress gate (placement to global route),-77.5 at placement (1.2 settings); -12.7 at global route (best),-29212 at placement (1.2 settings),not examined,2 tracks (global route),0 (one trial routed),11389 cells and macros less 6669 (best at global route),79479 (best at global route),023-grade-trial.rst
+024,0f3c3ae,RTL changes of the grade through routing (accumulator masks; term operand pick),+7.0 (flow at SS),0,+8.2 (flow FF),2 tracks (global route),0,11273,79977,024-grade-rtl-closure.rst
