@@ -5,8 +5,8 @@ Matlock-NCE is the noise covariance estimator of an LTE/NR handset modem, one
 flat hard macro on ASAP7 with six SRAMs and two lanes. Releases 1.0 to 1.3
 are built for 904 ps (1,105.92 MHz) at SS, 0.63 V, 100 C, and each was
 signed off with SIGNOFF PASS. Release 1.2 is the tape-out base, and 1.3 is a
-metal-only change on it. Release 2.0 is a faster grade of the same block and
-is being built.
+metal-only change on it. Release 2.0 is the 1,228.8 MHz grade of the same
+block, signed off with SIGNOFF PASS at 813.8 ps.
 
 Every figure below names the run that made it. The run records are in
 ``runs/``.
@@ -38,8 +38,94 @@ of 1.2 and 1.3.
      - 5 and 3 mW
      - 5.56 and 3.34 mW, scaled with the clock
 
-The grade is built in ``build/grade/``. No figure of it has been measured
-yet.
+Changes in 2.0
+~~~~~~~~~~~~~~
+
+- The grade's RTL is the RTL of revision 0x02 with ``grade/rtl.patch``: the
+  ingress gate opens on an offered last result beat instead of
+  ``res_ready``, the accumulator registers its lane masks and slot hits a
+  cycle ahead from the term stages' next tags, and the term units pick each
+  multiplier operand by one level of AND-OR. No pipeline cycle moves
+  (specification, section Speed grade 1,228.8 MHz).
+- Synthesis bars the full adder cell and takes the higher effort; the
+  ingress gate stands by its enable's driver with the LVT cell; the repairs
+  close every end within reach (runs 023 and 024).
+- The constraints take the functional core period as a parameter; the
+  grade's files set 813.8 ps and read those of 1.2. The sign-off
+  configurations of 1.2, 1.3 and 2.0 share ``signoff/matlock_nce_common.toml``.
+- The grade's own power check runs a copy of the power bench at 813.8 ps
+  and holds each window's period to the SDC's. ``scripts/compare_lef.py``
+  holds the grade's abstract to the outline and pins of 1.2.
+- Design review cases G1 to G17.
+
+Figures of 2.0
+~~~~~~~~~~~~~~
+
+From run 025 (the whole sign-off run with ``--record``, the release run, the
+own checks and the views check of the grade's build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.0
+     - Target
+   * - Sign-off
+     - SIGNOFF PASS, 29 passed; release run SIGNOFF PASS
+     - SIGNOFF PASS of ``matlock_nce_1229``
+   * - Setup at SS in func
+     - +6.1 ps (``llr_valid`` to ``u_ingress.u_chn_skid.in_ready``)
+     - at least +5 ps at 813.8 ps
+   * - Hold at FF in func and shift
+     - +8.2 ps (``u_buffer.chn_wd[171]`` to ``chn_wd[199]`` SI)
+     - at least +5 ps
+   * - Throughput, workload and every full-rate run
+     - 307.2 elements/us
+     - at least 307
+   * - Latency, every bundle without backpressure
+     - 40 cycles, workload 34
+     - at most 40
+   * - SLVT share of the layout's cells
+     - 9.6% (7,690 of 79,977)
+     - at most 25%
+   * - Standard-cell area
+     - 11,273 um2
+     - at most 11,370 um2
+   * - Standard-cell power at full load, TT, three seeds
+     - 37.95 mW (37.92 to 37.97)
+     - at most 38.6 mW
+   * - Idle standard-cell power
+     - 0.478 mW, 1.26%
+     - at most 0.55 mW and 15%
+   * - Clock-gated flops
+     - 99.45% of 10,324
+     - at least 92%
+   * - Static IR drop
+     - 1.70% VDD, 1.48% VSS
+     - at most 3%
+   * - Spare cells
+     - 1,022 (1.28%), every register within 15.2 um
+     - 1% to 2%, within 20 um
+   * - Outline and pins
+     - frozen check against 1.2 passed; LEF outline and 946 pins equal to
+       1.2's
+     - the same as 1.2
+   * - Timing model at SS, clk minimum period
+     - 806.8 ps
+     - at most 813.8 ps
+
+Open items of 2.0
+~~~~~~~~~~~~~~~~~
+
+- Setup (+6.1 ps) and hold (+8.2 ps) are within 3.2 ps of their targets, and
+  full-load power within 2% of its limit.
+- No sequential proof ties the grade's RTL to that of 1.3 (design review,
+  G3); the extra edges of the ingress gate are not proved harmless (G6); no
+  assertion ties ``column_im`` to the column select (G8).
+- The grade's power bench changes the bench's time precision as well as its
+  clock period, since 406.9 ps does not fit a 1 ps precision.
+- The coverage lost to the grade's capture mask (2,705 registers) is not
+  measured.
 
 Release 1.3
 -----------

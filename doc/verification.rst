@@ -326,6 +326,33 @@ Three scratch changes of the patched RTL were run the same way:
    * - a bundle that closes in the clear's cycle is counted
      - ``backpressure`` (the case above)
 
+The 1,228.8 MHz grade
+---------------------
+
+The grade (release 2.0) runs the bench of revision 0x02 on its own sources,
+the RTL of revision 0x02 with ``grade/rtl.patch``, through its own
+configuration ``matlock_nce_1229``. Every run takes ``+period_ns=0.8138``
+(``make grade-sources`` writes it into the grade's design file), so that the
+bench measures throughput and latency at 813.8 ps. The cycles are those of
+1.3: on the grade's RTL the workload gave 307.2 elements/us and 34 cycles
+where 1.3 gave 276.55 and 34 at 904 ps.
+
+The grade's RTL adds assertions: the accumulator's registered lane masks and
+slot hits equal, in every cycle out of reset, the masks and hits of the tags
+in hand; the term units' row selects (``row_re | row_im``) and column select
+are one-hot while the unit is active. A failed assertion stops the run and
+fails it. On a copy whose masks were registered from the tags in hand instead
+of the next ones, every one of the twelve runs failed at the accumulator's
+mask assertion (run 025). No sequential proof ties the grade's RTL to that of
+1.3; the bench's bit-exact results, these assertions and the latency check
+stand for it.
+
+Sign-off runs the bench, coverage, mutants and gatesim on the grade, and
+CI runs the first four (``make grade-ci``). The own checks of ``make
+grade-checks`` are those of 1.2 on the grade's build, with the power check
+on the patched power bench described above and the grade's own chains; the
+capture mask list is ``signoff/capture_mask_1229.tsv``.
+
 Own checks
 ----------
 

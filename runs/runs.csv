@@ -22,3 +22,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 022,1455fec (layouts of run 021),trace of the 1.3 worst setup path (analysis of both sign-off runs),+5.67 (1.3; the same path +10.51 on 1.2),0,not examined,not examined,not examined,not examined,not examined,022-trace-of-the-eco-setup-path.rst
 023,bfef091 to 0f3c3ae (build/grade trials),trial of the 1.3 RTL at 813.8 ps: synthesis structures and the ingress gate (placement to global route),-77.5 at placement (1.2 settings); -12.7 at global route (best),-29212 at placement (1.2 settings),not examined,2 tracks (global route),0 (one trial routed),11389 cells and macros less 6669 (best at global route),79479 (best at global route),023-grade-trial.rst
 024,0f3c3ae,RTL changes of the grade through routing (accumulator masks; term operand pick),+7.0 (flow at SS),0,+8.2 (flow FF),2 tracks (global route),0,11273,79977,024-grade-rtl-closure.rst
+025,fc80815 (build of run 024),release 2.0: whole sign-off with record and release run of matlock_nce_1229; own checks and views,+6.14 (sign-off SS),0,+8.23 (sign-off FF),0,0,11273,79977,025-release-2.0.rst

@@ -5,20 +5,22 @@ every resource element it rebuilds the received vector from the channel
 estimate and the first-pass detector's soft symbols, subtracts it from the
 four antennas' samples, and sums the weighted outer products of the residuals
 into a 4x4 Hermitian covariance over bundles of up to 128 elements. It is one
-flat hard macro on ASAP7 with six SRAMs, built for 904 ps (1,105.92 MHz) at
-SS, 0.63 V, 100 C, with two lanes (LANES = 2).
+flat hard macro on ASAP7 with six SRAMs and two lanes (LANES = 2), in two
+speed grades: 904 ps (1,105.92 MHz) and 813.8 ps (1,228.8 MHz) at SS,
+0.63 V, 100 C.
 
-Releases 1.0 to 1.3 are signed off with SIGNOFF PASS. Release 1.2 is the
-tape-out base, with 980 spare cells in 70 groups, ID bits 7:0 as a revision
-field that metal can set, and `scan_en` switching timed at sign-off. Release
-1.3 (revision 0x02) is a change of that layout on metal and via layers alone,
-in which a word write to BUNDLES clears the bundle count. In run 021,
-`make signoff` on a clean checkout rebuilt the 1.2 layout, built the ECO on
-it and signed off both with SIGNOFF PASS. One of the project's own targets of
-1.2 is not met: standard-cell power at full load is 31.61 mW against 31.34
-(`signoff/pending`, and Open below). Release 2.0, the 1,228.8 MHz speed grade
-(813.8 ps), is being built. What each release changed, its own targets and
-its full figures are in the [Matlock-NCE release notes](doc/release_notes.rst).
+Releases 1.0 to 1.3 and 2.0 are signed off with SIGNOFF PASS. Release 1.2 is
+the tape-out base of the 1,105.92 MHz part, with 980 spare cells, ID bits 7:0
+as a revision field that metal can set, and `scan_en` switching timed at
+sign-off. Release 1.3 (revision 0x02) is a change of that layout on metal and
+via layers alone, in which a word write to BUNDLES clears the bundle count.
+Release 2.0 is the 1,228.8 MHz grade: revision 0x02 laid out anew at
+813.8 ps, a drop-in with the outline and pins of 1.2, and its own views, scan
+chains and capture mask list. One of the project's own targets of 1.2 is not
+met: standard-cell power at full load is 31.61 mW against 31.34
+(`signoff/pending`, and Open below). What each release changed, its own
+targets and its full figures are in the
+[Matlock-NCE release notes](doc/release_notes.rst).
 
 ![Routed layout of release 1.2](doc/layout.png)
 
@@ -30,35 +32,43 @@ views check of that build. The 1.3 figures come from the same for the ECO in
 run 021, on a clean checkout of 1455fec, with the views check of run 020 on
 the same layout. The figures of 1.0 and 1.1 are in `runs/010` and `runs/014`.
 
-Release 2.0 is not yet built. Its limit column gives the locked limits of
-`signoff/matlock_nce_1229.limits.toml` and the outline and pins of 1.2.
+The 2.0 figures come from run 025: the whole sign-off run of
+`signoff/matlock_nce_1229.toml` with `--record` on this machine's build of
+the grade (whose inputs are those of fc80815 but for one log line of size
+recovery), the release run, and the own checks and views check of that build.
+Its limit column gives the locked limits of
+`signoff/matlock_nce_1229.limits.toml`, the outline and pins of 1.2 and the
+targets of the specification, section Speed grade 1,228.8 MHz.
 
 | Target | Limit of 1.2 and 1.3 | 1.2 | 1.3 | Limit of 2.0 (813.8 ps, 307 elements/us, SRAMs at 5.56/3.34 mW) | 2.0 | Source |
 | --- | --- | --- | --- | --- | --- | --- |
-| Core clock, setup at SS | 904 ps | +6.6 ps | +5.7 ps | 813.8 ps | not yet built | sign-off slack |
-| Hold at every corner | met | +6.8 ps at FF, +12.8 at TT, +24.3 at SS | as 1.2 | met | not yet built | sign-off slack |
-| Fabric clock | 2.5 ns | met | met | 2.5 ns | not yet built | sign-off slack |
-| Shift mode, 100 MHz | met | +4.82 ns setup at SS, +6.8 ps hold at FF, `scan_en` switching timed | as 1.2 | met | not yet built | sign-off slack |
-| Clock tree | built, slew at most 60 ps | 34.1 ps slew, 9.5 ps clk port skew | the 1.2 tree (frozen) | | not yet built | sign-off clocks |
-| Throughput, workload and every full-rate run | at least 276 M elements/s | 276.55 | 276.55 | at least 307 M elements/s | not yet built | sign-off bench and goals |
-| Latency, last input to first result, workload | at most 40 cycles | 34 | 34 | at most 40 cycles | not yet built | sign-off bench |
-| Latency, every bundle without backpressure | at most 40 cycles | 40 | 40 | at most 40 cycles | not yet built | sign-off goals, `make latency` |
-| Results bit-exact against the model | all beats | the same | the same | | not yet built | sign-off bench and gatesim |
-| Cells | about 50,000 estimated (limit 100,000) | 66,154 synthesized, 73,367 in the layout | 65,442 synthesized, the 73,367 of 1.2 with 27 spares in use | 100,000 | not yet built | sign-off size and placement |
-| Outline | rectangle, height/width 1.25, die at most 29,400 um2 | 152.80 x 190.50 um, 60.4% used | as 1.2 | the outline of 1.2 | not yet built | sign-off placement and goals |
-| Pins | inputs west, results east, AHB, clocks and test north | every signal pin in its 1.0 box | as 1.2 (frozen) | the pins of 1.2 | not yet built | floorplan check, CI |
-| Scan | 16 balanced chains, shift at 100 MHz | 16 chains of 642 or 643 | the chains of 1.2, 2,703 registers masked in capture | | not yet built | scan check and shift simulation |
-| SLVT | at most 25% of cells | 19.0% synthesized, 8.5% in the layout | 18.2% synthesized, 8.5% in the layout | | not yet built | share script, layout account |
-| Clock-gated flops | at least 92% | 99.45% of 10,285 | 99.45% of 10,285 | | not yet built | share script |
-| Power | reported | 65.5 mW at TT on the workload, 31.61 mW of standard cells at full load | as 1.2 | | not yet built | sign-off power, power report |
-| Idle power | at most 15% of full load | 1.32% (0.416 mW) | 1.32% (0.416 mW) | | not yet built | own power check |
-| Static IR drop | at most 3% per rail | 1.52% VDD, 1.31% VSS | 1.52% VDD, 1.31% VSS | at most 3% per rail, SRAMs at 5.56 and 3.34 mW | not yet built | sign-off ir |
-| Routing | signals M1 to M7, no violations | 0 violations, 386 mm of wire | 0 violations, 77 nets rerouted on M1 to M5 | signals M1 to M7 | not yet built | sign-off routing |
-| DRC | clean | 0 violations in 258 rules | 0 violations in 258 rules | | not yet built | sign-off drc |
-| Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | as 1.2 | | not yet built | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 27 of 30, 17 of 20 | | not yet built | sign-off mutants |
-| Equivalence with the RTL | proved | placed netlist in 46 s | routed ECO netlist against the patched RTL in 29 s | | not yet built | equivalence check |
-| Hand-off views | written and read back | all eight, every port arc within its budget | as 1.2 | | not yet built | views check |
+| Core clock, setup at SS | 904 ps | +6.6 ps | +5.7 ps | 813.8 ps, at least +5 ps | +6.1 ps at 813.8 ps | sign-off slack |
+| Hold at every corner | met | +6.8 ps at FF, +12.8 at TT, +24.3 at SS | as 1.2 | met, at least +5 ps at FF | +8.2 ps at FF, +14.7 at TT, +24.3 at SS | sign-off slack |
+| Fabric clock | 2.5 ns | met | met | 2.5 ns | met | sign-off slack |
+| Shift mode, 100 MHz | met | +4.82 ns setup at SS, +6.8 ps hold at FF, `scan_en` switching timed | as 1.2 | met | +4.80 ns setup at SS, +8.2 ps hold at FF | sign-off slack |
+| Clock tree | built, slew at most 60 ps | 34.1 ps slew, 9.5 ps clk port skew | the 1.2 tree (frozen) | built, slew at most 60 ps | 34.2 ps slew, 7.6 ps clk port skew at SS | sign-off clocks |
+| Throughput, workload and every full-rate run | at least 276 M elements/s | 276.55 | 276.55 | at least 307 M elements/s | 307.2 | sign-off bench and goals |
+| Latency, last input to first result, workload | at most 40 cycles | 34 | 34 | at most 40 cycles | 34 | sign-off bench |
+| Latency, every bundle without backpressure | at most 40 cycles | 40 | 40 | at most 40 cycles | 40 | sign-off goals, `make latency` |
+| Results bit-exact against the model | all beats | the same | the same | all beats | the same (RTL and netlist) | sign-off bench and gatesim |
+| Cells | about 50,000 estimated (limit 100,000) | 66,154 synthesized, 73,367 in the layout | 65,442 synthesized, the 73,367 of 1.2 with 27 spares in use | 100,000 | 72,034 synthesized, 79,977 in the layout | sign-off size and placement |
+| Standard-cell area | reported | 10,338 um2 | 10,338 um2 | at most 11,370 um2 (1.2 plus 10%) | 11,273 um2 | sign-off size, layout account |
+| Spare cells | 1% to 2% of the cells, every register within 20 um | 980 (1.34%), every register within 13.8 um | 953 left after the patch | 1% to 2% of the cells, every register within 20 um | 1,022 (1.28%), every register within 15.2 um | layout account |
+| Timing model at SS, clk minimum period | at most the period | 898.8 ps | 898.8 ps | at most 813.8 ps | 806.8 ps | views check |
+| Outline | rectangle, height/width 1.25, die at most 29,400 um2 | 152.80 x 190.50 um, 60.4% used | as 1.2 | the outline of 1.2 | 152.80 x 190.50 um (frozen to 1.2) | sign-off placement and goals |
+| Pins | inputs west, results east, AHB, clocks and test north | every signal pin in its 1.0 box | as 1.2 (frozen) | the pins of 1.2 | as 1.2 (frozen to 1.2) | floorplan check, CI |
+| Scan | 16 balanced chains, shift at 100 MHz | 16 chains of 642 or 643 | the chains of 1.2, 2,703 registers masked in capture | 16 balanced chains, shift at 100 MHz, own mask list | 16 chains of 644 or 645, 2,705 registers masked in capture | scan check and shift simulation |
+| SLVT | at most 25% of cells | 19.0% synthesized, 8.5% in the layout | 18.2% synthesized, 8.5% in the layout | at most 25% of cells | 19.2% synthesized, 9.6% in the layout | share script, layout account |
+| Clock-gated flops | at least 92% | 99.45% of 10,285 | 99.45% of 10,285 | at least 92% | 99.45% of 10,324 | share script |
+| Power | reported | 65.5 mW at TT on the workload, 31.61 mW of standard cells at full load | as 1.2 | standard cells at most 38.6 mW at full load | 72.3 mW at TT on the workload, 37.95 mW of standard cells at full load | sign-off power, power report |
+| Idle power | at most 15% of full load | 1.32% (0.416 mW) | 1.32% (0.416 mW) | at most 0.55 mW and 15% of full load | 1.26% (0.478 mW) | own power check |
+| Static IR drop | at most 3% per rail | 1.52% VDD, 1.31% VSS | 1.52% VDD, 1.31% VSS | at most 3% per rail, SRAMs at 5.56 and 3.34 mW | 1.70% VDD, 1.48% VSS | sign-off ir |
+| Routing | signals M1 to M7, no violations | 0 violations, 386 mm of wire | 0 violations, 77 nets rerouted on M1 to M5 | signals M1 to M7 | 0 violations, 423 mm of wire | sign-off routing |
+| DRC | clean | 0 violations in 258 rules | 0 violations in 258 rules | clean | 0 violations in 258 rules | sign-off drc |
+| Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | as 1.2 | 90% of lines and branches | 100% of lines, 99.4% of branches | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 27 of 30, 17 of 20 | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off mutants |
+| Equivalence with the RTL | proved | placed netlist in 46 s | routed ECO netlist against the patched RTL in 29 s | proved | routed netlist in 26 s | equivalence check |
+| Hand-off views | written and read back | all eight, every port arc within its budget | as 1.2 | written and read back, LEF outline and pins as 1.2 | all eight, 1,171 checks passed, LEF outline and 946 pins equal to 1.2's | views check |
 
 ## Releases
 
@@ -68,7 +78,7 @@ Release 2.0 is not yet built. Its limit column gives the locked limits of
 | 1.1 | e0bd9bc | the flow of 6f5ad58 | `runs/014` | SIGNOFF PASS |
 | 1.2 | ed2814c | the sources of 8c5183d | `runs/018`, rebuilt in `runs/020` and `runs/021` | SIGNOFF PASS |
 | 1.3 | bd51157 | the 1.2 layout with `eco/patch.tsv` | `runs/021` (`runs/020` before the equivalence fix) | SIGNOFF PASS |
-| 2.0 | in progress | a new layout of revision 0x02 at 813.8 ps | in progress | in progress |
+| 2.0 | fc80815 | a new layout of revision 0x02 at 813.8 ps (`grade/rtl.patch`) | `runs/025` (trial and closure in `runs/023` and `runs/024`) | SIGNOFF PASS |
 
 ## Status
 
@@ -91,17 +101,34 @@ Closed:
   idle against full-load power check and the latency check over every bench
   run, and the layout account (`make account`)
 - no flat timing across a hierarchy, since the design is one flat level
+- release 2.0, the 1,228.8 MHz grade: every target of the specification,
+  section Speed grade 1,228.8 MHz, met in run 025, with its own sign-off
+  configuration, checks, views and capture mask list, in `make signoff`,
+  `make release` and CI
 
-Open (in full in the Matlock-NCE release notes, section Release 1.3):
+Open (in full in the Matlock-NCE release notes, sections Release 2.0 and
+Release 1.3):
+
+- 2.0 has +6.1 ps of setup at SS and +8.2 ps of hold at FF against targets of
+  5 ps, and its full-load power of 37.95 mW is within 2% of its 38.6 mW.
+- No sequential proof ties the grade's RTL to that of 1.3: the registered
+  masks, hits and selects rest on assertions in every bench run (seen to fail
+  on a mutant) and on the bench's bit-exact results and latency check. The
+  extra edges of the grade's ingress gate are not proved harmless either
+  (design review, case G6), and no assertion ties `column_im` to the column
+  select (G8).
+- The power bench of the grade changes the bench's time precision as well as
+  its clock period, since a half period of 406.9 ps does not fit 1 ps.
 
 - Full-load power of 1.2 is 31.61 mW against 31.34 mW after three attempts
   (`runs/016`). The row stands in `signoff/pending` under a key of the
   project's own.
-- Hold at FF (6.8 ps) and setup at SS (6.6 ps) are within 1.8 ps of their
-  5 ps targets, and the latency bound of 40 cycles has no margin.
+- Hold at FF (6.8 ps) and setup at SS (6.6 ps) of 1.2 are within 1.8 ps of
+  their 5 ps targets, and the latency bound of 40 cycles has no margin in
+  every release.
 - Five mutants survive the sign-off draw, and 94 and 109 are not proved.
-- The 1.3 capture mask takes 2,390 flops out of every capture pattern, and
-  the coverage lost is not measured.
+- The capture masks of 1.3 and 2.0 take about 2,390 flops out of every
+  capture pattern, and the coverage lost is not measured.
 - Bundles that close between a read of BUNDLES and its clear are in neither
   count.
 - Capture paths between `hclk` and `clk` are not timed for hold.
@@ -111,7 +138,10 @@ Open (in full in the Matlock-NCE release notes, section Release 1.3):
 
 ## Build
 
-The RTL is in `rtl/` (one module per file), the reference and SRAM models in
+The grade's sources are not kept twice: `grade/rtl.patch` applies to the RTL
+of revision 0x02 (the 1.2 RTL with `eco/rtl.patch`), `grade/power_tb.patch`
+to a copy of the power bench, and the grade's constraints set the period and
+read those of 1.2. The RTL is in `rtl/` (one module per file), the reference and SRAM models in
 `model/`, the testbench in `tb/`, own checks in `tests/` and `scripts/`, SDC
 in `constraints/` and the layout's OpenROAD scripts in `flow/`. The ECO's
 patches, patch list, stage and the digest of 1.2 are in `eco/`, the sign-off
@@ -129,8 +159,11 @@ configuration and locked limits in `signoff/`, the run table and records in
 | `make eco-synth` | synthesis of the patched RTL with the script and constraints of 1.2 and the operator choices that a second run of the 1.2 synthesis writes (`build/eco/base/`) |
 | `make eco-layout` | the metal-only ECO stage in `build/eco/`, on the final database of 1.2 |
 | `make signoff-1.3` | builds the ECO and runs `make eco-checks` (scan check, shift simulation, power check and layout account), `make eco-equiv` (`make eco-equiv-mutant` for the failing case), the whole sign-off run with `signoff/matlock_nce_eco.toml` and the latency check |
-| `make signoff` | `make signoff-1.2` and then `make signoff-1.3`, either of which can be run alone |
-| `make release` | the release bars `release-1.2` and `release-1.3`, which compare with the record and cannot write it |
+| `make grade-sources`, `make grade-finish` | the 1,228.8 MHz grade's sources (those of 1.3 with `grade/rtl.patch`) and its flow in `build/grade/`, with `constraints/matlock_nce_1229.sdc` and the grade's settings (`grade.mk`) |
+| `make signoff-2.0` | builds the grade and runs `make grade-checks` (shares, floorplan, reset, scan check and shift simulation, power check at 813.8 ps, layout account), `make grade-equiv`, the whole sign-off run with `signoff/matlock_nce_1229.toml`, the latency check, the views of 1.2 and of the grade with their read-back, and the LEF comparison with its cases |
+| `make signoff` | `make signoff-1.2`, `make signoff-1.3` and `make signoff-2.0`, each of which can be run alone |
+| `make release` | the release bars `release-1.2`, `release-1.3` and `release-2.0`, which compare with the record and cannot write it |
+| `make grade-capture-mask`, `make grade-picture`, `make unit-paths` | the grade's capture mask list, `doc/layout_2.0.png`, and setup endpoints by unit on a stage's database |
 | `make eco-views`, `make eco-views-check` | the hand-off views of 1.3 in `build/eco/views/`, and their read-back |
 | `make eco-picture`, `make eco-capture-mask` | `doc/eco_nets.png`, and the ECO's capture mask list `signoff/capture_mask_eco.tsv` |
 
@@ -152,7 +185,11 @@ sign-off run on the placed DEF, the equivalence check, the four-state reset
 check, the scan check and shift simulation, the gated and SLVT shares, and the
 latency checker's own cases. It then runs the lock, design and bench checks of
 the ECO's configuration on the patched sources of revision 0x02
-(`make eco-function`). Before that part was added it took 16 minutes on 15
+(`make eco-function`) and the power checker's cases. Beside it, `make grade-ci`
+runs the lock, design, bench, coverage and mutant checks of
+`matlock_nce_1229` on the grade's sources, the grade's flow through placement
+with the floorplan check, the early sign-off run, the scan check and the
+equivalence of the placed netlist. Before that part was added it took 16 minutes on 15
 cores beside a sign-off run. On a clean clone of a12d5b1 it passed in
 11 minutes (`runs/021`).
 
