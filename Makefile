@@ -16,7 +16,8 @@ CONSTRAINTS = $(wildcard constraints/*.sdc)
 FLOW_SDC ?= constraints/matlock_nce.sdc
 
 # Stock flow in a build folder
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(1) \
+# The stock flow's targets on one command line run in turn, also under make -j.
+orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(1) \
        RESULTS_DIR=$(1)/results REPORTS_DIR=$(1)/reports LOG_DIR=$(1)/logs OBJECTS_DIR=$(1)/objects \
        NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) FLOW_SDC=$(FLOW_SDC)
 ORFS = $(call orfs,$(BUILD))
