@@ -23,3 +23,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 023,bfef091 to 0f3c3ae (build/grade trials),trial of the 1.3 RTL at 813.8 ps: synthesis structures and the ingress gate (placement to global route),-77.5 at placement (1.2 settings); -12.7 at global route (best),-29212 at placement (1.2 settings),not examined,2 tracks (global route),0 (one trial routed),11389 cells and macros less 6669 (best at global route),79479 (best at global route),023-grade-trial.rst
 024,0f3c3ae,RTL changes of the grade through routing (accumulator masks; term operand pick),+7.0 (flow at SS),0,+8.2 (flow FF),2 tracks (global route),0,11273,79977,024-grade-rtl-closure.rst
 025,fc80815 (build of run 024),release 2.0: whole sign-off with record and release run of matlock_nce_1229; own checks and views,+6.14 (sign-off SS),0,+8.23 (sign-off FF),0,0,11273,79977,025-release-2.0.rst
+026,fc80815 (clean checkout),make signoff and make release of 1.2 1.3 and 2.0 from an empty build,+6.60 / +5.67 / +6.14 (sign-off SS),0,+6.81 / +6.81 / +8.23 (sign-off FF),0,0,10338 / 10338 / 11273,73367 / 73367 / 79977,026-clean-checkout-of-1.2-1.3-2.0.rst

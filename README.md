@@ -169,9 +169,8 @@ configuration and locked limits in `signoff/`, the run table and records in
 
 `SIGNOFF_FLAGS=--record` adds `--record` to each whole sign-off run. On this
 machine (15 cores, `THREADS=8`, sign-off at `-j 8`) `make signoff` from an
-empty `build/` took 84 minutes: 36 for `make signoff-1.2` and 48 for
-`make signoff-1.3`, of which the ECO's whole sign-off run is about 30
-(`runs/021`).
+empty `build/` of a clean checkout took 133 minutes for 1.2, 1.3 and 2.0, and
+`make release` 73 minutes, all SIGNOFF PASS (`runs/026`).
 
 ## Test
 
@@ -189,9 +188,9 @@ the ECO's configuration on the patched sources of revision 0x02
 runs the lock, design, bench, coverage and mutant checks of
 `matlock_nce_1229` on the grade's sources, the grade's flow through placement
 with the floorplan check, the early sign-off run, the scan check and the
-equivalence of the placed netlist. Before that part was added it took 16 minutes on 15
-cores beside a sign-off run. On a clean clone of a12d5b1 it passed in
-11 minutes (`runs/021`).
+equivalence of the placed netlist. Before the ECO's part was added it took 16 minutes on 15
+cores beside a sign-off run. With the grade beside 1.2 it passed on a clean
+clone in 11 minutes, beside a sign-off run (`runs/026`).
 
 The project needs the installed sign-off command `signoff`, which it uses as
 it is and never copies, and the tools that `tools/README.rst` lists.
