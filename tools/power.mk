@@ -13,6 +13,8 @@ POWER_SEEDS ?= 1 2 3
 POWER_THREADS ?= 4
 POWER_BENCH = tests/power/power_tb.sv
 POWER_BENCH_PATCH ?=
+# Further limits of the checker, such as a part's full-load floor (lanes3.mk)
+POWER_OPTIONS ?=
 POWER_CLOCK = clk
 POWER_SESSION = tests/power/power.tcl
 POWER_SCENARIOS = full idle drained
@@ -67,7 +69,7 @@ power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).rpt)
 	  echo 'puts "clock period: [get_property [get_clocks $(POWER_CLOCK)] period]"'; } > $(POWER_DIR)/clock_period.tcl
 	laypnr -exit $(POWER_DIR)/clock_period.tcl > $(POWER_DIR)/clock_period.log 2>&1 \
 	    || { tail -20 $(POWER_DIR)/clock_period.log; exit 1; }
-	$(PYTHON) scripts/check_power.py --clock $(POWER_CLOCK) \
+	$(PYTHON) scripts/check_power.py --clock $(POWER_CLOCK) $(POWER_OPTIONS) \
 	    --clock-period "$$(sed -n 's/^clock period: //p' $(POWER_DIR)/clock_period.log)" $(foreach run,$(POWER_RUNS),\
 	    --run $(subst _, ,$(run)) $(POWER_DIR)/$(run).rpt $(POWER_DIR)/$(run).log)
 
