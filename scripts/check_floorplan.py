@@ -7,8 +7,13 @@ import os
 import re
 import sys
 
-DIE = (152.801, 190.501)        # frozen outline, um
-CORE = (150.768, 188.19)
+# Outline of each flow setting file, um: die, core and, where the outline was sized from it, the area of the first
+# synthesis's cells and SRAMs by their LEF sizes.
+OUTLINES = {
+    "config.mk": {"die": (152.801, 190.501), "core": (150.768, 188.19), "first": None},
+    "config_lanes3.mk": {"die": (163.386, 204.002), "core": (161.352, 201.69), "first": 17249.8},
+}
+FIRST_UTILIZATION = 0.53
 MAX_UTILIZATION = 0.60
 ASPECT = 1.25
 HALO_UM = 2.0
@@ -129,6 +134,10 @@ def read_settings(path):
     settings = {}
     with open(path) as config:
         for line in config:
+            included = re.match(r"\s*include\s+(?:.*\))?(\S+)\s*$", line)
+            if included:
+                settings.update(read_settings(os.path.join(os.path.dirname(path), included.group(1))))
+                continue
             match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
@@ -167,9 +176,7 @@ def main():
     lefs += [os.path.join(arguments.platform, "lef", master + ".lef") for _, master, _, _ in MEMORIES]
     macros, sites = read_lef(lefs)
     design = read_def(arguments.def_file)
-    settings = {}
-    for name in ("config.mk", "place.mk", "cells.mk"):
-        settings.update(read_settings(os.path.join(os.path.dirname(arguments.config), name)))
+    settings = read_settings(arguments.config)
     scale = design["scale"]
     components = design["components"]
     if not components or not design["pins"] or not design["rows"] or not design["nets"]:
@@ -187,18 +194,27 @@ def main():
     synthesized, instances = netlist_area(arguments.netlist, macros)
     check(instances > 0, f"netlist {arguments.netlist}: {instances} instances, {synthesized:.0f} um2")
     utilization = synthesized / (width * height)
-    check(abs(die[2] - die[0] - DIE[0]) < 0.002 and abs(die[3] - die[1] - DIE[1]) < 0.002,
-          f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um (frozen {DIE[0]} x {DIE[1]})")
-    check(abs(width - CORE[0]) < 0.002 and abs(height - CORE[1]) < 0.002,
-          f"core {width:.3f} x {height:.3f} um (frozen {CORE[0]} x {CORE[1]})")
+    outline = OUTLINES.get(os.path.basename(arguments.config))
+    if outline is None:
+        sys.exit(f"check_floorplan: no outline is planned for {arguments.config}")
+    planned_die, planned_core = outline["die"], outline["core"]
+    check(abs(die[2] - die[0] - planned_die[0]) < 0.002 and abs(die[3] - die[1] - planned_die[1]) < 0.002,
+          f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um (frozen {planned_die[0]} x {planned_die[1]})")
+    check(abs(width - planned_core[0]) < 0.002 and abs(height - planned_core[1]) < 0.002,
+          f"core {width:.3f} x {height:.3f} um (frozen {planned_core[0]} x {planned_core[1]})")
     check(utilization <= MAX_UTILIZATION,
           f"the synthesized cells and macros fill {100 * utilization:.1f}% of the core (53% at the first synthesis, "
           f"at most {100 * MAX_UTILIZATION:.0f}%)")
+    if outline["first"]:
+        first = outline["first"] / (planned_core[0] * planned_core[1])
+        check(abs(first - FIRST_UTILIZATION) <= 0.001,
+              f"the first synthesis's {outline['first']:.1f} um2 of cells and macros fill {100 * first:.2f}% of the "
+              f"planned core (target {100 * FIRST_UTILIZATION:.0f}%)")
     check(abs(height / width - ASPECT) <= 0.01, f"core aspect height/width {height / width:.3f} (target 1.25)")
     placed_area = sum(macros[item["master"]]["size"][0] * macros[item["master"]]["size"][1]
                       for item in components.values() if item["master"] in macros)
     print(f"      placed cells and macros fill {100 * placed_area / (width * height):.1f}% of the core")
-    check(settings.get("DIE_AREA", "").split() == ["0", "0", str(DIE[0]), str(DIE[1])],
+    check(settings.get("DIE_AREA", "").split() == ["0", "0", str(planned_die[0]), str(planned_die[1])],
           f"flow setting DIE_AREA {settings.get('DIE_AREA')}")
 
     # MACROS

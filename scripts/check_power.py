@@ -189,6 +189,12 @@ def main():
     parser.add_argument("--min-annotated-pct", type=float, default=95.0)
     parser.add_argument("--max-unannotated-drivers-pct", type=float, default=1.0)
     parser.add_argument("--min-seeds", type=int, default=2)
+    parser.add_argument("--max-full-mw", type=float, default=None,
+                        help="limit of the mean full-load standard-cell power over the seeds")
+    parser.add_argument("--max-idle-mw", type=float, default=None,
+                        help="limit of every idle run's standard-cell power")
+    parser.add_argument("--min-full-elements", type=int, default=0,
+                        help="elements that every full-load window must take (the part's full rate, less 5%%)")
     args = parser.parse_args()
 
     runs = {}
@@ -266,6 +272,8 @@ def main():
             check(log["beats"] > 0 and log["bundles"] > 0 and log["elements"] > 0,
                   f"{name}: {log['elements']} elements, {log['beats']} result beats and {log['bundles']} bundles "
                   f"in the window")
+            check(log["elements"] >= args.min_full_elements,
+                  f"{name}: {log['elements']} elements in the window, below the {args.min_full_elements} of full load")
         else:
             check(log["beats"] == 0 and log["elements"] == 0,
                   f"{name}: {log['elements']} elements and {log['beats']} result beats in the window")
@@ -292,6 +300,14 @@ def main():
             for (name, seed), run in sorted(runs.items()):
                 if name == scenario and ("full", seed) in runs:
                     print(f"FIGURE {scenario}_{seed}_pct {100.0 * run['cells'] / runs[('full', seed)]['cells']:.2f}")
+        mean_full = 1e3 * sum(full) / len(full)
+        if args.max_full_mw is not None:
+            check(mean_full <= args.max_full_mw,
+                  f"full-load standard-cell power {mean_full:.2f} mW, mean of {len(full)} seeds, above "
+                  f"{args.max_full_mw} mW")
+        if args.max_idle_mw is not None:
+            check(1e3 * max(idle) <= args.max_idle_mw,
+                  f"idle standard-cell power reaches {1e3 * max(idle):.3f} mW, above {args.max_idle_mw} mW")
         worst = 100.0 * max(idle) / min(full)
         print(f"FIGURE idle_pct_worst {worst:.2f}")
         check(worst <= args.max_idle_pct, f"idle standard-cell power reaches {worst:.2f}% of full load, "

@@ -107,4 +107,40 @@ if {[llength $sums] == 0} {
         path_cells $path $report
     }
 }
+# SRAM READS
+# Each SRAM's read data to each lane's capture registers, the worst of them with its cells.
+set worst_read ""
+puts $report ""
+puts $report "SRAM read to lane capture registers"
+foreach memory {chn_ram0 chn_ram1 chn_ram2 soft_ram smp_ram_lo smp_ram_hi} {
+    set macro [get_cells -quiet u_buffer.u_$memory.u_macro]
+    if {[llength $macro] != 1} {
+        puts $report "  u_buffer.u_$memory.u_macro: not found"
+        continue
+    }
+    set line [format "  %-12s" $memory]
+    foreach capture [lsort [get_cells -quiet -hierarchical {g_lane[*].u_regen.sample* g_lane[*].u_regen.channel* g_lane[*].u_regen.symbol*}]] {
+        regexp {g_lane\[([0-9]+)\]} [get_full_name $capture] -> lane
+        lappend lanes($lane) $capture
+    }
+    foreach lane [lsort -integer [array names lanes]] {
+        set read [find_timing_paths -path_delay max -corner slow -from $macro -to $lanes($lane) -sort_by_slack]
+        if {[llength $read] == 0} {
+            append line "  lane $lane: no path"
+            continue
+        }
+        set path [lindex $read 0]
+        append line [format "  lane %s %7.1f ps" $lane [get_property $path slack]]
+        if {$worst_read eq "" || [get_property $path slack] < [get_property $worst_read slack]} {
+            set worst_read $path
+        }
+    }
+    array unset lanes
+    puts $report $line
+}
+if {$worst_read ne ""} {
+    puts $report [format "worst read: %s to %s, slack %.1f ps" [get_full_name [get_property $worst_read startpoint]] \
+                      [get_full_name [get_property $worst_read endpoint]] [get_property $worst_read slack]]
+    path_cells $worst_read $report
+}
 close $report
