@@ -14,10 +14,12 @@ NETLIST = $(RESULTS)/1_synth.v
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 # The constraints that synthesis and the layout stages read; a speed grade gives its own (grade.mk).
 FLOW_SDC ?= constraints/matlock_nce.sdc
+# The stock flow's settings; the three-lane derivative has its own outline and pins (lanes3.mk).
+FLOW_CONFIG ?= flow/config.mk
 
 # Stock flow in a build folder
 # The stock flow's targets on one command line run in turn, also under make -j.
-orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(1) \
+orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(1) \
        RESULTS_DIR=$(1)/results REPORTS_DIR=$(1)/reports LOG_DIR=$(1)/logs OBJECTS_DIR=$(1)/objects \
        NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) FLOW_SDC=$(FLOW_SDC)
 ORFS = $(call orfs,$(BUILD))
@@ -73,7 +75,7 @@ LAYOUT_SETTINGS = CTS_GATES_AT_ENABLE=$(CTS_GATES_AT_ENABLE) CTS_GATE_MASTER=$(C
 $(STAMPS)/floorplan: $(NETLIST) FORCE
 	@mkdir -p $(STAMPS)
 	@echo "$(LAYOUT_SETTINGS)" > $(STAMPS)/layout_settings
-	$(call stamp,$(NETLIST) $(STAMPS)/layout_settings $(CONSTRAINTS) flow/config.mk flow/cells.mk flow/pre_floorplan.tcl flow/scan_swap.tcl \
+	$(call stamp,$(NETLIST) $(STAMPS)/layout_settings $(CONSTRAINTS) flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG)) flow/cells.mk flow/pre_floorplan.tcl flow/scan_swap.tcl \
 	    scripts/fold_fast_arcs.py \
 	    flow/macros.tcl flow/pdn.tcl flow/layer_rc.tcl flow/scan_enable.tcl flow/pin_map.tcl flow/pin_map.tsv \
 	    tools/tools.mk)
@@ -90,7 +92,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan $(FAST_FOLDED_LIBRARY)
 
 # PLACEMENT
 place: $(RESULTS)/3_place.odb
-	$(PYTHON) scripts/check_floorplan.py --netlist $(NETLIST) $(RESULTS)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py --netlist $(NETLIST) --config $(FLOW_CONFIG) $(RESULTS)/3_place.def
 
 $(STAMPS)/global_place: $(STAMPS)/floorplan FORCE
 	$(call stamp,$(STAMPS)/floorplan flow/place.mk flow/post_global_place.tcl flow/checks.tcl)
@@ -389,6 +391,7 @@ digest-cases:
 include verify.mk
 include eco.mk
 include grade.mk
+include lanes3.mk
 
 # CI
 # Through placement, with the flow's own checks, the floorplan and scan targets and the early sign-off run on the
