@@ -418,6 +418,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-1.2
 	$(MAKE) --no-print-directory signoff-1.3
 	$(MAKE) --no-print-directory signoff-2.0
+	$(MAKE) --no-print-directory signoff-3.0
 
 signoff-1.2: finish
 	$(MAKE) --no-print-directory verify
@@ -433,6 +434,7 @@ release:
 	$(MAKE) --no-print-directory release-1.2
 	$(MAKE) --no-print-directory release-1.3
 	$(MAKE) --no-print-directory release-2.0
+	$(MAKE) --no-print-directory release-3.0
 
 release-1.2:
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS) --out build/signoff/release

@@ -14,3 +14,8 @@ export FOOTPRINT_TCL =
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)pin_sides.tcl
 export IO_PLACER_H = M6
 export IO_PLACER_V = M5
+
+# REPAIR
+# On the trial layout (run 027) 29 pins of a 40-load net read 321 ps of slew at sign-off against the kit's 320 ps,
+# after the flow's repairs had left them just inside. The repairs of this part keep 5% inside the limit.
+export SLEW_MARGIN = 5
