@@ -107,6 +107,34 @@ if {[llength $sums] == 0} {
         path_cells $path $report
     }
 }
+# UNIT PLACES
+# Where the placer put each unit: the count of its named cells (registers, clock gates and kept cells, since synthesis
+# flattens the logic between them into top), their mean centre and the box around the middle 80% of them in x and in
+# y, in um from the die's lower left corner.
+set micron [[ord::get_db_block] getDbUnitsPerMicron]
+array unset places
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+        continue
+    }
+    set unit [unit_of [$inst getName]]
+    set box [$inst getBBox]
+    lappend places($unit) [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] \
+                               [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+}
+puts $report ""
+puts $report "unit places, um: named cells, mean x and y, middle 80% in x and in y"
+foreach unit [lsort [array names places]] {
+    set xs [lsort -real [lmap point $places($unit) {lindex $point 0}]]
+    set ys [lsort -real [lmap point $places($unit) {lindex $point 1}]]
+    set cells [llength $xs]
+    set low [expr {int(0.1 * ($cells - 1))}]
+    set high [expr {int(0.9 * ($cells - 1))}]
+    puts $report [format "  %-28s %6d  %6.1f %6.1f  x %6.1f to %6.1f  y %6.1f to %6.1f" $unit $cells \
+                      [expr {[tcl::mathop::+ {*}$xs] / $cells}] [expr {[tcl::mathop::+ {*}$ys] / $cells}] \
+                      [lindex $xs $low] [lindex $xs $high] [lindex $ys $low] [lindex $ys $high]]
+}
+
 # SRAM READS
 # Each SRAM's read data to each lane's capture registers, the worst of them with its cells.
 set worst_read ""
