@@ -396,10 +396,11 @@ include lanes3.mk
 # CI
 # Through placement, with the flow's own checks, the floorplan and scan targets and the early sign-off run on the
 # placed DEF, and the bench of revision 0x02 on its patched sources; beside it the same for the 1,228.8 MHz grade
-# (grade.mk). The two run side by side, each with its output kept together.
+# (grade.mk) and the three-lane derivative (lanes3.mk). The three run side by side, each with its output kept
+# together.
 .PHONY: ci-1.2
 ci:
-	$(MAKE) --no-print-directory -j2 -O ci-1.2 grade-ci
+	$(MAKE) --no-print-directory -j3 -O ci-1.2 grade-ci lanes3-ci
 
 ci-1.2: function place
 	signoff run signoff/matlock_nce.toml --early $(RESULTS)/3_place.def --out build/signoff/early
