@@ -15,7 +15,10 @@ patch (the RTL patch and the gate-level patch list), and who worked the
 decode and all 16 counter bits through as truth tables. Cases G1 to G17
 come from a review of the 1,228.8 MHz grade (specification, section Speed
 grade 1,228.8 MHz) by a reviewer who saw only the statement of work, the
-specification and the record of the trial (run 023). The runs
+specification and the record of the trial (run 023). Cases L1 to L5 come
+from a review of the three-lane derivative (specification, section
+Three-lane derivative) by a reviewer who saw only the statement of work, the
+specification and the record of its trial (run 027). The runs
 named are those of the top-level testbench (``+test=NAME``) and of the
 flow.
 
@@ -482,6 +485,56 @@ Findings
      - ID 0x4E43_4502 and REVISION 0x02, as 1.3; the chip's part identity
        tells the grades apart.
      - the bench on RTL and netlist (ID read), run 025
+
+   * - L1
+     - The slot release at the close read as if the LLR stream took a
+       waiting bundle's first beat in any close cycle. A close decided in
+       phase 1 (lane 2) would then take an LLR beat in phase 1, whose
+       soft-symbol write falls in phase 0, a read phase, so the write is
+       lost or lane 0 reads a wrong word.
+     - high
+     - The release lifts only the slot condition. The take-phase rule still
+       holds, so a close in phase 7 or 0 takes the beat in the close cycle
+       and a close in phase 1 takes it at phase 4. The RTL was written so;
+       the specification now says it.
+     - the patch's take rule, read (a carried beat still needs its take
+       phase), and the bench runs of run 028; no assertion checks that SRAM
+       writes stay out of the read phases
+   * - L2
+     - Frames were counted from the current window, while each ready is set
+       a cycle ahead, so the limit on a beat accepted in phase 0 read
+       wrongly, and the copy's horizon was not given.
+     - low
+     - The limit is stated for the cycle of the acceptance (the next frame
+       when it falls in phase 0 or 1, the frame after in any other), and the
+       copy holds the frame of its last element and its last two bundle
+       ends, each marked passed once its frame is.
+     - specification, section Admission at three lanes; the latency
+       assertion in every bench run
+   * - L3
+     - With the three streams level, a copy that booked a place for each
+       stream's beat would book an element three times.
+     - low
+     - An element is booked once, in a cycle in which a stream that is not
+       ahead accepts a beat.
+     - specification, section Admission at three lanes; bench throughput
+       (414.82 elements/us, run 028)
+   * - L4
+     - Three result buffers hold short bundles back: bundles of fewer than
+       about six elements back to back run below 3 elements a frame, and
+       the targets did not name the full-rate runs.
+     - low
+     - No fourth buffer: the targets name the bench's full-rate runs
+       (workload and llr_last), and the short-bundle rate is stated.
+     - specification, section Admission at three lanes
+   * - L5
+     - A soft-symbol word written in the cycle in which its bundle closes
+       could count for the slot's next bundle.
+     - low
+     - The clear wins, as at two lanes: writes of the closing bundle in that
+       cycle are dropped with the slot's state.
+     - specification, section Ingress; the bench's last_mismatch and mixed
+       runs
 
 Lesser points
 -------------

@@ -688,6 +688,37 @@ every register within 15.2 um of a group, and its revision field stands as in
 grade's own layout, with its own patch list; the ECO of 1.3 does not apply to
 it.
 
+Release 3.0
+-----------
+
+Release 3.0 is the three-lane derivative of revision 0x02 for four-carrier
+modems: 414.7 M elements/s at 904 ps. It is a macro of its own and does not
+drop in for the two-lane parts. The clock (``clk`` at 904 ps, ``hclk`` at
+2.5 ns), the ports, their budgets, both modes, the supply pins on M9 and the
+register map are those of 1.2. The macro and its GDS top cell keep the name
+``matlock_nce``, so a chip holds either the two-lane or the three-lane
+macro. ID reads 0x4E43_4502 and REVISION 0x02, as in 1.3, and software tells
+the parts apart by CONFIG, which reads the lane count (3).
+
+A chip team takes:
+
+* the views from ``make lanes3-views`` (``build/lanes3/views``): GDS,
+  netlist, SPEF, the SDC of both modes, timing models at SS and FF (clk
+  minimum period 897.0 ps at SS) and an abstract LEF with the derivative's
+  own outline, 163.386 x 204.002 um, and pins: the three input streams on
+  the west edge on M6, the results on the east edge on M6, AHB, clocks,
+  resets and test on the north edge on M5;
+* the scan patterns of its own chains, 16 of 750 or 751 flops (the chain
+  file ``scan_chains.txt`` of its build), and its capture mask list,
+  ``signoff/capture_mask_lanes3.tsv`` (2,701 registers). No pattern set of
+  the two-lane parts applies;
+* the power budget: 42.70 mW of standard cells at full load and 0.474 mW
+  idle at TT (power report, section Release 3.0), and the SRAMs at 7.5 mW
+  for a 256x128 macro and 4.5 mW for a smaller one in IR drop.
+
+Its spares are 1,134 cells (1.30% of its cells), every register within
+13.7 um of a group, and its revision field stands as in 1.3.
+
 Open items
 ----------
 

@@ -306,6 +306,49 @@ of it in leakage (0.176 mW of logic leakage against the clock's 0.208 mW of
 internal and switching power), which follows the cell count and Vt mix. On
 the workload, sign-off priced 2.0 at 72.27 mW at TT, SRAMs included.
 
+Release 3.0
+-----------
+
+Release 3.0 is the three-lane derivative at 904 ps, whose lanes carry
+414.7 M elements/s. It runs the locked power bench unchanged, since its
+clock is that of 1.2, and the check holds every full-load window to at least
+365 elements (95% of the 384 that three lanes take in 1,024 cycles), which
+the full-load logs of a two-lane netlist (256 and 252 elements) fail
+(``make lanes3-power-case``). The same scripts on the 3.0 layout (run 029)
+gave:
+
+.. list-table:: Standard-cell power at TT, three seeds (mW)
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 (run 020)
+     - 3.0 (run 029)
+     - Limit of 3.0
+   * - Full load, mean
+     - 31.609 (31.591 to 31.635)
+     - 42.697 (42.666 to 42.724)
+     - at most 47.4 (1.3's 114.3 pJ per element at 414.7 M elements/s)
+   * - Elements in each full-load window
+     - 256
+     - 384
+     - at least 365
+   * - Energy per element at full load
+     - 114.3 pJ (31.609 mW at 276.48 M elements/s)
+     - 103.0 pJ (42.697 mW at 414.72 M elements/s)
+     - at most 114.3 pJ
+   * - Idle, worst
+     - 0.416, 1.32%
+     - 0.474, 1.11%
+     - at most 0.55, within 15% of full load
+
+The energy per element fell by 10% against 1.3: the third lane adds the
+datapath of a lane and a term stage, but the mapper, the ingress, the
+accumulator's registers, the result buffers and the clock tree's trunk are
+shared by more elements. Idle power rose by 14%, most of it in leakage
+(0.177 mW of logic leakage against the clock's 0.206 mW of internal and
+switching power), which follows the cell count (87,551 against 73,367). On
+the workload, sign-off priced 3.0 at 88.51 mW at TT, SRAMs included.
+
 Limits of the figures
 ---------------------
 

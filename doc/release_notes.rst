@@ -6,10 +6,90 @@ flat hard macro on ASAP7 with six SRAMs and two lanes. Releases 1.0 to 1.3
 are built for 904 ps (1,105.92 MHz) at SS, 0.63 V, 100 C, and each was
 signed off with SIGNOFF PASS. Release 1.2 is the tape-out base, and 1.3 is a
 metal-only change on it. Release 2.0 is the 1,228.8 MHz grade of the same
-block, signed off with SIGNOFF PASS at 813.8 ps.
+block, signed off with SIGNOFF PASS at 813.8 ps. Release 3.0 is the
+three-lane derivative (LANES = 3) at 904 ps, a new macro with its own
+outline and pins, signed off with SIGNOFF PASS.
 
 Every figure below names the run that made it. The run records are in
 ``runs/``.
+
+Release 3.0
+-----------
+
+Release 3.0 is the block at LANES = 3 for four-carrier modems, with the
+function of revision 0x02. Three lanes carry 414.7 M elements/s at 904 ps.
+Its level and sign-off configuration are ``matlock_nce_lanes3``, with the
+locked limits of ``signoff/matlock_nce_lanes3.limits.toml``. It is a new
+macro: its outline, pins, views, scan chains and capture mask list are its
+own, and it does not drop in for the two-lane parts. Clocks, modes, ports,
+port budgets and the latency bound of 40 cycles are those of 1.2.
+
+.. list-table:: Limits of 3.0 that differ from 1.2 and 1.3
+   :header-rows: 1
+
+   * - Limit
+     - 1.2 and 1.3
+     - 3.0
+   * - Lanes
+     - 2
+     - 3
+   * - Throughput, workload and every full-rate run
+     - at least 276 elements/us
+     - at least 414 elements/us
+   * - Cells
+     - 100,000
+     - 120,000
+   * - Die
+     - at most 29,400 um2
+     - at most 35,500 um2, 53% of the first synthesis
+   * - SRAM power for static IR drop, 256x128 and smaller macros
+     - 5 and 3 mW
+     - 7.5 and 4.5 mW, for six accesses a frame
+
+Changes in 3.0
+~~~~~~~~~~~~~~
+
+- The RTL is that of revision 0x02 with ``lanes3/rtl.patch``: LANES = 3 as
+  the top's default, and admission by a frame reservation (a worst-case copy
+  of the issue schedule in the ingress), exact counts once a bundle's length
+  is known and the slot release in the close cycle, all at three lanes only
+  (specification, section Three-lane derivative; runs 027 and 028).
+- Outline 163.386 x 204.002 um, sized at the first synthesis for 53%; the
+  SRAM columns of 1.2 on the taller core; pins placed by side
+  (``flow/config_lanes3.mk``, ``flow/pin_sides.tcl``); the repairs keep 5%
+  inside the slew limit.
+- The admission model takes the lane count and rule sets; the floorplan
+  check takes each outline; the power check takes a full-load floor and mW
+  limits; the unit report gives each unit's place and each SRAM's read to
+  each lane.
+- Design review cases L1 to L5.
+
+Figures of 3.0
+~~~~~~~~~~~~~~
+
+From run 029: setup +7.0 ps at SS, hold +8.3 ps at FF, 414.82
+elements/us in the workload and llr_last, latency 35 cycles in the workload
+and 40 at worst over every bench run, 79,301 cells synthesized and 87,551 in
+the layout, 12,302 um2 of standard cells, SLVT 9.1%, 99.53% of flops
+gated, 42.70 mW of standard cells at full load and 0.474 mW idle (1.11%),
+IR drop 2.12% VDD and 1.81% VSS, 1,134 spares (1.30%) with every register
+within 13.7 um, 16 chains of 750 or 751 flops, 2,701 registers in the
+capture mask list (``signoff/capture_mask_lanes3.tsv``), timing model at SS
+897.0 ps, views check 1,171 passed.
+
+Open items of 3.0
+~~~~~~~~~~~~~~~~~
+
+- Setup (+7.0 ps) and hold (+8.3 ps) are within 3.3 ps of their 5 ps
+  targets, and standard-cell area is 198 um2 under its limit.
+- The latency bound at three lanes rests on the admission model, the
+  assertion in every bench run and a written argument, not on a proof.
+- No assertion checks that SRAM writes stay out of the read phases (design
+  review, case L1); the take rule keeps them out.
+- Short bundles back to back run below full rate, since each holds a result
+  buffer (case L4).
+- A clean checkout has not yet rebuilt 1.2, 1.3, 2.0 and 3.0 with ``make
+  signoff`` in one run.
 
 Release 2.0
 -----------

@@ -535,9 +535,8 @@ for its end:
 
 ``(15 + 8) + 18 - 1 = 40`` cycles.
 
-The bound has no margin. It holds for two lanes only: with three, lane 0
-has two alignment cycles and the same case takes 41 cycles, so LANES = 3
-would need a cycle taken out of the pipeline.
+The bound has no margin. It holds for two lanes. The rules at three lanes
+are in section Three-lane derivative.
 
 We checked the rules with a cycle-level model of the skid buffers, take
 rules, issue and result port (``model/admission.py``). It runs bundles of 1,
@@ -1285,6 +1284,225 @@ Each figure is measured by the same committed scripts on 1.3 and on 2.0.
      - at most 813.8 ps
 
 Every check of 1.2 and 1.3 still passes on them.
+
+Three-lane derivative
+---------------------
+
+Release 3.0 is the block at ``LANES = 3`` for a four-carrier modem: four
+aggregated 100 MHz carriers at 30 kHz need 366.9 M elements/s, and three
+lanes carry 3/8 x 1,105.92 = 414.7 M elements/s at 904 ps. It is a new hard
+macro with its own outline, pins, views, scan chains and capture mask list.
+The function is that of revision 0x02 with its ID, 0x4E43_4502, and CONFIG
+reads 3. The core clock, the fabric clock, the uncertainties, the 5% OCV
+derate, both modes, the 16 scan chains at 100 MHz, the ports and every port
+budget are those of 1.2. So are the six SRAMs, 256 deep with two bundle
+slots, the latency bound of 40 cycles, the result unit's schedule (beat 0
+five cycles after a bundle's first close, its closes within seven cycles)
+and the tape-out provisions of 1.2: spares, the revision field, ``scan_en``
+timed in shift, the capture mask list and the ECO stage. The SRAMs' power
+for IR drop is 7.5 mW for a 256x128 macro and 4.5 mW for a smaller one,
+since each is accessed six times a frame instead of four.
+
+Sources
+~~~~~~~
+
+The derivative's RTL is the RTL of revision 0x02 (the 1.2 sources with the
+patch of 1.3) with a patch of its own on top, in a copy under the build
+folder (``build/lanes3/src``). The patch sets ``LANES = 3`` as the top's
+default, since the bench overrides no parameter, and adds the admission
+rules below, which only take effect at three lanes. 1.2, 1.3 and 2.0 are
+built from their own sources, which this patch does not touch, and the
+grade's patch is not applied. The bench is the bench of revision 0x02. It
+reads ``LANES`` from CONFIG and judges throughput against three lanes.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the derivative (revision 0x02 at three lanes with the
+settings of 1.2, run 027) gave 77,570 cells, whose cells and SRAMs take
+17,249.8 um2 by their LEF sizes. At 53% the core needs 32,547 um2, and with
+an aspect of 1.25 that is 161.37 x 201.71 um. On the kit's grid the core is
+2,988 sites by 747 rows, 161.352 x 201.690 um, and the die keeps the margins
+of 1.2 around it: 163.386 x 204.002 um (33,331 um2, under the 35,500 um2
+ceiling). The outline stays when later RTL adds cells.
+
+* The SRAM columns are those of 1.2, centred on the taller core. Column A
+  (two channel SRAMs, pins east) is flush with the west core edge, column B
+  (the third channel SRAM and both sample SRAMs, pins west) faces it across
+  a 20 um channel, and column C (the soft-symbol SRAM, pins east) stands back
+  to back with B.
+* Pins are placed by side: the three input streams on the west edge on M6,
+  the results on the east edge on M6, and AHB, clocks, resets and test on
+  the north edge on M5.
+* The three lanes' capture registers take the channel read in the A-B
+  channel and east of column C, so the read from the far SRAMs of column A
+  reaches every lane with one select and a short wire. The lanes form three
+  overlapping bands east of the SRAMs, the term stages east of them, and the
+  accumulator and the result buffers along the east edge by the result pins.
+  The mapper lies along the north edge by the soft-symbol SRAM. The placer
+  arrives at this order from the SRAM columns and the pins, without fences
+  (run 027).
+* The power grid, halos and routing layers are those of 1.2.
+
+Frame and SRAM schedule
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane ``i`` reads in frame phase ``i``, so phases 0 to 2 are read phases and
+phases 3 to 7 write phases. Each SRAM therefore sees three reads and, on
+average, three writes in each frame of 8 cycles, with five write cycles to
+serve them. Sample and channel beats are taken in phases 2 to 6 and written
+one cycle later. LLR beats are taken in phases 4 to 7 and 0, and their
+soft-symbol words are written 7 cycles later, in phases 3 to 7.
+
+Accumulator
+~~~~~~~~~~~
+
+Each accumulator adds the three lanes' values of its slot in the same cycle
+once a frame: a four-input 40-bit add and the restart choice, still one
+cycle. Term stage ``i`` delays its outputs by ``2 - i`` cycles, so lane 0
+has two alignment cycles, lane 1 one and lane 2 none. The loop met by
+198 ps at placement in run 027.
+
+Latency at three lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every lane's values reach the accumulator in the cycle set by lane 2, so a
+bundle's first result beat leaves 19 cycles after the decision of its
+frame's lane 0 (phase 7), whichever lane takes its last element: 19 cycles
+from a lane 0 decision, 18 from lane 1 and 17 from lane 2. From the
+acceptance of the last beat, with the LLR beat last, the element is written
+and seen by issue after 8 to 11 cycles (one in the skid buffer, 0 to 3 for
+an LLR take phase, 6 in the mapper, one for the write). For the first beat
+to leave within 40 cycles, the last element must therefore be decided in a
+frame whose lane 0 decision comes at most 21 cycles after the acceptance.
+A bundle alone in the block meets that in every phase. The two-lane rules
+do not keep it with bundles in front (run 027):
+
+* Three one-element bundles accepted in consecutive cycles pass the
+  bundle-start count (two beats and two open ends, under six places), and
+  one bundle end per frame puts the third two frames after the first, 47 to
+  48 cycles after its input.
+* In the workload, a 3-element bundle between two 128-element bundles, with
+  the first one's last element in lane 1, leaves lane 2 idle for a frame:
+  the next bundle's first beat waits for its SRAM slot, which the bundle
+  before is still being read from, and the LLR stream's next take phase then
+  comes too late for lane 2. The bench's full-rate check fails on that one
+  slot, and whether it happens depends on the offset from reset to traffic.
+* A cap of two open ends, the plain cure for the first case, refuses the
+  second one too.
+
+Admission at three lanes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the skid buffers, the count of ``2 x LANES`` = 6
+places for a stream that is not ahead, the three result buffers reserved by
+a bundle's first beat, the early count of an element ready in phase 6 and
+issue's rule of one bundle end per frame. Three rules change, and only at
+three lanes (the patch leaves the two-lane logic as it is):
+
+* **Frame reservation.** In place of the bundle-start count, the ingress
+  keeps a worst-case copy of the issue schedule. Frame ``n`` is the frame
+  whose lanes are decided in phase 7 of window ``n`` (a window is phases 0
+  to 7) and in phases 0 and 1 of window ``n + 1``. An element completed by a
+  beat accepted in window ``w`` can issue in frame ``w + 1`` at the
+  earliest. The copy books it there or after the elements booked before it,
+  three to a frame and one bundle end to a frame. An element is booked once,
+  in a cycle in which a stream that is not ahead accepts a beat, however
+  many streams accept in that cycle. Behind a bundle of fewer than three
+  elements, a bundle's beats can wait for the slot of the bundle two back,
+  so its elements are booked no earlier than two frames after that bundle's
+  end. A beat is accepted only if its element, were it a bundle's last,
+  would be booked in the frame after the acceptance's window when the
+  acceptance falls in phase 0 or 1, or in the frame after that in any other
+  phase. Because each ready is set a cycle ahead, the RTL decides this
+  one cycle before the acceptance. The copy holds the frame of its last
+  booked element with its count and end, and the frames of the last two
+  bundle ends, counted from the current window. Each moves one frame closer
+  at a new window and is marked passed once its frame has gone.
+* **Exact counts.** Once a stream has ended a slot's bundle, the bundle's
+  length is the smallest end among the streams, and a stream's count stops
+  there. Beats past the length then leave the count at once, not when the
+  bundle closes, so that a stream that sent too many beats does not hold
+  places that the next bundle needs.
+* **Slot release at the close.** The LLR stream may take the first beat of
+  a bundle that waits for its slot (bundle ``i + 2``) in the cycle in which
+  issue closes bundle ``i``, rather than in the cycle after. The take-phase
+  rule still holds, so this happens for a close decided in phase 7 or 0,
+  and a close decided in phase 1 leaves the beat to phase 4. Without it, the
+  beat after a three-element bundle would come a cycle too late for lane 2,
+  which would then stay idle for a frame.
+
+The reservation is what keeps the latency. The copy never places an element
+earlier than issue can take it, and issue takes every element at or before
+its place, because the copy assumes the worst case of every rule that can
+hold an element back: the LLR path, the one end per frame, and the wait for
+a slot behind a short bundle. A bundle's last beat is therefore decided in a
+frame whose lane 0 decision comes at most 21 cycles after the beat's
+acceptance, and beat 0 leaves 19 cycles after that decision: at most 40
+cycles. An assertion in the ingress checks the 21 cycles for every bundle
+end in every bench run. The bench's full-rate runs (workload and llr_last) run at 3 elements
+a frame. Short bundles run slower, because each holds one of the three
+result buffers for about 8L/3 + 32 cycles from its first beat (``L``
+elements), so bundles of fewer than about six elements back to back run
+below 3 elements a frame (three-element bundles at about 2.25, worked by
+hand in the design review, case L4).
+
+We checked the rules with the admission model extended to three lanes
+(``model/admission.py --lanes 3 --rules three-lane``), which follows the
+RTL cycle by cycle: the write phases at three lanes, each lane's cycles from
+its decision to the first beat (19, 18 and 17), and throughput judged at 3
+elements per frame. It runs the cases of the two-lane releases, the bench's
+sequences at every frame offset, the two cases above as directed ones,
+bundles of uneven lengths, and random patterns with gaps on each stream and
+LLRs late or following. Its worst latency is 40 cycles, and every full-rate
+sequence runs at 3.000 elements per frame. The figures of each rule set that
+was tried are in run 028.
+
+Targets of 3.0
+~~~~~~~~~~~~~~
+
+Each figure is measured by the same committed scripts on 1.3 and on 3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Target of 3.0
+   * - Sign-off
+     - SIGNOFF PASS of ``matlock_nce_lanes3``, every check and locked goal,
+       both modes, three corners
+   * - Setup at SS in func
+     - at least +5 ps at 904 ps
+   * - Hold at FF in func and shift
+     - at least +5 ps
+   * - Throughput, workload and every full-rate run
+     - at least 414 elements/us
+   * - Latency, every bundle without backpressure
+     - at most 40 cycles
+   * - Outline
+     - 1.25 times taller than wide, 53% of the first synthesis's cells and
+       SRAMs, at most 35,500 um2
+   * - SLVT share of the layout's cells
+     - at most 25%
+   * - Standard-cell area
+     - at most 12,500 um2 (1.2's 10,338 um2 times the 1.21 area ratio of
+       the first synthesis)
+   * - Standard-cell power at full load, TT, mean of three seeds
+     - at most 47.4 mW (1.3's 114.3 pJ per element at 414.7 M elements/s),
+       with every full-load window taking at least 365 elements
+   * - Idle standard-cell power
+     - at most 0.55 mW, and within 15% of full load
+   * - Clock-gated flops
+     - at least 92%
+   * - Static IR drop, each rail
+     - at most 3%, with the SRAMs at 7.5 and 4.5 mW
+   * - Spare cells
+     - 1% to 2% of the layout's cells, every register within 20 um
+   * - Timing model at SS, clk minimum period
+     - at most 904 ps
+
+Every check of 1.2, 1.3 and 2.0 still passes on them.
 
 Floorplan
 ---------

@@ -353,6 +353,35 @@ grade-checks`` are those of 1.2 on the grade's build, with the power check
 on the patched power bench described above and the grade's own chains; the
 capture mask list is ``signoff/capture_mask_1229.tsv``.
 
+The three-lane derivative
+-------------------------
+
+The derivative (release 3.0) runs the bench of revision 0x02 on its own
+sources, the RTL of revision 0x02 with ``lanes3/rtl.patch``, through its own
+configuration ``matlock_nce_lanes3``. The bench reads LANES = 3 from CONFIG
+and judges full rate at 3 elements a frame, so the workload and llr_last
+fail on a single lost cycle in their windows. On the RTL of 1.3 at three
+lanes the bench failed three runs (run 027); on the derivative's RTL all
+twelve pass, at 414.82 elements/us, with every bundle within 40 cycles
+(run 028).
+
+The derivative's RTL adds two assertions: the latency check in the top
+(every bundle end is decided within 21 cycles of the latest beat of its
+bundle, counted to its frame's lane 0 decision) and, in the ingress, that no
+soft-symbol word lands in the slot of a bundle still being issued. A copy
+with the frame reservation taken out (the beat is never refused for a late
+frame) was run through the bench to see the latency assertion fail
+(``build/lanes3-mut``, run 029). The admission model at three lanes
+(``model/admission.py --lanes 3 --rules three-lane --bench``) stands for
+the frame offsets that the bench does not reach.
+
+Sign-off runs the bench, coverage, mutants and gatesim on the derivative,
+and CI runs the first four (``make lanes3-ci``). The own checks of ``make
+lanes3-checks`` are those of 1.2 on the derivative's build, with its own
+outline in the floorplan check, its own chains, and the power check's
+three-lane floor of 365 elements a window, seen to fail on the two-lane
+logs; the capture mask list is ``signoff/capture_mask_lanes3.tsv``.
+
 Own checks
 ----------
 

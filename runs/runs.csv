@@ -24,3 +24,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 024,0f3c3ae,RTL changes of the grade through routing (accumulator masks; term operand pick),+7.0 (flow at SS),0,+8.2 (flow FF),2 tracks (global route),0,11273,79977,024-grade-rtl-closure.rst
 025,fc80815 (build of run 024),release 2.0: whole sign-off with record and release run of matlock_nce_1229; own checks and views,+6.14 (sign-off SS),0,+8.23 (sign-off FF),0,0,11273,79977,025-release-2.0.rst
 026,fc80815 (clean checkout),make signoff and make release of 1.2 1.3 and 2.0 from an empty build,+6.60 / +5.67 / +6.14 (sign-off SS),0,+6.81 / +6.81 / +8.23 (sign-off FF),0,0,10338 / 10338 / 11273,73367 / 73367 / 79977,026-clean-checkout-of-1.2-1.3-2.0.rst
+027,98ebbc7 (build/lanes3),trial of the 1.3 RTL at LANES = 3: outline; placement to global route and a routed trial with a whole sign-off run,+0.9 at global route; +7.0 routed (flow SS); +7.1 (sign-off SS),0,+7.4 (sign-off FF),2 (global route),0,12178,85914,027-lanes3-trial.rst
+028,181c66e,three-lane admission rules (model and bench; synthesis),not examined,not examined,not examined,not examined,not examined,not examined,79307 (synthesis),028-lanes3-admission.rst
+029,181c66e (build/lanes3),release 3.0: whole sign-off with record and release run of matlock_nce_lanes3; own checks and views,+7.02 (sign-off SS),0,+8.31 (sign-off FF),0,0,12302,87551,029-release-3.0.rst

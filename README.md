@@ -5,18 +5,22 @@ every resource element it rebuilds the received vector from the channel
 estimate and the first-pass detector's soft symbols, subtracts it from the
 four antennas' samples, and sums the weighted outer products of the residuals
 into a 4x4 Hermitian covariance over bundles of up to 128 elements. It is one
-flat hard macro on ASAP7 with six SRAMs and two lanes (LANES = 2), in two
-speed grades: 904 ps (1,105.92 MHz) and 813.8 ps (1,228.8 MHz) at SS,
-0.63 V, 100 C.
+flat hard macro on ASAP7 with six SRAMs. The two-lane part (LANES = 2) comes
+in two speed grades, 904 ps (1,105.92 MHz) and 813.8 ps (1,228.8 MHz) at SS,
+0.63 V, 100 C, and a three-lane derivative (LANES = 3) for four-carrier
+modems runs at 904 ps.
 
-Releases 1.0 to 1.3 and 2.0 are signed off with SIGNOFF PASS. Release 1.2 is
+Releases 1.0 to 1.3, 2.0 and 3.0 are signed off with SIGNOFF PASS. Release 1.2 is
 the tape-out base of the 1,105.92 MHz part, with 980 spare cells, ID bits 7:0
 as a revision field that metal can set, and `scan_en` switching timed at
 sign-off. Release 1.3 (revision 0x02) is a change of that layout on metal and
 via layers alone, in which a word write to BUNDLES clears the bundle count.
 Release 2.0 is the 1,228.8 MHz grade: revision 0x02 laid out anew at
 813.8 ps, a drop-in with the outline and pins of 1.2, and its own views, scan
-chains and capture mask list. One of the project's own targets of 1.2 is not
+chains and capture mask list. Release 3.0 is the three-lane derivative: a new
+macro with its own outline (163.39 x 204.00 um), pins, views, scan chains
+and capture mask list, 414.8 M elements/s, and admission rules of its own
+that keep every bundle within 40 cycles. One of the project's own targets of 1.2 is not
 met: standard-cell power at full load is 31.61 mW against 31.34
 (`signoff/pending`, and Open below). What each release changed, its own
 targets and its full figures are in the
@@ -40,35 +44,42 @@ Its limit column gives the locked limits of
 `signoff/matlock_nce_1229.limits.toml`, the outline and pins of 1.2 and the
 targets of the specification, section Speed grade 1,228.8 MHz.
 
-| Target | Limit of 1.2 and 1.3 | 1.2 | 1.3 | Limit of 2.0 (813.8 ps, 307 elements/us, SRAMs at 5.56/3.34 mW) | 2.0 | Source |
-| --- | --- | --- | --- | --- | --- | --- |
-| Core clock, setup at SS | 904 ps | +6.6 ps | +5.7 ps | 813.8 ps, at least +5 ps | +6.1 ps at 813.8 ps | sign-off slack |
-| Hold at every corner | met | +6.8 ps at FF, +12.8 at TT, +24.3 at SS | as 1.2 | met, at least +5 ps at FF | +8.2 ps at FF, +14.7 at TT, +24.3 at SS | sign-off slack |
-| Fabric clock | 2.5 ns | met | met | 2.5 ns | met | sign-off slack |
-| Shift mode, 100 MHz | met | +4.82 ns setup at SS, +6.8 ps hold at FF, `scan_en` switching timed | as 1.2 | met | +4.80 ns setup at SS, +8.2 ps hold at FF | sign-off slack |
-| Clock tree | built, slew at most 60 ps | 34.1 ps slew, 9.5 ps clk port skew | the 1.2 tree (frozen) | built, slew at most 60 ps | 34.2 ps slew, 7.6 ps clk port skew at SS | sign-off clocks |
-| Throughput, workload and every full-rate run | at least 276 M elements/s | 276.55 | 276.55 | at least 307 M elements/s | 307.2 | sign-off bench and goals |
-| Latency, last input to first result, workload | at most 40 cycles | 34 | 34 | at most 40 cycles | 34 | sign-off bench |
-| Latency, every bundle without backpressure | at most 40 cycles | 40 | 40 | at most 40 cycles | 40 | sign-off goals, `make latency` |
-| Results bit-exact against the model | all beats | the same | the same | all beats | the same (RTL and netlist) | sign-off bench and gatesim |
-| Cells | about 50,000 estimated (limit 100,000) | 66,154 synthesized, 73,367 in the layout | 65,442 synthesized, the 73,367 of 1.2 with 27 spares in use | 100,000 | 72,034 synthesized, 79,977 in the layout | sign-off size and placement |
-| Standard-cell area | reported | 10,338 um2 | 10,338 um2 | at most 11,370 um2 (1.2 plus 10%) | 11,273 um2 | sign-off size, layout account |
-| Spare cells | 1% to 2% of the cells, every register within 20 um | 980 (1.34%), every register within 13.8 um | 953 left after the patch | 1% to 2% of the cells, every register within 20 um | 1,022 (1.28%), every register within 15.2 um | layout account |
-| Timing model at SS, clk minimum period | at most the period | 898.8 ps | 898.8 ps | at most 813.8 ps | 806.8 ps | views check |
-| Outline | rectangle, height/width 1.25, die at most 29,400 um2 | 152.80 x 190.50 um, 60.4% used | as 1.2 | the outline of 1.2 | 152.80 x 190.50 um (frozen to 1.2) | sign-off placement and goals |
-| Pins | inputs west, results east, AHB, clocks and test north | every signal pin in its 1.0 box | as 1.2 (frozen) | the pins of 1.2 | as 1.2 (frozen to 1.2) | floorplan check, CI |
-| Scan | 16 balanced chains, shift at 100 MHz | 16 chains of 642 or 643 | the chains of 1.2, 2,703 registers masked in capture | 16 balanced chains, shift at 100 MHz, own mask list | 16 chains of 644 or 645, 2,705 registers masked in capture | scan check and shift simulation |
-| SLVT | at most 25% of cells | 19.0% synthesized, 8.5% in the layout | 18.2% synthesized, 8.5% in the layout | at most 25% of cells | 19.2% synthesized, 9.6% in the layout | share script, layout account |
-| Clock-gated flops | at least 92% | 99.45% of 10,285 | 99.45% of 10,285 | at least 92% | 99.45% of 10,324 | share script |
-| Power | reported | 65.5 mW at TT on the workload, 31.61 mW of standard cells at full load | as 1.2 | standard cells at most 38.6 mW at full load | 72.3 mW at TT on the workload, 37.95 mW of standard cells at full load | sign-off power, power report |
-| Idle power | at most 15% of full load | 1.32% (0.416 mW) | 1.32% (0.416 mW) | at most 0.55 mW and 15% of full load | 1.26% (0.478 mW) | own power check |
-| Static IR drop | at most 3% per rail | 1.52% VDD, 1.31% VSS | 1.52% VDD, 1.31% VSS | at most 3% per rail, SRAMs at 5.56 and 3.34 mW | 1.70% VDD, 1.48% VSS | sign-off ir |
-| Routing | signals M1 to M7, no violations | 0 violations, 386 mm of wire | 0 violations, 77 nets rerouted on M1 to M5 | signals M1 to M7 | 0 violations, 423 mm of wire | sign-off routing |
-| DRC | clean | 0 violations in 258 rules | 0 violations in 258 rules | clean | 0 violations in 258 rules | sign-off drc |
-| Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | as 1.2 | 90% of lines and branches | 100% of lines, 99.4% of branches | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 27 of 30, 17 of 20 | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off mutants |
-| Equivalence with the RTL | proved | placed netlist in 46 s | routed ECO netlist against the patched RTL in 29 s | proved | routed netlist in 26 s | equivalence check |
-| Hand-off views | written and read back | all eight, every port arc within its budget | as 1.2 | written and read back, LEF outline and pins as 1.2 | all eight, 1,171 checks passed, LEF outline and 946 pins equal to 1.2's | views check |
+The 3.0 figures come from run 029: the whole sign-off run of
+`signoff/matlock_nce_lanes3.toml` with `--record` on this machine's build of
+the derivative (the sources of 181c66e), the release run, and the own checks
+and views check of that build. Its limit column gives the locked limits of
+`signoff/matlock_nce_lanes3.limits.toml` and the targets of the
+specification, section Targets of 3.0.
+
+| Target | Limit of 1.2 and 1.3 | 1.2 | 1.3 | Limit of 2.0 (813.8 ps, 307 elements/us, SRAMs at 5.56/3.34 mW) | 2.0 | Limit of 3.0 (three lanes, 414 elements/us, SRAMs at 7.5/4.5 mW) | 3.0 | Source |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| Core clock, setup at SS | 904 ps | +6.6 ps | +5.7 ps | 813.8 ps, at least +5 ps | +6.1 ps at 813.8 ps | 904 ps, at least +5 ps | +7.0 ps | sign-off slack |
+| Hold at every corner | met | +6.8 ps at FF, +12.8 at TT, +24.3 at SS | as 1.2 | met, at least +5 ps at FF | +8.2 ps at FF, +14.7 at TT, +24.3 at SS | met, at least +5 ps at FF | +8.3 ps at FF, +14.4 at TT, +25.0 at SS | sign-off slack |
+| Fabric clock | 2.5 ns | met | met | 2.5 ns | met | 2.5 ns | met | sign-off slack |
+| Shift mode, 100 MHz | met | +4.82 ns setup at SS, +6.8 ps hold at FF, `scan_en` switching timed | as 1.2 | met | +4.80 ns setup at SS, +8.2 ps hold at FF | met | +4.51 ns setup at SS, +8.3 ps hold at FF | sign-off slack |
+| Clock tree | built, slew at most 60 ps | 34.1 ps slew, 9.5 ps clk port skew | the 1.2 tree (frozen) | built, slew at most 60 ps | 34.2 ps slew, 7.6 ps clk port skew at SS | built, slew at most 60 ps | 28.5 ps slew, 5.8 ps skew at the clk port registers at SS | sign-off clocks |
+| Throughput, workload and every full-rate run | at least 276 M elements/s | 276.55 | 276.55 | at least 307 M elements/s | 307.2 | at least 414 M elements/s | 414.82 | sign-off bench and goals |
+| Latency, last input to first result, workload | at most 40 cycles | 34 | 34 | at most 40 cycles | 34 | at most 40 cycles | 35 | sign-off bench |
+| Latency, every bundle without backpressure | at most 40 cycles | 40 | 40 | at most 40 cycles | 40 | at most 40 cycles | 40 | sign-off goals, `make latency` |
+| Results bit-exact against the model | all beats | the same | the same | all beats | the same (RTL and netlist) | all beats | the same (RTL and netlist) | sign-off bench and gatesim |
+| Cells | about 50,000 estimated (limit 100,000) | 66,154 synthesized, 73,367 in the layout | 65,442 synthesized, the 73,367 of 1.2 with 27 spares in use | 100,000 | 72,034 synthesized, 79,977 in the layout | 120,000 | 79,301 synthesized, 87,551 in the layout | sign-off size and placement |
+| Standard-cell area | reported | 10,338 um2 | 10,338 um2 | at most 11,370 um2 (1.2 plus 10%) | 11,273 um2 | at most 12,500 um2 | 12,302 um2 | sign-off size, layout account |
+| Spare cells | 1% to 2% of the cells, every register within 20 um | 980 (1.34%), every register within 13.8 um | 953 left after the patch | 1% to 2% of the cells, every register within 20 um | 1,022 (1.28%), every register within 15.2 um | 1% to 2% of the cells, every register within 20 um | 1,134 (1.30%), every register within 13.7 um | layout account |
+| Timing model at SS, clk minimum period | at most the period | 898.8 ps | 898.8 ps | at most 813.8 ps | 806.8 ps | at most 904 ps | 897.0 ps | views check |
+| Outline | rectangle, height/width 1.25, die at most 29,400 um2 | 152.80 x 190.50 um, 60.4% used | as 1.2 | the outline of 1.2 | 152.80 x 190.50 um (frozen to 1.2) | rectangle, height/width 1.25, 53% of the first synthesis, die at most 35,500 um2 | 163.39 x 204.00 um (33,331 um2), 53.0% at the first synthesis | sign-off placement and goals |
+| Pins | inputs west, results east, AHB, clocks and test north | every signal pin in its 1.0 box | as 1.2 (frozen) | the pins of 1.2 | as 1.2 (frozen to 1.2) | inputs west, results east, AHB, clocks and test north | placed by side, 944 signal pins on their side | floorplan check, CI |
+| Scan | 16 balanced chains, shift at 100 MHz | 16 chains of 642 or 643 | the chains of 1.2, 2,703 registers masked in capture | 16 balanced chains, shift at 100 MHz, own mask list | 16 chains of 644 or 645, 2,705 registers masked in capture | 16 balanced chains, shift at 100 MHz, own mask list | 16 chains of 750 or 751, 2,701 registers masked in capture | scan check and shift simulation |
+| SLVT | at most 25% of cells | 19.0% synthesized, 8.5% in the layout | 18.2% synthesized, 8.5% in the layout | at most 25% of cells | 19.2% synthesized, 9.6% in the layout | at most 25% of cells | 22.9% synthesized, 9.1% in the layout | share script, layout account |
+| Clock-gated flops | at least 92% | 99.45% of 10,285 | 99.45% of 10,285 | at least 92% | 99.45% of 10,324 | at least 92% | 99.53% of 12,017 | share script |
+| Power | reported | 65.5 mW at TT on the workload, 31.61 mW of standard cells at full load | as 1.2 | standard cells at most 38.6 mW at full load | 72.3 mW at TT on the workload, 37.95 mW of standard cells at full load | standard cells at most 47.4 mW at full load | 88.5 mW at TT on the workload, 42.70 mW of standard cells at full load | sign-off power, power report |
+| Idle power | at most 15% of full load | 1.32% (0.416 mW) | 1.32% (0.416 mW) | at most 0.55 mW and 15% of full load | 1.26% (0.478 mW) | at most 0.55 mW and 15% of full load | 1.11% (0.473 mW) | own power check |
+| Static IR drop | at most 3% per rail | 1.52% VDD, 1.31% VSS | 1.52% VDD, 1.31% VSS | at most 3% per rail, SRAMs at 5.56 and 3.34 mW | 1.70% VDD, 1.48% VSS | at most 3% per rail, SRAMs at 7.5 and 4.5 mW | 2.12% VDD, 1.81% VSS | sign-off ir |
+| Routing | signals M1 to M7, no violations | 0 violations, 386 mm of wire | 0 violations, 77 nets rerouted on M1 to M5 | signals M1 to M7 | 0 violations, 423 mm of wire | signals M1 to M7 | 0 violations, 464 mm of wire | sign-off routing |
+| DRC | clean | 0 violations in 258 rules | 0 violations in 258 rules | clean | 0 violations in 258 rules | clean | 0 violations in 258 rules | sign-off drc |
+| Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | as 1.2 | 90% of lines and branches | 100% of lines, 99.4% of branches | 90% of lines and branches | 100% of lines, 99.5% of branches | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 27 of 30, 17 of 20 | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | sign-off mutants |
+| Equivalence with the RTL | proved | placed netlist in 46 s | routed ECO netlist against the patched RTL in 29 s | proved | routed netlist in 26 s | proved | routed netlist in 35 s | equivalence check |
+| Hand-off views | written and read back | all eight, every port arc within its budget | as 1.2 | written and read back, LEF outline and pins as 1.2 | all eight, 1,171 checks passed, LEF outline and 946 pins equal to 1.2's | written and read back, own outline and pins | all eight, 1,171 checks passed | views check |
 
 ## Releases
 
@@ -79,6 +90,7 @@ targets of the specification, section Speed grade 1,228.8 MHz.
 | 1.2 | ed2814c | the sources of 8c5183d | `runs/018`, rebuilt in `runs/020` and `runs/021` | SIGNOFF PASS |
 | 1.3 | bd51157 | the 1.2 layout with `eco/patch.tsv` | `runs/021` (`runs/020` before the equivalence fix) | SIGNOFF PASS |
 | 2.0 | fc80815 | a new layout of revision 0x02 at 813.8 ps (`grade/rtl.patch`) | `runs/025` (trial and closure in `runs/023` and `runs/024`) | SIGNOFF PASS |
+| 3.0 | 8ceaf11 | a new macro of revision 0x02 at LANES = 3 (`lanes3/rtl.patch`) | `runs/029` (trial and admission rules in `runs/027` and `runs/028`) | SIGNOFF PASS |
 
 ## Status
 
@@ -105,9 +117,20 @@ Closed:
   section Speed grade 1,228.8 MHz, met in run 025, with its own sign-off
   configuration, checks, views and capture mask list, in `make signoff`,
   `make release` and CI
+- release 3.0, the three-lane derivative: every target of the
+  specification, section Targets of 3.0, met in run 029, with its own
+  outline, pins, sign-off configuration, checks, views and capture mask list,
+  in `make signoff`, `make release` and CI
 
-Open (in full in the Matlock-NCE release notes, sections Release 2.0 and
-Release 1.3):
+Open (in full in the Matlock-NCE release notes, sections Release 3.0,
+Release 2.0 and Release 1.3):
+
+- 3.0 has +7.0 ps of setup at SS and +8.3 ps of hold at FF against 5 ps
+  targets, and 12,302 um2 of standard cells against 12,500.
+- The three-lane latency bound rests on the admission model, an assertion in
+  every bench run and a written argument, not on a proof. No assertion checks
+  that SRAM writes stay out of the read phases (design review, case L1), and
+  short bundles back to back run below full rate (L4).
 
 - 2.0 has +6.1 ps of setup at SS and +8.2 ps of hold at FF against targets of
   5 ps, and its full-load power of 37.95 mW is within 2% of its 38.6 mW.
@@ -141,7 +164,10 @@ Release 1.3):
 The grade's sources are not kept twice: `grade/rtl.patch` applies to the RTL
 of revision 0x02 (the 1.2 RTL with `eco/rtl.patch`), `grade/power_tb.patch`
 to a copy of the power bench, and the grade's constraints set the period and
-read those of 1.2. The RTL is in `rtl/` (one module per file), the reference and SRAM models in
+read those of 1.2. The derivative's `lanes3/rtl.patch` also applies to the
+RTL of revision 0x02 (not to the grade's), sets LANES = 3 as the top's
+default and adds the three-lane admission rules, and `flow/config_lanes3.mk`
+reads the flow settings of 1.2 and sets its own outline and pin placement. The RTL is in `rtl/` (one module per file), the reference and SRAM models in
 `model/`, the testbench in `tb/`, own checks in `tests/` and `scripts/`, SDC
 in `constraints/` and the layout's OpenROAD scripts in `flow/`. The ECO's
 patches, patch list, stage and the digest of 1.2 are in `eco/`, the sign-off
@@ -161,8 +187,11 @@ configuration and locked limits in `signoff/`, the run table and records in
 | `make signoff-1.3` | builds the ECO and runs `make eco-checks` (scan check, shift simulation, power check and layout account), `make eco-equiv` (`make eco-equiv-mutant` for the failing case), the whole sign-off run with `signoff/matlock_nce_eco.toml` and the latency check |
 | `make grade-sources`, `make grade-finish` | the 1,228.8 MHz grade's sources (those of 1.3 with `grade/rtl.patch`) and its flow in `build/grade/`, with `constraints/matlock_nce_1229.sdc` and the grade's settings (`grade.mk`) |
 | `make signoff-2.0` | builds the grade and runs `make grade-checks` (shares, floorplan, reset, scan check and shift simulation, power check at 813.8 ps, layout account), `make grade-equiv`, the whole sign-off run with `signoff/matlock_nce_1229.toml`, the latency check, the views of 1.2 and of the grade with their read-back, and the LEF comparison with its cases |
-| `make signoff` | `make signoff-1.2`, `make signoff-1.3` and `make signoff-2.0`, each of which can be run alone |
-| `make release` | the release bars `release-1.2`, `release-1.3` and `release-2.0`, which compare with the record and cannot write it |
+| `make lanes3-sources`, `make lanes3-finish` | the three-lane derivative's sources (those of 1.3 with `lanes3/rtl.patch`) and its flow in `build/lanes3/` (`lanes3.mk`) |
+| `make signoff-3.0` | builds the derivative and runs `make lanes3-checks` (shares, floorplan, power case, reset, scan check and shift simulation, power check with the three-lane floor and limits, layout account), `make lanes3-equiv`, the whole sign-off run with `signoff/matlock_nce_lanes3.toml`, the latency check and the views with their read-back |
+| `make signoff` | `make signoff-1.2`, `make signoff-1.3`, `make signoff-2.0` and `make signoff-3.0`, each of which can be run alone |
+| `make release` | the release bars `release-1.2`, `release-1.3`, `release-2.0` and `release-3.0`, which compare with the record and cannot write it |
+| `make lanes3-capture-mask`, `make lanes3-picture` | the derivative's capture mask list `signoff/capture_mask_lanes3.tsv` and `doc/layout_3.0.png` |
 | `make grade-capture-mask`, `make grade-picture`, `make unit-paths` | the grade's capture mask list, `doc/layout_2.0.png`, and setup endpoints by unit on a stage's database |
 | `make eco-views`, `make eco-views-check` | the hand-off views of 1.3 in `build/eco/views/`, and their read-back |
 | `make eco-picture`, `make eco-capture-mask` | `doc/eco_nets.png`, and the ECO's capture mask list `signoff/capture_mask_eco.tsv` |
@@ -188,7 +217,8 @@ the ECO's configuration on the patched sources of revision 0x02
 runs the lock, design, bench, coverage and mutant checks of
 `matlock_nce_1229` on the grade's sources, the grade's flow through placement
 with the floorplan check, the early sign-off run, the scan check and the
-equivalence of the placed netlist. Before the ECO's part was added it took 16 minutes on 15
+equivalence of the placed netlist, and `make lanes3-ci` does the same for
+`matlock_nce_lanes3` with the power checker's three-lane case. Before the ECO's part was added it took 16 minutes on 15
 cores beside a sign-off run. With the grade beside 1.2 it passed on a clean
 clone in 11 minutes, beside a sign-off run (`runs/026`).
 
