@@ -370,8 +370,9 @@ The derivative's RTL adds two assertions: the latency check in the top
 bundle, counted to its frame's lane 0 decision) and, in the ingress, that no
 soft-symbol word lands in the slot of a bundle still being issued. A copy
 with the frame reservation taken out (the beat is never refused for a late
-frame) was run through the bench to see the latency assertion fail
-(``build/lanes3-mut``, run 029). The admission model at three lanes
+frame) was run through the bench: the latency assertion failed four of the
+twelve runs (backpressure, weights and mixed seeds 11 and 12), and the other
+eight passed (run 029). The admission model at three lanes
 (``model/admission.py --lanes 3 --rules three-lane --bench``) stands for
 the frame offsets that the bench does not reach.
 

@@ -125,6 +125,21 @@ Figures against the targets
      - 897.0 ps
      - at most 904 ps
 
+Latency assertion on a broken copy
+----------------------------------
+
+A copy of the derivative's sources with the frame reservation taken out of
+the admission (``build/lanes3-mut``, the term ``!(RESERVE && !leading[x] &&
+late)`` replaced by 1) ran the bench (``--only lock,design,bench``). The
+latency assertion in ``matlock_nce.sv`` stopped four of the twelve runs:
+
+.. code-block:: text
+
+   fail run/test=backpressure,seed=3
+   fail run/test=weights,seed=9
+   fail run/test=mixed,seed=11
+   fail run/test=mixed,seed=12: %Error: matlock_nce.sv:505: Assertion failed in matlock_nce_tb.dut
+
 What was not run
 ----------------
 
