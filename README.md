@@ -131,6 +131,11 @@ Release 2.0 and Release 1.3):
   every bench run and a written argument, not on a proof. No assertion checks
   that SRAM writes stay out of the read phases (design review, case L1), and
   short bundles back to back run below full rate (L4).
+- A clean checkout has not yet rebuilt 1.2, 1.3, 2.0 and 3.0 in one
+  `make signoff`.
+- `lanes3.mk` repeats the shape of `grade.mk`'s view, capture-mask and
+  picture targets, and the admission model repeats one short collect-and-print
+  block (the duplicates tool lists both).
 
 - 2.0 has +6.1 ps of setup at SS and +8.2 ps of hold at FF against targets of
   5 ps, and its full-load power of 37.95 mW is within 2% of its 38.6 mW.
@@ -220,7 +225,8 @@ with the floorplan check, the early sign-off run, the scan check and the
 equivalence of the placed netlist, and `make lanes3-ci` does the same for
 `matlock_nce_lanes3` with the power checker's three-lane case. Before the ECO's part was added it took 16 minutes on 15
 cores beside a sign-off run. With the grade beside 1.2 it passed on a clean
-clone in 11 minutes, beside a sign-off run (`runs/026`).
+clone in 11 minutes, beside a sign-off run (`runs/026`), and with the
+derivative as well in 15 minutes 46 seconds (commit 7495a0e).
 
 The project needs the installed sign-off command `signoff`, which it uses as
 it is and never copies, and the tools that `tools/README.rst` lists.
