@@ -126,6 +126,16 @@ mixed seed 11). The coverage and mutant checks passed there: 100% of lines,
 Not covered
 -----------
 
+* A longer stress of the model on the rules of 181c66e (5,000 patterns of
+  uneven lengths with stream gaps, ``--bench``) found one bundle at 41
+  cycles, in a sequence whose streams end their bundles at different counts
+  (``[[132, 133, 128], [1, 2, 4], [1, 1, 1], [129, 128, 132], [2, 2, 2]]``):
+  a miss of the latency bound for bundles with mismatched ``_last``, which
+  the bench's runs do not reach. 10,000 random patterns with gaps stayed at
+  40. A variant of the rules without the exact counts stayed at 40 on the
+  same stress in the model, but it is not in the RTL and was not run on the
+  bench.
+
 * The model and the assertion cover the latency bound. No proof does: the
   argument that the copy is never earlier than issue is written in the
   specification and was worked by hand in the design review, but it is not

@@ -128,7 +128,9 @@ Release 2.0 and Release 1.3):
 - 3.0 has +7.0 ps of setup at SS and +8.3 ps of hold at FF against 5 ps
   targets, and 12,302 um2 of standard cells against 12,500.
 - The three-lane latency bound rests on the admission model, an assertion in
-  every bench run and a written argument, not on a proof. No assertion checks
+  every bench run and a written argument, not on a proof. A longer stress of
+  the model found one bundle at 41 cycles in a sequence whose streams end
+  their bundles at different counts (`runs/028`); the bench does not reach it. No assertion checks
   that SRAM writes stay out of the read phases (design review, case L1), and
   short bundles back to back run below full rate (L4).
 - A clean checkout has not yet rebuilt 1.2, 1.3, 2.0 and 3.0 in one
