@@ -1206,6 +1206,9 @@ module matlock_nce_tb;
 
   // Full rate is one element every 8 / LANES cycles, whatever the order in which the streams arrive.
   task automatic run_llr_last();
+    int first;
+    int late;
+    int delays [2] = '{4, 8};
     llr_follow = 1'b1;
     llr_delay_min = 1;
     llr_delay_max = 1;
@@ -1215,6 +1218,24 @@ module matlock_nce_tb;
     report_rate(0, "llr_last");
     if (judged_bundles(0) != bundles.size())
       fail($sformatf("only %0d of %0d llr_last bundles judged for latency", judged_bundles(0), bundles.size()));
+
+    // the sample or the channel stream a few cycles behind the other two, from idle at several frame phases
+    llr_follow = 1'b0;
+    for (int pick = 0; pick < 2; pick++)
+      foreach (delays[d])
+        for (int offset = 0; offset < 4; offset++) begin
+          late = (pick == 0) ? SMP : CHN;
+          wait_clk(2 * offset);
+          first = bundles.size();
+          add_clean_bundles('{128, 3, 128, 64});
+          for (int s = 0; s < 3; s++)
+            if (s != late)
+              stop_at[s] = beat_count(s);
+          wait_clk(delays[d]);
+          stop_at[late] = beat_count(late);
+          wait_drained();
+          report_rate(first, $sformatf("llr_last, stream %0d late by %0d, offset %0d", late, delays[d], offset));
+        end
     check_registers("llr_last");
   endtask
 
@@ -1319,8 +1340,25 @@ module matlock_nce_tb;
     check_registers("llr_stall");
   endtask
 
+  // Short clean bundles right behind a bundle whose _last flags disagree, from an idle block after phase cycles.
+  // counts holds the smp, chn and llr counts of each bundle, and each stream starts after its own offset.
+  task automatic play_after_mismatch(input int counts [9], input int bundle_count, input int offsets [3],
+                                     input int phase);
+    wait_clk(phase);
+    for (int b = 0; b < bundle_count; b++)
+      add_bundle(counts[3 * b + SMP], counts[3 * b + CHN], counts[3 * b + LLR]);
+    for (int t = 0; t <= 8; t++) begin
+      for (int s = 0; s < 3; s++)
+        if (offsets[s] == t)
+          stop_at[s] = beat_count(s);
+      wait_clk(1);
+    end
+    wait_drained();
+  endtask
+
   task automatic run_last_mismatch();
     bit error;
+    int first;
     add_clean_bundles('{6});
     release_all();
     wait_drained();
@@ -1356,6 +1394,21 @@ module matlock_nce_tb;
     release_all();
     wait_drained();
     check_registers("last_mismatch");
+
+    // every bundle behind a mismatched one keeps the latency limit, judged at every frame phase
+    set_valid_percent(100, 100, 100);
+    res_ready_percent = 100;
+    first = bundles.size();
+    for (int phase = 0; phase < 8; phase++) begin
+      play_after_mismatch('{5, 4, 6, 1, 1, 1, 0, 0, 0}, 2, '{0, 0, 0}, phase);
+      play_after_mismatch('{1, 1, 1, 2, 2, 4, 1, 1, 1}, 3, '{0, 0, 4}, phase);
+      play_after_mismatch('{1, 1, 1, 2, 1, 3, 1, 1, 1}, 3, '{2, 0, 7}, phase);
+      play_after_mismatch('{1, 2, 1, 1, 1, 1, 0, 0, 0}, 2, '{0, 0, 0}, phase);
+    end
+    if (judged_bundles(first) != bundles.size() - first)
+      fail($sformatf("only %0d of %0d bundles behind mismatches judged for latency", judged_bundles(first),
+                     bundles.size() - first));
+    check_registers("last_mismatch, bundles behind mismatches");
   endtask
 
   task automatic run_core_reset();
