@@ -488,7 +488,7 @@ These items stand at release 1.3.
   31.34 mW (1.1 plus 1%). The netlist of the revision field alone reached
   31.34 mW, and the spare flops' clock pins add 0.16 mW while their units
   run. Three ways of clocking the spare flops were built and none met the
-  limit (run 016). The row stands in ``signoff/pending`` under a key of the
+  limit (run 016). The row stands in ``tb/pending`` under a key of the
   project's own.
 - Hold at FF has 6.8 ps and setup at SS 6.6 ps in 1.2, within 1.8 ps of the
   5 ps targets.
@@ -587,7 +587,7 @@ and power check (runs 016 and 018).
    * - Standard-cell power at full load, TT, mean of three seeds
      - at most 31.34 mW
      - 31.03 mW
-     - 31.61 mW, not met (``signoff/pending``), of which the spares take
+     - 31.61 mW, not met (``tb/pending``), of which the spares take
        0.156 mW
      - own power check, ``power-spares``
    * - Idle standard-cell power

@@ -22,7 +22,7 @@ macro with its own outline (163.39 x 204.00 um), pins, views, scan chains
 and capture mask list, 414.8 M elements/s, and admission rules of its own
 that keep every bundle within 40 cycles. One of the project's own targets of 1.2 is not
 met: standard-cell power at full load is 31.61 mW against 31.34
-(`signoff/pending`, and Open below). What each release changed, its own
+(`tb/pending`, and Open below). What each release changed, its own
 targets and its full figures are in the
 [Matlock-NCE release notes](doc/release_notes.rst).
 
@@ -151,7 +151,7 @@ Release 2.0 and Release 1.3):
   its clock period, since a half period of 406.9 ps does not fit 1 ps.
 
 - Full-load power of 1.2 is 31.61 mW against 31.34 mW after three attempts
-  (`runs/016`). The row stands in `signoff/pending` under a key of the
+  (`runs/016`). The row stands in `tb/pending` under a key of the
   project's own.
 - Hold at FF (6.8 ps) and setup at SS (6.6 ps) of 1.2 are within 1.8 ps of
   their 5 ps targets, and the latency bound of 40 cycles has no margin in
