@@ -1,6 +1,7 @@
-# Common to the sign-off configurations of releases 1.2 (matlock_nce), 1.3 (matlock_nce-eco) and 2.0
-# (matlock_nce_1229): the SRAM models, scan, allowed items and the crossings that the revisions share. Each
-# configuration gives the crossing of the register request fields itself, since revision 0x02 adds the BUNDLES clear.
+# Common to the sign-off configurations of releases 1.2 (matlock_nce), 1.3 (matlock_nce-eco), 2.0
+# (matlock_nce_1229) and 3.0 (matlock_nce_lanes3): the SRAM models, scan, allowed items and the crossings that
+# the revisions share. Each configuration gives the crossing of the register request fields itself, since
+# revision 0x02 adds the BUNDLES clear.
 
 # MACROS
 [[macro]]
@@ -30,8 +31,8 @@ reason = "lockup latch on hclk where scan chain 0 passes from the hclk flops to 
 # UNREAD INPUTS
 [[allow]]
 what = "unread_input"
-names = ["haddr[0]", "haddr[1]", "htrans[0]", "hwdata"]
-reason = "registers are word-aligned, so the byte address is unused; htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY; registers narrower than 32 bits ignore the upper write data bits"
+names = ["haddr[0]", "haddr[1]", "htrans[0]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "registers are word-aligned, so the byte address is unused; htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY; no register takes a write data bit above 7"
 
 # CROSSINGS
 [[crossing]]
