@@ -305,7 +305,7 @@
    function automatic void release_all();
      for (int s = 0; s < 3; s++)
        stop_at[s] = beat_count(s);
-@@ -1242,7 +1414,7 @@
+@@ -1263,7 +1435,7 @@
      res_ready_percent = 60;
      wait_drained();
  
@@ -314,7 +314,7 @@
      first = bundles.size();
      res_ready_percent = 100;
      for (int i = 0; i < 24; i++) begin
-@@ -1250,7 +1422,13 @@
+@@ -1271,7 +1443,13 @@
        add_bundle(length, length, length);
      end
      release_all();
@@ -328,7 +328,7 @@
      $display("backpressure: worst latency of %0d back-to-back bundles of 1 or 2 elements, %0d cycles",
               bundles.size() - first, worst_latency(first));
      if (judged_bundles(first) != bundles.size() - first)
-@@ -1397,6 +1575,7 @@
+@@ -1450,6 +1628,7 @@
      check_error(1'b0, ADDR_WEIGHT, SIZE_WORD, "core in reset");
      check_error(1'b1, ADDR_WEIGHT + 12'h4, SIZE_WORD, "core in reset");
      check_error(1'b0, ADDR_STATUS, SIZE_WORD, "core in reset");
@@ -336,7 +336,7 @@
      check_fabric_read(ADDR_ID, ID_VALUE, "ID in core reset");
      check_fabric_read(ADDR_CONFIG, {28'h0, 4'(lanes)}, "CONFIG in core reset");
      if (rst_n !== 1'b0)
-@@ -1584,11 +1763,12 @@
+@@ -1637,11 +1816,12 @@
      check_error(1'b1, ADDR_WEIGHT + 12'hC, SIZE_HALF, "halfword write");
      check_error(1'b1, ADDR_STATUS, SIZE_BYTE, "byte write");
  
@@ -351,7 +351,7 @@
      check_fabric_read(ADDR_ID, ID_VALUE, "ID after a write");
      check_fabric_read(ADDR_CONFIG, {28'h0, 4'(lanes)}, "CONFIG after a write");
      check_read(ADDR_BUNDLES, 32'h0, "BUNDLES after a write");
-@@ -1601,6 +1781,19 @@
+@@ -1654,6 +1834,19 @@
      release_all();
      wait_drained();
  
@@ -371,7 +371,7 @@
      // busy with a bundle open on all streams
      first = bundles.size();
      add_clean_bundles('{12});
-@@ -1655,8 +1848,13 @@
+@@ -1708,8 +1901,13 @@
      check_read(ADDR_STATUS, 32'h0, "STATUS with a result waiting");
      index = $urandom_range(31, 0);
      write_weight(index, ~weight_mirror[index], 1'b0);
@@ -385,7 +385,7 @@
      add_clean_bundles('{10});
      release_all();
      wait_drained();
-@@ -1741,6 +1939,11 @@
+@@ -1794,6 +1992,11 @@
      if (bundles_closed <= BUNDLES_WRAP)
        fail($sformatf("only %0d bundles closed, BUNDLES has not wrapped", bundles_closed));
      check_registers("BUNDLES wrapped");
@@ -397,7 +397,7 @@
    endtask
  
    task automatic randomize_policy();
-@@ -1771,7 +1974,16 @@
+@@ -1824,7 +2027,16 @@
      for (int i = 0; i < 8; i++)
        add_random_bundle();
      release_all();
