@@ -194,9 +194,9 @@ Findings
        ones stalls the next first beat, and the workload runs at 1.98
        elements per frame.
      - medium
-     - A third result buffer (720 flops). Bundles of one or two elements
-       still run at about one bundle per 12 cycles, which the
-       specification states.
+     - A third result buffer (720 flops). Short bundles back to back still
+       run below full rate, at the rates that the specification states
+       (section Latency).
      - ``workload``, ``weights`` (which wraps the 16-bit bundle count with
        short bundles)
    * - T6

@@ -166,6 +166,8 @@ figures.
 
 * ``clk`` must keep running through DRX, since idle in the power budget means
   a running clock, and the core's resets act only on clock edges.
+* ``hclk`` may stop while no AHB access is in flight, except during a core
+  reset (section Resets). The streams and the bundle count run without it.
 * In scan shift both clock pins carry the tester clock at 100 MHz.
 * Every port budget counts from the mean arrival of its clock at the block's
   registers. The chip must clock the registers that talk to the block that
@@ -201,11 +203,12 @@ Port budgets
 
 Every port is timed with a BUFx4_ASAP7_75t_L driver and a 5 fF load, and every
 minimum delay is 0. The views check of the 1.1 layout (run 014) held the
-timing models to these budgets. ``scan_en`` and ``test_mode``, which both
-modes hold by case analysis, are held to the shift budget, since they switch
-only between shift and capture at the tester clock. The ``scan_en`` tree is
-built for 3 ns, so its setup arc in the SS model is 849 ps, with 4.9 ns to
-spare in shift. The tightest margins were:
+timing models to these budgets. ``scan_en`` and ``test_mode`` are held to
+the shift budget, since they switch only between shift and capture at the
+tester clock. The functional constraints hold both by case analysis, and the
+shift constraints hold ``test_mode`` only (section Scan). The ``scan_en``
+tree is built for 3 ns, so its setup arc in the SS model is 849 ps, with
+4.9 ns to spare in shift. The tightest margins were:
 
 .. list-table::
    :header-rows: 1
@@ -234,14 +237,16 @@ spare in shift. The tightest margins were:
 Resets
 ------
 
-* ``rst_n`` may be asserted at any time, without a clock. The core enters
+* ``rst_n`` may be asserted asynchronously, at any time. The core enters
   reset at the second ``clk`` edge after it falls and leaves it at the fourth
-  edge after it rises. Keep it low for at least four ``clk`` cycles, with
-  ``clk`` running.
+  edge after it rises. Keep it low for at least four ``clk`` cycles and,
+  while ``hresetn`` is high, four ``hclk`` cycles as well, with both clocks
+  running.
 * ``hresetn`` must be released synchronously to ``hclk``, as AMBA specifies.
-  The AHB slave takes it directly, so a transfer in the first ``hclk`` cycle
-  after release is served. A system that releases it asynchronously must
-  synchronize it first.
+  The AHB slave takes it directly as a synchronous reset, so it must be low
+  for at least one ``hclk`` rising edge, and a transfer in the first ``hclk``
+  cycle after release is served. A system that releases it asynchronously
+  must synchronize it first.
 * The two resets can come in any order, and either one can be applied alone.
   Core registers answer ERROR until the core is out of reset as seen from
   ``hclk``, while ``ID`` and ``CONFIG`` answer at any time.
@@ -263,8 +268,9 @@ Streams
 The three input streams and the result stream are valid/ready streams, and a
 beat moves on a rising ``clk`` edge with both high. ``valid`` must not wait for
 ``ready``, and data and ``_last`` hold while ``valid`` is high and ``ready``
-low. The input streams run independently and any of them may lead the others
-by up to one bundle.
+low. The input streams run independently, and a sender may run ahead of the
+others until the block holds its ``ready`` low (interface specification,
+section Flow control).
 
 * Element k of a bundle is the k-th beat of the bundle on each input stream,
   so the three senders must send the same bundles in the same order, with
@@ -272,7 +278,8 @@ by up to one bundle.
 * A bundle holds 1 to 128 elements. Where the ``_last`` flags disagree, the
   bundle ends at the shortest, later beats up to each stream's own ``_last``
   are dropped, the result header carries the error bit and ``STATUS[0]`` is
-  set. A bundle shorter than two elements costs throughput.
+  set. Short bundles back to back run below full rate (interface
+  specification, section Bundle length and mismatches).
 * Each bundle gives six 128-bit result beats, the last with ``res_last``.
   Three result buffers hold bundles from their first input beat until their
   last result beat leaves. While ``res_ready`` is low the inputs stop at the
@@ -294,8 +301,8 @@ A stream holds ``ready`` low:
 * at the first beat of a bundle, when all three result buffers are held.
 
 A beat of a stream ahead of the others can wait in the skid buffer for its
-SRAM slot, up to two bundles beyond the oldest unissued one. A beat that
-completes an element never waits there longer than the latency limit allows.
+SRAM slot. A beat that completes an element never waits there longer than
+the latency limit allows.
 
 At full rate the block takes one element every four cycles on each stream,
 276.5 M elements/s with two lanes, which three aggregated 100 MHz carriers at
@@ -319,9 +326,7 @@ high.
      - at most 40 cycles
      - 40, for two one-element bundles back to back
 
-The bound has no margin. Short bundles cost throughput: each bundle holds a
-result buffer for about 4 L + 31 cycles from its first beat, so bundles of
-one or two elements run at about one bundle per 11 cycles.
+The bound has no margin.
 
 Registers
 ---------
@@ -628,7 +633,8 @@ Timing models
 
 Each model is written in a session of its own from the functional constraints
 without driving cells. ``scan_en`` and ``test_mode`` are left free there, so
-they carry arcs too, and the chip holds them by case analysis in each mode.
+they carry arcs too. The chip holds both by case analysis in func and
+``test_mode`` only in shift, where ``scan_en`` switching is timed.
 Every input that the block reads has setup and hold arcs (``rst_n`` setup
 only), and every output has clock-to-output arcs. ``haddr[1:0]``,
 ``htrans[0]`` and ``hwdata[31:8]`` are not read and have no arcs. The clock

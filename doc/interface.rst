@@ -138,7 +138,7 @@ The three input streams are valid/ready streams in the usual sense: a beat
 transfers on a rising edge of ``clk`` where both ``valid`` and ``ready`` are
 high. ``valid`` may not wait for ``ready``. Data and ``_last`` are held while
 ``valid`` is high and ``ready`` low. The streams run independently, and any
-of them may lead the others by up to one bundle.
+of them may run ahead of the others (section Flow control).
 
 Element ``k`` of a bundle is the ``k``-th beat of the bundle on each stream.
 ``_last`` marks the bundle's last element on each stream. The block pairs the
@@ -156,8 +156,11 @@ Bundle length and mismatches
 * A bundle with mismatched ``_last`` or more than 128 beats on any stream
   carries the error bit in its result header and sets the sticky error bit
   in ``STATUS``. Its result covers elements 0 to ``L - 1``.
-* Bundles of 1 to 128 elements are legal. A bundle shorter than LANES
-  elements costs throughput, since only one bundle can end per frame.
+* Bundles of 1 to 128 elements are legal. Bundles of fewer than about 4
+  elements (6 at three lanes) sent back to back run below full rate,
+  because each holds one of the three result buffers from its first beat
+  until its last result beat leaves. The rates are in the specification,
+  sections Latency and Admission at three lanes.
 
 Flow control
 ~~~~~~~~~~~~
@@ -175,11 +178,13 @@ when:
   while all three hold bundles whose results have not left.
 
 A stream is ahead when more of its beats wait for issue than those of some
-other stream. Such a stream completes no element, so samples and channel
-estimates can run ahead of the LLRs, by up to two bundles beyond the oldest
-unissued bundle. At full rate the block takes one element every 4 cycles on each
-stream (8 / LANES cycles with LANES lanes) in steady state, in any arrival
-order of the three streams, with no gap at bundle boundaries.
+other stream. Such a stream completes no element, so its sender can run
+ahead of the others. The block takes its beats up to the end of the bundle
+after the oldest unissued one and two beats of the bundle after that, then
+holds its ready low, and no beat is lost. At full rate the block takes one
+element every 4 cycles on each stream (8 / LANES cycles with LANES lanes) in
+steady state, in any arrival order of the three streams, with no gap at
+bundle boundaries.
 
 Result stream
 -------------
@@ -221,10 +226,10 @@ AHB-Lite registers
 The slave follows AHB-Lite: an address phase is taken when ``hsel``,
 ``htrans[1]`` and ``hready`` are high, and the data phase follows. ``hburst``
 and ``hprot`` are not used. Registers are 32 bits at word addresses. Reads
-of any size return the whole word. Writes must be word-sized (``hsize`` 2);
-other sizes answer ERROR and change nothing. An ERROR response takes two
-cycles, as AHB-Lite requires. While ``hresetn`` is low ``hreadyout`` is high
-and ``hresp`` low.
+of any size, at any byte address of a register, return the whole word.
+Writes must be word-sized (``hsize`` 2); other sizes answer ERROR and change
+nothing. An ERROR response takes two cycles, as AHB-Lite requires. While
+``hresetn`` is low ``hreadyout`` is high and ``hresp`` low.
 
 Registers marked fabric are answered in the hclk domain with no wait state.
 Core registers cross to the core domain: the data phase waits (``hreadyout``
@@ -254,24 +259,29 @@ cycles, then ends OKAY or ERROR.
      - ``STATUS``
      - core
      - RW
-     - ``[0]`` sticky bundle error, write 1 to clear; ``[1]`` busy (read
-       only): a bundle is open somewhere in the core
+     - ``[0]`` sticky bundle error, set one cycle after an error bundle is
+       counted in ``BUNDLES``, write 1 to clear; ``[1]`` busy (read only): a
+       bundle is open somewhere in the core, or a stream has not yet sent
+       its own ``_last`` of a bundle that issue has closed
    * - 0x00C
      - ``BUNDLES``
      - core
      - RO in 0x01, RW from 0x02
-     - ``[15:0]`` bundles closed since the core's reset, wrapping. From
-       revision 0x02 a write of any value sets the count to 0, and the count
-       runs from the last such write. In revision 0x01 a write answers OKAY
-       and changes nothing.
+     - ``[15:0]`` bundles closed since the core's reset, wrapping. A bundle
+       is counted at the end of the cycle in which its result buffer fills
+       (its 18th slot closes, at most seven cycles after its first), before
+       its last result beat leaves. From revision 0x02 a write of any value
+       sets the count to 0, and the count runs from the last such write. In
+       revision 0x01 a write answers OKAY and changes nothing.
    * - 0x100 + 4i
      - ``WEIGHT[i]``
      - core
      - RW
      - ``[7:0]`` weight table entry ``i`` (0 to 31), reset ``128 - 4i``
 
-Unused bits read 0 and writes to them are ignored. Any other address answers
-ERROR.
+Unused bits read 0 and writes to them are ignored. A word write to ``ID`` or
+``CONFIG`` answers OKAY and changes nothing. Any address outside these
+registers answers ERROR.
 
 ``ID`` reads 0x4E43_4501 in release 1.2 (revision 0x01) and 0x4E43_4502 in
 release 1.3 (revision 0x02). Each REVISION bit has a tie-high and a tie-low

@@ -523,7 +523,7 @@ shorter. From the decision to the first result beat:
    * - total, lane 0 (lane 1 has no alignment cycle, 17)
      - 18
 
-A bundle alone in the block therefore takes at most 33 cycles. Admission
+A last element with nothing in front of it takes at most 33 cycles. Admission
 limits what can stand in front of the last element: at most ``2 x LANES - 1``
 elements, no bundle end that the first beat of a bundle would queue behind
 while the count is full, and no wait for a result buffer. What remains is the
@@ -552,9 +552,12 @@ three-element bundle followed by a one-element bundle, and with two result
 buffers the workload runs at 1.98 elements per frame.
 
 Short bundles cost throughput, because each holds a result buffer for about
-``4 L + 31`` cycles from its first beat (``L`` elements). Bundles of one or
-two elements run at about one bundle per 12 cycles. The testbench measures
-the latency of every bundle without backpressure in every run.
+``4 L + 31`` cycles from its first beat (``L`` elements). Back to back,
+one-element bundles run at one bundle per 10.6 cycles, two-element bundles
+at one per 13.2 cycles and three-element bundles at 1.71 elements per frame
+(run 031).
+The testbench measures the latency of every bundle without backpressure in
+every run.
 
 Clocks, resets and crossings
 ----------------------------
@@ -576,7 +579,12 @@ Resets
   access in the first hclk cycle after its release is served.
 * Each domain receives the other domain's reset through a ``reset_sync`` and
   two more flops. That copy clears the handshake flops on its side, so the
-  request and acknowledge toggles are equal after a reset of either domain.
+  request and acknowledge toggles are equal after a reset of either domain,
+  provided that both clocks run and, while ``hresetn`` is high, ``rst_n``
+  stays low for at least four cycles of each clock. With hclk stopped or
+  slow, the fabric side can clear its request toggle after the core side has
+  left its handshake reset, and the core then executes the last register
+  access again.
 * Control registers take the synchronous reset, so they can be scan flops.
   Datapath registers have no reset and are qualified by valid tags.
 * In ``test_mode`` the reset synchronizers are bypassed and the port reset
@@ -1443,9 +1451,9 @@ cycles. An assertion in the ingress checks the 21 cycles for every bundle
 end in every bench run. The bench's full-rate runs (workload and llr_last) run at 3 elements
 a frame. Short bundles run slower, because each holds one of the three
 result buffers for about 8L/3 + 32 cycles from its first beat (``L``
-elements), so bundles of fewer than about six elements back to back run
-below 3 elements a frame (three-element bundles at about 2.25, worked by
-hand in the design review, case L4).
+elements). Bundles of one to three elements back to back run at one bundle
+per 13.2 cycles, so three-element bundles carry about 1.8 elements a frame
+(run 031).
 
 We checked the rules with the admission model extended to three lanes
 (``model/admission.py --lanes 3 --rules three-lane``), which follows the

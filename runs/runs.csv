@@ -28,3 +28,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 028,181c66e,three-lane admission rules (model and bench; synthesis),not examined,not examined,not examined,not examined,not examined,not examined,79307 (synthesis),028-lanes3-admission.rst
 029,181c66e (build/lanes3),release 3.0: whole sign-off with record and release run of matlock_nce_lanes3; own checks and views,+7.02 (sign-off SS),0,+8.31 (sign-off FF),0,0,12302,87551,029-release-3.0.rst
 030,3515b90 (four layouts rebuilt),structure check of matlock_nce; matlock_nce-eco; matlock_nce_1229 and matlock_nce_lanes3 with hwdata[31:8] alone allowed unread,not examined,not examined,not examined,not examined,not examined,not examined,not examined,030-unread-input-allowance.rst
+031,6964365,admission model: rates of bundles of 1 to 6 elements back to back at two and three lanes,not examined,not examined,not examined,not examined,not examined,not examined,not examined,031-short-bundle-rates.rst

@@ -162,7 +162,8 @@ Release 2.0 and Release 1.3):
 - Bundles that close between a read of BUNDLES and its clear are in neither
   count.
 - Capture paths between `hclk` and `clk` are not timed for hold.
-- No run measures the rate of bundles shorter than 17 elements.
+- No bench run measures the rate of short bundles back to back; the rates
+  in the specification come from the admission model (`runs/031`).
 - Spare flops have no reset and no scan.
 - The ingress input ports still take about 700 delay cells for hold.
 
