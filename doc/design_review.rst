@@ -18,7 +18,9 @@ grade 1,228.8 MHz) by a reviewer who saw only the statement of work, the
 specification and the record of the trial (run 023). Cases L1 to L5 come
 from a review of the three-lane derivative (specification, section
 Three-lane derivative) by a reviewer who saw only the statement of work, the
-specification and the record of its trial (run 027). The runs
+specification and the record of its trial (run 027). Cases M1 and M2 were
+found after the releases by simulation of the released RTL, and the fixes
+went into every part (run 032). The runs
 named are those of the top-level testbench (``+test=NAME``) and of the
 flow.
 
@@ -515,8 +517,8 @@ Findings
      - With the three streams level, a copy that booked a place for each
        stream's beat would book an element three times.
      - low
-     - An element is booked once, in a cycle in which a stream that is not
-       ahead accepts a beat.
+     - An element is booked once, in the cycle in which the beat that
+       completes it is accepted.
      - specification, section Admission at three lanes; bench throughput
        (414.82 elements/us, run 028)
    * - L4
@@ -535,6 +537,30 @@ Findings
        cycle are dropped with the slot's state.
      - specification, section Ingress; the bench's last_mismatch and mixed
        runs
+   * - M1
+     - A clean bundle right behind a bundle with mismatched ``_last`` flags
+       missed the 40-cycle bound by up to 3 cycles, at two and three lanes.
+       The beats past the bad bundle's length stayed in their stream's count
+       until it closed, so that stream looked ahead and its first beat of the
+       next bundle skipped the admission rules. At three lanes a bundle end
+       was also booked only from the completing stream's own ``_last``.
+     - high
+     - Ahead is judged from the ports' places in the element sequence and
+       the bundle's known length, and the reservation books an element and
+       its end from the length, whichever port gave it.
+     - specification, sections Ingress and Admission at three lanes; the
+       bench's last_mismatch run; the admission model's mismatch cases
+   * - M2
+     - At three lanes, with the sample or channel stream starting a few
+       cycles after the others, the reservation placed elements a frame
+       later than issue took them and kept that lag, so the beat after a
+       long bundle's end was refused for 7 cycles and lane 2 lost a slot
+       (413.9 elements/us against 414).
+     - medium
+     - The reservation is packed again each cycle from the elements booked
+       and not issued, and takes that packing where it is earlier.
+     - specification, section Admission at three lanes; the bench's
+       llr_last run; the admission model's late-start cases
 
 Lesser points
 -------------

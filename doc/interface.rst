@@ -177,9 +177,10 @@ when:
 * it is between bundles, and the next bundle would need a result buffer
   while all three hold bundles whose results have not left.
 
-A stream is ahead when more of its beats wait for issue than those of some
-other stream. Such a stream completes no element, so its sender can run
-ahead of the others. The block takes its beats up to the end of the bundle
+A stream is ahead when another stream has not yet sent the element that the
+stream's next beat belongs to, or when its next beat lies past the bundle's
+length. Such a stream completes no element, so its sender can run ahead of
+the others. The block takes its beats up to the end of the bundle
 after the oldest unissued one and two beats of the bundle after that, then
 holds its ready low, and no beat is lost. At full rate the block takes one
 element every 4 cycles on each stream (8 / LANES cycles with LANES lanes) in

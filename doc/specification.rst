@@ -324,11 +324,19 @@ The rules are:
   beats it has taken and written (or sent into the mapper) whose element has
   not been issued. A dropped beat leaves the count when it is taken, and the
   beats of a bundle beyond its length leave it when the bundle closes and its
-  slot is cleared. A stream whose count is above that of some other stream is
-  ahead, and its beats complete no element, so it runs freely within the
-  result-buffer rule below. That is how samples and channel estimates can
-  arrive well before the LLRs. A stream that is not ahead completes an
-  element with each beat and holds at most ``2 x LANES`` counted beats.
+  slot is cleared. A stream that does not complete elements is ahead (next
+  rule) and runs freely within the result-buffer rule below. That is how
+  samples and channel estimates can arrive well before the LLRs. A stream
+  that is not ahead holds at most ``2 x LANES`` counted beats.
+* Ahead. Each port keeps its place in the element sequence: its bundle and
+  the beats it has accepted in it. A bundle's length is the smallest count
+  at which any port has ended it so far. A stream is ahead when some other
+  stream's place is behind its own, or when its next beat lies past its
+  bundle's known length or in a bundle that issue has closed, since such a
+  beat completes no element. The places are compared, not the counts,
+  because the beats past a bundle's length stay in the counts until the
+  bundle closes, and a stream that sent them would look ahead while the
+  next bundle's elements wait for its beats.
 * Bundle start. The first beat of a bundle on a stream that is not ahead
   also counts that stream's bundle ends that issue has not yet closed, so a
   stream with ``n`` such ends holds at most ``2 x LANES - n`` counted beats
@@ -549,7 +557,10 @@ elements per frame, measured from element 64 to the last, with the LLRs on
 time or late. With ``2 x LANES + 1`` places the model shows 43 cycles for a
 burst of five elements, without the bundle-start rule 44 cycles for a
 three-element bundle followed by a one-element bundle, and with two result
-buffers the workload runs at 1.98 elements per frame.
+buffers the workload runs at 1.98 elements per frame. With ``--bench`` it
+also runs the bench's sequences and clean bundles right behind mismatched
+ones at every frame phase, where judging ahead from the counts instead of
+the places gives 43 cycles (run 032).
 
 Short bundles cost throughput, because each holds a result buffer for about
 ``4 L + 31`` cycles from its first beat (``L`` elements). Back to back,
@@ -1405,8 +1416,9 @@ Admission at three lanes
 The derivative keeps the skid buffers, the count of ``2 x LANES`` = 6
 places for a stream that is not ahead, the three result buffers reserved by
 a bundle's first beat, the early count of an element ready in phase 6 and
-issue's rule of one bundle end per frame. Three rules change, and only at
-three lanes (the patch leaves the two-lane logic as it is):
+issue's rule of one bundle end per frame, and judges ahead from the ports'
+places as the two-lane parts do. Four rules change, and only at three lanes
+(the patch leaves the two-lane logic as it is):
 
 * **Frame reservation.** In place of the bundle-start count, the ingress
   keeps a worst-case copy of the issue schedule. Frame ``n`` is the frame
@@ -1415,8 +1427,10 @@ three lanes (the patch leaves the two-lane logic as it is):
   beat accepted in window ``w`` can issue in frame ``w + 1`` at the
   earliest. The copy books it there or after the elements booked before it,
   three to a frame and one bundle end to a frame. An element is booked once,
-  in a cycle in which a stream that is not ahead accepts a beat, however
-  many streams accept in that cycle. Behind a bundle of fewer than three
+  in the cycle in which the beat that completes it is accepted: every other
+  port holds the element or accepts it in that cycle, and no port ends the
+  bundle below it. It is booked as a bundle end when it is the bundle's last
+  by the length, whichever port's ``_last`` gave that length. Behind a bundle of fewer than three
   elements, a bundle's beats can wait for the slot of the bundle two back,
   so its elements are booked no earlier than two frames after that bundle's
   end. A beat is accepted only if its element, were it a bundle's last,
@@ -1439,12 +1453,27 @@ three lanes (the patch leaves the two-lane logic as it is):
   and a close decided in phase 1 leaves the beat to phase 4. Without it, the
   beat after a three-element bundle would come a cycle too late for lane 2,
   which would then stay idle for a frame.
+* **Repacking.** The copy places an element later than issue takes it
+  whenever its element was ready early, as when the LLR beat came well
+  before the sample beat that completed it, and a stream that keeps the copy
+  full would keep that lag for good: the beat after a bundle end would then
+  be refused for most of a window, and a lane would stay idle. So the
+  ingress counts the elements booked and not yet issued, split into those
+  booked in an earlier window and those booked in the current one, and the
+  bundle ends among them. Each cycle it packs them again, the first from the
+  current window's frame and the others from the next frame, three to a
+  frame, and the copy takes that packing where it is earlier than its own.
+  The packing bounds issue as well, since an element booked in an earlier
+  window can issue in the current frame. It is used only with at most one
+  bundle end among those elements and no slot wait behind a short bundle.
 
 The reservation is what keeps the latency. The copy never places an element
 earlier than issue can take it, and issue takes every element at or before
 its place, because the copy assumes the worst case of every rule that can
 hold an element back: the LLR path, the one end per frame, and the wait for
-a slot behind a short bundle. A bundle's last beat is therefore decided in a
+a slot behind a short bundle. Repacking only moves the copy to another bound
+of the same schedule, and assertions in the ingress check that every issued
+element was booked and that the counts stay in range. A bundle's last beat is therefore decided in a
 frame whose lane 0 decision comes at most 21 cycles after the beat's
 acceptance, and beat 0 leaves 19 cycles after that decision: at most 40
 cycles. An assertion in the ingress checks the 21 cycles for every bundle
@@ -1460,11 +1489,12 @@ We checked the rules with the admission model extended to three lanes
 RTL cycle by cycle: the write phases at three lanes, each lane's cycles from
 its decision to the first beat (19, 18 and 17), and throughput judged at 3
 elements per frame. It runs the cases of the two-lane releases, the bench's
-sequences at every frame offset, the two cases above as directed ones,
-bundles of uneven lengths, and random patterns with gaps on each stream and
-LLRs late or following. Its worst latency is 40 cycles, and every full-rate
-sequence runs at 3.000 elements per frame. The figures of each rule set that
-was tried are in run 028.
+sequences at every frame offset, the two cases above as directed ones, clean
+bundles right behind mismatched ones and the sample or channel stream
+starting 4 or 8 cycles late, bundles of uneven lengths, and random patterns
+with gaps on each stream and LLRs late or following. Its worst latency is 40
+cycles, and every full-rate sequence runs at 3.000 elements per frame (run
+032). The figures of each rule set that was tried are in runs 028 and 032.
 
 Targets of 3.0
 ~~~~~~~~~~~~~~

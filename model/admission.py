@@ -16,7 +16,8 @@ RESULT_BUFFERS = 3
 
 
 class Rules:
-    """Admission, issue and slot-release rules. The defaults are those of the two-lane releases."""
+    """Admission, issue and slot-release rules. The defaults are those of the two-lane releases up to 1.3, 2.0 and
+    3.0 as first released, which judged ahead from the counts."""
 
     def __init__(self, **settings):
         self.start_check = True      # a first beat also counts the stream's open bundle ends
@@ -27,6 +28,8 @@ class Rules:
         self.post_change = 0         # cycles taken out of (or added to) the path from issue to the first close
         self.exact_counts = False    # beats past a bundle's known length leave the count
         self.reservation = False     # worst-case copy of the issue schedule, checked for a possible end
+        self.positions = False       # ahead, completing and ending from each port's bundle and index and the length
+        self.resync = False          # the copy is packed again from the elements booked and not yet issued
         for name, value in settings.items():
             if not hasattr(self, name):
                 raise KeyError(name)
@@ -34,12 +37,17 @@ class Rules:
 
 
 RULES = {
-    "released": Rules(),
+    "released": Rules(positions=True),
+    "counts": Rules(),
     "cap": Rules(end_cap=2),
     "cap-gap": Rules(end_cap=2, due_end=True, end_gap=True, close_take=True),
     "short-path": Rules(post_change=-1),
     "cap-short-path": Rules(end_cap=2, due_end=True, close_take=True, post_change=-1),
-    "three-lane": Rules(start_check=False, close_take=True, exact_counts=True, reservation=True),
+    "three-lane": Rules(start_check=False, close_take=True, exact_counts=True, reservation=True, positions=True,
+                        resync=True),
+    "three-lane-counts": Rules(start_check=False, close_take=True, exact_counts=True, reservation=True),
+    "three-lane-no-resync": Rules(start_check=False, close_take=True, exact_counts=True, reservation=True,
+                                  positions=True),
 }
 
 
@@ -59,8 +67,42 @@ def in_phase(stream, phase, lanes):
     return lanes - 1 <= phase <= 6
 
 
+def resync(plan, booked_old, booked_new, ends_pending, window, lanes):
+    """The copy packed again from the elements booked and not issued. Those booked in an earlier window can issue
+    from this window's frame on, and those booked in this window from the frame after, LANES to a frame. With at
+    most one end among them and no wait for a slot behind a short bundle, that packing bounds the issue frames too,
+    and the copy takes it where it is earlier."""
+    frame, placed, has_end, end_frame, prior_end, size, short = plan
+    pending = booked_old + booked_new
+    if ends_pending > 1 or short:
+        return plan
+    if pending == 0:
+        return (window, 0, False, end_frame, prior_end, size, short) if frame > window else plan
+
+    def place_of(n):
+        # frame and lanes used by the n-th pending element, the oldest first
+        if n <= booked_old:
+            return window + (n - 1) // lanes, (n - 1) % lanes + 1
+        last_old, used_old = place_of(booked_old) if booked_old else (window, lanes)
+        if last_old == window:
+            last_old, used_old = window + 1, 0
+        t = used_old + n - booked_old - 1
+        return last_old + t // lanes, t % lanes + 1
+
+    at, used = place_of(pending)
+    end_at = None
+    if ends_pending:
+        if size >= pending:
+            return plan
+        end_at = place_of(pending - size)[0]
+    if (at, used) < (frame, placed):
+        return (at, used, end_at == at, end_frame if end_at is None else min(end_frame, end_at), prior_end, size,
+                short)
+    return plan
+
+
 def simulate(streams, lanes=2, places=4, rules=RULES["released"], phase_offset=0, cycles=4000, follow=None,
-             valid_percent=None, rng=None):
+             valid_percent=None, rng=None, trace=None):
     """streams[x] is a list of (earliest cycle, bundle, index, last) beats in order. With follow, an LLR beat is
     offered that many cycles after the sample and channel beats of its element were accepted. With valid_percent,
     a stream that is not already offering offers its next beat with that chance each cycle. Returns the first
@@ -80,6 +122,8 @@ def simulate(streams, lanes=2, places=4, rules=RULES["released"], phase_offset=0
     soft_written = [0, 0]
     port_open = [False] * 3
     port_bundle = [0, 0, 0]
+    port_index = [0, 0, 0]
+    port_length = {}
     reserved = 0
     buffers = RESULT_BUFFERS
     mapper = {}
@@ -87,6 +131,9 @@ def simulate(streams, lanes=2, places=4, rules=RULES["released"], phase_offset=0
     # Reservation: frame of the last element placed, elements in it, an end in it, frames of the last two ends,
     # elements of the bundle being placed, and whether the bundle before it was shorter than LANES.
     plan = (0, 0, False, -9, -9, 0, False)
+    booked_old = 0       # booked in an earlier window and not issued
+    booked_new = 0       # booked in this window and not issued
+    ends_pending = 0
 
     # ISSUE AND RESULT
     issue_bundle = 0
@@ -192,6 +239,43 @@ def simulate(streams, lanes=2, places=4, rules=RULES["released"], phase_offset=0
         base = [c - (1 if issue_valid or issue_soon else 0) for c in in_flight]
         leading = [any(ahead(base[x], base[y], accept[x], accept[y]) for y in range(3) if y != x)
                    for x in range(3)]
+        element_beat = list(accept)
+        end_beat = list(port_last)
+        if rules.positions:
+            # Each port's next beat after this cycle, as (bundle, index), from the lengths known before this
+            # cycle: a bundle's length is the smallest end seen at any port. A port whose next beat lies past it, or
+            # in a closed bundle, completes nothing. An accepted beat completes its element when every other port
+            # holds it and no port ends the bundle before it in this cycle.
+            length_next = dict(port_length)
+            for x in range(3):
+                if port_last[x] and port_bundle[x] >= issue_bundle:
+                    b = port_bundle[x]
+                    length_next[b] = min(length_next.get(b, 128), port_index[x] + 1)
+            closed_next = issue_bundle + (1 if close_valid else 0)
+            port_position = []
+            extra = []
+            for x in range(3):
+                b, k = port_bundle[x], port_index[x]
+                if accept[x] and port_last[x]:
+                    b, k = b + 1, 0
+                elif accept[x]:
+                    k = min(k + 1, 128)
+                past = b < closed_next or k >= port_length.get(b, 128)
+                extra.append(past and not (accept[x] and port_last[x]))
+                port_position.append((closed_next, 0) if b < closed_next else (b, k))
+            leading = [extra[x] or any(port_position[y] < port_position[x] for y in range(3) if y != x)
+                       for x in range(3)]
+            for x in range(3):
+                b, k = port_bundle[x], port_index[x]
+                element_beat[x] = accept[x] and b >= closed_next and k < port_length.get(b, 128)
+                end_beat[x] = port_last[x] or k + 1 == port_length.get(b, 128)
+                for y in range(3):
+                    if y != x:
+                        ends_now = port_last[y] and port_bundle[y] == b
+                        element_beat[x] = (element_beat[x] and port_position[y] > (b, k)
+                                           and not (ends_now and port_index[y] < k))
+                        end_beat[x] = end_beat[x] or (ends_now and port_index[y] == k)
+                end_beat[x] = end_beat[x] and element_beat[x]
         starting = [not port_open[x] and port_bundle[x] % 4 == reserved % 4 for x in range(3)]
         reserve = any(accept[x] and starting[x] for x in range(3))
         reserved_next = reserved + (1 if reserve else 0)
@@ -201,10 +285,15 @@ def simulate(streams, lanes=2, places=4, rules=RULES["released"], phase_offset=0
         # A beat accepted on a stream that is not ahead completes an element. It is placed in the frame after its
         # own, after the elements before it, LANES to a frame, one end to a frame, and, behind a bundle shorter than
         # LANES, two frames after the end before that one, for its beats may wait for that bundle's slot.
+        if rules.resync:
+            plan = resync(plan, booked_old, booked_new, ends_pending, window, lanes)
         plan_next = plan
-        completing = [accept[x] and not leading[x] for x in range(3)]
+        if rules.positions:
+            completing = element_beat
+        else:
+            completing = [accept[x] and not leading[x] for x in range(3)]
         if rules.reservation and any(completing):
-            is_end = any(completing[x] and port_last[x] for x in range(3))
+            is_end = any(completing[x] and end_beat[x] for x in range(3))
             frame, placed, has_end, end_frame, prior_end, size, short = plan
             floor = window + 1
             if short:
@@ -221,6 +310,21 @@ def simulate(streams, lanes=2, places=4, rules=RULES["released"], phase_offset=0
                 short = size < lanes
                 size = 0
             plan_next = (frame, placed, has_end, end_frame, prior_end, size, short)
+        if rules.resync:
+            booked = rules.reservation and any(completing)
+            if issue_valid:
+                if booked_old:
+                    booked_old -= 1
+                else:
+                    booked_new -= 1
+            booked_new += 1 if booked else 0
+            if booked and any(completing[x] and end_beat[x] for x in range(3)):
+                ends_pending += 1
+            if close_valid:
+                ends_pending -= 1
+            if next_window != window:
+                booked_old, booked_new = booked_old + booked_new, 0
+            assert booked_old >= 0 and booked_new >= 0 and ends_pending >= 0
         # the frame that the next beat's element would get, were it an end
         frame, placed, has_end, end_frame, prior_end, size, short = plan_next
         floor = next_window + 1
@@ -306,8 +410,17 @@ def simulate(streams, lanes=2, places=4, rules=RULES["released"], phase_offset=0
             frame_last = True
         port_open = port_open_next
         port_bundle = port_bundle_next
+        if rules.positions:
+            for x in range(3):
+                if accept[x]:
+                    port_index[x] = 0 if port_last[x] else min(port_index[x] + 1, 128)
+            port_length = length_next
         reserved = reserved_next
         buffers = buffers_next
+        if trace is not None:
+            trace(cycle=cycle, phase=phase, accept=accept, port_last=port_last, leading=leading,
+                  completing=completing, plan=plan_next, late=late, admit=admit, issue=issue_valid and next_phase,
+                  close=close_valid, issue_bundle=issue_bundle, base=base, taken=taken, skid=skid)
         plan = plan_next
         ready = [len(skid[x]) < 2 and admit[x] for x in range(3)]
     return first_beat, issues, accepted
@@ -340,11 +453,12 @@ def directed(sizes, llr_delay):
     return [stream, list(stream), [(c + llr_delay, b, k, last) for c, b, k, last in stream]]
 
 
-def uneven(lengths, llr_delay):
-    """Bundles whose three streams give their own lengths, as (samples, channels, LLRs)."""
+def uneven(lengths, llr_delay, offsets=(0, 0, 0)):
+    """Bundles whose three streams give their own lengths, as (samples, channels, LLRs), each stream starting after
+    its own offset."""
     out = []
     for x in range(3):
-        cycle = 10 + (llr_delay if x == LLR else 0)
+        cycle = 10 + offsets[x] + (llr_delay if x == LLR else 0)
         stream = []
         for bundle, counts in enumerate(lengths):
             for index in range(counts[x]):
@@ -459,6 +573,23 @@ def release_cases(args, settings):
     return worst, rate
 
 
+# Bundles behind a bundle whose _last flags disagree, as (samples, channels, LLRs), with each stream's start offset.
+MISMATCH_CASES = [
+    ([(5, 4, 6), (1, 1, 1)], (0, 0, 0)),
+    ([(1, 1, 1), (2, 2, 4), (1, 1, 1)], (0, 0, 4)),
+    ([(1, 1, 1), (2, 1, 3), (1, 1, 1)], (2, 0, 7)),
+    ([(1, 2, 1), (1, 1, 1)], (0, 0, 0)),
+]
+
+
+def late_stream(sizes, late, delay):
+    """Clean bundles on all three streams, with the sample or channel stream starting delay cycles after the others."""
+    stream = beats(sizes, 10, 1.0, None)
+    out = [stream, list(stream), list(stream)]
+    out[late] = [(c + delay, b, k, last) for c, b, k, last in stream]
+    return out
+
+
 def bench_cases(args, settings):
     """The testbench's sequences at every frame offset, the two cases worked by hand, uneven bundles, and random
     patterns with stream gaps and LLRs that follow their sample and channel beats."""
@@ -517,6 +648,11 @@ def bench_cases(args, settings):
                      dict(settings, phase_offset=rng.randrange(FRAME), valid_percent=percent,
                           rng=random.Random(rng.random()), cycles=1000 + 40 * sum(max(c) for c in lengths)),
                      lengths))
+    # clean bundles right behind a mismatched one, from an idle block at every frame phase, as in last_mismatch
+    for lengths, offsets in MISMATCH_CASES:
+        for offset in range(FRAME):
+            jobs.append((f"mismatch {lengths} from {offsets}", uneven(lengths, 0, offsets),
+                         dict(settings, phase_offset=offset, cycles=800), lengths))
     # random sizes, with gaps on each stream and LLRs late or following
     for _ in range(args.random):
         pick = rng.random()
@@ -543,14 +679,16 @@ def bench_cases(args, settings):
                      dict(settings, phase_offset=rng.randrange(FRAME), follow=follow, valid_percent=percent,
                           rng=random.Random(rng.random()), cycles=1000 + 40 * sum(sizes) + delay), sizes))
     results = pooled(run_latency, jobs, args.jobs)
-    for kind in ("uneven", "random"):
+    for kind in ("uneven", "mismatch", "random"):
         values = [(name, value) for name, value in results if name.startswith(kind)]
         unfinished = [name for name, value in values if value is None]
         if unfinished:
             print(f"{unfinished[0]}: not every bundle finished")
             return None, None
         name, value = max(values, key=lambda item: item[1])
-        print(f"{kind} patterns with stream gaps: worst {value} cycles over {len(values)}, worst {name}")
+        label = {"uneven": "uneven patterns with stream gaps", "mismatch": "clean bundles behind a mismatch",
+                 "random": "random patterns with stream gaps"}[kind]
+        print(f"{label}: worst {value} cycles over {len(values)}, worst {name}")
         worst = max(worst, value)
 
     # THROUGHPUT
@@ -566,9 +704,15 @@ def bench_cases(args, settings):
             for delay, follow in ((0, None), (8, None), (200, None), (0, 1)):
                 jobs.append((name, directed(sizes, delay), dict(settings, phase_offset=offset, follow=follow,
                                                                 cycles=1200 + 8 * sum(sizes)), args.lanes, "issue"))
+    # the sample or channel stream 4 or 8 cycles behind the other two, as at the end of llr_last
+    for late in (SMP, CHN):
+        for delay in (4, 8):
+            for offset in range(FRAME):
+                jobs.append(("late start", late_stream([128, 3, 128, 64], late, delay),
+                             dict(settings, phase_offset=offset, cycles=3000), args.lanes, "issue"))
     lowest = lowest_by_name(pooled(run_rate, jobs, args.jobs))
     rate = FRAME
-    for name in patterns:
+    for name in list(patterns) + ["late start"]:
         print(f"full rate, bundles of {name}: {lowest[name]:.3f} elements per frame")
         rate = min(rate, lowest[name])
     jobs = [("workload", directed(patterns["workload"], 0), dict(settings, phase_offset=offset, cycles=12000),

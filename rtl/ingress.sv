@@ -252,13 +252,13 @@ module ingress #(
   // ADMISSION
   // A beat is accepted only when its element can issue within the latency
   // budget. Each stream counts its beats in the skid buffer and its taken
-  // beats whose element has not issued. A stream whose count is not above
-  // every other stream's completes elements with its beats, so it takes no
-  // beat that would make its count reach PLACES, and the first beat of its
-  // bundle also counts its bundle ends not yet issued. A stream ahead of
-  // another completes nothing and only waits for a result buffer, which the
-  // first beat of every bundle reserves. An issue in this cycle, or one that
-  // is certain in the next, frees its place for the next cycle.
+  // beats whose element has not issued. A stream that no other stream is
+  // behind completes elements with its beats, so it takes no beat that would
+  // make its count reach PLACES, and the first beat of its bundle also counts
+  // its bundle ends not yet issued. A stream ahead of another completes
+  // nothing and only waits for a result buffer, which the first beat of every
+  // bundle reserves. An issue in this cycle, or one that is certain in the
+  // next, frees its place for the next cycle.
   logic [2:0]      port_valid;
   logic [2:0]      port_last;
   logic [2:0]      accept;
@@ -276,7 +276,7 @@ module ingress #(
   logic [2:0][8:0] base;            // count after this cycle's issue, before this cycle's beat
   logic [2:0][1:0] ends;            // bundle ends not yet issued
   logic [2:0][1:0] ends_after_last;
-  logic [2:0]      leading;         // count above some other stream's
+  logic [2:0]      leading;         // another stream is behind, or the next beat is past the length
 
   assign port_valid = {llr_valid, chn_valid, smp_valid};
   assign port_last = {llr_last, chn_last, smp_last};
@@ -303,23 +303,87 @@ module ingress #(
     end
   end
 
-  function automatic logic ahead(logic [8:0] mine, logic [8:0] other, logic mine_accepted, logic other_accepted);
-    logic signed [9:0] difference;
-    difference = signed'({1'b0, mine}) - signed'({1'b0, other});
-    case ({mine_accepted, other_accepted})
-      2'b10: ahead = difference >= 10'sd0;
-      2'b01: ahead = difference > 10'sd1;
-      default: ahead = difference > 10'sd0;
-    endcase
-  endfunction
+  // PORT POSITIONS
+  // Ahead is judged from each port's place in the element sequence, not from
+  // the counts, because beats past a bundle's length stay in the counts until
+  // the bundle closes. A bundle's length is the smallest end accepted at any
+  // port so far. A port whose next beat lies past it, or in a bundle that has
+  // closed, completes nothing. A port three bundles on from the oldest one is
+  // between bundles, since the third result buffer stops it there, and a port
+  // one bundle behind is inside one. As with the counts, each port's place is
+  // formed from registers for no beat, a beat and a last beat, and the port
+  // signals only select.
+  localparam int NONE = 0;
+  localparam int BEAT = 1;
+  localparam int LAST = 2;
+
+  logic [2:0][7:0]      port_index;         // beats accepted in the port's bundle, up to 128
+  logic [3:0][7:0]      port_length;        // by bundle modulo 4, 128 until a port ends it
+  logic [3:0][7:0]      length_known;       // with the ends accepted in the last cycle
+  logic [2:0]           end_valid;          // the port accepted its _last in the last cycle
+  logic [2:0][7:0]      end_count;          // beats of the bundle it ended
+  logic [2:0][1:0]      end_bundle;
+  logic [2:0][7:0]      port_index_next;
+  logic [1:0]           open_bundle;        // oldest bundle not closed after this cycle
+  logic [2:0][1:0]      port_case;
+  logic [2:0][2:0][9:0] position;           // [port][case]: bundle from open_bundle, then beat
+  logic [2:0][2:0]      past;               // [port][case]: the next beat completes nothing
+  logic [2:0][2:0][2:0][2:0] below;         // [port][other][case][other's case]: the other port is behind
 
   always_comb begin
-    leading[SMP] = ahead(base[SMP], base[CHN], accept[SMP], accept[CHN])
-                 | ahead(base[SMP], base[LLR], accept[SMP], accept[LLR]);
-    leading[CHN] = ahead(base[CHN], base[SMP], accept[CHN], accept[SMP])
-                 | ahead(base[CHN], base[LLR], accept[CHN], accept[LLR]);
-    leading[LLR] = ahead(base[LLR], base[SMP], accept[LLR], accept[SMP])
-                 | ahead(base[LLR], base[CHN], accept[LLR], accept[CHN]);
+    // each entry with the ends of the last cycle, smallest first, unless their bundle has closed
+    for (int e = 0; e < 4; e++) begin
+      logic [2:0] shorter;
+      logic [2:0] first;
+      for (int x = 0; x < 3; x++) begin
+        shorter[x] = end_valid[x] && end_bundle[x] == 2'(e) && end_bundle[x] - issue_bundle != 2'd3
+                   && end_count[x] < port_length[e];
+      end
+      length_known[e] = port_length[e];
+      for (int x = 0; x < 3; x++) begin
+        first[x] = shorter[x];
+        for (int y = 0; y < 3; y++) begin
+          if (y != x && (end_count[y] < end_count[x] || (end_count[y] == end_count[x] && y < x))) begin
+            first[x] = first[x] && !shorter[y];
+          end
+        end
+        if (first[x]) begin
+          length_known[e] = end_count[x];
+        end
+      end
+    end
+    open_bundle = issue_bundle + 2'(close_valid);
+    for (int x = 0; x < 3; x++) begin
+      logic [7:0] step;
+      logic [1:0] distance;
+      logic [1:0] distance_after_last;
+      step = (port_index[x] == 8'd128) ? 8'd128 : port_index[x] + 8'd1;
+      distance = port_bundle[x] - open_bundle;
+      distance_after_last = distance + 2'd1;
+      port_case[x] = !accept[x] ? 2'(NONE) : port_last[x] ? 2'(LAST) : 2'(BEAT);
+      port_index_next[x] = !accept[x] ? port_index[x] : port_last[x] ? 8'd0 : step;
+      past[x][NONE] = (distance == 2'd3 && port_index[x] != 8'd0) || port_index[x] >= length_known[port_bundle[x]];
+      past[x][BEAT] = distance == 2'd3 || step >= length_known[port_bundle[x]];
+      past[x][LAST] = 1'b0;
+      position[x][NONE] = (distance == 2'd3 && port_index[x] != 8'd0) ? 10'd0 : {distance, port_index[x]};
+      position[x][BEAT] = (distance == 2'd3) ? 10'd0 : {distance, step};
+      position[x][LAST] = {distance_after_last, 8'd0};
+    end
+    for (int x = 0; x < 3; x++) begin
+      for (int y = 0; y < 3; y++) begin
+        for (int mine = 0; mine < 3; mine++) begin
+          for (int theirs = 0; theirs < 3; theirs++) begin
+            below[x][y][mine][theirs] = y != x && position[y][theirs] < position[x][mine];
+          end
+        end
+      end
+    end
+    for (int x = 0; x < 3; x++) begin
+      leading[x] = past[x][port_case[x]];
+      for (int y = 0; y < 3; y++) begin
+        leading[x] = leading[x] | below[x][y][port_case[x]][port_case[y]];
+      end
+    end
   end
 
   always_comb begin
@@ -353,11 +417,26 @@ module ingress #(
     if (rst) begin
       port_open <= '0;
       port_bundle <= '0;
+      port_index <= '0;
+      port_length <= {4{8'd128}};
+      end_valid <= '0;
       reserved <= '0;
       buffers <= 2'(BUFFERS);
     end else begin
       port_open <= port_open_next;
       port_bundle <= port_bundle_next;
+      port_index <= port_index_next;
+      port_length <= length_known;
+      if (close_valid) begin
+        port_length[issue_bundle] <= 8'd128;
+      end
+      end_valid <= accept & port_last;
+      for (int x = 0; x < 3; x++) begin
+        if (accept[x] && port_last[x]) begin
+          end_count[x] <= port_index[x] + 8'd1;
+          end_bundle[x] <= port_bundle[x];
+        end
+      end
       reserved <= reserved_next;
       buffers <= buffers_next;
     end
