@@ -343,8 +343,8 @@ account-cases:
 
 # LAYOUT DIGEST
 # Every instance of the final DEF with its master, place, orientation and status, and a hash of each layer of the
-# final GDS. The ECO starts only from a layout that matches the digest of release 1.2, which was written from the
-# 1.2 build by make digest DIGEST=eco/release-1.2.digest.
+# final GDS. The digest of release 1.2, written from its build by make digest DIGEST=eco/release-1.2.digest, tells
+# whether a rebuild gives the released layout, which a metal-only change of 1.2 must start from.
 DIGEST ?= $(REPORTS)/6_final.digest
 DIGEST_DEF ?= $(RESULTS)/6_final.def
 DIGEST_GDS ?= $(RESULTS)/6_final.gds
