@@ -545,9 +545,9 @@ Findings
        next bundle skipped the admission rules. At three lanes a bundle end
        was also booked only from the completing stream's own ``_last``.
      - high
-     - Ahead is judged from the ports' places in the element sequence and
-       the bundle's known length, and the reservation books an element and
-       its end from the length, whichever port gave it.
+     - Ahead is judged from the ports' places in the element sequence, and
+       at three lanes the reservation books an element and its end from the
+       bundle's known length, whichever port gave it.
      - specification, sections Ingress and Admission at three lanes; the
        bench's last_mismatch run; the admission model's mismatch cases
    * - M2

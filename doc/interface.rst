@@ -178,8 +178,8 @@ when:
   while all three hold bundles whose results have not left.
 
 A stream is ahead when another stream has not yet sent the element that the
-stream's next beat belongs to, or when its next beat lies past the bundle's
-length. Such a stream completes no element, so its sender can run ahead of
+stream's next beat belongs to (with three lanes, also when its next beat lies
+past the bundle's length). Such a stream completes no element, so its sender can run ahead of
 the others. The block takes its beats up to the end of the bundle
 after the oldest unissued one and two beats of the bundle after that, then
 holds its ready low, and no beat is lost. At full rate the block takes one

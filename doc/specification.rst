@@ -329,11 +329,10 @@ The rules are:
   samples and channel estimates can arrive well before the LLRs. A stream
   that is not ahead holds at most ``2 x LANES`` counted beats.
 * Ahead. Each port keeps its place in the element sequence: its bundle and
-  the beats it has accepted in it. A bundle's length is the smallest count
-  at which any port has ended it so far. A stream is ahead when some other
-  stream's place is behind its own, or when its next beat lies past its
-  bundle's known length or in a bundle that issue has closed, since such a
-  beat completes no element. The places are compared, not the counts,
+  the beats it has accepted in it. A port still inside a bundle that issue
+  has closed stands at the start of the oldest open bundle. A stream is
+  ahead when some other stream's place is behind its own, since its next
+  beat then completes no element. The places are compared, not the counts,
   because the beats past a bundle's length stay in the counts until the
   bundle closes, and a stream that sent them would look ahead while the
   next bundle's elements wait for its beats.
@@ -1417,8 +1416,10 @@ The derivative keeps the skid buffers, the count of ``2 x LANES`` = 6
 places for a stream that is not ahead, the three result buffers reserved by
 a bundle's first beat, the early count of an element ready in phase 6 and
 issue's rule of one bundle end per frame, and judges ahead from the ports'
-places as the two-lane parts do. Four rules change, and only at three lanes
-(the patch leaves the two-lane logic as it is):
+places as the two-lane parts do. It also keeps each open bundle's length,
+the smallest count at which any port has ended it so far, and a stream whose
+next beat lies past that length is ahead as well. Four rules change, and
+only at three lanes (the patch leaves the two-lane logic as it is):
 
 * **Frame reservation.** In place of the bundle-start count, the ingress
   keeps a worst-case copy of the issue schedule. Frame ``n`` is the frame

@@ -28,7 +28,8 @@ class Rules:
         self.post_change = 0         # cycles taken out of (or added to) the path from issue to the first close
         self.exact_counts = False    # beats past a bundle's known length leave the count
         self.reservation = False     # worst-case copy of the issue schedule, checked for a possible end
-        self.positions = False       # ahead, completing and ending from each port's bundle and index and the length
+        self.positions = False       # ahead from each port's bundle and index
+        self.lengths = False         # a port past its bundle's known length is ahead too
         self.resync = False          # the copy is packed again from the elements booked and not yet issued
         for name, value in settings.items():
             if not hasattr(self, name):
@@ -44,10 +45,10 @@ RULES = {
     "short-path": Rules(post_change=-1),
     "cap-short-path": Rules(end_cap=2, due_end=True, close_take=True, post_change=-1),
     "three-lane": Rules(start_check=False, close_take=True, exact_counts=True, reservation=True, positions=True,
-                        resync=True),
+                        lengths=True, resync=True),
     "three-lane-counts": Rules(start_check=False, close_take=True, exact_counts=True, reservation=True),
     "three-lane-no-resync": Rules(start_check=False, close_take=True, exact_counts=True, reservation=True,
-                                  positions=True),
+                                  positions=True, lengths=True),
 }
 
 
@@ -242,16 +243,17 @@ def simulate(streams, lanes=2, places=4, rules=RULES["released"], phase_offset=0
         element_beat = list(accept)
         end_beat = list(port_last)
         if rules.positions:
-            # Each port's next beat after this cycle, as (bundle, index), from the lengths known before this
-            # cycle: a bundle's length is the smallest end seen at any port. A port whose next beat lies past it, or
-            # in a closed bundle, completes nothing. An accepted beat completes its element when every other port
-            # holds it and no port ends the bundle before it in this cycle.
+            # Each port's next beat after this cycle, as (bundle, index). A port in a closed bundle stands at the
+            # start of the oldest open one. With lengths, a bundle's length is the smallest end seen at any port
+            # before this cycle, and a port whose next beat lies past it is ahead as well. An accepted beat completes
+            # its element when every other port holds it and no port ends the bundle before it in this cycle.
             length_next = dict(port_length)
             for x in range(3):
                 if port_last[x] and port_bundle[x] >= issue_bundle:
                     b = port_bundle[x]
                     length_next[b] = min(length_next.get(b, 128), port_index[x] + 1)
-            closed_next = issue_bundle + (1 if close_valid else 0)
+            # the close in this cycle is left out: a port in the closing bundle keeps its place
+            closed_next = issue_bundle
             port_position = []
             extra = []
             for x in range(3):
@@ -261,7 +263,7 @@ def simulate(streams, lanes=2, places=4, rules=RULES["released"], phase_offset=0
                 elif accept[x]:
                     k = min(k + 1, 128)
                 past = b < closed_next or k >= port_length.get(b, 128)
-                extra.append(past and not (accept[x] and port_last[x]))
+                extra.append(rules.lengths and past and not (accept[x] and port_last[x]))
                 port_position.append((closed_next, 0) if b < closed_next else (b, k))
             leading = [extra[x] or any(port_position[y] < port_position[x] for y in range(3) if y != x)
                        for x in range(3)]

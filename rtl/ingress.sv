@@ -276,7 +276,7 @@ module ingress #(
   logic [2:0][8:0] base;            // count after this cycle's issue, before this cycle's beat
   logic [2:0][1:0] ends;            // bundle ends not yet issued
   logic [2:0][1:0] ends_after_last;
-  logic [2:0]      leading;         // another stream is behind, or the next beat is past the length
+  logic [2:0][2:0] admit_case;      // [port][case of its own beat]
 
   assign port_valid = {llr_valid, chn_valid, smp_valid};
   assign port_last = {llr_last, chn_last, smp_last};
@@ -306,82 +306,71 @@ module ingress #(
   // PORT POSITIONS
   // Ahead is judged from each port's place in the element sequence, not from
   // the counts, because beats past a bundle's length stay in the counts until
-  // the bundle closes. A bundle's length is the smallest end accepted at any
-  // port so far. A port whose next beat lies past it, or in a bundle that has
-  // closed, completes nothing. A port three bundles on from the oldest one is
-  // between bundles, since the third result buffer stops it there, and a port
-  // one bundle behind is inside one. As with the counts, each port's place is
-  // formed from registers for no beat, a beat and a last beat, and the port
-  // signals only select.
+  // the bundle closes. A port one bundle behind the oldest open one is inside
+  // a closed bundle, and stands at the start of the open one. A port in the
+  // bundle that closes in this cycle keeps its place, which only makes it look
+  // further behind than it is, since the close is known late. A port three
+  // bundles on is between bundles, since the third result buffer stops it
+  // there. As with the counts, each port's place is formed from registers for
+  // no beat, a beat and a last beat, and the port signals only select.
   localparam int NONE = 0;
   localparam int BEAT = 1;
   localparam int LAST = 2;
 
   logic [2:0][7:0]      port_index;         // beats accepted in the port's bundle, up to 128
-  logic [3:0][7:0]      port_length;        // by bundle modulo 4, 128 until a port ends it
-  logic [3:0][7:0]      length_known;       // with the ends accepted in the last cycle
-  logic [2:0]           end_valid;          // the port accepted its _last in the last cycle
-  logic [2:0][7:0]      end_count;          // beats of the bundle it ended
-  logic [2:0][1:0]      end_bundle;
   logic [2:0][7:0]      port_index_next;
-  logic [1:0]           open_bundle;        // oldest bundle not closed after this cycle
   logic [2:0][1:0]      port_case;
-  logic [2:0][2:0][9:0] position;           // [port][case]: bundle from open_bundle, then beat
-  logic [2:0][2:0]      past;               // [port][case]: the next beat completes nothing
+  logic [2:0][9:0]      position;           // bundle from the oldest open one, then beat, with no beat
+  logic [2:0][2:0][1:0] upper;              // [port][case]: the bundle of that place
+  logic [2:0][2:0]      lower;              // [port][case]: its beat is not 0
+  logic [2:0]           step_up;            // a beat moves the port one place on: it is not behind
   logic [2:0][2:0][2:0][2:0] below;         // [port][other][case][other's case]: the other port is behind
 
   always_comb begin
-    // each entry with the ends of the last cycle, smallest first, unless their bundle has closed
-    for (int e = 0; e < 4; e++) begin
-      logic [2:0] shorter;
-      logic [2:0] first;
-      for (int x = 0; x < 3; x++) begin
-        shorter[x] = end_valid[x] && end_bundle[x] == 2'(e) && end_bundle[x] - issue_bundle != 2'd3
-                   && end_count[x] < port_length[e];
-      end
-      length_known[e] = port_length[e];
-      for (int x = 0; x < 3; x++) begin
-        first[x] = shorter[x];
-        for (int y = 0; y < 3; y++) begin
-          if (y != x && (end_count[y] < end_count[x] || (end_count[y] == end_count[x] && y < x))) begin
-            first[x] = first[x] && !shorter[y];
-          end
-        end
-        if (first[x]) begin
-          length_known[e] = end_count[x];
-        end
-      end
-    end
-    open_bundle = issue_bundle + 2'(close_valid);
     for (int x = 0; x < 3; x++) begin
       logic [7:0] step;
       logic [1:0] distance;
       logic [1:0] distance_after_last;
       step = (port_index[x] == 8'd128) ? 8'd128 : port_index[x] + 8'd1;
-      distance = port_bundle[x] - open_bundle;
+      distance = port_bundle[x] - issue_bundle;
       distance_after_last = distance + 2'd1;
       port_case[x] = !accept[x] ? 2'(NONE) : port_last[x] ? 2'(LAST) : 2'(BEAT);
       port_index_next[x] = !accept[x] ? port_index[x] : port_last[x] ? 8'd0 : step;
-      past[x][NONE] = (distance == 2'd3 && port_index[x] != 8'd0) || port_index[x] >= length_known[port_bundle[x]];
-      past[x][BEAT] = distance == 2'd3 || step >= length_known[port_bundle[x]];
-      past[x][LAST] = 1'b0;
-      position[x][NONE] = (distance == 2'd3 && port_index[x] != 8'd0) ? 10'd0 : {distance, port_index[x]};
-      position[x][BEAT] = (distance == 2'd3) ? 10'd0 : {distance, step};
-      position[x][LAST] = {distance_after_last, 8'd0};
+      step_up[x] = !(distance == 2'd3 && port_index[x] != 8'd0);
+      position[x] = step_up[x] ? {distance, port_index[x]} : 10'd0;
+      upper[x][NONE] = step_up[x] ? distance : 2'd0;
+      upper[x][BEAT] = upper[x][NONE];
+      upper[x][LAST] = distance_after_last;
+      lower[x][NONE] = step_up[x] && port_index[x] != 8'd0;
+      lower[x][BEAT] = step_up[x];
+      lower[x][LAST] = 1'b0;
     end
+    // With no beat or a beat, a port's place is its place now, plus one for a beat unless it is behind, so one
+    // difference per pair serves those four cases. A last beat takes the port to the start of its next bundle,
+    // which only the bundles and whether a beat is 0 decide.
     for (int x = 0; x < 3; x++) begin
       for (int y = 0; y < 3; y++) begin
+        logic signed [10:0] difference;
+        logic               negative;
+        logic               zero;
+        logic               minus_one;
+        difference = signed'({1'b0, position[y]}) - signed'({1'b0, position[x]});
+        negative = difference < 0;
+        zero = difference == 0;
+        minus_one = difference == -11'sd1;
+        below[x][y][NONE][NONE] = negative;
+        below[x][y][BEAT][BEAT] = step_up[x] == step_up[y] ? negative
+                                : step_up[x] ? negative | zero : negative & !minus_one;
+        below[x][y][BEAT][NONE] = step_up[x] ? negative | zero : negative;
+        below[x][y][NONE][BEAT] = step_up[y] ? negative & !minus_one : negative;
         for (int mine = 0; mine < 3; mine++) begin
-          for (int theirs = 0; theirs < 3; theirs++) begin
-            below[x][y][mine][theirs] = y != x && position[y][theirs] < position[x][mine];
-          end
+          below[x][y][mine][LAST] = upper[y][LAST] < upper[x][mine]
+                                  || (upper[y][LAST] == upper[x][mine] && lower[x][mine]);
+          below[x][y][LAST][mine] = upper[y][mine] < upper[x][LAST];
         end
-      end
-    end
-    for (int x = 0; x < 3; x++) begin
-      leading[x] = past[x][port_case[x]];
-      for (int y = 0; y < 3; y++) begin
-        leading[x] = leading[x] | below[x][y][port_case[x]][port_case[y]];
+        if (y == x) begin
+          below[x][y] = '0;
+        end
       end
     end
   end
@@ -391,25 +380,32 @@ module ingress #(
     reserved_next = reserved + 2'(reserve);
     buffers_next = buffers + 2'(credit_return) - 2'(reserve);
     for (int x = 0; x < 3; x++) begin
-      logic full;
-      logic start_full;
-      logic no_buffer;
       port_open_next[x] = accept[x] ? !port_last[x] : port_open[x];
       port_bundle_next[x] = port_bundle[x] + 2'(accept[x] && port_last[x]);
-      if (!accept[x]) begin
-        full = base[x] >= 9'(PLACES);
-        start_full = base[x] + 9'(ends[x]) >= 9'(PLACES);
-      end else if (!port_last[x]) begin
-        full = base[x] >= 9'(PLACES - 1);
-        start_full = base[x] + 9'(ends[x]) >= 9'(PLACES - 1);
-      end else begin
-        full = base[x] >= 9'(PLACES - 1);
-        start_full = base[x] + 9'(ends_after_last[x]) >= 9'(PLACES - 1);
+      // each case of the port's own beat, formed before the beats are known
+      for (int c = 0; c < 3; c++) begin
+        logic       full;
+        logic       start_full;
+        logic       open_after;
+        logic [1:0] bundle_after;
+        logic       no_buffer;
+        logic       ahead_after;
+        full = base[x] >= ((c == NONE) ? 9'(PLACES) : 9'(PLACES - 1));
+        start_full = base[x] + ((c == LAST) ? 9'(ends_after_last[x]) : 9'(ends[x]))
+                   >= ((c == NONE) ? 9'(PLACES) : 9'(PLACES - 1));
+        open_after = (c == NONE) ? port_open[x] : c == BEAT;
+        bundle_after = port_bundle[x] + 2'(c == LAST);
+        no_buffer = reserve ? bundle_after == reserved + 2'd1 && buffers + 2'(credit_return) == 2'd1
+                            : bundle_after == reserved && buffers + 2'(credit_return) == 2'd0;
+        ahead_after = 1'b0;
+        for (int y = 0; y < 3; y++) begin
+          ahead_after = ahead_after | below[x][y][c][port_case[y]];
+        end
+          admit_case[x][c] = !(!ahead_after && full)
+                           && !(!ahead_after && !open_after && start_full)
+                           && !(!open_after && no_buffer);
       end
-      no_buffer = port_bundle_next[x] == reserved_next && buffers_next == 2'd0;
-      admit[x] = !(!leading[x] && full)
-               && !(!leading[x] && !port_open_next[x] && start_full)
-               && !(!port_open_next[x] && no_buffer);
+      admit[x] = admit_case[x][port_case[x]];
     end
   end
 
@@ -418,25 +414,12 @@ module ingress #(
       port_open <= '0;
       port_bundle <= '0;
       port_index <= '0;
-      port_length <= {4{8'd128}};
-      end_valid <= '0;
       reserved <= '0;
       buffers <= 2'(BUFFERS);
     end else begin
       port_open <= port_open_next;
       port_bundle <= port_bundle_next;
       port_index <= port_index_next;
-      port_length <= length_known;
-      if (close_valid) begin
-        port_length[issue_bundle] <= 8'd128;
-      end
-      end_valid <= accept & port_last;
-      for (int x = 0; x < 3; x++) begin
-        if (accept[x] && port_last[x]) begin
-          end_count[x] <= port_index[x] + 8'd1;
-          end_bundle[x] <= port_bundle[x];
-        end
-      end
       reserved <= reserved_next;
       buffers <= buffers_next;
     end
