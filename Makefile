@@ -111,8 +111,10 @@ $(RESULTS)/3_place.odb: $(STAMPS)/detail_place $(RESULTS)/3_3_place_gp.odb
 # CLOCK TREE
 cts: $(RESULTS)/4_cts.odb
 
+# CTS_HOOKS: a layout's own scripts for the tree stage (lanes3.mk).
+CTS_HOOKS ?=
 $(STAMPS)/cts: $(STAMPS)/detail_place FORCE
-	$(call stamp,$(STAMPS)/detail_place flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/report.tcl)
+	$(call stamp,$(STAMPS)/detail_place flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/report.tcl $(CTS_HOOKS))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
 	$(ORFS) do-4_1_cts do-4_cts

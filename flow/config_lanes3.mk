@@ -19,3 +19,7 @@ export IO_PLACER_V = M5
 # On the trial layout (run 027) 29 pins of a 40-load net read 321 ps of slew at sign-off against the kit's 320 ps,
 # after the flow's repairs had left them just inside. The repairs of this part keep 5% inside the limit.
 export SLEW_MARGIN = 5
+
+# CLOCK TREE
+# The ingress gate's cell and the ready registers' clock, for the port paths (flow/post_cts_lanes3.tcl).
+export POST_CTS_TCL = $(FLOW_DIR)post_cts_lanes3.tcl
