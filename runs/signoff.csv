@@ -2,36 +2,35 @@ name,figure,value
 matlock_nce,bench_cycles,4501
 matlock_nce,bench_elements_per_us,276.55
 matlock_nce,bench_latency_cycles,34
-matlock_nce,cell_area_um2,10338.4
+matlock_nce,cell_area_um2,10339.4
 matlock_nce,core_area_um2,28373
 matlock_nce,die_area_um2,29108.7
 matlock_nce,excepted_endpoints,924
 matlock_nce,exceptions,15
-matlock_nce,hold_slack_ns,0.006814
+matlock_nce,hold_slack_ns,0.007824
 matlock_nce,max_delays_ns,4.3236
 matlock_nce,period_ns,0.904
-matlock_nce,power_mw,65.5387
-matlock_nce,setup_slack_ns,0.006604
-matlock_nce,synth_cells,66154
-matlock_nce,timed_endpoints,53107
-matlock_nce,wire_length_um,385692
+matlock_nce,power_mw,65.6624
+matlock_nce,setup_slack_ns,0.007124
+matlock_nce,synth_cells,65613
+matlock_nce,timed_endpoints,53227
+matlock_nce,wire_length_um,386897
 matlock_nce-eco,bench_cycles,4501
 matlock_nce-eco,bench_elements_per_us,276.55
 matlock_nce-eco,bench_latency_cycles,34
-matlock_nce-eco,cell_area_um2,10338.4
+matlock_nce-eco,cell_area_um2,10288.5
 matlock_nce-eco,core_area_um2,28373
 matlock_nce-eco,die_area_um2,29108.7
 matlock_nce-eco,excepted_endpoints,975
 matlock_nce-eco,exceptions,15
-matlock_nce-eco,hold_slack_ns,0.006814
+matlock_nce-eco,hold_slack_ns,0.007296
 matlock_nce-eco,max_delays_ns,4.3236
-matlock_nce-eco,nets_rerouted_beyond_patch,0
 matlock_nce-eco,period_ns,0.904
-matlock_nce-eco,power_mw,65.5394
-matlock_nce-eco,setup_slack_ns,0.005672
-matlock_nce-eco,synth_cells,65442
-matlock_nce-eco,timed_endpoints,53107
-matlock_nce-eco,wire_length_um,386533
+matlock_nce-eco,power_mw,65.2649
+matlock_nce-eco,setup_slack_ns,0.007046
+matlock_nce-eco,synth_cells,65245
+matlock_nce-eco,timed_endpoints,53227
+matlock_nce-eco,wire_length_um,387747
 matlock_nce_1229,bench_cycles,4532
 matlock_nce_1229,bench_elements_per_us,307.2
 matlock_nce_1229,bench_latency_cycles,34
