@@ -9,14 +9,15 @@ reaches its weight table and status over AHB-Lite. It is one flat hard macro
 on ASAP7 with six SRAMs, closed at 904 ps at SS.
 
 These notes are for the chip team. They say what the block delivers, what it
-needs from the chip around it, and what is still open. The sections ECO
-provisions and Scan describe release 1.2 (run 018), and the section Release
-1.3 the metal-only revision made on that layout. The other figures come
-from the layout of release 1.1 (run 014, built from commit 6f5ad58), unless a
-figure names another run; they have not yet been measured again on 1.2,
-whose views passed the same read-back with every port arc within its budget
-(run 018). Release 1.2 keeps the outline, pins, supply straps and functional
-constraints of 1.1 and 1.0.
+needs from the chip around it, and what is still open. Releases 1.2, 1.3 and
+3.0 were laid out anew with the admission mend of run 032, while release 2.0
+still holds the layout of run 025. The sections ECO provisions and Scan
+describe release 1.2, and the section Release 1.3 its revision 0x02. The
+other figures come from the layout of release 1.1 (run 014, built from
+commit 6f5ad58), unless a figure names another run. They have not been
+measured again on 1.2, whose views passed the same read-back with every port
+arc within its budget (run 032). Release 1.2 keeps the outline, pins, supply
+straps and functional constraints of 1.1 and 1.0.
 
 Deliverables
 ------------
@@ -475,11 +476,16 @@ layers and their vias.
 Release 1.3
 -----------
 
-Release 1.3 is revision 0x02 of the block, a change of the 1.2 layout on
-metal and via layers alone. The cells, their places, the clock tree, the
-outline, the pins, the supply straps, the port budgets and the constraints of
-both modes are those of 1.2. The sign-off, power and views figures of 1.3
-stand in the run record of the 1.3 release run.
+Release 1.3 is revision 0x02 of the block, laid out anew with the flow of
+1.2 (run 032). Its outline, pins, supply straps, port budgets and the
+constraints of both modes are those of 1.2, so it drops in for 1.2, but its
+cells, clock tree, spares and routing are its own. It has its own views
+(``make eco-views``), scan chains and chain order (``scan_chains.txt`` of its
+build), and capture mask list, ``signoff/capture_mask_eco.tsv``, so patterns
+of 1.2 do not apply to it. Its spares are placed as in 1.2 (section ECO
+provisions). Up to commit 6964365, 1.3 was a change of the 1.2 layout on
+metal and via layers alone; that patch and its scripts stay in the tree for
+the layout of then.
 
 Software
 ~~~~~~~~
@@ -509,107 +515,6 @@ of the clear is not counted, and bundles that close between a read and the
 following clear are counted in neither (interface specification, section
 Outcomes where requests meet). Firmware that must not lose a bundle between
 frames counts by differences on 1.3 as well.
-
-Spares
-~~~~~~
-
-Release 1.2 carries 980 spares in 70 groups of 14. The patch of 1.3 uses 27
-of them in seven groups (19, 43, 47, 52, 57, 61 and 68) and leaves 953. The
-specification, section Revision 0x02, lists each used spare with its group,
-its function and the net it drives, and the layout account names them from
-the patch list (``make account``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Kind
-     - In 1.2
-     - Used in 1.3
-     - Left
-   * - INVx2
-     - 140
-     - 0
-     - 140
-   * - NAND2x1
-     - 140
-     - 3
-     - 137
-   * - NOR2x1
-     - 140
-     - 2
-     - 138
-   * - AO21x1
-     - 70
-     - 7
-     - 63
-   * - OA21x2
-     - 70
-     - 6
-     - 64
-   * - AO22x1
-     - 70
-     - 6
-     - 64
-   * - XOR2x1
-     - 70
-     - 0
-     - 70
-   * - BUFx2
-     - 70
-     - 3
-     - 67
-   * - HB4xp67
-     - 70
-     - 0
-     - 70
-   * - DFFHQNx1
-     - 140
-     - 0
-     - 140
-   * - Total
-     - 980
-     - 27
-     - 953
-
-Group 52 gives eight of its 14 cells to the patch. Every AO21x1, OA21x2 and
-AO22x1 of groups 43, 47, 52, 57, 61 and 68 is used, so a later fix near the
-counter finds its two-input ANDs in other groups.
-
-Every unused spare is still tied to its group's tie net, its output open and
-the cell dont_touch, which the layout account checks on the 1.3 layout.
-
-Masks
-~~~~~
-
-Only M1 to M5 and V1 to V4 can differ from 1.2. V5, M6, V6, M7, V7, M8, V8
-and M9 are those of 1.2, and the frozen check of the 1.3 sign-off holds
-them. The patch changed all nine of the others, M1 to M5 and V1 to V4, by
-the digest of the 1.2 release against the 1.3 GDS (run 019), with 77 nets
-routed again and 1,178 um of new wire.
-
-Scan
-~~~~
-
-The ECO moves no flop and stitches nothing again, so the 16 chains hold the
-same flops in the same order as in 1.2, and the chain order of the 1.2 build
-(``scan_chains.txt``) applies to 1.3. Shift and chain tests of 1.2 apply
-unchanged.
-
-The netlist changes in the capture cones of the counter flops
-(``u_result.bundles``) and of the result unit's clock gate
-(``u_result_gate``). The clear takes the request fields held on ``hclk``
-into both, and capture paths between the clocks are not timed for hold, so
-in capture the counter flops and every flop behind the result gate must be
-masked. 1.3 therefore has its own mask list,
-``signoff/capture_mask_eco.tsv``, written by the same script as 1.2's from
-the timing folder of the 1.3 sign-off run, and the committed list of 1.2
-stays as it is. Patterns of 1.2 apply to 1.3 only
-with the 1.3 list in place of 1.2's. Every register whose capture the patch
-changes must stand in that list: the counter flops, the flops behind the
-result gate, and ID read data bits 0 and 1, which 1.2's list already holds.
-The other responses of the patterns are then those of 1.2, with less of the
-result unit observed. No pattern set has been fault-simulated on the 1.3
-netlist.
 
 Timing models
 -------------

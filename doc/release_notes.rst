@@ -13,6 +13,71 @@ outline and pins, signed off with SIGNOFF PASS.
 Every figure below names the run that made it. The run records are in
 ``runs/``.
 
+Admission mend
+--------------
+
+A clean bundle right behind a bundle with mismatched ``_last`` flags could
+take up to 43 cycles from its last input to its first result beat, against
+the 40 that the interface promises, in every part, and at three lanes a
+lane slot was lost when the sample or channel stream started a few cycles
+after the others (design review, cases M1 and M2). The RTL of every part is
+mended, and 1.2, 1.3 and 3.0 were laid out anew with it and signed off again
+(run 032). Their outlines, pins, ports, budgets and registers are unchanged,
+but their cells, scan chains, views and capture mask lists are new, and the
+chip must take them from run 032. Release 2.0 is
+not mended: every layout of the mended RTL missed setup at 813.8 ps, and its
+release is still the layout of run 025, which commit 6964365 builds.
+
+Changes
+~~~~~~~
+
+- The ingress judges a stream ahead from the ports' places in the element
+  sequence, not from their counts, which held the beats past a mismatched
+  bundle's length until it closed (specification, section Ingress).
+- At three lanes the ingress keeps each open bundle's length, books an
+  element and its end from it, and repacks the frame reservation from the
+  elements booked and not issued (section Admission at three lanes).
+- 1.3 is a new layout of revision 0x02 with the flow of 1.2, no longer a
+  metal-only change of the 1.2 layout. That change stays in the tree for the
+  1.2 layout of commit 6964365 (specification, section Revision 0x02).
+- 3.0's ingress gate takes the LVT cell and its ready registers are clocked
+  one buffer after their leaf (section Outline and floorplan of the
+  derivative).
+- The admission model runs the failing sequences as directed cases.
+
+Figures
+~~~~~~~
+
+- 1.2: SIGNOFF PASS, 28 checks. Setup +7.1 ps at SS, hold +7.8 ps at FF,
+  65,613 cells synthesized and 73,444 in the layout, 10,339 um2 of standard
+  cells, 994 spares, SLVT 7.7% in the layout, 31.75 mW at full load and
+  0.408 mW idle, IR drop 1.53% VDD and 1.35% VSS, timing model at SS
+  897.0 ps, views check 1,171 passed, 300 registers in the capture mask list.
+- 1.3: SIGNOFF PASS, 28 checks. Setup +7.0 ps at SS, hold +7.3 ps at FF,
+  65,245 cells synthesized and 73,165 in the layout, 10,288 um2, 980 spares,
+  SLVT 8.8%, 31.28 mW at full load and 0.423 mW idle, IR drop 1.52% and
+  1.32%, timing model 897.1 ps, views check 1,171 passed, 2,703 registers in
+  the capture mask list.
+- 3.0: SIGNOFF PASS, 28 checks. Setup +7.0 ps at SS, hold +5.6 ps at FF,
+  80,035 cells synthesized and 88,751 in the layout, 12,467 um2, 1,176
+  spares, SLVT 11.5%, 42.99 mW at full load and 0.472 mW idle, IR drop
+  2.12% and 1.81%, timing model 897.0 ps, views check 1,171
+  passed, 2,703 registers in the capture mask list.
+- Every part: 276.55 or 414.82 elements/us, 34 or 35 cycles on the workload
+  and 40 at worst over every bench run, last_mismatch and llr_last included.
+
+Open items
+~~~~~~~~~~
+
+- 2.0 is not mended (above). Its bench on the mended RTL passes, and its
+  layouts missed setup by 6 to 34 ps in the term stages, the result unit and
+  the accumulator, whose RTL the mend does not change.
+- 1.2's full-load power rose to 31.75 mW against its 31.34 mW limit.
+- The whole release runs (``make release``) were not run on the new layouts.
+- 3.0's hold at FF is +5.6 ps against 5, and its standard-cell area is
+  12,467 um2 against 12,500. Its coverage is 99.3% of lines and 97.2% of
+  branches.
+
 Release 3.0
 -----------
 

@@ -772,20 +772,22 @@ revision moves the input of each changed bit to the other tie, as revision
 Revision 0x02
 -------------
 
-Revision 0x02 is release 1.3, a change of the 1.2 layout on metal and via
-layers alone. Firmware reads ``BUNDLES`` once per frame and needs a count per
+Revision 0x02 is release 1.3. Up to commit 6964365 it was a change of the
+1.2 layout on metal and via layers alone. With the admission mend of run 032
+it is laid out anew from the patched RTL with the flow, outline and pins of
+1.2. Firmware reads ``BUNDLES`` once per frame and needs a count per
 frame without resetting the core. From revision 0x02 a word write of any
 value to ``BUNDLES`` therefore sets the count to 0 and answers OKAY. Reads
 and every other register are unchanged, and REVISION reads 0x02. In revision
 0x01 the same write answers OKAY and changes nothing.
 
-The RTL, constraints and layout scripts of 1.2 stay as they are, and the
-1.2 database is rebuilt from them cell for cell. The RTL of revision 0x02 is
-a patch applied to a copy of the RTL. The 1.3 layout starts from the 1.2
-final database, connects spare cells, moves two revision bits to their other
-ties and routes the changed nets alone. It has a sign-off configuration of
-its own, with the same limits and a frozen table that holds the base layers,
-the placement, the clock tree and the masks from V5 up.
+The RTL of revision 0x02 is a patch applied to a copy of the 1.2 RTL. The
+metal-only change described below, which started from the 1.2 final
+database, connected spare cells, moved two revision bits to their other ties
+and routed the changed nets alone, is the worked ECO of the 1.2 layout of
+6964365, and its scripts run at that commit. It remains the model for a
+metal change of the present layouts, whose spares and revision ties are
+placed the same way.
 
 Clear
 ~~~~~
@@ -1097,6 +1099,9 @@ Targets of 1.3
 ~~~~~~~~~~~~~~
 
 Each figure is measured by the same committed scripts on 1.2 and on 1.3.
+The rows on base layers, masks, rerouted nets and spares in use held the
+metal-only change up to commit 6964365. The new layout of run 032 is not
+held to them, and the other rows stand.
 
 .. list-table::
    :header-rows: 1
@@ -1361,6 +1366,11 @@ ceiling). The outline stays when later RTL adds cells.
   arrives at this order from the SRAM columns and the pins, without fences
   (run 027).
 * The power grid, halos and routing layers are those of 1.2.
+* After the tree the ingress clock gate takes the LVT cell and the three
+  ready registers are clocked one buffer after their leaf
+  (``flow/post_cts_lanes3.tcl``). The port valids reach the gate's enable and
+  the ready registers late in the cycle, and without it they met setup by
+  3.1 ps at sign-off against the 5 ps of the targets (run 032).
 
 Frame and SRAM schedule
 ~~~~~~~~~~~~~~~~~~~~~~~

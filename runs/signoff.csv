@@ -50,16 +50,16 @@ matlock_nce_1229,wire_length_um,423312
 matlock_nce_lanes3,bench_cycles,3226
 matlock_nce_lanes3,bench_elements_per_us,414.82
 matlock_nce_lanes3,bench_latency_cycles,35
-matlock_nce_lanes3,cell_area_um2,12302.2
+matlock_nce_lanes3,cell_area_um2,12466.7
 matlock_nce_lanes3,core_area_um2,32543.1
 matlock_nce_lanes3,die_area_um2,33331.1
 matlock_nce_lanes3,excepted_endpoints,975
 matlock_nce_lanes3,exceptions,15
-matlock_nce_lanes3,hold_slack_ns,0.008307
+matlock_nce_lanes3,hold_slack_ns,0.005573
 matlock_nce_lanes3,max_delays_ns,4.3236
 matlock_nce_lanes3,period_ns,0.904
-matlock_nce_lanes3,power_mw,88.5143
-matlock_nce_lanes3,setup_slack_ns,0.007022
-matlock_nce_lanes3,synth_cells,79301
-matlock_nce_lanes3,timed_endpoints,61757
-matlock_nce_lanes3,wire_length_um,464423
+matlock_nce_lanes3,power_mw,88.6982
+matlock_nce_lanes3,setup_slack_ns,0.00704
+matlock_nce_lanes3,synth_cells,80035
+matlock_nce_lanes3,timed_endpoints,62247
+matlock_nce_lanes3,wire_length_um,473577

@@ -11,32 +11,41 @@ in two speed grades, 904 ps (1,105.92 MHz) and 813.8 ps (1,228.8 MHz) at SS,
 modems runs at 904 ps.
 
 Releases 1.0 to 1.3, 2.0 and 3.0 are signed off with SIGNOFF PASS. Release 1.2 is
-the tape-out base of the 1,105.92 MHz part, with 980 spare cells, ID bits 7:0
+the tape-out base of the 1,105.92 MHz part, with 994 spare cells, ID bits 7:0
 as a revision field that metal can set, and `scan_en` switching timed at
-sign-off. Release 1.3 (revision 0x02) is a change of that layout on metal and
-via layers alone, in which a word write to BUNDLES clears the bundle count.
+sign-off. Release 1.3 (revision 0x02), in which a word write to BUNDLES
+clears the bundle count, drops in for 1.2 with the same outline and pins.
 Release 2.0 is the 1,228.8 MHz grade: revision 0x02 laid out anew at
 813.8 ps, a drop-in with the outline and pins of 1.2, and its own views, scan
 chains and capture mask list. Release 3.0 is the three-lane derivative: a new
 macro with its own outline (163.39 x 204.00 um), pins, views, scan chains
-and capture mask list, 414.8 M elements/s, and admission rules of its own
-that keep every bundle within 40 cycles. One of the project's own targets of 1.2 is not
-met: standard-cell power at full load is 31.61 mW against 31.34
-(`tb/pending`, and Open below). What each release changed, its own
-targets and its full figures are in the
-[Matlock-NCE release notes](doc/release_notes.rst).
+and capture mask list, 414.8 M elements/s, and admission rules of its own.
+
+A fault in the admission rules let a clean bundle right behind a bundle
+with mismatched `_last` flags take up to 43 cycles against 40, and at three
+lanes a lane slot was lost when the sample or channel stream started late.
+The mend (run 032) judges ahead from the ports' places in the element
+sequence and, at three lanes, books bundle ends from the bundle's length and
+repacks the frame reservation. 1.2, 1.3 and 3.0 were laid out anew with it
+and signed off again. 2.0 is not: its new layout misses setup at 813.8 ps,
+so release 2.0 still holds the layout and admission rules of commit
+6964365, and `make signoff` stops at it (Open below). One of the project's
+own targets of 1.2 is not met: standard-cell power at full load is 31.75 mW
+against 31.34 (`tb/pending`). What each release changed, its own targets and
+its full figures are in the [Matlock-NCE release notes](doc/release_notes.rst).
 
 ![Routed layout of release 1.2](doc/layout.png)
 
 ## Targets and results
 
-The 1.2 figures come from run 018, the whole sign-off run with `--record`
-inside `make signoff` on a clean checkout of 8c5183d, and the own checks and
-views check of that build. The 1.3 figures come from the same for the ECO in
-run 021, on a clean checkout of 1455fec, with the views check of run 020 on
-the same layout. The figures of 1.0 and 1.1 are in `runs/010` and `runs/014`.
+The 1.2 and 1.3 figures come from run 032: the whole sign-off runs with
+`--record` inside `make signoff-1.2` and `make signoff-1.3` on this
+machine's builds of a94b39a, and the own checks and views checks of those
+builds. The figures of 1.0 and 1.1 are in `runs/010` and `runs/014`, and
+those of the layouts of 1.2 and 1.3 before the mend in `runs/018` and
+`runs/021`.
 
-The 2.0 figures come from run 025: the whole sign-off run of
+The 2.0 figures come from run 025, before the mend: the whole sign-off run of
 `signoff/matlock_nce_1229.toml` with `--record` on this machine's build of
 the grade (whose inputs are those of fc80815 but for one log line of size
 recovery), the release run, and the own checks and views check of that build.
@@ -44,42 +53,42 @@ Its limit column gives the locked limits of
 `signoff/matlock_nce_1229.limits.toml`, the outline and pins of 1.2 and the
 targets of the specification, section Speed grade 1,228.8 MHz.
 
-The 3.0 figures come from run 029: the whole sign-off run of
-`signoff/matlock_nce_lanes3.toml` with `--record` on this machine's build of
-the derivative (the sources of 181c66e), the release run, and the own checks
-and views check of that build. Its limit column gives the locked limits of
+The 3.0 figures come from run 032: the whole sign-off run of
+`signoff/matlock_nce_lanes3.toml` with `--record` inside `make signoff-3.0`
+on this machine's build of the derivative (the sources of 02aed30), and the
+own checks and views check of that build. Its limit column gives the locked limits of
 `signoff/matlock_nce_lanes3.limits.toml` and the targets of the
 specification, section Targets of 3.0.
 
 | Target | Limit of 1.2 and 1.3 | 1.2 | 1.3 | Limit of 2.0 (813.8 ps, 307 elements/us, SRAMs at 5.56/3.34 mW) | 2.0 | Limit of 3.0 (three lanes, 414 elements/us, SRAMs at 7.5/4.5 mW) | 3.0 | Source |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| Core clock, setup at SS | 904 ps | +6.6 ps | +5.7 ps | 813.8 ps, at least +5 ps | +6.1 ps at 813.8 ps | 904 ps, at least +5 ps | +7.0 ps | sign-off slack |
-| Hold at every corner | met | +6.8 ps at FF, +12.8 at TT, +24.3 at SS | as 1.2 | met, at least +5 ps at FF | +8.2 ps at FF, +14.7 at TT, +24.3 at SS | met, at least +5 ps at FF | +8.3 ps at FF, +14.4 at TT, +25.0 at SS | sign-off slack |
+| Core clock, setup at SS | 904 ps | +7.1 ps | +7.0 ps | 813.8 ps, at least +5 ps | +6.1 ps at 813.8 ps | 904 ps, at least +5 ps | +7.0 ps | sign-off slack |
+| Hold at every corner | met | +7.8 ps at FF, +14.1 at TT, +24.2 at SS | +7.3 ps at FF, +14.1 at TT, +24.4 at SS | met, at least +5 ps at FF | +8.2 ps at FF, +14.7 at TT, +24.3 at SS | met, at least +5 ps at FF | +5.6 ps at FF, +13.9 at TT, +26.8 at SS | sign-off slack |
 | Fabric clock | 2.5 ns | met | met | 2.5 ns | met | 2.5 ns | met | sign-off slack |
-| Shift mode, 100 MHz | met | +4.82 ns setup at SS, +6.8 ps hold at FF, `scan_en` switching timed | as 1.2 | met | +4.80 ns setup at SS, +8.2 ps hold at FF | met | +4.51 ns setup at SS, +8.3 ps hold at FF | sign-off slack |
-| Clock tree | built, slew at most 60 ps | 34.1 ps slew, 9.5 ps clk port skew | the 1.2 tree (frozen) | built, slew at most 60 ps | 34.2 ps slew, 7.6 ps clk port skew at SS | built, slew at most 60 ps | 28.5 ps slew, 5.8 ps skew at the clk port registers at SS | sign-off clocks |
+| Shift mode, 100 MHz | met | +4.72 ns setup at SS, +7.8 ps hold at FF, `scan_en` switching timed | +4.84 ns setup at SS, +7.3 ps hold at FF, `scan_en` switching timed | met | +4.80 ns setup at SS, +8.2 ps hold at FF | met | +4.86 ns setup at SS, +5.6 ps hold at FF | sign-off slack |
+| Clock tree | built, slew at most 60 ps | 28.1 ps slew, 7.3 ps clk port skew | 34.3 ps slew, 6.6 ps clk port skew | built, slew at most 60 ps | 34.2 ps slew, 7.6 ps clk port skew at SS | built, slew at most 60 ps | 35.7 ps slew, 16.6 ps skew at the clk port registers at SS (the ready registers one buffer later) | sign-off clocks |
 | Throughput, workload and every full-rate run | at least 276 M elements/s | 276.55 | 276.55 | at least 307 M elements/s | 307.2 | at least 414 M elements/s | 414.82 | sign-off bench and goals |
 | Latency, last input to first result, workload | at most 40 cycles | 34 | 34 | at most 40 cycles | 34 | at most 40 cycles | 35 | sign-off bench |
 | Latency, every bundle without backpressure | at most 40 cycles | 40 | 40 | at most 40 cycles | 40 | at most 40 cycles | 40 | sign-off goals, `make latency` |
-| Results bit-exact against the model | all beats | the same | the same | all beats | the same (RTL and netlist) | all beats | the same (RTL and netlist) | sign-off bench and gatesim |
-| Cells | about 50,000 estimated (limit 100,000) | 66,154 synthesized, 73,367 in the layout | 65,442 synthesized, the 73,367 of 1.2 with 27 spares in use | 100,000 | 72,034 synthesized, 79,977 in the layout | 120,000 | 79,301 synthesized, 87,551 in the layout | sign-off size and placement |
-| Standard-cell area | reported | 10,338 um2 | 10,338 um2 | at most 11,370 um2 (1.2 plus 10%) | 11,273 um2 | at most 12,500 um2 | 12,302 um2 | sign-off size, layout account |
-| Spare cells | 1% to 2% of the cells, every register within 20 um | 980 (1.34%), every register within 13.8 um | 953 left after the patch | 1% to 2% of the cells, every register within 20 um | 1,022 (1.28%), every register within 15.2 um | 1% to 2% of the cells, every register within 20 um | 1,134 (1.30%), every register within 13.7 um | layout account |
-| Timing model at SS, clk minimum period | at most the period | 898.8 ps | 898.8 ps | at most 813.8 ps | 806.8 ps | at most 904 ps | 897.0 ps | views check |
+| Results bit-exact against the model | all beats | the same (RTL and netlist) | the same (RTL and netlist) | all beats | the same (RTL and netlist) | all beats | the same (RTL and netlist) | sign-off bench and gatesim |
+| Cells | about 50,000 estimated (limit 100,000) | 65,613 synthesized, 73,444 in the layout | 65,245 synthesized, 73,165 in the layout | 100,000 | 72,034 synthesized, 79,977 in the layout | 120,000 | 80,035 synthesized, 88,751 in the layout | sign-off size and placement |
+| Standard-cell area | reported | 10,339 um2 | 10,288 um2 | at most 11,370 um2 (1.2 plus 10%) | 11,273 um2 | at most 12,500 um2 | 12,467 um2 | sign-off size, layout account |
+| Spare cells | 1% to 2% of the cells, every register within 20 um | 994 (1.35%), every register within 13.7 um | 980 (1.34%), every register within 13.8 um | 1% to 2% of the cells, every register within 20 um | 1,022 (1.28%), every register within 15.2 um | 1% to 2% of the cells, every register within 20 um | 1,176 (1.33%), every register within 13.8 um | layout account |
+| Timing model at SS, clk minimum period | at most the period | 897.0 ps | 897.1 ps | at most 813.8 ps | 806.8 ps | at most 904 ps | 897.0 ps | views check |
 | Outline | rectangle, height/width 1.25, die at most 29,400 um2 | 152.80 x 190.50 um, 60.4% used | as 1.2 | the outline of 1.2 | 152.80 x 190.50 um (frozen to 1.2) | rectangle, height/width 1.25, 53% of the first synthesis, die at most 35,500 um2 | 163.39 x 204.00 um (33,331 um2), 53.0% at the first synthesis | sign-off placement and goals |
-| Pins | inputs west, results east, AHB, clocks and test north | every signal pin in its 1.0 box | as 1.2 (frozen) | the pins of 1.2 | as 1.2 (frozen to 1.2) | inputs west, results east, AHB, clocks and test north | placed by side, 944 signal pins on their side | floorplan check, CI |
-| Scan | 16 balanced chains, shift at 100 MHz | 16 chains of 642 or 643 | the chains of 1.2, 2,703 registers masked in capture | 16 balanced chains, shift at 100 MHz, own mask list | 16 chains of 644 or 645, 2,705 registers masked in capture | 16 balanced chains, shift at 100 MHz, own mask list | 16 chains of 750 or 751, 2,701 registers masked in capture | scan check and shift simulation |
-| SLVT | at most 25% of cells | 19.0% synthesized, 8.5% in the layout | 18.2% synthesized, 8.5% in the layout | at most 25% of cells | 19.2% synthesized, 9.6% in the layout | at most 25% of cells | 22.9% synthesized, 9.1% in the layout | share script, layout account |
-| Clock-gated flops | at least 92% | 99.45% of 10,285 | 99.45% of 10,285 | at least 92% | 99.45% of 10,324 | at least 92% | 99.53% of 12,017 | share script |
-| Power | reported | 65.5 mW at TT on the workload, 31.61 mW of standard cells at full load | as 1.2 | standard cells at most 38.6 mW at full load | 72.3 mW at TT on the workload, 37.95 mW of standard cells at full load | standard cells at most 47.4 mW at full load | 88.5 mW at TT on the workload, 42.70 mW of standard cells at full load | sign-off power, power report |
-| Idle power | at most 15% of full load | 1.32% (0.416 mW) | 1.32% (0.416 mW) | at most 0.55 mW and 15% of full load | 1.26% (0.478 mW) | at most 0.55 mW and 15% of full load | 1.11% (0.473 mW) | own power check |
-| Static IR drop | at most 3% per rail | 1.52% VDD, 1.31% VSS | 1.52% VDD, 1.31% VSS | at most 3% per rail, SRAMs at 5.56 and 3.34 mW | 1.70% VDD, 1.48% VSS | at most 3% per rail, SRAMs at 7.5 and 4.5 mW | 2.12% VDD, 1.81% VSS | sign-off ir |
-| Routing | signals M1 to M7, no violations | 0 violations, 386 mm of wire | 0 violations, 77 nets rerouted on M1 to M5 | signals M1 to M7 | 0 violations, 423 mm of wire | signals M1 to M7 | 0 violations, 464 mm of wire | sign-off routing |
+| Pins | inputs west, results east, AHB, clocks and test north | every signal pin in its 1.0 box | as 1.2 | the pins of 1.2 | as 1.2 (frozen to 1.2) | inputs west, results east, AHB, clocks and test north | placed by side, 944 signal pins on their side | floorplan check, CI |
+| Scan | 16 balanced chains, shift at 100 MHz | 16 chains of 643 or 644 | 16 chains of 643 or 644, 2,703 registers masked in capture | 16 balanced chains, shift at 100 MHz, own mask list | 16 chains of 644 or 645, 2,705 registers masked in capture | 16 balanced chains, shift at 100 MHz, own mask list | 16 chains of 756 or 757, 2,703 registers masked in capture | scan check and shift simulation |
+| SLVT | at most 25% of cells | 17.2% synthesized, 7.7% in the layout | 16.0% synthesized, 8.8% in the layout | at most 25% of cells | 19.2% synthesized, 9.6% in the layout | at most 25% of cells | 21.0% synthesized, 11.5% in the layout | share script, layout account |
+| Clock-gated flops | at least 92% | 99.45% of 10,309 | 99.45% of 10,309 | at least 92% | 99.45% of 10,324 | at least 92% | 99.53% of 12,115 | share script |
+| Power | reported | 65.7 mW at TT on the workload, 31.75 mW of standard cells at full load | 65.3 mW at TT on the workload, 31.28 mW of standard cells at full load | standard cells at most 38.6 mW at full load | 72.3 mW at TT on the workload, 37.95 mW of standard cells at full load | standard cells at most 47.4 mW at full load | 88.7 mW at TT on the workload, 42.99 mW of standard cells at full load | sign-off power, power report |
+| Idle power | at most 15% of full load | 1.28% (0.408 mW) | 1.35% (0.423 mW) | at most 0.55 mW and 15% of full load | 1.26% (0.478 mW) | at most 0.55 mW and 15% of full load | 1.10% (0.472 mW) | own power check |
+| Static IR drop | at most 3% per rail | 1.53% VDD, 1.35% VSS | 1.52% VDD, 1.32% VSS | at most 3% per rail, SRAMs at 5.56 and 3.34 mW | 1.70% VDD, 1.48% VSS | at most 3% per rail, SRAMs at 7.5 and 4.5 mW | 2.12% VDD, 1.81% VSS | sign-off ir |
+| Routing | signals M1 to M7, no violations | 0 violations, 387 mm of wire | 0 violations, 388 mm of wire | signals M1 to M7 | 0 violations, 423 mm of wire | signals M1 to M7 | 0 violations, 474 mm of wire | sign-off routing |
 | DRC | clean | 0 violations in 258 rules | 0 violations in 258 rules | clean | 0 violations in 258 rules | clean | 0 violations in 258 rules | sign-off drc |
-| Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | as 1.2 | 90% of lines and branches | 100% of lines, 99.4% of branches | 90% of lines and branches | 100% of lines, 99.5% of branches | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 27 of 30, 17 of 20 | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | sign-off mutants |
-| Equivalence with the RTL | proved | placed netlist in 46 s | routed ECO netlist against the patched RTL in 29 s | proved | routed netlist in 26 s | proved | routed netlist in 35 s | equivalence check |
-| Hand-off views | written and read back | all eight, every port arc within its budget | as 1.2 | written and read back, LEF outline and pins as 1.2 | all eight, 1,171 checks passed, LEF outline and 946 pins equal to 1.2's | written and read back, own outline and pins | all eight, 1,171 checks passed | views check |
+| Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | 100% of lines, 99.4% of branches | 90% of lines and branches | 100% of lines, 99.4% of branches | 90% of lines and branches | 99.3% of lines, 97.2% of branches | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | sign-off mutants |
+| Equivalence with the RTL | proved | placed netlist in 25 s | routed netlist in 28 s | proved | routed netlist in 26 s | proved | routed netlist in 38 s | equivalence check |
+| Hand-off views | written and read back | all eight, 1,171 checks passed | all eight, 1,171 checks passed | written and read back, LEF outline and pins as 1.2 | all eight, 1,171 checks passed, LEF outline and 946 pins equal to 1.2's | written and read back, own outline and pins | all eight, 1,171 checks passed | views check |
 
 ## Releases
 
@@ -89,6 +98,9 @@ specification, section Targets of 3.0.
 | 1.1 | e0bd9bc | the flow of 6f5ad58 | `runs/014` | SIGNOFF PASS |
 | 1.2 | ed2814c | the sources of 8c5183d | `runs/018`, rebuilt in `runs/020` and `runs/021` | SIGNOFF PASS |
 | 1.3 | bd51157 | the 1.2 layout with `eco/patch.tsv` | `runs/021` (`runs/020` before the equivalence fix) | SIGNOFF PASS |
+| 1.2, admission mend | COMMIT_MEND | the sources of a94b39a | `runs/032` | SIGNOFF PASS |
+| 1.3, admission mend | COMMIT_MEND | a new layout of revision 0x02, the sources of a94b39a | `runs/032` | SIGNOFF PASS |
+| 3.0, admission mend | COMMIT_MEND | the sources of 02aed30 | `runs/032` | SIGNOFF PASS |
 | 2.0 | fc80815 | a new layout of revision 0x02 at 813.8 ps (`grade/rtl.patch`) | `runs/025` (trial and closure in `runs/023` and `runs/024`) | SIGNOFF PASS |
 | 3.0 | 8ceaf11 | a new macro of revision 0x02 at LANES = 3 (`lanes3/rtl.patch`) | `runs/029` (trial and admission rules in `runs/027` and `runs/028`) | SIGNOFF PASS |
 
@@ -114,33 +126,42 @@ Closed:
   run, and the layout account (`make account`)
 - no flat timing across a hierarchy, since the design is one flat level
 - release 2.0, the 1,228.8 MHz grade: every target of the specification,
-  section Speed grade 1,228.8 MHz, met in run 025, with its own sign-off
-  configuration, checks, views and capture mask list, in `make signoff`,
-  `make release` and CI
+  section Speed grade 1,228.8 MHz, met in run 025 on the RTL before the
+  admission mend, with its own sign-off configuration, checks, views and
+  capture mask list, in `make signoff`, `make release` and CI
 - release 3.0, the three-lane derivative: every target of the
-  specification, section Targets of 3.0, met in run 029, with its own
+  specification, section Targets of 3.0, met in run 032, with its own
   outline, pins, sign-off configuration, checks, views and capture mask list,
   in `make signoff`, `make release` and CI
 
-Open (in full in the Matlock-NCE release notes, sections Release 3.0,
-Release 2.0 and Release 1.3):
+Open (in full in the Matlock-NCE release notes, sections Admission mend,
+Release 3.0, Release 2.0 and Release 1.3):
 
-- 3.0 has +7.0 ps of setup at SS and +8.3 ps of hold at FF against 5 ps
-  targets, and 12,302 um2 of standard cells against 12,500.
+- 2.0 is not mended. Every layout of the mended RTL at 813.8 ps missed
+  setup, by 20.5 ps at sign-off on the committed RTL, in the term stages'
+  products, the result unit and the accumulator, which the mend does not
+  change (`runs/032`). `make signoff-2.0` builds that layout, and its sign-off
+  ends SIGNOFF OPEN on the two rows of `tb/pending`. Its own checks and
+  views were not run on it. Release 2.0 stays the layout of commit 6964365,
+  whose admission rules let a bundle behind a mismatched one take 43 cycles.
+- The whole release runs (`make release`) were not run on the layouts of
+  run 032.
+- 3.0 has +5.6 ps of hold at FF against 5 ps and 12,467 um2 of standard
+  cells against 12,500, and the bench leaves 0.7% of its lines and 2.8% of
+  its branches unreached (`runs/032`).
 - The three-lane latency bound rests on the admission model, an assertion in
-  every bench run and a written argument, not on a proof. A longer stress of
-  the model found one bundle at 41 cycles in a sequence whose streams end
-  their bundles at different counts (`runs/028`); the bench does not reach it. No assertion checks
-  that SRAM writes stay out of the read phases (design review, case L1), and
-  short bundles back to back run below full rate (L4).
+  every bench run and a written argument, not on a proof. No assertion
+  checks that SRAM writes stay out of the read phases (design review, case
+  L1), and short bundles back to back run below full rate (L4).
 - A clean checkout has not yet rebuilt 1.2, 1.3, 2.0 and 3.0 in one
   `make signoff`.
 - `lanes3.mk` repeats the shape of `grade.mk`'s view, capture-mask and
   picture targets, and the admission model repeats one short collect-and-print
   block (the duplicates tool lists both).
 
-- 2.0 has +6.1 ps of setup at SS and +8.2 ps of hold at FF against targets of
-  5 ps, and its full-load power of 37.95 mW is within 2% of its 38.6 mW.
+- The layout of 2.0 of run 025 has +6.1 ps of setup at SS and +8.2 ps of
+  hold at FF against targets of 5 ps, and its full-load power of 37.95 mW is
+  within 2% of its 38.6 mW.
 - No sequential proof ties the grade's RTL to that of 1.3: the registered
   masks, hits and selects rest on assertions in every bench run (seen to fail
   on a mutant) and on the bench's bit-exact results and latency check. The
@@ -150,14 +171,12 @@ Release 2.0 and Release 1.3):
 - The power bench of the grade changes the bench's time precision as well as
   its clock period, since a half period of 406.9 ps does not fit 1 ps.
 
-- Full-load power of 1.2 is 31.61 mW against 31.34 mW after three attempts
-  (`runs/016`). The row stands in `tb/pending` under a key of the
-  project's own.
-- Hold at FF (6.8 ps) and setup at SS (6.6 ps) of 1.2 are within 1.8 ps of
-  their 5 ps targets, and the latency bound of 40 cycles has no margin in
-  every release.
+- Full-load power of 1.2 is 31.75 mW against 31.34 mW (`runs/016`,
+  `runs/032`). The row stands in `tb/pending` under a key of the project's
+  own.
+- The latency bound of 40 cycles has no margin in every release.
 - Five mutants survive the sign-off draw, and 94 and 109 are not proved.
-- The capture masks of 1.3 and 2.0 take about 2,390 flops out of every
+- The capture masks of 1.3, 2.0 and 3.0 take about 2,400 flops out of every
   capture pattern, and the coverage lost is not measured.
 - Bundles that close between a read of BUNDLES and its clear are in neither
   count.
@@ -178,7 +197,11 @@ default and adds the three-lane admission rules, and `flow/config_lanes3.mk`
 reads the flow settings of 1.2 and sets its own outline and pin placement. The RTL is in `rtl/` (one module per file), the reference and SRAM models in
 `model/`, the testbench in `tb/`, own checks in `tests/` and `scripts/`, SDC
 in `constraints/` and the layout's OpenROAD scripts in `flow/`. The ECO's
-patches, patch list, stage and the digest of 1.2 are in `eco/`, the sign-off
+patches of revision 0x02 and the digest of 1.2 are in `eco/`. The metal-only
+change that made 1.3 from the 1.2 layout up to commit 6964365 (`eco/layout.mk`,
+`eco/patch.tsv`, `eco/*.tcl`, `scripts/eco_timing.tcl`, `scripts/eco_picture.py`,
+`tools/synth_like.tcl` and `doc/eco_nets.png`) stays in the tree but is not
+built: it runs at that commit, on the 1.2 layout of then. The sign-off
 configuration and locked limits in `signoff/`, the run table and records in
 `runs/`, and all that names the team's tools in `tools/`.
 
@@ -190,9 +213,8 @@ configuration and locked limits in `signoff/`, the run table and records in
 | `make picture` | `doc/layout.png` from the final DEF |
 | `make signoff-1.2` | rebuilds what changed, then the own checks, the whole sign-off run and the latency check on its bench logs |
 | `make eco-sources` | copies the sources that `design.json` names to `build/eco/src/`, applies the patches in `eco/` and writes `build/eco/design.json` |
-| `make eco-synth` | synthesis of the patched RTL with the script and constraints of 1.2 and the operator choices that a second run of the 1.2 synthesis writes (`build/eco/base/`) |
-| `make eco-layout` | the metal-only ECO stage in `build/eco/`, on the final database of 1.2 |
-| `make signoff-1.3` | builds the ECO and runs `make eco-checks` (scan check, shift simulation, power check and layout account), `make eco-equiv` (`make eco-equiv-mutant` for the failing case), the whole sign-off run with `signoff/matlock_nce_eco.toml` and the latency check |
+| `make eco-synth`, `make eco-place`, `make eco-finish` | the flow of 1.2 on revision 0x02 in `build/eco/flow/` |
+| `make signoff-1.3` | builds 1.3 and runs `make eco-checks` (shares, floorplan, reset, scan check and shift simulation, power check and layout account), `make eco-equiv` (`make eco-equiv-mutant` for the failing case), the whole sign-off run with `signoff/matlock_nce_eco.toml`, the latency check and the views with their read-back |
 | `make grade-sources`, `make grade-finish` | the 1,228.8 MHz grade's sources (those of 1.3 with `grade/rtl.patch`) and its flow in `build/grade/`, with `constraints/matlock_nce_1229.sdc` and the grade's settings (`grade.mk`) |
 | `make signoff-2.0` | builds the grade and runs `make grade-checks` (shares, floorplan, reset, scan check and shift simulation, power check at 813.8 ps, layout account), `make grade-equiv`, the whole sign-off run with `signoff/matlock_nce_1229.toml`, the latency check, the views of 1.2 and of the grade with their read-back, and the LEF comparison with its cases |
 | `make lanes3-sources`, `make lanes3-finish` | the three-lane derivative's sources (those of 1.3 with `lanes3/rtl.patch`) and its flow in `build/lanes3/` (`lanes3.mk`) |
@@ -202,7 +224,7 @@ configuration and locked limits in `signoff/`, the run table and records in
 | `make lanes3-capture-mask`, `make lanes3-picture` | the derivative's capture mask list `signoff/capture_mask_lanes3.tsv` and `doc/layout_3.0.png` |
 | `make grade-capture-mask`, `make grade-picture`, `make unit-paths` | the grade's capture mask list, `doc/layout_2.0.png`, and setup endpoints by unit on a stage's database |
 | `make eco-views`, `make eco-views-check` | the hand-off views of 1.3 in `build/eco/views/`, and their read-back |
-| `make eco-picture`, `make eco-capture-mask` | `doc/eco_nets.png`, and the ECO's capture mask list `signoff/capture_mask_eco.tsv` |
+| `make eco-picture`, `make eco-capture-mask` | `doc/layout_1.3.png`, and the capture mask list of 1.3, `signoff/capture_mask_eco.tsv` |
 
 `SIGNOFF_FLAGS=--record` adds `--record` to each whole sign-off run. On this
 machine (15 cores, `THREADS=8`, sign-off at `-j 8`) `make signoff` from an
