@@ -98,9 +98,9 @@ specification, section Targets of 3.0.
 | 1.1 | e0bd9bc | the flow of 6f5ad58 | `runs/014` | SIGNOFF PASS |
 | 1.2 | ed2814c | the sources of 8c5183d | `runs/018`, rebuilt in `runs/020` and `runs/021` | SIGNOFF PASS |
 | 1.3 | bd51157 | the 1.2 layout with `eco/patch.tsv` | `runs/021` (`runs/020` before the equivalence fix) | SIGNOFF PASS |
-| 1.2, admission mend | COMMIT_MEND | the sources of a94b39a | `runs/032` | SIGNOFF PASS |
-| 1.3, admission mend | COMMIT_MEND | a new layout of revision 0x02, the sources of a94b39a | `runs/032` | SIGNOFF PASS |
-| 3.0, admission mend | COMMIT_MEND | the sources of 02aed30 | `runs/032` | SIGNOFF PASS |
+| 1.2, admission mend | 5670fd6 | the sources of a94b39a | `runs/032` | SIGNOFF PASS |
+| 1.3, admission mend | 5670fd6 | a new layout of revision 0x02, the sources of a94b39a | `runs/032` | SIGNOFF PASS |
+| 3.0, admission mend | 5670fd6 | the sources of 02aed30 | `runs/032` | SIGNOFF PASS |
 | 2.0 | fc80815 | a new layout of revision 0x02 at 813.8 ps (`grade/rtl.patch`) | `runs/025` (trial and closure in `runs/023` and `runs/024`) | SIGNOFF PASS |
 | 3.0 | 8ceaf11 | a new macro of revision 0x02 at LANES = 3 (`lanes3/rtl.patch`) | `runs/029` (trial and admission rules in `runs/027` and `runs/028`) | SIGNOFF PASS |
 
