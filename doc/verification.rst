@@ -41,7 +41,10 @@ synthesized and final netlists, and for every mutant.
    * - ``llr_last``
      - LLR beats offered one cycle after their element's sample and channel
        beats, with bundles of 127 and 57 among them. Full rate from element
-       64 to the last (S1), prints ``FIGURE elements_per_us``.
+       64 to the last (S1), prints ``FIGURE elements_per_us``. Then the
+       sample or the channel stream 4 or 8 cycles behind the other two, on
+       bundles of 128, 3, 128 and 64 at four phases, each window at full
+       rate (design review, case M2).
    * - ``backpressure``
      - ``res_ready`` low from the start and random later, bundles of 1, 2 and
        LANES + 1 elements (R2). Then 24 back-to-back bundles of 1 or 2
@@ -57,7 +60,9 @@ synthesized and final netlists, and for every mutant.
    * - ``last_mismatch``
      - A burst of 6 elements into the idle block, early and late ``_last`` on
        each stream, a bundle over 128 beats, then clean bundles. Error bit and
-       sticky status (R6).
+       sticky status (R6). Then four sequences of short clean bundles right
+       behind mismatched ones, each from an idle block at every frame phase,
+       every bundle judged for latency (case M1).
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic, with a weight write in flight and the
        streams in different bundles, then an access in the first cycle after
@@ -365,10 +370,12 @@ lanes the bench failed three runs (run 027); on the derivative's RTL all
 twelve pass, at 414.82 elements/us, with every bundle within 40 cycles
 (run 028).
 
-The derivative's RTL adds two assertions: the latency check in the top
+The derivative's RTL adds these assertions: the latency check in the top
 (every bundle end is decided within 21 cycles of the latest beat of its
 bundle, counted to its frame's lane 0 decision) and, in the ingress, that no
-soft-symbol word lands in the slot of a bundle still being issued. A copy
+soft-symbol word lands in the slot of a bundle still being issued, and
+that every element that issue takes was booked in the frame reservation, with
+its counts in range (run 032). A copy
 with the frame reservation taken out (the beat is never refused for a late
 frame) was run through the bench: the latency assertion failed four of the
 twelve runs (backpressure, weights and mixed seeds 11 and 12), and the other
