@@ -251,7 +251,9 @@ equivalence of the placed netlist, and `make lanes3-ci` does the same for
 `matlock_nce_lanes3` with the power checker's three-lane case. Before the ECO's part was added it took 16 minutes on 15
 cores beside a sign-off run. With the grade beside 1.2 it passed on a clean
 clone in 11 minutes, beside a sign-off run (`runs/026`), and with the
-derivative as well in 15 minutes 46 seconds (commit 7495a0e).
+derivative as well in 15 minutes 46 seconds (commit 7495a0e), and with the
+admission mend in 13 minutes 33 seconds alone on 15 cores (commit a6a7af9,
+run 032).
 
 The project needs the installed sign-off command `signoff`, which it uses as
 it is and never copies, and the tools that `tools/README.rst` lists.
