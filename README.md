@@ -29,7 +29,7 @@ sequence and, at three lanes, books bundle ends from the bundle's length and
 repacks the frame reservation. 1.2, 1.3 and 3.0 were laid out anew with it
 and signed off again. 2.0 is not: its new layout misses setup at 813.8 ps,
 so release 2.0 still holds the layout and admission rules of commit
-6964365, and `make signoff` stops at it (Open below). One of the project's
+6964365 (Open below). One of the project's
 own targets of 1.2 is not met: standard-cell power at full load is 31.75 mW
 against 31.34 (`tb/pending`). What each release changed, its own targets and
 its full figures are in the [Matlock-NCE release notes](doc/release_notes.rst).
@@ -56,7 +56,8 @@ targets of the specification, section Speed grade 1,228.8 MHz.
 The 3.0 figures come from run 032: the whole sign-off run of
 `signoff/matlock_nce_lanes3.toml` with `--record` inside `make signoff-3.0`
 on this machine's build of the derivative (the sources of 02aed30), and the
-own checks and views check of that build. Its limit column gives the locked limits of
+own checks and views check of that build. Its limit column gives the locked
+limits of
 `signoff/matlock_nce_lanes3.limits.toml` and the targets of the
 specification, section Targets of 3.0.
 
@@ -140,9 +141,9 @@ Release 3.0, Release 2.0 and Release 1.3):
 - 2.0 is not mended. Every layout of the mended RTL at 813.8 ps missed
   setup, by 20.5 ps at sign-off on the committed RTL, in the term stages'
   products, the result unit and the accumulator, which the mend does not
-  change (`runs/032`). `make signoff-2.0` builds that layout, and its sign-off
-  ends SIGNOFF OPEN on the two rows of `tb/pending`. Its own checks and
-  views were not run on it. Release 2.0 stays the layout of commit 6964365,
+  change (`runs/032`). `make signoff-2.0` builds that layout. Its sign-off
+  slack check fails, which two rows of `tb/pending` list, and the rest of
+  its sign-off, its own checks and its views were not run on it. Release 2.0 stays the layout of commit 6964365,
   whose admission rules let a bundle behind a mismatched one take 43 cycles.
 - The whole release runs (`make release`) were not run on the layouts of
   run 032.
