@@ -188,8 +188,10 @@ Not done
 * 2.0 is not mended. Its release layout is that of commit 6964365, with the
   old admission rules. Its own checks and views were not run on the mended
   layout, and no functional ECO of the release layout was tried.
-* The whole release runs (``--release``) were not run on the new layouts,
-  and no clean checkout ran ``make signoff``.
+* Of the release runs, ``make release-1.2`` (27 min) and ``make
+  release-3.0`` (29 min) ended SIGNOFF PASS with 29 checks each, the
+  records compared. ``make release-1.3`` was not run, and no clean checkout
+  ran ``make signoff``.
 * The layouts of 1.2 and 1.3 are new, so chip integration takes their views,
   scan chains and capture mask lists afresh. 1.3 is no longer a metal-only
   change of 1.2.

@@ -145,8 +145,9 @@ Release 3.0, Release 2.0 and Release 1.3):
   slack check fails, which two rows of `tb/pending` list, and the rest of
   its sign-off, its own checks and its views were not run on it. Release 2.0 stays the layout of commit 6964365,
   whose admission rules let a bundle behind a mismatched one take 43 cycles.
-- The whole release runs (`make release`) were not run on the layouts of
-  run 032.
+- Of the release runs on the layouts of run 032, `make release-1.2` and
+  `make release-3.0` passed (29 checks each, the records compared), and
+  `make release-1.3` was not run.
 - 3.0 has +5.6 ps of hold at FF against 5 ps and 12,467 um2 of standard
   cells against 12,500, and the bench leaves 0.7% of its lines and 2.8% of
   its branches unreached (`runs/032`).
