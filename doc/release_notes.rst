@@ -75,7 +75,7 @@ Open items
 - 1.2's full-load power rose to 31.75 mW against its 31.34 mW limit.
 - ``make release-1.2`` and ``make release-3.0`` passed on the new layouts
   (SIGNOFF PASS, 29 checks each, the records compared, in 27 and 29
-  minutes); ``make release-1.3`` was not run.
+  minutes). ``make release-1.3`` was not run.
 - 3.0's hold at FF is +5.6 ps against 5, and its standard-cell area is
   12,467 um2 against 12,500. Its coverage is 99.3% of lines and 97.2% of
   branches.
