@@ -49,15 +49,25 @@ SYNTH_INPUTS ?=
 SYNTH_OPTIONS ?=
 SYNTH_SETTINGS ?=
 SYNTH_SDC ?= $(FLOW_SDC)
+# NETLIST_SPLICE: where a layout's netlist is a netlist ECO of two syntheses (grade.mk), the command that writes it in
+# place of synthesis, and NETLIST_SPLICE_INPUTS the files that it reads.
+NETLIST_SPLICE ?=
+NETLIST_SPLICE_INPUTS ?=
 synth: $(NETLIST)
 
 $(STAMPS)/synth: FORCE
 	@test -f $(DESIGN_JSON) || { echo "$(DESIGN_JSON) is missing"; exit 1; }
 	@mkdir -p $(STAMPS)
-	@echo "SYNTH_OPTIONS=$(SYNTH_OPTIONS) SYNTH_SETTINGS=$(SYNTH_SETTINGS) SYNTH_SDC=$(SYNTH_SDC) FLOW_DONT_USE=$(FLOW_DONT_USE)" > $(STAMPS)/synth_settings
+	@echo "SYNTH_OPTIONS=$(SYNTH_OPTIONS) SYNTH_SETTINGS=$(SYNTH_SETTINGS) SYNTH_SDC=$(SYNTH_SDC) FLOW_DONT_USE=$(FLOW_DONT_USE)$(if $(NETLIST_SPLICE), NETLIST_SPLICE=$(NETLIST_SPLICE))" > $(STAMPS)/synth_settings
 	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk flow/cells.mk $(SYNTH_INPUTS) \
-	    $(STAMPS)/synth_settings)
+	    $(NETLIST_SPLICE_INPUTS) $(STAMPS)/synth_settings)
 
+ifneq ($(NETLIST_SPLICE),)
+$(NETLIST): $(STAMPS)/synth
+	@mkdir -p $(@D) $(SYNTH_DIR)
+	$(NETLIST_SPLICE) --out $@ --report $(SYNTH_DIR)/splice.txt > $(SYNTH_DIR)/splice.log 2>&1 || { cat $(SYNTH_DIR)/splice.log; rm -f $@; exit 1; }
+	@cat $(SYNTH_DIR)/splice.txt
+else
 $(NETLIST): $(STAMPS)/synth
 	@mkdir -p $(@D) $(SYNTH_DIR)
 	SYNTH_TOP=matlock_nce SYNTH_NETLIST=$@ SYNTH_REPORTS=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_OPTIONS="$(SYNTH_OPTIONS)" SYNTH_SETTINGS="$(SYNTH_SETTINGS)" \
@@ -65,6 +75,7 @@ $(NETLIST): $(STAMPS)/synth
 	SYNTH_SDC=$(SYNTH_SDC) SYNTH_DONT_USE="$(FLOW_DONT_USE)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack)" $(SYNTH_DIR)/synth.log
+endif
 
 # FLOORPLAN
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -287,6 +298,8 @@ ACCOUNT_SPARE_SHARE_MIN = 1.0
 ACCOUNT_SPARE_SHARE_MAX = 2.0
 ACCOUNT_SPARE_REACH_UM = 20
 ACCOUNT_PATCH ?=
+# ACCOUNT_ECO_NETLIST: the synthesized netlist of a netlist ECO, whose eco_ nets are the ECO's own (grade.mk).
+ACCOUNT_ECO_NETLIST ?=
 ACCOUNT_REVISION ?= 0x01
 
 .PHONY: account account-cases
@@ -300,7 +313,7 @@ account:
 	ACCOUNT_LIBERTY_FF="$(call view_cells,FF)" \
 	ACCOUNT_LIBERTY_SRAM="$(foreach macro,$(VIEW_MACROS),$(VIEW_KIT)/lib/NLDM/$(macro).lib)" \
 	ACCOUNT_SPARE_SHARE_MIN=$(ACCOUNT_SPARE_SHARE_MIN) ACCOUNT_SPARE_SHARE_MAX=$(ACCOUNT_SPARE_SHARE_MAX) \
-	ACCOUNT_SPARE_REACH_UM=$(ACCOUNT_SPARE_REACH_UM) ACCOUNT_PATCH=$(ACCOUNT_PATCH) ACCOUNT_REVISION=$(ACCOUNT_REVISION) \
+	ACCOUNT_SPARE_REACH_UM=$(ACCOUNT_SPARE_REACH_UM) ACCOUNT_PATCH=$(ACCOUNT_PATCH) ACCOUNT_ECO_NETLIST=$(ACCOUNT_ECO_NETLIST) ACCOUNT_REVISION=$(ACCOUNT_REVISION) \
 	$(LAYOUT_RUN) scripts/account_layout.tcl > $(ACCOUNT_LOG) 2>&1 || status=$$?; \
 	if [ ! -f $(ACCOUNT_REPORT) ]; then tail -5 $(ACCOUNT_LOG); exit 1; fi; \
 	cat $(ACCOUNT_REPORT); \
@@ -417,11 +430,12 @@ ci-1.2: function place
 # SIGNOFF_FLAGS is added to every whole sign-off and release run (--record, say).
 SIGNOFF_FLAGS ?=
 
+# 2.0 comes last, since its equivalence, the last step of signoff-2.0, ends inconclusive (runs/033).
 signoff:
 	$(MAKE) --no-print-directory signoff-1.2
 	$(MAKE) --no-print-directory signoff-1.3
-	$(MAKE) --no-print-directory signoff-2.0
 	$(MAKE) --no-print-directory signoff-3.0
+	$(MAKE) --no-print-directory signoff-2.0
 
 signoff-1.2: finish
 	$(MAKE) --no-print-directory verify

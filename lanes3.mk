@@ -11,7 +11,7 @@ LANES3_REPORTS = $(LANES3_BUILD)/reports
 LANES3_PATCHES = $(ECO_PATCHES) lanes3/rtl.patch
 
 LANES3_MAKE = $(MAKE) --no-print-directory BUILD=$(LANES3_BUILD) DESIGN_JSON=$(LANES3_DESIGN) \
-    FLOW_CONFIG=flow/config_lanes3.mk CTS_HOOKS=flow/post_cts_lanes3.tcl
+    FLOW_CONFIG=flow/config_lanes3.mk CTS_HOOKS="flow/post_cts_lanes3.tcl flow/ready_clock.tcl"
 
 .PHONY: lanes3-sources lanes3-synth lanes3-floorplan lanes3-place lanes3-cts lanes3-grt lanes3-route lanes3-finish \
     lanes3-unit-paths

@@ -8,8 +8,10 @@ set objects $::env(OBJECTS_DIR)
 
 # TARGETS
 # Setup at SS is held to the release's 5 ps. Hold at FF is repaired only where it fails, because any margin above zero
-# also pads the ends that meet it narrowly. The clock tree and global route stages leave hold its 5 ps.
-set setup_target 5.0
+# also pads the ends that meet it narrowly. The clock tree and global route stages leave hold its 5 ps. A layout may
+# set its own setup target (ECO_SETUP_TARGET, in ps; grade.mk).
+set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] && $::env(ECO_SETUP_TARGET) ne "" ?
+                        double($::env(ECO_SETUP_TARGET)) : 5.0}]
 set hold_target 0.0
 
 proc slack_summary {corner delay target} {

@@ -20,8 +20,10 @@ read_spef $objects/5_5_vt_recovery_before.spef
 # Over sign-off's worst 100 setup ends, the flow's extracted timing read 0.6 to 1.1 ps below sign-off on average
 # (run 006), but on the layout of commit 492a27f this stage's 6 ps read 5.21 ps at sign-off. Recovery brings
 # many ends down to the margin, so it is 7 ps at SS. A layout that comes in below the margin keeps its own worst
-# slack as the floor, and hold at FF keeps its worst slack.
-set setup_margin 7.0
+# slack as the floor, and hold at FF keeps its worst slack. A layout may set its own margin (VT_RECOVERY_MARGIN, in
+# ps; grade.mk).
+set setup_margin [expr {[info exists ::env(VT_RECOVERY_MARGIN)] && $::env(VT_RECOVERY_MARGIN) ne "" ?
+                        double($::env(VT_RECOVERY_MARGIN)) : 7.0}]
 set tolerance 0.001
 
 proc setup_ends {limit} {

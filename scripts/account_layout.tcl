@@ -32,6 +32,15 @@ if {[info exists ::env(ACCOUNT_PATCH)]} {
 if {$patch_file ne ""} {
     present $patch_file "patch list"
 }
+# A netlist ECO (the 1,228.8 MHz grade, grade.mk) names the nets of its cones eco_ in the synthesized netlist that
+# ACCOUNT_ECO_NETLIST gives.
+set eco_netlist_file ""
+if {[info exists ::env(ACCOUNT_ECO_NETLIST)]} {
+    set eco_netlist_file [string trim $::env(ACCOUNT_ECO_NETLIST)]
+}
+if {$eco_netlist_file ne ""} {
+    present $eco_netlist_file "netlist of the netlist ECO"
+}
 set expected_revision [setting ACCOUNT_REVISION]
 if {![regexp {^0x[0-9a-fA-F]{1,2}$} $expected_revision]} {
     error "account: ACCOUNT_REVISION is not a byte in hex: $expected_revision"
@@ -1059,18 +1068,29 @@ if {$patch_file eq ""} {
         "[expr {[llength $patch_rows] - [llength $unmade]}] of [llength $patch_rows] connections of the patch made[expr {[llength $unmade] ? ", not [named $unmade]" : ""}]"
 }
 
+set spliced_nets {}
+if {$eco_netlist_file ne ""} {
+    set handle [open $eco_netlist_file]
+    foreach {- name} [regexp -all -inline -line {^\s*wire\s+(eco_\S+);} [read $handle]] {
+        dict set spliced_nets $name 1
+    }
+    close $handle
+    if {![dict size $spliced_nets]} {
+        error "account: $eco_netlist_file declares no net named eco_"
+    }
+}
 set eco_nets 0
 set strays {}
 foreach net [$block getNets] {
     if {[string match eco_* [$net getName]]} {
         incr eco_nets
-        if {![dict exists $patch_nets [plain [$net getName]]]} {
+        if {![dict exists $patch_nets [plain [$net getName]]] && ![dict exists $spliced_nets [plain [$net getName]]]} {
             lappend strays [$net getName]
         }
     }
 }
 verdict [expr {![llength $strays]}] eco.nets \
-    "$eco_nets nets named eco_, [llength $strays] of them not in the patch[expr {[llength $strays] ? " ([named $strays])" : ""}]"
+    "$eco_nets nets named eco_, [llength $strays] of them neither in the patch nor in the netlist ECO[expr {[llength $strays] ? " ([named $strays])" : ""}]"
 
 # SPARES THAT THE PATCH USES
 # A spare in use drives a net with a load from its output, as the patch lists it, and every input that the patch
