@@ -34,19 +34,19 @@ matlock_nce-eco,wire_length_um,387747
 matlock_nce_1229,bench_cycles,4532
 matlock_nce_1229,bench_elements_per_us,307.2
 matlock_nce_1229,bench_latency_cycles,34
-matlock_nce_1229,cell_area_um2,11273.1
+matlock_nce_1229,cell_area_um2,11314.7
 matlock_nce_1229,core_area_um2,28373
 matlock_nce_1229,die_area_um2,29108.7
 matlock_nce_1229,excepted_endpoints,975
 matlock_nce_1229,exceptions,15
-matlock_nce_1229,hold_slack_ns,0.00823
+matlock_nce_1229,hold_slack_ns,0.006716
 matlock_nce_1229,max_delays_ns,4.01692
 matlock_nce_1229,period_ns,0.8138
-matlock_nce_1229,power_mw,72.2681
-matlock_nce_1229,setup_slack_ns,0.006135
-matlock_nce_1229,synth_cells,72034
-matlock_nce_1229,timed_endpoints,53250
-matlock_nce_1229,wire_length_um,423312
+matlock_nce_1229,power_mw,72.359
+matlock_nce_1229,setup_slack_ns,0.009085
+matlock_nce_1229,synth_cells,72669
+matlock_nce_1229,timed_endpoints,53370
+matlock_nce_1229,wire_length_um,427465
 matlock_nce_lanes3,bench_cycles,3226
 matlock_nce_lanes3,bench_elements_per_us,414.82
 matlock_nce_lanes3,bench_latency_cycles,35
