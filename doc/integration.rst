@@ -10,9 +10,10 @@ on ASAP7 with six SRAMs, closed at 904 ps at SS.
 
 These notes are for the chip team. They say what the block delivers, what it
 needs from the chip around it, and what is still open. Releases 1.2, 1.3 and
-3.0 were laid out anew with the admission mend of run 032, while release 2.0
-still holds the layout of run 025. The sections ECO provisions and Scan
-describe release 1.2, and the section Release 1.3 its revision 0x02. The
+3.0 were laid out anew with the admission mend of run 032, and release 2.0
+with the same mend as a netlist ECO of its synthesis in run 033. The
+sections ECO provisions and Scan describe release 1.2, and the section
+Release 1.3 its revision 0x02. The
 other figures come from the layout of release 1.1 (run 014, built from
 commit 6f5ad58), unless a figure names another run. They have not been
 measured again on 1.2, whose views passed the same read-back with every port
@@ -583,18 +584,19 @@ To use the grade, the chip team changes:
   abstract LEF has the outline and pins of 1.2, which ``make grade-lef-check``
   compares, so the floorplan and the chip's wiring stay;
 * the scan patterns and the capture mask list. The grade's 16 chains hold
-  other flops in another order (644 or 645 flops each), so its chain file
+  other flops in another order (646 or 647 flops each), so its chain file
   (``scan_chains.txt`` of its build) and its own list,
-  ``signoff/capture_mask_1229.tsv`` (2,705 registers, written from the
+  ``signoff/capture_mask_1229.tsv`` (2,701 registers, written from the
   grade's sign-off timing), replace those of 1.2 and 1.3. No pattern set of
-  1.2 or 1.3 applies to it;
-* the power budget: 37.95 mW of standard cells at full load and 0.478 mW
+  1.2 or 1.3 applies to it. The layout of run 033 replaces that of run 025,
+  so views, chains and list are taken anew from it;
+* the power budget: 38.08 mW of standard cells at full load and 0.450 mW
   idle at TT, against 31.61 and 0.416 mW (power report, section Release
   2.0), and the SRAMs at 5.56 mW for a 256x128 macro and 3.34 mW for a smaller
   one in IR drop.
 
-The spares of the grade are 1,022 cells in 73 groups (1.28% of its cells),
-every register within 15.2 um of a group, and its revision field stands as in
+The spares of the grade are 1,050 cells in 75 groups (1.31% of its cells),
+every register within 13.8 um of a group, and its revision field stands as in
 1.3 (bit 1 on its tie-high). A metal change of the grade is a change of the
 grade's own layout, with its own patch list; the ECO of 1.3 does not apply to
 it.

@@ -275,7 +275,8 @@ power bench is a copy of the locked bench with the clock period changed by
 ``grade/power_tb.patch`` (the time precision goes to 100 fs as well, so that
 a half period of 406.9 ps is exact), and the check holds every window's
 period, from its span and cycle count, to the SDC's 813.8 ps. The same
-scripts on the 2.0 layout (run 025) gave:
+scripts on the 2.0 layout of run 025, and on its layout with the admission
+mend of run 033, gave:
 
 .. list-table:: Standard-cell power at TT, three seeds (mW)
    :header-rows: 1
@@ -283,19 +284,23 @@ scripts on the 2.0 layout (run 025) gave:
    * - Figure
      - 1.3 (run 020)
      - 2.0 (run 025)
+     - 2.0 (run 033)
      - Limit of 2.0
    * - Full load, mean
      - 31.609 (31.591 to 31.635)
      - 37.947 (37.922 to 37.971)
+     - 38.078 (38.054 to 38.102)
      - at most 38.6 (1.3's energy per element plus 10%, at 307.2 M
        elements/s)
    * - Energy per element at full load
      - 114.3 pJ (31.609 mW at 276.48 M elements/s)
      - 123.5 pJ (37.947 mW at 307.2 M elements/s)
+     - 124.0 pJ (38.078 mW at 307.2 M elements/s)
      - at most 125.7 pJ
    * - Idle, worst
      - 0.416, 1.32%
      - 0.478, 1.26%
+     - 0.450, 1.18%
      - at most 0.55, within 15% of full load
 
 The energy per element rose by 8% against 1.3: the grade has 9% more cells
@@ -304,7 +309,11 @@ synthesis builds faster adders, and its cells are sized for the shorter
 period; SLVT is 9.6% of the cells against 8.5%. Idle power rose by 15%, most
 of it in leakage (0.176 mW of logic leakage against the clock's 0.208 mW of
 internal and switching power), which follows the cell count and Vt mix. On
-the workload, sign-off priced 2.0 at 72.27 mW at TT, SRAMs included.
+the workload, sign-off priced 2.0 at 72.27 mW at TT, SRAMs included. The
+layout of run 033 adds the mend's 24 registers and 635 cells to the
+netlist; its full-load power is 0.3% higher, and its idle power 6% lower, with
+9.3% of its cells SLVT against 9.6%. Sign-off priced it at 72.36 mW on
+the workload.
 
 Release 3.0
 -----------

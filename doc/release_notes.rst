@@ -22,11 +22,11 @@ the 40 that the interface promises, in every part, and at three lanes a
 lane slot was lost when the sample or channel stream started a few cycles
 after the others (design review, cases M1 and M2). The RTL of every part is
 mended, and 1.2, 1.3 and 3.0 were laid out anew with it and signed off again
-(run 032). Their outlines, pins, ports, budgets and registers are unchanged,
-but their cells, scan chains, views and capture mask lists are new, and the
-chip must take them from run 032. Release 2.0 is
-not mended: every layout of the mended RTL missed setup at 813.8 ps, and its
-release is still the layout of run 025, which commit 6964365 builds.
+(run 032). Release 2.0 takes the mend as a netlist ECO of its own synthesis,
+laid out anew and signed off again (run 033). Their outlines, pins, ports,
+budgets and registers are unchanged but for the 24 registers that the mend
+adds, but their cells, scan chains, views and capture mask lists are new, and
+the chip must take them from runs 032 and 033.
 
 Changes
 ~~~~~~~
@@ -44,6 +44,13 @@ Changes
   one buffer after their leaf (section Outline and floorplan of the
   derivative).
 - The admission model runs the failing sequences as directed cases.
+- 2.0's netlist is release 2.0's synthesis with the data cones of the three
+  ready registers and the 24 ``port_index`` registers taken from a synthesis
+  of the mended RTL (specification, section Speed grade 1,228.8 MHz). Every
+  new synthesis of the mended RTL missed 813.8 ps and grew past the area
+  limit. Its ingress gate takes the SLVT cell, its ready registers are
+  clocked one buffer after their leaf, and its ECO and Vt recovery stages
+  keep 8 and 9 ps of setup.
 
 Figures
 ~~~~~~~
@@ -63,15 +70,26 @@ Figures
   spares, SLVT 11.5%, 42.99 mW at full load and 0.472 mW idle, IR drop
   2.12% and 1.81%, timing model 897.0 ps, views check 1,171
   passed, 2,703 registers in the capture mask list.
-- Every part: 276.55 or 414.82 elements/us, 34 or 35 cycles on the workload
-  and 40 at worst over every bench run, last_mismatch and llr_last included.
+- 2.0: SIGNOFF PASS, 29 checks. Setup +9.1 ps at SS, hold +6.7 ps at FF,
+  72,669 cells synthesized and 80,093 in the layout, 11,315 um2 of standard
+  cells, 1,050 spares, SLVT 9.3% in the layout, 38.08 mW at full load and
+  0.450 mW idle, IR drop 1.70% VDD and 1.53% VSS, timing model at SS
+  804.8 ps, views check 1,171 passed, 2,701 registers in the capture mask
+  list (run 033).
+- Every part: 276.55, 307.2 or 414.82 elements/us, 34 or 35 cycles on the
+  workload and 40 at worst over every bench run, last_mismatch and llr_last
+  included.
 
 Open items
 ~~~~~~~~~~
 
-- 2.0 is not mended (above). Its bench on the mended RTL passes, and its
-  layouts missed setup by 6 to 34 ps in the term stages, the result unit and
-  the accumulator, whose RTL the mend does not change.
+- The proof of 2.0's netlist ECO against its RTL ends inconclusive in every
+  form tried (run 033). Sign-off's rtl check proved all but 2,071 of its
+  31,887 compare points and ran those over 20,000 random cycles, and its
+  gatesim check ran the bench on the synthesized and the final netlist. CI
+  leaves the proof out.
+- 2.0 keeps 6.7 ps of hold at FF against 5 ps, 55 um2 of its area limit and
+  0.5 mW of its full-load power limit.
 - 1.2's full-load power rose to 31.75 mW against its 31.34 mW limit.
 - ``make release-1.2`` and ``make release-3.0`` passed on the new layouts
   (SIGNOFF PASS, 29 checks each, the records compared, in 27 and 29

@@ -1188,6 +1188,20 @@ gave worse placements, 40 ps more setup uncertainty in synthesis alone gave
 -43 ps, and the functional constraints in place of the common ones gave
 -19.6 ps at global route against -12.7.
 
+The admission mend (section Ingress) reaches the grade as a netlist ECO of
+that synthesis (run 033). Every new synthesis of the mended RTL drew the term
+stages, the result unit and the accumulator anew, missed 813.8 ps by 10 to
+21 ps after layout and grew by 130 to 300 um2. The grade's netlist is
+therefore release 2.0's synthesis, rebuilt from the sources with the mend
+taken back and held to that netlist's hash, with the data cones of the three
+ready registers and the 24 ``port_index`` registers taken from a synthesis
+of the mended sources (``scripts/netlist_splice.py``, ``grade.mk``). That
+synthesis builds the operators as release 2.0 did, and its constraints hold
+the stream ports' and ``res_ready``'s paths to the ready registers to the
+period less 40 ps, the lead of those registers' clock over the registers'
+mean arrival after the tree (``constraints/eco_1229.sdc``). The layout then
+runs on the spliced netlist as on any synthesis.
+
 RTL changes
 ~~~~~~~~~~~
 
@@ -1245,11 +1259,17 @@ The outline, pins, SRAM columns, halos and power grid are those of 1.2. The
 unit clock gates stand under the clock port as in 1.2, but for
 ``u_ingress_gate``, whose enable holds the three port valids: it stands by
 its enable's driver, which shortens that wire by some 40 um and delays its
-own clock, and it takes the LVT gate, whose enable setup at SS is 41 ps
-against the RVT gate's 57. A bound on the tree's skew (25 ps) gave -23.7 ps
-after the tree against -13.2 without, and a budget of useful skew or of
-latency for late inputs changed nothing, so the tree is built as in 1.2. The
-repairs close every end within reach when the worst end stays behind.
+own clock, and it takes the SLVT gate, whose enable setup at SS is about
+9 ps shorter than the LVT gate's, itself 16 ps shorter than the RVT gate's
+(runs 023 and 033). After the tree the three ready registers are clocked one
+buffer after their leaf (``flow/post_cts_grade.tcl``), as at three lanes. A
+bound on the tree's skew (25 ps) gave -23.7 ps after the tree against -13.2
+without, and a budget of useful skew or of latency for late inputs changed
+nothing, so the tree is otherwise built as in 1.2. The repairs close every
+end within reach when the worst end stays behind, the ECO stage repairs
+setup up to 8 ps and Vt recovery keeps 9 ps: the paths from ``res_ready``
+read 2.2 ps less after the final extraction than in those stages, since
+their port budgets follow the mean clock arrival anew (run 033).
 
 Timing budget at 813.8 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -358,6 +358,19 @@ grade-checks`` are those of 1.2 on the grade's build, with the power check
 on the patched power bench described above and the grade's own chains; the
 capture mask list is ``signoff/capture_mask_1229.tsv``.
 
+The grade's netlist is a netlist ECO: release 2.0's synthesis with the cones
+of the admission mend's 27 registers taken from a synthesis of the mended RTL
+(specification, section Speed grade 1,228.8 MHz). The splice checks only
+what it can see: every register and port that a cone reads is found in the
+base by name, the register list matches the count given, and no net gets two
+drivers; the base must have release 2.0's hash. The own equivalence check
+(``make grade-equiv``) ends inconclusive on that netlist in every form tried
+(run 033), so it fails, runs last in ``make signoff-2.0`` and is left out of
+CI. What stands for it is sign-off's rtl check, which proves all but about
+2,000 of the 31,887 compare points and runs the rest over 20,000 random
+cycles, sign-off's gatesim, which passes the bench on the spliced and the
+final netlist, and the bench's latency check over every run.
+
 The three-lane derivative
 -------------------------
 
