@@ -138,8 +138,11 @@ Results
      - 0.416
    * - SRAMs, counted
      - 26.000
-     -
-     -
+     - not counted
+     - not counted
+     - 26.000
+     - not counted
+     - not counted
    * - SRAMs, Liberty (reference)
      - 14.268
      - 0.773

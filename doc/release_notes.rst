@@ -91,9 +91,10 @@ Open items
 - 2.0 keeps 6.7 ps of hold at FF against 5 ps, 55 um2 of its area limit and
   0.5 mW of its full-load power limit.
 - 1.2's full-load power rose to 31.75 mW against its 31.34 mW limit.
-- ``make release-1.2`` and ``make release-3.0`` passed on the new layouts
-  (SIGNOFF PASS, 29 checks each, the records compared, in 27 and 29
-  minutes). ``make release-1.3`` was not run.
+- ``make release-1.2``, ``make release-1.3`` and ``make release-3.0`` passed
+  on the new layouts (SIGNOFF PASS, 29 checks each, the records compared, in
+  27, 24 and 29 minutes; 1.3's in run 033), and ``make release-2.0`` on its
+  layout of run 033 (30 checks, 23 minutes).
 - 3.0's hold at FF is +5.6 ps against 5, and its standard-cell area is
   12,467 um2 against 12,500. Its coverage is 99.3% of lines and 97.2% of
   branches.

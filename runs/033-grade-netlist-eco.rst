@@ -188,8 +188,8 @@ but 2,071 compare points, and ran those, in the regeneration lanes'
 products, over 20,000 random cycles; its gatesim check passed the bench on
 both netlists.
 
-Release run
------------
+Release runs
+------------
 
 ``make release-2.0`` on the same build after the record was committed
 (be4d77f), 23 min 14 s:
@@ -198,6 +198,17 @@ Release run
 
    PASS  record       18 of 18 items passed
    SIGNOFF PASS matlock_nce_1229: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make release-1.3``, which run 032 left out, on the 1.3 build of that run
+(a94b39a), 23 min 51 s:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS matlock_nce-eco: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI on a clean clone of c058ece passed in 12 min 13 s beside the release run
+of 1.3, with the grade's two syntheses and netlist ECO through placement.
 
 Not done
 --------

@@ -147,9 +147,10 @@ Release 3.0, Release 2.0 and Release 1.3):
   but 2,071 of 31,887 compare points and compared those over 20,000 random
   cycles, and its gatesim check ran the bench on the synthesized and final
   netlists.
-- Of the release runs on the layouts of run 032, `make release-1.2` and
-  `make release-3.0` passed (29 checks each, the records compared), and
-  `make release-1.3` was not run.
+- Each release run passed with its record compared: `make release-1.2`,
+  `make release-1.3` and `make release-3.0` on the layouts of run 032 (29
+  checks each; 1.3's run in `runs/033`), and `make release-2.0` on that of
+  run 033 (30 checks).
 - 3.0 has +5.6 ps of hold at FF against 5 ps and 12,467 um2 of standard
   cells against 12,500, and the bench leaves 0.7% of its lines and 2.8% of
   its branches unreached (`runs/032`).
@@ -263,7 +264,8 @@ cores beside a sign-off run. With the grade beside 1.2 it passed on a clean
 clone in 11 minutes, beside a sign-off run (`runs/026`), and with the
 derivative as well in 15 minutes 46 seconds (commit 7495a0e), and with the
 admission mend in 13 minutes 33 seconds alone on 15 cores (commit a6a7af9,
-run 032).
+run 032), and with the grade's netlist ECO in 12 minutes 13 seconds beside a
+release run (commit c058ece, run 033).
 
 The project needs the installed sign-off command `signoff`, which it uses as
 it is and never copies, and the tools that `tools/README.rst` lists.
