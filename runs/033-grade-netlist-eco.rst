@@ -104,6 +104,11 @@ The layout runs on that netlist as on any synthesis. Layouts of the ECO:
 A clean build (``make grade-finish`` from an empty ``build/grade``) gave the
 last layout again: +7.1 ps setup, +6.8 ps hold, 18,100 um2, SLVT 9.3%.
 
+The other parts keep their layouts. ``make finish`` of 1.2, which the new
+constraints file sent back to synthesis, and ``make lanes3-finish`` of 3.0
+from its tree stage, both with the changed ECO and Vt recovery scripts, gave
+final DEFs and netlists byte-identical to those signed off in run 032.
+
 Sign-off
 --------
 

@@ -29,8 +29,8 @@ sequence and, at three lanes, books bundle ends from the bundle's length and
 repacks the frame reservation. 1.2, 1.3 and 3.0 were laid out anew with it
 and signed off again (run 032). 2.0 takes it as a netlist ECO of release
 2.0's own synthesis, laid out anew and signed off again (run 033); the proof
-of that netlist against the RTL ends inconclusive (Open below). One of the project's
-own targets of 1.2 is not met: standard-cell power at full load is 31.75 mW
+of that netlist against the RTL ends inconclusive (Open below). One of the
+project's own targets of 1.2 is not met: standard-cell power at full load is 31.75 mW
 against 31.34 (`tb/pending`). What each release changed, its own targets and
 its full figures are in the [Matlock-NCE release notes](doc/release_notes.rst).
 
@@ -135,6 +135,10 @@ Closed:
   specification, section Targets of 3.0, met in run 032, with its own
   outline, pins, sign-off configuration, checks, views and capture mask list,
   in `make signoff`, `make release` and CI
+- the release runs of every part on its latest layout, each SIGNOFF PASS with
+  its record compared: `make release-1.2`, `make release-1.3` and
+  `make release-3.0` on the layouts of run 032 (29 checks each; 1.3's run in
+  `runs/033`), and `make release-2.0` on that of run 033 (30 checks)
 
 Open (in full in the Matlock-NCE release notes, sections Admission mend,
 Release 3.0, Release 2.0 and Release 1.3):
@@ -142,15 +146,11 @@ Release 3.0, Release 2.0 and Release 1.3):
 - The equivalence proof of 2.0's netlist ECO against the mended RTL ends
   inconclusive (exit 2) in every job tried: with the donor synthesis's
   stages as hints, with the base's, with both (the checker refused the
-  second ladder), and with the reset named (`runs/033`). `make grade-equiv` fails so, as the last step of
-  `make signoff-2.0`, and CI leaves it out. Sign-off's rtl check proved all
-  but 2,071 of 31,887 compare points and compared those over 20,000 random
-  cycles, and its gatesim check ran the bench on the synthesized and final
-  netlists.
-- Each release run passed with its record compared: `make release-1.2`,
-  `make release-1.3` and `make release-3.0` on the layouts of run 032 (29
-  checks each; 1.3's run in `runs/033`), and `make release-2.0` on that of
-  run 033 (30 checks).
+  second ladder), and with the reset named (`runs/033`). `make grade-equiv`
+  fails so, as the last step of `make signoff-2.0`, and CI leaves it out.
+  Sign-off's rtl check proved all but 2,071 of 31,887 compare points and
+  compared those over 20,000 random cycles, and its gatesim check ran the
+  bench on the synthesized and final netlists.
 - 3.0 has +5.6 ps of hold at FF against 5 ps and 12,467 um2 of standard
   cells against 12,500, and the bench leaves 0.7% of its lines and 2.8% of
   its branches unreached (`runs/032`).
