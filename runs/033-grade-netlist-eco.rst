@@ -89,7 +89,7 @@ The layout runs on that netlist as on any synthesis. Layouts of the ECO:
   their old places, new ones at their neighbours' mean) left the new cones
   badly placed, and was dropped.
 * The ingress gate takes the SLVT cell, whose enable setup is 8.9 ps shorter
-  than the LVT cell's at SS (sign-off timing of the layout before, with the
+  than the LVT cell's at SS (the final timing of the layout before, with the
   cell swapped: +13.1 ps against +4.2 ps), and ``flow/post_cts_grade.tcl``
   clocks the three ready registers one buffer after their leaf, as at three
   lanes (``flow/ready_clock.tcl``, now shared; the three-lane layout rebuilt
