@@ -187,7 +187,8 @@ budget of 1,500 s:
 The donor's stages describe a synthesis whose datapath is not the base's,
 and the base's describe the RTL before the mend, so neither ladder reaches
 the spliced netlist. ``make grade-equiv`` on the committed layout gave
-exit 2 after 500 s with the donor's stages as hints. It is the last step of
+exit 2 after 500 s with the donor's stages as hints, and the same job with a
+budget of 5,400 s and 8 threads ended so after 527 s. It is the last step of
 ``make signoff-2.0``, and CI leaves it out. Sign-off's rtl check proved all
 but 2,071 compare points, and ran those, in the regeneration lanes'
 products, over 20,000 random cycles; its gatesim check passed the bench on
