@@ -377,16 +377,15 @@ core, about 4 ``clk`` and 3 ``hclk`` cycles, then ends OKAY or ERROR.
      - RW
      - ``[7:0]`` weight table entry i (0 to 31), reset value 128 - 4i
 
-A weight write is taken only while ``STATUS.busy`` reads 0, that is while no
-bundle is open anywhere in the core, and answers ERROR otherwise. Software
-pauses the streams at a bundle boundary, waits for ``busy`` to fall and then
-writes. The outcome of requests that meet is in the interface specification,
+A weight write is taken only while ``STATUS.busy`` reads 0, and answers ERROR
+otherwise. Software pauses the streams at a bundle boundary, waits for
+``busy`` to fall and then writes. The outcome of requests that meet is in the interface specification,
 section Outcomes where requests meet.
 
 Scan
 ----
 
-The flops are stitched into 16 chains of 642 or 643 scan flops. Chain 0
+The flops are stitched into 16 chains of 643 or 644 scan flops. Chain 0
 starts with the 67 ``hclk`` flops and passes to ``clk`` flops through a
 lockup latch. From release 1.1 on the flops are ordered clock gate by clock
 gate, so that a chain seldom passes from one gate's subtree to another's,
@@ -401,15 +400,16 @@ synchronizers are not scanned. In functional mode ``test_mode`` and
 ``scan_en`` must be held at 0.
 
 The chain order of a layout is in ``build/flow/results/scan_chains.txt`` of
-that build and changes with each layout. The 140 spare flops are plain
+that build and changes with each layout. The 142 spare flops are plain
 flops outside the chains.
 
 From release 1.2, sign-off times ``scan_en`` switching in shift mode, where
 it is no longer held. Its paths to every SE pin and clock gate test enable,
 on ``clk`` and on ``hclk``, are timed for setup and hold at SS, TT and FF
 against the shift budget of 0 to 4 ns after the mean clock arrival. In the
-1.2 layout ``scan_en`` settles 4.9 ns before the next tester edge at SS, and
-its hold is at least 62 ps at FF (runs 017 and 018). In shift it is timed
+1.2 layout ``scan_en`` settles 4.7 ns before the next tester edge at SS, and
+its hold is at least 45 ps at FF (``make scan-enable-timing`` on the sign-off
+timing of run 032). In shift it is timed
 from ``clk`` alone; the functional constraints give it a launch on ``hclk``
 as well, so that the flow repairs its hold at the ``hclk`` loads. The tester may therefore switch
 ``scan_en`` anywhere in that budget, once per cycle.
@@ -436,9 +436,9 @@ ECO provisions
 From release 1.2 the layout carries spare cells and a revision field that a
 change on metal and via layers alone can use.
 
-Spare cells stand in 70 identical groups spread over the standard-cell
-area, outside the SRAMs and their halos, so that every register lies within
-about 14 um of a group (at most 20 um). Each group holds two INVx2, two
+Spare cells stand in identical groups, 71 in 1.2, spread over the
+standard-cell area, outside the SRAMs and their halos, so that every
+register lies within about 14 um of a group (at most 20 um). Each group holds two INVx2, two
 NAND2x1, two NOR2x1, AO21x1, OA21x2, AO22x1, XOR2x1, BUFx2 and two
 DFFHQNx1 in LVT, and the RVT delay cell HB4xp67. The kit has no 2:1 mux
 cell, so AO22x1 with one of the group's inverters on its select serves as
@@ -621,25 +621,25 @@ A chip team takes:
   own outline, 163.386 x 204.002 um, and pins: the three input streams on
   the west edge on M6, the results on the east edge on M6, AHB, clocks,
   resets and test on the north edge on M5;
-* the scan patterns of its own chains, 16 of 750 or 751 flops (the chain
+* the scan patterns of its own chains, 16 of 756 or 757 flops (the chain
   file ``scan_chains.txt`` of its build), and its capture mask list,
-  ``signoff/capture_mask_lanes3.tsv`` (2,701 registers). No pattern set of
+  ``signoff/capture_mask_lanes3.tsv`` (2,703 registers). No pattern set of
   the two-lane parts applies;
-* the power budget: 42.70 mW of standard cells at full load and 0.474 mW
-  idle at TT (power report, section Release 3.0), and the SRAMs at 7.5 mW
-  for a 256x128 macro and 4.5 mW for a smaller one in IR drop.
+* the power budget: 42.99 mW of standard cells at full load and 0.472 mW
+  idle at TT (run 032; power report, section Release 3.0), and the SRAMs at
+  7.5 mW for a 256x128 macro and 4.5 mW for a smaller one in IR drop.
 
-Its spares are 1,134 cells (1.30% of its cells), every register within
-13.7 um of a group, and its revision field stands as in 1.3.
+Its spares are 1,176 cells (1.33% of its cells), every register within
+13.8 um of a group, and its revision field stands as in 1.3.
 
 Open items
 ----------
 
-* The latency bound of 40 cycles is met with no margin, and hold at FF has
-  6.8 ps in 1.2 (6.4 ps in 1.1).
+* The latency bound of 40 cycles is met with no margin.
 * Capture paths between ``hclk`` and ``clk`` are not timed for hold, and the
   300 registers of ``signoff/capture_mask.tsv`` must be masked in capture.
-  In 1.3 the flops behind the result unit's clock gate are masked as well.
+  In 1.3, 2.0 and 3.0 the flops behind the result unit's clock gate are
+  masked as well, each part by its own list.
 * A read of ``BUNDLES`` and the clear that follows it are two accesses, so
   in 1.3 a bundle that closes between them is counted in neither.
 * Spare flops have no reset and no scan and run only while their unit's

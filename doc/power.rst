@@ -9,10 +9,13 @@ the root of the tree, the free-running frame counter, the synchronizers and
 leakage remain. Idle standard-cell power must stay within 15% of full load,
 with at least 92% of flops behind clock gates.
 
-The figures of release 1.2 come from its rebuild in run 018, and those of
-release 1.1 from its rebuild in run 014 (commit 6f5ad58), both priced by the
-same committed check ``make -f tools/power.mk power``. Release 1.0's figures
-are in run 011.
+The breakdown below is that of release 1.2's layout of run 018 and of
+release 1.1's rebuild in run 014 (commit 6f5ad58), both priced by the same
+committed check ``make -f tools/power.mk power``. The present layouts, those
+of the admission mend, were priced by the same check in runs 032 and 033;
+their totals stand beside the earlier ones in the tables below, and their
+breakdown by part was not written out. Release 1.0's figures are in run
+011.
 
 Method
 ------
@@ -203,14 +206,16 @@ standard-cell leakage of each corner:
      - Measured
    * - Idle against full-load standard-cell power
      - at most 15%
-     - 1.32% in 1.2 (1.30% in 1.1), the highest idle figure of either kind
-       over the lowest full-load figure
+     - 1.32% in 1.2 of run 018 and 1.29% in that of run 032 (1.30% in
+       1.1), the highest idle figure of either kind over the lowest
+       full-load figure
    * - Standard-cell power at full load, release 1.2
      - at most 31.34 mW (1.1 plus 1%)
-     - 31.608 mW, not met
+     - 31.608 mW in run 018, 31.748 mW on the layout of run 032, not met
    * - Idle standard-cell power, release 1.2
      - at most 0.443 mW (1.1 plus 10%)
-     - 0.416 mW, of which the spares take 1.1 uW of leakage
+     - 0.416 mW in run 018, of which the spares take 1.1 uW of leakage,
+       and 0.408 mW in run 032
    * - Flops behind clock gates
      - at least 92%
      - 99.45%, 10,228 of 10,285 in the synthesized netlist
@@ -244,30 +249,38 @@ apart. Against the sign-off figure, idle would be 1.52% of full load on 1.1
 Release 1.3
 -----------
 
-Release 1.3 is the 1.2 layout with the metal-only patch of revision 0x02,
-so no cell changes, 27 spare cells come into use and 77 nets are routed
-again. The same check on the 1.3 layout (run 020) gave:
+Release 1.3 is revision 0x02, laid out with the flow of 1.2 (run 032). Up
+to commit 6964365 it was the 1.2 layout with a metal-only patch, in which no
+cell changed and 27 spare cells came into use (run 020). The same check
+gave:
 
 .. list-table:: Standard-cell power at TT, three seeds (mW)
    :header-rows: 1
 
    * - Figure
      - 1.2 (run 018)
-     - 1.3 (run 020)
+     - 1.3, metal-only (run 020)
+     - 1.2 (run 032)
+     - 1.3 (run 032)
      - Limit of 1.3
    * - Full load, mean
      - 31.608 (31.590 to 31.634)
      - 31.609 (31.591 to 31.635)
-     - at most 31.77 (1.2 plus 0.5%)
+     - 31.748 (31.729 to 31.778)
+     - 31.281 (31.260 to 31.310)
+     - at most 31.77 (1.2 of run 018 plus 0.5%)
    * - Idle, worst
      - 0.416, 1.32%
      - 0.416, 1.32%
+     - 0.408, 1.29%
+     - 0.423, 1.35%
      - at most 0.443, within 15% of full load
 
-The spares in use switch only when the clear's decode does, which no power
-window exercises, so their only cost is their leakage, which they paid as
-spares too. The figures move by 1 uW, within the spread of the seeds. On
-the workload, sign-off priced 1.3 at the same 65.54 mW as 1.2.
+In the metal-only change the spares in use switch only when the clear's
+decode does, which no power window exercises, so their figures moved by
+1 uW, within the spread of the seeds. In run 032 each part was synthesized
+and laid out anew, and the two differ by 0.47 mW at full load; the
+difference has not been traced.
 
 Release 2.0
 -----------
@@ -326,8 +339,8 @@ Release 3.0 is the three-lane derivative at 904 ps, whose lanes carry
 clock is that of 1.2, and the check holds every full-load window to at least
 365 elements (95% of the 384 that three lanes take in 1,024 cycles), which
 the full-load logs of a two-lane netlist (256 and 252 elements) fail
-(``make lanes3-power-case``). The same scripts on the 3.0 layout (run 029)
-gave:
+(``make lanes3-power-case``). The same scripts on the 3.0 layout of run
+029, and on its layout with the admission mend of run 032, gave:
 
 .. list-table:: Standard-cell power at TT, three seeds (mW)
    :header-rows: 1
@@ -335,22 +348,27 @@ gave:
    * - Figure
      - 1.3 (run 020)
      - 3.0 (run 029)
+     - 3.0 (run 032)
      - Limit of 3.0
    * - Full load, mean
      - 31.609 (31.591 to 31.635)
      - 42.697 (42.666 to 42.724)
+     - 42.987 (42.950 to 43.021)
      - at most 47.4 (1.3's 114.3 pJ per element at 414.7 M elements/s)
    * - Elements in each full-load window
      - 256
+     - 384
      - 384
      - at least 365
    * - Energy per element at full load
      - 114.3 pJ (31.609 mW at 276.48 M elements/s)
      - 103.0 pJ (42.697 mW at 414.72 M elements/s)
+     - 103.7 pJ (42.987 mW at 414.72 M elements/s)
      - at most 114.3 pJ
    * - Idle, worst
      - 0.416, 1.32%
      - 0.474, 1.11%
+     - 0.472, 1.10%
      - at most 0.55, within 15% of full load
 
 The energy per element fell by 10% against 1.3: the third lane adds the
@@ -359,7 +377,9 @@ accumulator's registers, the result buffers and the clock tree's trunk are
 shared by more elements. Idle power rose by 14%, most of it in leakage
 (0.177 mW of logic leakage against the clock's 0.206 mW of internal and
 switching power), which follows the cell count (87,551 against 73,367). On
-the workload, sign-off priced 3.0 at 88.51 mW at TT, SRAMs included.
+the workload, sign-off priced 3.0 at 88.51 mW at TT, SRAMs included. The
+layout of run 032 takes 0.7% more at full load, and sign-off priced it at
+88.70 mW on the workload.
 
 Limits of the figures
 ---------------------

@@ -4,11 +4,12 @@ Matlock-NCE release notes
 Matlock-NCE is the noise covariance estimator of an LTE/NR handset modem, one
 flat hard macro on ASAP7 with six SRAMs and two lanes. Releases 1.0 to 1.3
 are built for 904 ps (1,105.92 MHz) at SS, 0.63 V, 100 C, and each was
-signed off with SIGNOFF PASS. Release 1.2 is the tape-out base, and 1.3 is a
-metal-only change on it. Release 2.0 is the 1,228.8 MHz grade of the same
-block, signed off with SIGNOFF PASS at 813.8 ps. Release 3.0 is the
-three-lane derivative (LANES = 3) at 904 ps, a new macro with its own
-outline and pins, signed off with SIGNOFF PASS.
+signed off with SIGNOFF PASS. Release 1.2 is the tape-out base, and 1.3 is
+revision 0x02 of it, a layout of its own with the flow, outline and pins of
+1.2. Release 2.0 is the 1,228.8 MHz grade of the same block, signed off with
+SIGNOFF PASS at 813.8 ps. Release 3.0 is the three-lane derivative (LANES =
+3) at 904 ps, a new macro with its own outline and pins, signed off with
+SIGNOFF PASS.
 
 Every figure below names the run that made it. The run records are in
 ``runs/``.
@@ -26,10 +27,8 @@ mended, and 1.2, 1.3 and 3.0 were laid out anew with it and signed off again
 laid out anew and signed off again (run 033). Their outlines, pins, ports,
 budgets and registers are unchanged but for the 24 registers that the mend
 adds, but their cells, scan chains, views and capture mask lists are new, and
-the chip must take them from runs 032 and 033.
-
-Changes
-~~~~~~~
+the chip must take them from runs 032 and 033. Each release's section gives
+the figures of its present layout.
 
 - The ingress judges a stream ahead from the ports' places in the element
   sequence, not from their counts, which held the beats past a mismatched
@@ -37,13 +36,9 @@ Changes
 - At three lanes the ingress keeps each open bundle's length, books an
   element and its end from it, and repacks the frame reservation from the
   elements booked and not issued (section Admission at three lanes).
-- 1.3 is a new layout of revision 0x02 with the flow of 1.2, no longer a
-  metal-only change of the 1.2 layout. That change stays in the tree for the
-  1.2 layout of commit 6964365 (specification, section Revision 0x02).
 - 3.0's ingress gate takes the LVT cell and its ready registers are clocked
   one buffer after their leaf (section Outline and floorplan of the
   derivative).
-- The admission model runs the failing sequences as directed cases.
 - 2.0's netlist is release 2.0's synthesis with the data cones of the three
   ready registers and the 24 ``port_index`` registers taken from a synthesis
   of the mended RTL (specification, section Speed grade 1,228.8 MHz). Every
@@ -51,53 +46,36 @@ Changes
   limit. Its ingress gate takes the SLVT cell, its ready registers are
   clocked one buffer after their leaf, and its ECO and Vt recovery stages
   keep 8 and 9 ps of setup.
-
-Figures
-~~~~~~~
-
-- 1.2: SIGNOFF PASS, 28 checks. Setup +7.1 ps at SS, hold +7.8 ps at FF,
-  65,613 cells synthesized and 73,444 in the layout, 10,339 um2 of standard
-  cells, 994 spares, SLVT 7.7% in the layout, 31.75 mW at full load and
-  0.408 mW idle, IR drop 1.53% VDD and 1.35% VSS, timing model at SS
-  897.0 ps, views check 1,171 passed, 300 registers in the capture mask list.
-- 1.3: SIGNOFF PASS, 28 checks. Setup +7.0 ps at SS, hold +7.3 ps at FF,
-  65,245 cells synthesized and 73,165 in the layout, 10,288 um2, 980 spares,
-  SLVT 8.8%, 31.28 mW at full load and 0.423 mW idle, IR drop 1.52% and
-  1.32%, timing model 897.1 ps, views check 1,171 passed, 2,703 registers in
-  the capture mask list.
-- 3.0: SIGNOFF PASS, 28 checks. Setup +7.0 ps at SS, hold +5.6 ps at FF,
-  80,035 cells synthesized and 88,751 in the layout, 12,467 um2, 1,176
-  spares, SLVT 11.5%, 42.99 mW at full load and 0.472 mW idle, IR drop
-  2.12% and 1.81%, timing model 897.0 ps, views check 1,171
-  passed, 2,703 registers in the capture mask list.
-- 2.0: SIGNOFF PASS, 29 checks. Setup +9.1 ps at SS, hold +6.7 ps at FF,
-  72,669 cells synthesized and 80,093 in the layout, 11,315 um2 of standard
-  cells, 1,050 spares, SLVT 9.3% in the layout, 38.08 mW at full load and
-  0.450 mW idle, IR drop 1.70% VDD and 1.53% VSS, timing model at SS
-  804.8 ps, views check 1,171 passed, 2,701 registers in the capture mask
-  list (run 033).
-- Every part: 276.55, 307.2 or 414.82 elements/us, 34 or 35 cycles on the
-  workload and 40 at worst over every bench run, last_mismatch and llr_last
-  included.
+- The admission model runs the failing sequences as directed cases.
 
 Open items
-~~~~~~~~~~
+----------
 
-- The proof of 2.0's netlist ECO against its RTL ends inconclusive in every
-  form tried (run 033). Sign-off's rtl check proved all but 2,071 of its
-  31,887 compare points and ran those over 20,000 random cycles, and its
-  gatesim check ran the bench on the synthesized and the final netlist. CI
-  leaves the proof out.
-- 2.0 keeps 6.7 ps of hold at FF against 5 ps, 55 um2 of its area limit and
-  0.5 mW of its full-load power limit.
-- 1.2's full-load power rose to 31.75 mW against its 31.34 mW limit.
-- ``make release-1.2``, ``make release-1.3`` and ``make release-3.0`` passed
-  on the new layouts (SIGNOFF PASS, 29 checks each, the records compared, in
-  27, 24 and 29 minutes; 1.3's in run 033), and ``make release-2.0`` on its
-  layout of run 033 (30 checks, 23 minutes).
-- 3.0's hold at FF is +5.6 ps against 5, and its standard-cell area is
-  12,467 um2 against 12,500. Its coverage is 99.3% of lines and 97.2% of
-  branches.
+These stand in every part, or in every two-lane part where so said. Each
+release's section lists its own.
+
+- No clean checkout has rebuilt 1.2, 1.3, 2.0 and 3.0 in one ``make
+  signoff``.
+- The latency bound of 40 cycles has no margin: two one-element bundles
+  back to back take exactly 40 cycles.
+- Short bundles back to back run below full rate, since each holds a result
+  buffer for about 4 L + 31 cycles. The rates in the specification come from
+  the admission model (run 031); no bench run measures them.
+- Mutants survive the sign-off draw of every part, within its limits (each
+  release's figures). The verification plan, section Weaknesses, gives
+  their proofs and arguments.
+- The crossing check takes ``scan_en`` as 0 in both modes, so capture paths
+  between ``hclk`` and ``clk`` are timed for setup only. Their hold is cut,
+  and the pattern generator must mask the registers that capture them
+  (integration notes, section Scan). The masks of 1.3, 2.0 and 3.0 also take
+  the flops behind the result unit's clock gate, about 2,400, out of every
+  capture pattern, and the coverage lost is not measured.
+- A spare flop has no reset and no scan, and runs only while its unit's gate
+  is open. A fix that uses one must settle both (integration notes, section
+  ECO provisions).
+- The input ports into the ingress skid buffers take delay cells for hold
+  (about 700 in 1.1), because the ingress subtree is clocked after the mean
+  arrival that the port delays count from.
 
 Release 3.0
 -----------
@@ -153,29 +131,33 @@ Changes in 3.0
 Figures of 3.0
 ~~~~~~~~~~~~~~
 
-From run 029: setup +7.0 ps at SS, hold +8.3 ps at FF, 414.82
-elements/us in the workload and llr_last, latency 35 cycles in the workload
-and 40 at worst over every bench run, 79,301 cells synthesized and 87,551 in
-the layout, 12,302 um2 of standard cells, SLVT 9.1%, 99.53% of flops
-gated, 42.70 mW of standard cells at full load and 0.474 mW idle (1.11%),
-IR drop 2.12% VDD and 1.81% VSS, 1,134 spares (1.30%) with every register
-within 13.7 um, 16 chains of 750 or 751 flops, 2,701 registers in the
-capture mask list (``signoff/capture_mask_lanes3.tsv``), timing model at SS
-897.0 ps, views check 1,171 passed.
+From run 032, the whole sign-off run with ``--record`` inside ``make
+signoff-3.0`` on the build of 02aed30, and the own checks and views check of
+that build: SIGNOFF PASS with 28 checks, setup +7.0 ps at SS, hold +5.6 ps
+at FF, 414.82 elements/us in the workload and llr_last, latency 35 cycles in
+the workload and 40 at worst over every bench run, 80,035 cells synthesized
+and 88,751 in the layout, 12,467 um2 of standard cells, SLVT 11.5%, 99.53%
+of 12,115 flops gated, 42.99 mW of standard cells at full load and 0.472 mW
+idle (1.10%), IR drop 2.12% VDD and 1.81% VSS, 1,176 spares (1.33%) with
+every register within 13.8 um, 16 chains of 756 or 757 flops, 2,703
+registers in the capture mask list (``signoff/capture_mask_lanes3.tsv``),
+the routed netlist proved equivalent in 38 s, 99.3% of lines and 97.2% of
+branches covered, 28 of 30 mutants and 16 of 20 in control caught, timing
+model at SS 897.0 ps, views check 1,171 passed. ``make release-3.0`` passed
+with 29 checks, the record compared, in 29 minutes (run 032).
 
 Open items of 3.0
 ~~~~~~~~~~~~~~~~~
 
-- Setup (+7.0 ps) and hold (+8.3 ps) are within 3.3 ps of their 5 ps
-  targets, and standard-cell area is 198 um2 under its limit.
+- Hold at FF is +5.6 ps against 5 ps, and standard-cell area 12,467 um2
+  against 12,500.
+- The bench leaves 0.7% of the lines and 2.8% of the branches unreached: the
+  place of a port still inside a bundle that issue has closed, and two cases
+  of the repacking (run 032).
 - The latency bound at three lanes rests on the admission model, the
   assertion in every bench run and a written argument, not on a proof.
 - No assertion checks that SRAM writes stay out of the read phases (design
   review, case L1); the take rule keeps them out.
-- Short bundles back to back run below full rate, since each holds a result
-  buffer (case L4).
-- A clean checkout has not yet rebuilt 1.2, 1.3, 2.0 and 3.0 with ``make
-  signoff`` in one run.
 
 Release 2.0
 -----------
@@ -227,8 +209,8 @@ Changes in 2.0
 Figures of 2.0
 ~~~~~~~~~~~~~~
 
-From run 025 (the whole sign-off run with ``--record``, the release run, the
-own checks and the views check of the grade's build):
+From run 033: the whole sign-off run with ``--record`` on the build of
+c172fc1, the release run, and the own checks and views check of that build.
 
 .. list-table::
    :header-rows: 1
@@ -237,13 +219,15 @@ own checks and the views check of the grade's build):
      - 2.0
      - Target
    * - Sign-off
-     - SIGNOFF PASS, 29 passed; release run SIGNOFF PASS
+     - SIGNOFF PASS, 29 passed; ``make release-2.0`` SIGNOFF PASS, 30
+       passed, in 23 minutes
      - SIGNOFF PASS of ``matlock_nce_1229``
    * - Setup at SS in func
-     - +6.1 ps (``llr_valid`` to ``u_ingress.u_chn_skid.in_ready``)
+     - +9.1 ps (``g_lane[1].u_term.column[2]`` to ``product[27]``)
      - at least +5 ps at 813.8 ps
    * - Hold at FF in func and shift
-     - +8.2 ps (``u_buffer.chn_wd[171]`` to ``chn_wd[199]`` SI)
+     - +6.7 ps (``u_ingress.u_llr_skid.spare_data[18]`` to
+       ``spare_data[42]`` SI)
      - at least +5 ps
    * - Throughput, workload and every full-rate run
      - 307.2 elements/us
@@ -251,174 +235,114 @@ own checks and the views check of the grade's build):
    * - Latency, every bundle without backpressure
      - 40 cycles, workload 34
      - at most 40
+   * - Cells
+     - 72,669 synthesized (the netlist ECO), 80,093 in the layout
+     - at most 100,000
    * - SLVT share of the layout's cells
-     - 9.6% (7,690 of 79,977)
+     - 9.3% (7,474 of 80,093)
      - at most 25%
    * - Standard-cell area
-     - 11,273 um2
+     - 11,315 um2
      - at most 11,370 um2
    * - Standard-cell power at full load, TT, three seeds
-     - 37.95 mW (37.92 to 37.97)
+     - 38.08 mW (38.05 to 38.10)
      - at most 38.6 mW
    * - Idle standard-cell power
-     - 0.478 mW, 1.26%
+     - 0.450 mW, 1.18%
      - at most 0.55 mW and 15%
    * - Clock-gated flops
-     - 99.45% of 10,324
+     - 99.45% of 10,348
      - at least 92%
    * - Static IR drop
-     - 1.70% VDD, 1.48% VSS
+     - 1.70% VDD, 1.53% VSS
      - at most 3%
    * - Spare cells
-     - 1,022 (1.28%), every register within 15.2 um
+     - 1,050 (1.31%) in 75 groups, every register within 13.8 um
      - 1% to 2%, within 20 um
+   * - Scan
+     - 16 chains of 646 or 647 flops, 2,701 registers in the capture mask
+       list (``signoff/capture_mask_1229.tsv``)
+     - 16 balanced chains, own mask list
+   * - Coverage and mutants
+     - 100% of lines, 99.45% of branches; 28 of 30 and 18 of 20 in control
+     - 90%; 26 of 30 and 14 of 20
+   * - Equivalence with the RTL
+     - inconclusive (Open items of 2.0)
+     - proved
    * - Outline and pins
      - frozen check against 1.2 passed; LEF outline and 946 pins equal to
        1.2's
      - the same as 1.2
    * - Timing model at SS, clk minimum period
-     - 806.8 ps
+     - 804.8 ps; views check 1,171 passed
      - at most 813.8 ps
 
 Open items of 2.0
 ~~~~~~~~~~~~~~~~~
 
-- Setup (+6.1 ps) and hold (+8.2 ps) are within 3.2 ps of their targets, and
-  full-load power within 2% of its limit.
+- The proof of the netlist ECO against its RTL ends inconclusive in every
+  form tried (run 033), so ``make grade-equiv`` fails and CI leaves it out.
+  Sign-off's rtl check proved all but 2,071 of the 31,887 compare points and
+  ran those over 20,000 random cycles, and its gatesim check ran the bench on
+  the synthesized and the final netlist.
+- Hold at FF is +6.7 ps against 5 ps, standard-cell area 55 um2 under its
+  limit and full-load power 0.5 mW under its limit.
 - No sequential proof ties the grade's RTL to that of 1.3 (design review,
   G3); the extra edges of the ingress gate are not proved harmless (G6); no
   assertion ties ``column_im`` to the column select (G8).
 - The grade's power bench changes the bench's time precision as well as its
   clock period, since 406.9 ps does not fit a 1 ps precision.
-- The coverage lost to the grade's capture mask (2,705 registers) is not
-  measured.
 
 Release 1.3
 -----------
 
-Release 1.3 (commit bd51157, run 021) is the first change made on the 1.2
-layout as after tape-out, on metal and via layers alone. A word write to
-``BUNDLES`` clears the bundle count, and ``REVISION`` reads 0x02. The change
-uses 27 spare cells and the revision ties, reroutes 77 nets on M1 to M5, and
-leaves every cell and the masks from V5 up as they are. It follows the design
-review, cases E1 to E8, and runs 019 to 021.
+Release 1.3 is revision 0x02 of the 1,105.92 MHz part: a word write to
+``BUNDLES`` clears the bundle count, and ``REVISION`` reads 0x02
+(specification, section Revision 0x02; design review, cases E1 to E8). It
+is laid out from its own RTL with the flow and settings of 1.2 (run 032).
 
 Changes in 1.3
 ~~~~~~~~~~~~~~
 
 - The RTL change and the testbench change are patches in ``eco/``. Make
-  applies them to a copy under ``build/eco/src/``. The RTL, constraints,
-  layout scripts and sign-off configuration of 1.2 are as they were, and make
-  still rebuilds the 1.2 database, which the ECO stage checks against the
-  committed digest of release 1.2 before it starts.
-- The gate-level patch (``eco/patch.tsv``, specification, section Revision
-  0x02) decodes the clear from flop outputs in 5 spare gates and buffers it
-  in 3. It ANDs the clear into the counter's D gates in 18 and into the
-  result gate's enable in 1, and moves the inputs of revision bits 0 and 1 to
-  their other ties.
-- The stage routes the 77 changed nets alone on M1 to M5, with every other
-  net held as special wiring, and splices their wires back. The router
-  therefore re-lays nothing else.
-- The ECO has its own sign-off configuration
-  (``signoff/matlock_nce_eco.toml``) with the locked limits, a frozen table
-  and goals on the cells and nets changed. The own checks know it. The
-  layout account names the spares in use and reads the revision from the
-  ties, the patch's paths are timed (``make eco-timing``), and the ECO has
-  its own capture mask list.
-- The patched RTL is synthesized with the operator choices of the 1.2
-  synthesis, so that its multipliers and adders are those that the ECO
-  netlist keeps. Sign-off's equiv and the own equivalence check prove the
-  ECO netlist against it and against the patched RTL (run 021).
+  applies them to a copy under ``build/eco/src/`` and runs the flow of 1.2
+  on it in ``build/eco/flow/`` (``make eco-finish``). The RTL, constraints,
+  layout scripts and sign-off configuration of 1.2 stay as they are.
+- 1.3 has its own sign-off configuration (``signoff/matlock_nce_eco.toml``)
+  with the locked limits, its own capture mask list, and the own checks,
+  views and equivalence of its routed netlist (``make signoff-1.3``).
+
+Up to commit 6964365, 1.3 was a change on metal and via layers alone of the
+1.2 layout of that time, released at commit bd51157 (runs 019 to 021): 27
+spare cells and the revision ties in use, 77 nets rerouted on M1 to M5, and
+every cell and the masks from V5 up kept. Its stage (``eco/layout.mk``,
+``eco/patch.tsv`` and the scripts that they name) stays in the tree, runs at
+that commit, and is the worked example of a metal change of the present
+layouts.
 
 .. figure:: eco_nets.png
    :width: 60%
 
-   The wires of the 77 nets of the patch by layer, and the 27 spares in use,
-   over the die and the SRAMs (``make eco-picture``).
+   The metal-only change of commit 6964365: the wires of the 77 nets of its
+   patch by layer, and the 27 spares in use, over the die and the SRAMs.
 
 Compatibility of 1.3
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 keeps every cell, the clock tree, the pins and the masks from V5
-up of 1.2. Its scan chains are those of 1.2 in the same order, so the shift
-and chain tests of 1.2 apply. Capture patterns of 1.2 apply only with the
-1.3 mask list, because the clear reaches the counter and the result unit's
-clock gate from fields held on ``hclk`` (integration notes, section Release
-1.3). Software tells the revisions apart by ID bits 7:0.
-
-Targets of 1.3
-~~~~~~~~~~~~~~
-
-Each target is measured by the same committed scripts on both layouts (runs
-019 to 021).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target of 1.3
-     - Limit
-     - 1.2
-     - 1.3
-     - Source
-   * - Base layers
-     - the 1.2 layout, with no cell added, removed, resized or moved
-     - the release layout, equal to its committed digest
-       (``eco/release-1.2.digest``)
-     - start equal to the digest, frozen base_layers, placement and
-       clock_tree pass, and cells added, removed, resized and moved are 0
-     - layout digest, sign-off frozen and goals
-   * - Masks
-     - V5 and above unchanged, and the changed ones listed
-     -
-     - V5 to M9 unchanged, M1 to M5 and V1 to V4 changed (9 of 42 GDS
-       layers)
-     - sign-off frozen layers, layout digest ``layers``
-   * - Nets rerouted
-     - only the patch's own nets
-     -
-     - 77, the count of the nets of ``eco/patch.tsv`` (27 new)
-     - sign-off ``nets_rerouted``, goal
-   * - Spares used
-     - each named with the net it serves, and the rest tied, open and
-       dont_touch
-     - none
-     - 27 in 7 groups, each named in the account, and 953 left
-     - layout account with the patch list
-   * - Setup at SS in func, worst new path reported
-     - at least +5 ps
-     - +6.60 ps
-     - +5.67 ps, through the patch's nets +11.5 ps, through the gate enable
-       +340.2 ps
-     - sign-off slack, ``make eco-timing``
-   * - Hold at FF in func and shift, worst new path reported
-     - at least +5 ps
-     - +6.81 ps
-     - +6.81 ps, through the patch's nets +11.9 ps, through the gate enable
-       +152.4 ps
-     - sign-off slack, ``make eco-timing``
-   * - Standard-cell power at full load, TT, mean of three seeds
-     - at most 31.77 mW
-     - 31.61 mW
-     - 31.61 mW
-     - own power check
-   * - Idle standard-cell power
-     - at most 0.443 mW, within 15% of full load
-     - 0.416 mW, 1.32%
-     - 0.416 mW, 1.32%
-     - own power check
-   * - REVISION, ID
-     - 0x02, 0x4E43_4502
-     - 0x01, 0x4E43_4501
-     - 0x02, 0x4E43_4502 in the bench on the ECO netlist and in the account
-     - sign-off gatesim, layout account
+Release 1.3 drops in for 1.2: its outline, pins, supply straps, port budgets
+and the constraints of both modes are those of 1.2. Its cells, clock tree,
+spares and routing are its own, and so are its scan chains, their order and
+its capture mask list (``signoff/capture_mask_eco.tsv``), so patterns of
+1.2 do not apply to it (integration notes, section Release 1.3). Software
+tells the revisions apart by ID bits 7:0.
 
 Figures of 1.3
 ~~~~~~~~~~~~~~
 
-The figures come from run 021, the whole sign-off run of the ECO with
-``--record`` inside ``make signoff`` on a clean checkout of 1455fec, and from
-the own checks of the same build. The views check is that of run 020, on the
-same layout.
+From run 032, the whole sign-off run with ``--record`` inside ``make
+signoff-1.3`` on the build of a94b39a, and the own checks and views check of
+that build. The limits are those of 1.2 but for power, whose limits are
+1.3's own (specification, section Targets of 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -429,11 +353,11 @@ same layout.
      - Source
    * - Core clock, setup at SS
      - 904 ps
-     - +5.7 ps
+     - +7.0 ps
      - sign-off slack
    * - Hold at every corner
      - met
-     - +6.8 ps at FF, +12.8 at TT, +24.3 at SS
+     - +7.3 ps at FF, +14.1 at TT, +24.4 at SS
      - sign-off slack
    * - Fabric clock
      - 2.5 ns
@@ -441,74 +365,76 @@ same layout.
      - sign-off slack
    * - Shift mode, 100 MHz
      - met
-     - +4.82 ns setup at SS, +6.8 ps hold at FF, ``scan_en`` switching timed
-       as in 1.2
+     - +4.84 ns setup at SS, +7.3 ps hold at FF, ``scan_en`` switching timed
      - sign-off slack
    * - Clock tree
      - built, slew at most 60 ps
-     - the 1.2 tree unchanged (frozen clock_tree), and the clear opens the
-       result gate through its enable
+     - 34.3 ps slew, 6.6 ps clk port skew
      - sign-off clocks
    * - Throughput, workload and every full-rate run
      - at least 276 M elements/s
      - 276.55
      - sign-off bench and goals
-   * - Latency, last input to first result, workload
+   * - Latency, workload; every bundle without backpressure
      - at most 40 cycles
-     - 34
-     - sign-off bench
-   * - Latency, every bundle without backpressure
-     - at most 40 cycles
-     - 40, every run judged
-     - sign-off goals and latency check (``make latency``)
+     - 34; 40, every run judged
+     - sign-off bench, goals and latency check (``make latency``)
    * - Results bit-exact against the model
      - all beats
-     - the same, with the clears of the patched bench
+     - the same, RTL and netlist, with the clears of the patched bench
      - sign-off bench and gatesim
+   * - REVISION, ID
+     - 0x02, 0x4E43_4502
+     - 0x02, 0x4E43_4502 in the bench on the netlist and in the account
+     - sign-off gatesim, layout account
    * - Cells
-     - about 50,000 estimated (limit 100,000 planned)
-     - 65,442 synthesized from the patched RTL with the operator choices of
-       1.2, and the 73,367 cells of 1.2 in the layout, 27 spares of them in
-       use
+     - limit 100,000
+     - 65,245 synthesized, 73,165 in the layout
      - sign-off size and placement
-   * - Outline
-     - rectangle, height/width 1.25, die at most 29,400 um2
-     - the outline of 1.2, 60.4% used
-     - sign-off placement and goals
-   * - Pins
-     - inputs west, results east, AHB, clocks and test north
-     - the pins of 1.2 (frozen pins and pin_order)
-     - floorplan check, CI, pin map (``flow/pin_map.tsv``)
+   * - Standard-cell area
+     - reported
+     - 10,288 um2
+     - sign-off size
+   * - Spare cells
+     - 1% to 2% of the cells, every register within 20 um
+     - 980 (1.34%) in 70 groups, every register within 13.8 um
+     - layout account
+   * - Outline and pins
+     - those of 1.2
+     - those of 1.2
+     - sign-off placement, floorplan check, pin map (``flow/pin_map.tsv``)
    * - Scan
      - 16 balanced chains, shift at 100 MHz
-     - the chains of 1.2 in the same order, with 2,703 registers to mask in
-       capture (``signoff/capture_mask_eco.tsv``)
+     - 16 chains of 643 or 644, 2,703 registers in the capture mask list
      - scan check and shift simulation on the placed and routed netlists
    * - SLVT
      - at most 25% of cells
-     - 18.2% synthesized (patched RTL), 8.5% in the layout
+     - 16.0% synthesized, 8.8% in the layout
      - share script, layout account
    * - Clock-gated flops
      - at least 92%
-     - 99.45% of 10,285
+     - 99.45% of 10,309
      - share script
    * - Power
      - reported
-     - 65.5 mW at TT on the workload, and 31.61 mW of standard cells at full
-       load
+     - 65.3 mW at TT on the workload, and 31.28 mW of standard cells at
+       full load
      - sign-off power, Matlock-NCE power report
-   * - Idle power
-     - at most 15% of full load
-     - 1.32% (0.416 mW), worst of three seeds
+   * - Standard-cell power at full load, TT, mean of three seeds
+     - at most 31.77 mW
+     - 31.28 mW
      - own power check (``make -f tools/power.mk power``)
+   * - Idle standard-cell power
+     - at most 0.443 mW, within 15% of full load
+     - 0.423 mW, 1.35%, worst of three seeds
+     - own power check
    * - Static IR drop
      - at most 3% per rail
-     - 1.52% VDD, 1.31% VSS
+     - 1.52% VDD, 1.32% VSS
      - sign-off ir
    * - Routing
      - signals M1 to M7, no violations
-     - 0 router violations in the ECO, 77 nets rerouted on M1 to M5, 386.5 mm
-       of wire
+     - 0 violations, 388 mm of wire
      - sign-off routing
    * - DRC
      - clean
@@ -520,82 +446,37 @@ same layout.
      - sign-off coverage
    * - Mutants
      - 26 of 30, 14 of 20 in control
-     - 27 of 30, 17 of 20
+     - 28 of 30, 17 of 20
      - sign-off mutants
-   * - Equivalence
+   * - Equivalence, routed netlist against the patched RTL
      - proved
-     - routed ECO netlist against the patched RTL proved in 29 s, and
-       sign-off equiv and rtl pass
+     - proved in 28 s
      - ``make eco-equiv``
    * - Hand-off views
      - written and read back
-     - all eight read back (1,171 checks), every port arc within its budget,
-       SS model clk minimum period 898.8 ps
-     - views check of run 020 (``make eco-views-check``)
+     - all eight read back (1,171 checks), SS model clk minimum period
+       897.1 ps
+     - ``make eco-views-check``
 
-Release runs of 1.3
-~~~~~~~~~~~~~~~~~~~
+``make release-1.3`` passed with 29 checks, the record compared, in 24
+minutes (run 033).
 
-The layout of 1.3 is the 1.2 layout with ``eco/patch.tsv``. The release is
-recorded in run 021, and run 020 records it before the equivalence fix.
+Open items of 1.3
+~~~~~~~~~~~~~~~~~
 
-From a clean checkout, ``make signoff`` rebuilds the 1.2 layout and signs it
-off, then builds the ECO on it and signs that off. In run 021 a clean
-checkout did both with SIGNOFF PASS. The rebuilt 1.2 layout matched the
-release's digest cell for cell and layer for layer, and the ECO passed every
-check and goal, its own equivalence check and the timing of its patch.
-
-- ``make signoff`` from an empty ``build/`` took 84 minutes on 15 cores, 36
-  for 1.2 and 48 for 1.3. The lock was compared and ``--record`` given for
-  1.3, and both parts gave SIGNOFF PASS.
-- ``make release-1.2`` took 32 minutes and ``make release-1.3`` 27 minutes,
-  both SIGNOFF PASS.
-
-Open items
-~~~~~~~~~~
-
-These items stand at release 1.3.
-
-- The 1.3 capture mask takes the 2,390 flops behind the result clock gate
-  out of every capture pattern. The coverage lost is not measured.
 - A clear and the read before it are two accesses, so bundles that close
   between them are in neither count (interface specification). No bench run
   meets a clear with ``hresetn``, and the bench's windows for clears rest on
   the specification's result schedule with no margin.
-- Five mutants survive the sign-off draw (4, 24, 93, 94 and 109). On the
-  1.2 RTL the project's mutant proofs (``make mutant-proof``) proved 4, 24
-  and 93 equivalent. Mutant 109 gave no answer within 1,800 s, and 94 is
-  argued only (verification plan, section Weaknesses).
-- The latency bound has no margin. Two one-element bundles back to back take
-  exactly 40 cycles, and LANES = 3 would take 41.
-- Short bundles cost throughput, since each holds a result buffer for about
-  4 L + 31 cycles, and no run measures a rate below 17-element bundles.
-- Standard-cell power at full load is 31.61 mW against the 1.2 limit of
-  31.34 mW (1.1 plus 1%). The netlist of the revision field alone reached
-  31.34 mW, and the spare flops' clock pins add 0.16 mW while their units
-  run. Three ways of clocking the spare flops were built and none met the
-  limit (run 016). The row stands in ``tb/pending`` under a key of the
-  project's own.
-- Hold at FF has 6.8 ps and setup at SS 6.6 ps in 1.2, within 1.8 ps of the
-  5 ps targets.
-- The crossing check takes ``scan_en`` as 0 in both modes, so capture paths
-  between ``hclk`` and ``clk`` are timed for setup only. Their hold is cut,
-  and the pattern generator must mask the registers that capture them
-  (integration notes, section Scan).
-- A spare flop has no reset and no scan, and runs only while its unit's gate
-  is open. A fix that uses one must settle both (integration notes, section
-  ECO provisions).
-- The input ports into the ingress skid buffers still take about 700 delay
-  cells for hold, because the ingress subtree is clocked after the mean
-  arrival that the port delays count from.
 
 Release 1.2
 -----------
 
-Release 1.2 (commit ed2814c, run 018) is the tape-out base. It holds 980
-spare cells in 70 groups, makes ID bits 7:0 a revision field that metal can
-set, and times ``scan_en`` switching at sign-off. It adds what the hand-off
-review found missing (design review, cases H1 to H3, runs 015 to 018).
+Release 1.2 is the tape-out base. It holds spare cells, makes ID bits 7:0 a
+revision field that metal can set, and times ``scan_en`` switching at
+sign-off. It adds what the hand-off review found missing (design review,
+cases H1 to H3, runs 015 to 018). It was first released at commit ed2814c
+(run 018), and its present layout is that of the admission mend (run 032).
 
 Changes in 1.2
 ~~~~~~~~~~~~~~
@@ -609,9 +490,10 @@ check, the mutant proofs and equivalence read the kit's models or Liberty of
 these cells. A scratch build with the revision at 0x02 failed every
 testbench run at its ID read (run 015).
 
-- 70 groups of 14 spare cells are placed, tied off, dont_touch and within
-  13.8 um of every register. Their flops hang below the nearest unit clock
-  gate (specification and integration notes, section ECO provisions).
+- Groups of 14 spare cells are placed, tied off, dont_touch and within 20 um
+  of every register, 71 groups within 13.7 um in the present layout. Their
+  flops hang below the nearest unit clock gate (specification and
+  integration notes, section ECO provisions).
 - The cells of the revision field are placed side by side near the AHB
   slave's read logic.
 - Shift mode leaves ``scan_en`` free, with a port delay on ``hclk`` as well
@@ -626,15 +508,14 @@ Compatibility of 1.2
 Release 1.2 changes the RTL for the revision field, adds the spare cells and
 the revision cells to the layout, and times ``scan_en`` in shift. The
 outline, the pin map, the macro placement and the func SDC are those of 1.1.
-Its scan chains hold the same flops as 1.1 in another order, so patterns are
-written for each layout. Releases 1.0 and 1.1 stay buildable from their
-commits.
+Its scan chains are its own, so patterns are written for its layout.
+Releases 1.0 and 1.1 stay buildable from their commits.
 
 Targets of 1.2
 ~~~~~~~~~~~~~~
 
 Each target is measured on both layouts by the same committed account script
-and power check (runs 016 and 018).
+and power check, on 1.1 in runs 016 and 018 and on 1.2 in run 032.
 
 .. list-table::
    :header-rows: 1
@@ -647,58 +528,56 @@ and power check (runs 016 and 018).
    * - Setup at SS in func
      - at least +5 ps
      - +7.1 ps
-     - +6.6 ps
+     - +7.1 ps
      - sign-off slack
    * - Hold at FF in func and shift
      - at least +5 ps
      - +6.4 ps
-     - +6.8 ps in both modes
+     - +7.8 ps in both modes
      - sign-off slack
    * - Spare cells
      - 1.0% to 2.0% of the layout's cells, every register within 20 um of a
        group
      - none
-     - 980 (1.34% of 73,367) in 70 groups, every register within 13.8 um
+     - 994 (1.35% of 73,444) in 71 groups, every register within 13.7 um
      - layout account (``make account``)
    * - Cells other than spares and their ties
      - at most 72,580
      - 71,861
-     - 72,317 (1,050 spares and ties besides)
+     - 72,379 (1,065 spares and ties besides)
      - layout account
    * - Standard-cell area other than spares and their ties
      - at most 10,270 um2
      - 10,167.86 um2
-     - 10,214.86 um2 (10,338.36 with them)
+     - 10,214.16 um2 (10,339.42 with them)
      - layout account
    * - Standard-cell power at full load, TT, mean of three seeds
      - at most 31.34 mW
      - 31.03 mW
-     - 31.61 mW, not met (``tb/pending``), of which the spares take
-       0.156 mW
-     - own power check, ``power-spares``
+     - 31.75 mW, not met (``tb/pending``)
+     - own power check
    * - Idle standard-cell power
      - at most 0.443 mW, within 15% of full load
      - 0.403 mW, 1.30%
-     - 0.416 mW, 1.32%, of which the spares take 1.1 uW, all leakage, with
-       their clock pins still
-     - own power check, ``power-spares``
+     - 0.408 mW, 1.28%
+     - own power check
    * - Standard-cell leakage at SS and TT
      - reported
      - 0.667 and 0.084 mW
-     - 0.710 and 0.091 mW, of which spares and ties take 0.0096 and 0.0011 mW
+     - 0.679 and 0.086 mW, of which spares and ties take 0.0097 and 0.0011 mW
      - layout account
    * - SLVT share of the layout's cells
      - at most 25%
      - 7.73%
-     - 8.48%
+     - 7.68%
      - layout account
 
 Figures of 1.2
 ~~~~~~~~~~~~~~
 
-The figures come from run 018, the whole sign-off run with ``--record``
-inside ``make signoff`` on a clean checkout of 8c5183d, and from the own
-checks and the views check of the same build.
+From run 032, the whole sign-off run with ``--record`` inside ``make
+signoff-1.2`` on the build of a94b39a, and the own checks and views check of
+that build.
 
 .. list-table::
    :header-rows: 1
@@ -709,11 +588,11 @@ checks and the views check of the same build.
      - Source
    * - Core clock, setup at SS
      - 904 ps
-     - +6.6 ps
+     - +7.1 ps
      - sign-off slack
    * - Hold at every corner
      - met
-     - +6.8 ps at FF, +12.8 at TT, +24.3 at SS
+     - +7.8 ps at FF, +14.1 at TT, +24.2 at SS
      - sign-off slack
    * - Fabric clock
      - 2.5 ns
@@ -721,12 +600,12 @@ checks and the views check of the same build.
      - sign-off slack
    * - Shift mode, 100 MHz
      - met
-     - +4.82 ns setup at SS, +6.8 ps hold at FF, ``scan_en`` switching timed
+     - +4.72 ns setup at SS, +7.8 ps hold at FF, ``scan_en`` switching timed
        for setup and hold at every SE pin and gate test enable
      - sign-off slack
    * - Clock tree
      - built, slew at most 60 ps
-     - 34.1 ps slew, 9.5 ps clk port skew, 254 ps mean clk arrival at SS
+     - 28.1 ps slew, 7.3 ps clk port skew
      - sign-off clocks
    * - Throughput, workload and every full-rate run
      - at least 276 M elements/s
@@ -742,11 +621,11 @@ checks and the views check of the same build.
      - sign-off goals and latency check (``make latency``)
    * - Results bit-exact against the model
      - all beats
-     - the same
+     - the same, RTL and netlist
      - sign-off bench and gatesim
    * - Cells
      - about 50,000 estimated (limit 100,000 planned)
-     - 66,154 synthesized, 73,367 in the layout (980 spares and 70 ties
+     - 65,613 synthesized, 73,444 in the layout (994 spares and 71 ties
        among them)
      - sign-off size and placement, run 000 for the first synthesis (62,246)
    * - Outline
@@ -759,33 +638,34 @@ checks and the views check of the same build.
      - floorplan check, CI, pin map (``flow/pin_map.tsv``)
    * - Scan
      - 16 balanced chains, shift at 100 MHz
-     - 16 chains of 642 or 643, ordered clock gate by clock gate, with 140
-       spare flops outside the chains
+     - 16 chains of 643 or 644, ordered clock gate by clock gate, with 142
+       spare flops outside the chains, and 300 registers in the capture
+       mask list
      - scan check and shift simulation on the placed and routed netlists
    * - SLVT
      - at most 25% of cells
-     - 19.0% synthesized, 8.5% in the layout
+     - 17.2% synthesized, 7.7% in the layout
      - share script (CI), layout account
    * - Clock-gated flops
      - at least 92%
-     - 99.45% of 10,285
+     - 99.45% of 10,309
      - share script, CI
    * - Power
      - reported
-     - 65.5 mW at TT on the workload, and 31.61 mW of standard cells at full
+     - 65.7 mW at TT on the workload, and 31.75 mW of standard cells at full
        load
      - sign-off power, Matlock-NCE power report
    * - Idle power
      - at most 15% of full load
-     - 1.32% (0.416 mW), worst of three seeds
+     - 1.28% (0.408 mW), mean of three seeds
      - own power check (``make -f tools/power.mk power``)
    * - Static IR drop
      - at most 3% per rail
-     - 1.52% VDD, 1.31% VSS
+     - 1.53% VDD, 1.35% VSS
      - sign-off ir
    * - Routing
      - signals M1 to M7, no violations
-     - 0 router violations, no signal above M7, 386 mm of wire
+     - 0 router violations, no signal above M7, 387 mm of wire
      - sign-off routing
    * - DRC
      - clean
@@ -801,26 +681,27 @@ checks and the views check of the same build.
      - sign-off mutants, CI
    * - Equivalence, placed netlist against RTL
      - proved
-     - proved in 46 s
+     - proved in 25 s
      - equivalence check, CI
    * - Hand-off views
      - written and read back
-     - all eight read back, every port arc within its budget, ``scan_en`` on
-       ``clk`` and ``hclk``, SS model clk minimum period 898.8 ps
+     - all eight read back (1,171 checks), every port arc within its budget,
+       ``scan_en`` on ``clk`` and ``hclk``, SS model clk minimum period
+       897.0 ps
      - views check (``make views-check``)
 
-Release runs of 1.2
-~~~~~~~~~~~~~~~~~~~
+``make release-1.2`` passed with 29 checks, the record compared, in 27
+minutes (run 032).
 
-The layout of 1.2 is built from the sources of 8c5183d.
+Open items of 1.2
+~~~~~~~~~~~~~~~~~
 
-- ``make signoff`` took 75 minutes on 15 cores, with ``--record`` and the
-  lock compared, and ``make release`` 53 minutes, both SIGNOFF PASS (run
-  018).
-- ``make release-1.2`` ran again on this machine's rebuild in 24 minutes,
-  SIGNOFF PASS (run 020).
-- ``make signoff-1.2`` and ``make release-1.2`` ran again from a clean
-  checkout of 1455fec, both SIGNOFF PASS (run 021).
+- Standard-cell power at full load is 31.75 mW against the 1.2 limit of
+  31.34 mW (1.1 plus 1%). The netlist of the revision field alone reached
+  31.34 mW, and the spare flops' clock pins add about 0.16 mW while their
+  units run. Three ways of clocking the spare flops were built and none met
+  the limit (run 016). The row stands in ``tb/pending`` under a key of the
+  project's own.
 
 Release 1.1
 -----------

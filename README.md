@@ -140,8 +140,8 @@ Closed:
   `make release-3.0` on the layouts of run 032 (29 checks each; 1.3's run in
   `runs/033`), and `make release-2.0` on that of run 033 (30 checks)
 
-Open (in full in the Matlock-NCE release notes, sections Admission mend,
-Release 3.0, Release 2.0 and Release 1.3):
+Open (in full in the Matlock-NCE release notes, section Open items and the
+open items of each release):
 
 - The equivalence proof of 2.0's netlist ECO against the mended RTL ends
   inconclusive (exit 2) in every job tried: with the donor synthesis's
@@ -189,7 +189,7 @@ Release 3.0, Release 2.0 and Release 1.3):
 - No bench run measures the rate of short bundles back to back; the rates
   in the specification come from the admission model (`runs/031`).
 - Spare flops have no reset and no scan.
-- The ingress input ports still take about 700 delay cells for hold.
+- The ingress input ports take delay cells for hold (about 700 in 1.1).
 
 ## Build
 
