@@ -486,54 +486,89 @@ window (904.000 ps against 813.8 ps) and the patched copy passed them at
 Weaknesses
 ----------
 
-These points stand after the last bench change. The mutant counts below are
-from the whole sign-off run of commit 09d55eb (run 008): 28 of 30 mutants
-caught in the draw over all modules and 17 of 20 in control logic, with two
-more proved equivalent by the command. Five survive. The mutant proofs
-(``make mutant-proofs``, a patch per mutant in ``tests/mutants``) build a
-miter of the RTL with and without the mutant from reset in func mode and
-prove it with Yosys's ABC. A case that ends with no answer stays open.
+These points stand after the last bench change.
 
-.. list-table:: Surviving mutants
+The sign-off draw depends on the RTL, so each part and each change of the RTL
+draws other mutants under other numbers. The draws of the present layouts
+(runs 032 and 033) caught 28 of 30 mutants in every part, and 17, 17, 18 and
+16 of 20 in control logic in 1.2, 1.3, 2.0 and 3.0. The mutant proofs
+(``make mutant-proofs``, a patch per mutant in ``tests/mutants`` and its
+expected outcome in ``tests/mutants/cases.tsv``) build a miter of the 1.2
+RTL with and without the mutant from reset in func mode and prove it with
+Yosys's ABC. A case that ends with no answer stays open. The results below
+are those of ``make mutant-proofs`` on the RTL of the admission mend, with
+1,800 s for each case; the draws' numbers are those of the sign-off runs'
+mutant lists.
+
+.. list-table:: Mutants that survive the draws of runs 032 and 033
    :header-rows: 1
 
-   * - Mutant
-     - Change
-     - Proof case
+   * - Change
+     - Draws (number)
+     - Proof case on the 1.2 RTL
      - Result
-   * - 4
-     - bit 2 of the count difference stuck at 1 in the ``>= 0`` compare of
-       ``leading``
-     - ``ingress_ahead``, cut at ``u_ingress.leading``
-     - open: no answer in 1,200 s on the RTL of 1356d75. Only the sign bit
-       decides that compare, and bit 2 is not the sign bit, so we expect a
-       proof with more time
-   * - 23
-     - ``|in_mapper`` stuck at 0 in the ingress busy term
+   * - ``|in_mapper`` stuck at 0 in the ingress busy term
+     - 1.2 (5), 1.3 (5), 2.0 (5), 3.0 (25)
      - ``ingress_busy``, top level, cut at ``core_busy``
-     - open: no answer in 1,500 s on the RTL of 1356d75 (run beside other
-       jobs). The same case proved it on the RTL of e72fab6 in 1,046 s
-   * - 93
-     - the result unit's clock gate enable stuck at 1
+     - open: no answer in 1,800 s. The same case proved it on the RTL
+       before the mend, and ``make mutant-proofs`` fails on it now
+   * - bit 1 of the channel port's ``port_index`` stuck at 1 in the test for
+       0 in ``lower``
+     - 1.2 (28)
+     - ``ingress_lower``, cut at ``u_ingress.admit``
+     - different: the admission differs in step 15 from reset, so a port's
+       ready differs a cycle later. The bench checks results and the latency
+       bound, not the cycle of each ready, and misses it. Without the cut
+       the case gave no answer in 1,800 s
+   * - ``error_set`` stuck at 1 in the result unit's activity, its clock
+       gate's enable
+     - 1.2 (93), 1.3 (94), 2.0 (94), 3.0 (96)
      - ``result_gate``, result unit with its gate
-     - proved in 203 s on the RTL of 1356d75
-   * - 94
-     - the accumulator's slot match for one lane and slot stuck at 0
+     - proved in 221 s
+   * - the accumulator's slot match for one lane and slot stuck at 0
+     - 1.2 (94), 1.3 (95)
      - none
      - open, argued only: if the lane is lane 1 it is never seen, because an
        element becomes ready for issue only in frame phases 2 to 7, so the
        phase-7 decision for lane 0 takes it first, and lane 1 only carries
        an element in a frame whose lane 0 carries one too
-   * - 109
-     - reset value 2 instead of 0 for the step counter of lane 1
+   * - reset value 2 instead of 0 for the step counter of lane 1
+     - 1.2 (109), 1.3 (110), 2.0 (107)
      - ``regen_step``, lane 1 regeneration and term stage
-     - open: no answer in 1,500 s on the RTL of 1356d75 (run beside other
-       jobs). The same case proved it on the RTL of e72fab6 in 406 s; the
-       lane's RTL has not changed since
+     - open: no answer in 1,800 s. The same case proved it on the RTL
+       before the mend, whose lane is unchanged, and ``make mutant-proofs``
+       fails on it now
+   * - the input of revision bit 1's buffer stuck at 1
+     - 1.3 (14), 2.0 (14), 3.0 (14)
+     - none
+     - argued: in revision 0x02 that input is wired to the bit's tie-high,
+       so it is 1 already
+   * - lane 0's term delay registers without their reset (three lanes)
+     - 3.0 (97)
+     - none
+     - argued: the term stage's clock gate is open during the core reset,
+       the stage's valid bits clear at its first edge, and the two delay
+       stages take them within the four cycles that the core reset lasts at
+       least
+   * - one lane and channel's term taken out of ``close_err`` (three lanes)
+     - 3.0 (101)
+     - none
+     - open: a bundle's error bit would be lost when its last element
+       reaches the accumulator on that lane and channel, so no bench run
+       sends a mismatched bundle whose last element lands there; which runs
+       come near was not traced
+   * - ``|stage_valid`` stuck at 0 in a term stage's busy (three lanes)
+     - 3.0 (112)
+     - none
+     - open, not analysed
 
-The procedure fails on a real fault: ``ahb_error`` (the second cycle of an
-ERROR response held) ends with a difference at ``hreadyout`` in step 10,
-replayed on the RTL of 1356d75.
+The case ``ingress_ahead`` (bit 2 of the count difference stuck at 1 in the
+ahead compare) was removed with the mend, which took that compare out of the
+RTL. The procedure fails on a real fault: ``ahb_error`` (the second cycle of
+an ERROR response held) ends with a difference at ``hreadyout`` in step 10,
+replayed on the RTL, and the three control cases ``ingress_busy_head``,
+``result_gate_valid`` and ``regen_select`` end with the differences that the
+case file expects.
 
 * The latency limit of 40 cycles is met exactly in the ``backpressure`` run,
   with no margin, as the specification derives.
