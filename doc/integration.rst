@@ -408,8 +408,8 @@ it is no longer held. Its paths to every SE pin and clock gate test enable,
 on ``clk`` and on ``hclk``, are timed for setup and hold at SS, TT and FF
 against the shift budget of 0 to 4 ns after the mean clock arrival. In the
 1.2 layout ``scan_en`` settles 4.7 ns before the next tester edge at SS, and
-its hold is at least 45 ps at FF (``make scan-enable-timing`` on the sign-off
-timing of run 032). In shift it is timed
+its hold is at least 45 ps at FF (run 034, ``make scan-enable-timing`` on the
+sign-off timing of run 032). In shift it is timed
 from ``clk`` alone; the functional constraints give it a launch on ``hclk``
 as well, so that the flow repairs its hold at the ``hclk`` loads. The tester may therefore switch
 ``scan_en`` anywhere in that budget, once per cycle.

@@ -496,9 +496,9 @@ draws other mutants under other numbers. The draws of the present layouts
 expected outcome in ``tests/mutants/cases.tsv``) build a miter of the 1.2
 RTL with and without the mutant from reset in func mode and prove it with
 Yosys's ABC. A case that ends with no answer stays open. The results below
-are those of ``make mutant-proofs`` on the RTL of the admission mend, with
-1,800 s for each case; the draws' numbers are those of the sign-off runs'
-mutant lists.
+come from run 034: ``make mutant-proofs`` on the RTL of the admission mend,
+with 1,800 s for each case, and the open cases again with 3,600 s. The
+draws' numbers are those of the sign-off runs' mutant lists.
 
 .. list-table:: Mutants that survive the draws of runs 032 and 033
    :header-rows: 1
@@ -510,16 +510,18 @@ mutant lists.
    * - ``|in_mapper`` stuck at 0 in the ingress busy term
      - 1.2 (5), 1.3 (5), 2.0 (5), 3.0 (25)
      - ``ingress_busy``, top level, cut at ``core_busy``
-     - open: no answer in 1,800 s. The same case proved it on the RTL
-       before the mend, and ``make mutant-proofs`` fails on it now
+     - open: no answer in 1,800 s, nor in 3,600 s. The same case proved it
+       on the RTL before the mend, and ``make mutant-proofs`` fails on it now
    * - bit 1 of the channel port's ``port_index`` stuck at 1 in the test for
        0 in ``lower``
      - 1.2 (28)
      - ``ingress_lower``, cut at ``u_ingress.admit``
-     - different: the admission differs in step 15 from reset, so a port's
-       ready differs a cycle later. The bench checks results and the latency
-       bound, not the cycle of each ready, and misses it. Without the cut
-       the case gave no answer in 1,800 s
+     - open, not equivalent: the admission differs in step 15 from reset,
+       and with the cut at the ready registers (``u_ingress.ready``) they
+       differ in step 17. The trace that the solver found asserts ``rst_n``
+       again in step 15, so no difference at a port was shown. The bench
+       checks results and the latency bound, not the cycle of each ready.
+       Without a cut the case gave no answer in 1,800 s
    * - ``error_set`` stuck at 1 in the result unit's activity, its clock
        gate's enable
      - 1.2 (93), 1.3 (94), 2.0 (94), 3.0 (96)
@@ -535,9 +537,9 @@ mutant lists.
    * - reset value 2 instead of 0 for the step counter of lane 1
      - 1.2 (109), 1.3 (110), 2.0 (107)
      - ``regen_step``, lane 1 regeneration and term stage
-     - open: no answer in 1,800 s. The same case proved it on the RTL
-       before the mend, whose lane is unchanged, and ``make mutant-proofs``
-       fails on it now
+     - open: no answer in 1,800 s, nor in 3,600 s. The same case proved it
+       on the RTL before the mend, whose lane is unchanged, and ``make
+       mutant-proofs`` fails on it now
    * - the input of revision bit 1's buffer stuck at 1
      - 1.3 (14), 2.0 (14), 3.0 (14)
      - none

@@ -182,9 +182,10 @@ open items of each release):
 - The latency bound of 40 cycles has no margin in every release.
 - Mutants survive the sign-off draws within their limits. On the mended RTL
   the proof cases of the ingress busy term and of lane 1's step counter give
-  no answer in 1,800 s, so `make mutant-proofs` fails; 1.2's mutant of the
-  channel port's place changes admission, which the bench does not see; and
-  three of 3.0's are open (verification plan, section Weaknesses).
+  no answer in 3,600 s, so `make mutant-proofs` fails (`runs/034`); 1.2's
+  mutant of the channel port's place changes admission, which the bench does
+  not see; and three of 3.0's are open (verification plan, section
+  Weaknesses).
 - The capture masks of 1.3, 2.0 and 3.0 take about 2,400 flops out of every
   capture pattern, and the coverage lost is not measured.
 - Bundles that close between a read of BUNDLES and its clear are in neither
