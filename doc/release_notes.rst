@@ -27,8 +27,10 @@ mended, and 1.2, 1.3 and 3.0 were laid out anew with it and signed off again
 laid out anew and signed off again (run 033). Their outlines, pins, ports,
 budgets and registers are unchanged but for the 24 registers that the mend
 adds, but their cells, scan chains, views and capture mask lists are new, and
-the chip must take them from runs 032 and 033. Each release's section gives
-the figures of its present layout.
+the chip must take them from runs 032 and 033. A clean checkout rebuilt all
+four with ``make signoff``, each SIGNOFF PASS with the lock compared and each
+layout byte-identical to the one signed off (run 034). Each release's
+section gives the figures of its present layout.
 
 - The ingress judges a stream ahead from the ports' places in the element
   sequence, not from their counts, which held the beats past a mismatched
@@ -54,8 +56,6 @@ Open items
 These stand in every part, or in every two-lane part where so said. Each
 release's section lists its own.
 
-- No clean checkout has rebuilt 1.2, 1.3, 2.0 and 3.0 in one ``make
-  signoff``.
 - The latency bound of 40 cycles has no margin: two one-element bundles
   back to back take exactly 40 cycles.
 - Short bundles back to back run below full rate, since each holds a result
@@ -481,8 +481,8 @@ cases H1 to H3, runs 015 to 018). It was first released at commit ed2814c
 Changes in 1.2
 ~~~~~~~~~~~~~~
 
-After release 1.1 the RTL changed once more, for a reason from the hand-off
-review (design review, case H2). ID bits 7:0 are now the revision field,
+Release 1.2 changed the RTL of 1.1 for a reason from the hand-off review
+(design review, case H2), and later took the admission mend. ID bits 7:0 are now the revision field,
 0x01 in release 1.2, so ID still reads 0x4E43_4501. Each bit has its own
 tie-high, tie-low and buffer cells (``rtl/revision_bit.sv``), held through
 synthesis and layout, so that a metal revision can set a new value. The reset

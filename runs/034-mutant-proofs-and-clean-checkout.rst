@@ -83,6 +83,34 @@ cycles was written.
 The verification plan, section Weaknesses, gives each survivor with its
 case, result or argument.
 
+Clean checkout of every part
+----------------------------
+
+A clean clone of 70f101b beside the lock, with ``build/`` a link to an empty
+folder, ran ``make signoff THREADS=8`` on 15 cores, with sign-off at ``-j
+8``, beside the mutant proofs above for its first hour. The commits after
+a94b39a and c172fc1 change no source of a layout.
+
+.. code-block:: text
+
+   make signoff    rc 2, 9,630 s (160 min)
+     1.2   SIGNOFF PASS matlock_nce: 29 passed; setup +7.124 ps, hold +7.824 ps, synth_cells 65613,
+           placed 73444, cell area 10339.4 um2; own checks passed, equivalence exit 0 (22 s),
+           full load 31.748 mW, idle 1.29% worst; latency every bundle within 40 cycles
+     1.3   SIGNOFF PASS matlock_nce-eco: 29 passed; setup +7.046 ps, hold +7.296 ps, synth_cells 65245,
+           placed 73165; equivalence exit 0 (21 s), full load 31.281 mW; views 1171 passed
+     3.0   SIGNOFF PASS matlock_nce_lanes3: 29 passed; setup +7.040 ps, hold +5.573 ps, synth_cells 80035,
+           placed 88751; equivalence exit 0 (25 s), full load 42.987 mW; views 1171 passed
+     2.0   splice: cone cells taken 1045, base cone cells 754, removed 434
+           SIGNOFF PASS matlock_nce_1229: 30 passed; setup +9.085 ps, hold +6.716 ps, synth_cells 72669,
+           placed 80093; full load 38.078 mW; views 1171 passed; compare lef: PASS, 0 differences
+           equivalence of the netlist ECO: INCONCLUSIVE (exit 2) after 484 s, so make stops with rc 2
+
+Every part passed with the lock compared (29, 29, 29 and 30 checks), and
+each final DEF and synthesized netlist is byte-identical to that of the
+build signed off with ``--record`` in runs 032 and 033. The only failure is
+the open proof of 2.0's netlist ECO, the last step of ``make signoff``.
+
 Not done
 --------
 

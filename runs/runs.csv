@@ -31,4 +31,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 031,6964365,admission model: rates of bundles of 1 to 6 elements back to back at two and three lanes,not examined,not examined,not examined,not examined,not examined,not examined,not examined,031-short-bundle-rates.rst
 032,a94b39a (1.2 and 1.3) and 02aed30 (3.0),admission mend: model and bench; layouts of 1.2; 1.3; 2.0 and 3.0; whole sign-off with record of 1.2; 1.3 and 3.0,+7.12 (1.2) +7.05 (1.3) +7.04 (3.0) at sign-off SS; -20.5 (2.0 at 813.8 ps),0 (1.2; 1.3; 3.0),+7.82 (1.2) +7.30 (1.3) +5.57 (3.0) at sign-off FF,0,0,10339 (1.2) 10288 (1.3) 12467 (3.0),73444 (1.2) 73165 (1.3) 88751 (3.0),032-admission-mend.rst
 033,c172fc1 (build/grade),release 2.0 with the admission mend as a netlist ECO of its synthesis: new syntheses and ECO layouts at 813.8 ps; whole sign-off with record; own checks and views; release runs of 2.0 and 1.3,+9.09 (sign-off SS),0,+6.72 (sign-off FF),0,0,11315,80093,033-grade-netlist-eco.rst
-034,a94b39a (RTL) and 70f101b,mutant proofs on the mended RTL; shift margins of scan_en on the sign-off timing of run 032,not examined,not examined,not examined,not examined,not examined,not examined,not examined,034-mutant-proofs-and-clean-checkout.rst
+034,a94b39a (RTL) and 70f101b (clean checkout),mutant proofs on the mended RTL; shift margins of scan_en on the sign-off timing of run 032; make signoff of 1.2; 1.3; 3.0 and 2.0 from a clean checkout,+7.12 (1.2) +7.05 (1.3) +7.04 (3.0) +9.09 (2.0) at sign-off SS,0,+7.82 (1.2) +7.30 (1.3) +5.57 (3.0) +6.72 (2.0) at sign-off FF,0,0,10339 (1.2) 10288 (1.3) 12467 (3.0) 11315 (2.0),73444 (1.2) 73165 (1.3) 88751 (3.0) 80093 (2.0),034-mutant-proofs-and-clean-checkout.rst

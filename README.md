@@ -135,6 +135,10 @@ Closed:
   specification, section Targets of 3.0, met in run 032, with its own
   outline, pins, sign-off configuration, checks, views and capture mask list,
   in `make signoff`, `make release` and CI
+- `make signoff` of all four parts from a clean checkout with an empty
+  `build/` (`runs/034`): each SIGNOFF PASS with the lock compared, and each
+  final DEF and netlist byte-identical to the signed-off one; make then
+  stops at the grade's equivalence proof, which is open
 - the release runs of every part on its latest layout, each SIGNOFF PASS with
   its record compared: `make release-1.2`, `make release-1.3` and
   `make release-3.0` on the layouts of run 032 (29 checks each; 1.3's run in
@@ -158,8 +162,6 @@ open items of each release):
   every bench run and a written argument, not on a proof. No assertion
   checks that SRAM writes stay out of the read phases (design review, case
   L1), and short bundles back to back run below full rate (L4).
-- A clean checkout has not yet rebuilt 1.2, 1.3, 2.0 and 3.0 in one
-  `make signoff`.
 - `lanes3.mk` repeats the shape of `grade.mk`'s view, capture-mask and
   picture targets, and the admission model repeats one short collect-and-print
   block (the duplicates tool lists both).
@@ -243,8 +245,10 @@ configuration and locked limits in `signoff/`, the run table and records in
 
 `SIGNOFF_FLAGS=--record` adds `--record` to each whole sign-off run. On this
 machine (15 cores, `THREADS=8`, sign-off at `-j 8`) `make signoff` from an
-empty `build/` of a clean checkout took 133 minutes for 1.2, 1.3 and 2.0, and
-`make release` 73 minutes, all SIGNOFF PASS (`runs/026`).
+empty `build/` of a clean checkout took 160 minutes for all four parts, each
+SIGNOFF PASS, and stopped at the grade's open equivalence proof
+(`runs/034`). The release runs take 23 to 29 minutes each (`runs/032`,
+`runs/033`).
 
 ## Test
 
